@@ -1,0 +1,411 @@
+Lane nonlinear equalizer: specification
+=======================================
+
+The lane nonlinear equalizer (``nle``) sits in each PAM4 receive lane between the linear FFE and the
+FEC decoder of a 400G LR8 module DSP. Every core cycle it takes 25 symbols from the FFE and returns 25
+equalized symbols, removing the chirp-and-dispersion distortion that the FFE leaves. The correction is
+the level-indexed memory polynomial of "Low-complexity nonlinear equalizer for DML-based IM/DD
+systems" (section 2), with a rank-one kernel that a decision-directed LMS engine adapts from a stored
+snapshot of the input.
+
+We build it in ASAP7 on the yield-approved cell list at 1.0625 GHz (941 ps) as one flat level ``nle``.
+This document is the specification. The ports, the register map and what is seen at them are in the
+interface notes (doc/interface.rst); the design review and its coverage are in doc/design_review.rst.
+
+Function
+--------
+
+Notation
+~~~~~~~~
+
+Symbols are numbered in the order they arrive. Within a core cycle, symbol ``j`` (0 to 24) is the
+``j``-th oldest. Every value below is a two's complement integer.
+
+=================  ======  ==========================================================
+value              bits    meaning
+=================  ======  ==========================================================
+``x(n)``           8       FFE sample
+``lin(n)``         10      FFE linear estimate, in soft-value units
+``t0..t2``         8       sample thresholds
+``u0..u2``         10      decision thresholds
+``v0..v3``         10      target levels of the error
+``d(n)``           2       region of the sample, 0 to 3
+``W[k]``           20      weight accumulator, ``k = 0 .. K-1``
+``w[k]``           12      weight in use, ``W[k] >>> 8`` (soft-value units)
+``A[i]``           18      level-table accumulator, ``i = 0 .. 2``; 1.0 is ``2^16``
+``L[i]``           10      level-table entry in use, ``A[i] >>> 8``; 1.0 is 256; ``L[3] = 256``
+``P[k][i]``        12      product
+``y(n)``           10      soft value
+``a(n)``           2       decision, 0 to 3
+``e(m)``           11      error of the engine
+``S[i]``           16      weight sum of the engine
+=================  ======  ==========================================================
+
+``K`` is the number of nonlinear taps (parameter ``NUM_TAPS``, 9, legal from 7 to 11). ``>>>`` is an
+arithmetic shift right (a floor division by a power of two), and ``sat_b(z)`` clamps ``z`` to the
+``b``-bit two's complement range.
+
+Equations
+~~~~~~~~~
+
+::
+
+    d(n)     = [t0 <= x(n)] + [t1 <= x(n)] + [t2 <= x(n)]
+    P[k][i]  = sat_12((w[k] * L[i]) >>> 8)          i = 0, 1, 2
+    P[k][3]  = w[k]
+    y(n)     = sat_10(lin(n) + sum over k = 0 .. K-1 of P[k][d(n-k)])
+    a(n)     = [u0 <= y(n)] + [u1 <= y(n)] + [u2 <= y(n)]
+
+``[c]`` is 1 when ``c`` holds. The count form is defined for any threshold values, ordered, unordered
+or equal. ``P[k][3]`` needs no multiplier because ``L[3]`` is 1.0. The sum of up to eleven 12-bit
+products and a 10-bit estimate fits in 16 bits (at most 22,528 plus 512), so it never wraps before the
+saturation.
+
+The region history ``d(n-k)`` for ``k > j`` comes from symbol ``25+j-k`` of the last earlier core cycle
+in which ``ffe_valid`` was high. A core reset clears the history to region 0.
+
+Engine update
+~~~~~~~~~~~~~
+
+For a snapshot symbol ``m`` that updates::
+
+    e(m)   = y(m) - v[a(m)]
+    S[i]   = sum of w[k] over the taps k with d(m-k) = i              i = 0, 1, 2
+    W[k]  <- sat_20(W[k] - ((e(m) * L[d(m-k)]) >>> mu_w))              k = 0 .. K-1
+    A[i]  <- sat_18(A[i] - ((e(m) * S[i]) >>> mu_l))                   i = 0, 1, 2
+
+``mu_w`` and ``mu_l`` are the register fields MU_W and MU_L (0 to 31). ``L[3]`` is fixed to pin the
+gain of the rank-one kernel, so there is no ``A[3]`` and no ``S[3]``. Which value of each operand an
+update sees is set by the engine schedule below.
+
+Defaults
+~~~~~~~~
+
+A configuration reset sets ``t = (-64, 0, 64)``, ``u = (-256, 0, 256)`` (the midpoints between the
+nominal PAM4 levels) and ``v = (-384, -128, 128, 384)`` (the nominal levels). A core reset sets every
+``W[k]`` to 0 and ``A = (-65536, -21760, 21760)``, so ``L = (-256, -85, 85, 256)``: the level table
+starts at the PAM4 ratios -1, -1/3, 1/3 and 1, and with every weight zero ``y(n)`` is the saturated
+estimate.
+
+Datapath
+--------
+
+Pipeline
+~~~~~~~~
+
+Core cycle ``c`` runs from rising edge ``c`` of ``clk`` to edge ``c+1``. Symbols presented on ``ffe_*``
+in cycle ``c`` are captured at edge ``c+1`` and appear on ``fec_*`` in cycle ``c+6``: the latency is
+exactly six cycles, through six register ranks.
+
+====  ====================================  =========================================================
+rank  captured at edge                      contents
+====  ====================================  =========================================================
+1     ``c+1``                               input registers at the west edge: ``x``, ``lin``, valid
+2     ``c+2``                               regions ``d(n)`` of the cycle, estimate, valid
+3     ``c+3``                               product lookups by ``d(n-k)`` and the first carry-save levels
+4     ``c+4``                               sum completed and saturated, ``y(n)``
+5     ``c+5``                               transit register midway to the east edge
+6     ``c+6``                               ``y(n)`` and the decision ``a(n)``, in the output registers
+====  ====================================  =========================================================
+
+The lookups of rank 3 read the products in use during cycle ``c+2``. The sample thresholds are read
+while the regions are formed and the decision thresholds while the decisions are formed; a threshold
+write takes effect within the window that the interface notes give.
+
+``ffe_valid`` travels with its symbols and becomes ``fec_valid``. While ``fec_valid`` is low, every
+output is zero. The region history advances only in cycles whose rank-2 valid is high, so gaps in
+``ffe_valid`` are invisible to the equation.
+
+Coefficients in use
+~~~~~~~~~~~~~~~~~~~
+
+The coefficient bank holds the accumulators ``W`` and ``A``. Every cycle it multiplies the current
+values into the products, registers them, and registers three broadcast copies beside the paths, so
+the products in use during cycle ``t`` are those computed from the accumulators as they stood during
+cycle ``t-3``::
+
+    P_in_use(t) = P(W(t-3), A(t-3))
+
+where ``W(t)`` is the accumulator value during cycle ``t``. This holds at every cycle, for engine
+updates and for configuration writes alike, and a core reset clears the products with the
+accumulators.
+
+Snapshot
+--------
+
+The snapshot buffer holds 128 rows of 512 bits in eight 128 x 64 macros. Macro ``q`` holds row bits
+``64q+63`` to ``64q``. A row holds the 25 symbols of one valid input cycle:
+
+==================  =============================================================
+row bits            contents
+==================  =============================================================
+``20j+7 : 20j``     ``x`` of symbol ``j``
+``20j+17 : 20j+8``  ``lin`` of symbol ``j``
+``20j+18``          sample parity: the XOR of the eight sample bits (even parity)
+``20j+19``          estimate parity: the XOR of the ten estimate bits
+``500``             gap mark: ``ffe_valid`` was low in the cycle before this row's cycle
+``511 : 501``       zero when captured
+==================  =============================================================
+
+A capture command applied at core edge ``C`` (see the interface notes) stores the first 128 valid
+input cycles presented in cycle ``C-1`` or later in rows 0 to 127, in order, so a capture always ends.
+A second capture overwrites every row; the macros store, they do not merge.
+
+LMS engine
+----------
+
+Sweep
+~~~~~
+
+A sweep reads the snapshot from row 0 to row 127 and feeds the engine one symbol per cycle, 3,200
+symbols in all. Snapshot symbol ``m`` is symbol ``m mod 25`` of row ``m div 25``. If the sweep
+command is applied at core edge ``S`` (a pending sweep starts at most two core cycles after its capture
+ends),
+symbol ``m`` is in engine step e0 during core cycle ``T(m) = S + 2 + m``. The engine reads one row
+every 25 cycles and has priority on the macros' read port.
+
+Symbol ``m`` updates the coefficients unless any of these holds:
+
+- ``m < K-1`` (the first symbols of the sweep only fill the engine's region history);
+- its row carries the gap mark and ``m mod 25 < K-1``;
+- any of symbols ``m-K+1`` to ``m`` of the sweep has a sample parity error, because their regions feed
+  the lookups of ``m``;
+- symbol ``m`` has an estimate parity error.
+
+Each symbol with a sample parity error adds one to SAMPLE_ERRORS, and each with an estimate parity
+error adds one to ESTIMATE_ERRORS, whether or not it would have updated. Both counts clear when a
+sweep starts and at a core reset, and hold at 65,535.
+
+Schedule
+~~~~~~~~
+
+=========  ===========  =====================================================================
+step       core cycle   work
+=========  ===========  =====================================================================
+e0         ``T``        symbol taken from the row register, parity checked
+e1         ``T+1``      ``d(m)`` with the sample thresholds, engine region history
+e2, e3     ``T+2..3``   lookup with the products in use during ``T+2``, ten-term sum, ``y(m)``
+e4         ``T+4``      decision ``a(m)``, error ``e(m)``, weight sums ``S[i]`` from ``w`` during ``T+4``
+e5         ``T+5``      gradients ``e * L[d(m-k)]`` with ``L`` during ``T+5``, and ``e * S[i]``
+e6         ``T+6``      step shifts, accumulator update and saturation, written at edge ``T+7``
+e7         ``T+7``      refresh multipliers read the new accumulators
+e8         ``T+8``      product registers
+e9         ``T+9``      broadcast copies
+e10        ``T+10``     first lookup that uses the update
+=========  ===========  =====================================================================
+
+The update of symbol ``m`` therefore reaches the coefficients in use 10 cycles after its step e0, two
+cycles inside the specification's bound of 12. The engine's ``y(m)`` is formed exactly as a path's
+would be at cycle ``T+2``, so its view equals the datapath's.
+
+Delays seen by each term
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+An update is written at edge ``T(m)+7``. From the schedule:
+
+- ``y(m)``, and so ``e(m)``, uses the products of cycle ``T(m)-1``, which hold the updates of symbols
+  up to ``m-8``. The updates of ``m-7`` to ``m-1`` are missing.
+- ``S[i]`` reads ``w`` during ``T(m)+4`` and holds the updates up to ``m-3`` (two behind).
+- ``L[d(m-k)]`` in the weight gradient reads ``A`` during ``T(m)+5`` and holds the updates up to
+  ``m-2`` (one behind).
+- The accumulate itself reads the accumulator that the update of ``m-1`` has just written.
+
+The reference model follows this schedule exactly, so it agrees with the RTL coefficient by
+coefficient after every update.
+
+Stable step sizes
+~~~~~~~~~~~~~~~~~
+
+The loop that matters is the one through the error: ``e(m)`` sees weights that are ``D = 7`` updates
+old. For one mode of the input correlation with eigenvalue ``lambda`` and step ``mu``, the delayed
+recursion ``z^(D+1) - z^D + mu * lambda = 0`` is stable while
+
+::
+
+    mu * lambda < 2 * sin(pi / (2 * (2D + 1))) = 2 * sin(pi / 30) = 0.209
+
+For the weights, ``mu = 2^-mu_w`` (a unit error with ``L`` at 1.0 moves ``w`` by ``2^-mu_w``) and the
+regressor is ``L[d(m-k)]``. Its correlation has trace ``K * E[L^2]``, which is 5.0 for equiprobable
+symbols with the default table and at most 36 for ``K = 9`` with every entry at its limit of 2.0.
+``mu_w = 2`` (0.25) keeps ``mu * lambda`` at 0.14 for the default table with independent symbols, and
+``mu_w = 8`` keeps it under 0.15 even at the trace bound of 36.
+
+For the table, ``mu = 2^-(mu_l + 16)`` and the regressor is ``S[i]``, whose mean square is at most
+``(K * w_max / 2)^2`` for weights of magnitude ``w_max``. With ``w_max = 128`` (a quarter of the
+soft-value range, well above the distortion of the link) that is 331,776, and ``mu_l >= 3`` keeps
+``mu * lambda`` at 0.04 or less. The two loops share the error, so we keep each well inside the bound.
+
+The defaults are ``mu_w = 8`` and ``mu_l = 6``. The reference model runs the adaptation cases at the
+defaults and at the largest steps that converge on the test channels (the figures and the runs that
+made them are in runs/), and the bench repeats the run at the largest stable step.
+
+Clocks, resets and modes
+------------------------
+
+Clocks
+~~~~~~
+
+``clk`` is the core clock, 941 ps. ``cfg_clk`` is made inside by one clock gate at the root of the
+tree. The lane's clock generator drives ``cfg_clk_en`` high in every second core cycle. A port
+register at the south edge samples it and drives the gate's enable, so ``cfg_clk`` rises at the end of
+the cycle after the one in which ``cfg_clk_en`` was high: with ``cfg_clk_en`` high in cycle ``c``,
+``cfg_clk`` rises at edge ``c+2``. ``cfg_clk`` is a generated clock with edges 1, 2 and 5 of ``clk``
+(period 1,882 ps, high for half a core period). Both domains hang from one balanced tree, so every
+crossing between them is an ordinary synchronous path, and commands from the configuration domain to
+the core are passed as toggles, applied once at the core edge after the ``cfg_clk`` edge that set
+them.
+
+Resets
+~~~~~~
+
+Each reset pin is asynchronous and is sampled by a two-stage synchronizer in its own domain. Inside,
+every reset is synchronous, because ASAP7's scan flops have no asynchronous reset. The synchronized
+core reset is extended into two registered signals, one that closes the AXI port and one that resets
+the core logic. With ``rst_n`` low from cycle ``E`` (changing after edge ``E``) to cycle ``F`` (rising
+after edge ``F``):
+
+====================================  ===================================================
+event                                 core edge
+====================================  ===================================================
+synchronizer output asserted          ``E+2`` to ``F+2``
+AXI port closed (no handshake)        cfg_clk edges from ``E+4`` to ``F+7``
+core logic reset (registers cleared)  edges ``E+8`` to ``F+3``
+first input cycle processed           presented in cycle ``F+3``
+AXI port open again                   cfg_clk edges from ``F+8``
+====================================  ===================================================
+
+So the core reset reaches the AXI port four core cycles before the core logic and releases it four
+cycles after, and an access accepted before the port closed completes. A core reset alone clears the
+datapath valid pipeline, returns the coefficients to their defaults, stops a sweep or capture and
+clears their status, and clears the parity counts. The configuration registers keep their values.
+
+``cfg_rst_n`` is synchronized on ``cfg_clk``. With it low from cfg_clk cycle ``G`` to ``H`` (counted in
+cfg_clk edges), the port accepts nothing at cfg_clk edges ``G+3`` to ``H+2``, the registers take
+their defaults at edge ``G+3``, and any AXI access in flight is dropped (no response is given). The
+datapath and the engine keep running with the coefficients they have; thresholds, levels and steps
+are the defaults from then on. The first access is accepted at edge ``H+3``.
+
+Modes
+~~~~~
+
+=======  ===========================================================================
+mode     description
+=======  ===========================================================================
+func     ``scan_en`` low; ``clk`` at 941 ps and ``cfg_clk`` at half of it
+shift    ``scan_en`` high; every register shifts on ``clk`` at 100 MHz, the
+         configuration gate is held open by its test enable
+=======  ===========================================================================
+
+Scan has 16 chains from ``scan_in[15:0]`` to ``scan_out[15:0]``, stitched by location after placement.
+The RTL ties ``scan_out`` low and leaves ``scan_in`` unread.
+
+Units
+-----
+
+==============================  ==========================================================
+module                          contents
+==============================  ==========================================================
+``nle``                         top level: units, port wiring, broadcast of the copies
+``nle_level_slicer``            input registers, 25 x 3 sample compares, region history
+``nle_symbol_path`` (x25)       ``K`` 4:1 lookups, carry-save sum, saturation, transit,
+                                decision and output registers
+``nle_coef_bank``               accumulators, ``3K`` refresh multipliers, products and
+                                three broadcast copies (and one for the engine)
+``nle_lms_engine``              sweep control, row register, symbol select, region history,
+                                lookup and sum, decision, error, ``K + 3`` gradient
+                                multipliers, update enables, parity counts
+``nle_snapshot``                capture control, parity, row write register, read
+                                arbitration, window access, eight ``nle_sram_128x64``
+``nle_sram_128x64``             wrapper of ``fakeregfile_128x64`` with gated read and write
+                                clocks
+``nle_axi_slave``               AXI4-Lite protocol on ``cfg_clk``
+``nle_regs``                    register file on ``cfg_clk``, toggled commands to the core,
+                                coefficient and window access
+``nle_clock_gate``              wrapper of the ``ICGx1_ASAP7_75t_R`` cell
+``nle_reset_sync``              wrapper of the two-stage reset synchronizer
+==============================  ==========================================================
+
+The macro model ``fakeregfile_128x64`` is the project's own: one write port (``wclk``, ``wen_in``,
+``waddr_in``, ``wdata_in``, ``wmask_in``, a set bit of the mask writes that data bit) and one read port
+(``rclk``, ``ren_in``, ``raddr_in``, ``rdata_out`` registered at ``rclk`` while ``ren_in`` is high and held
+otherwise). A read and a write of one address at the same edge return the old word. The kit's model
+has other ports and merges each write into the old word, so it is not used.
+
+The macro clocks are gated in the wrapper by their enables: a free-running macro clock costs 1.345 pJ
+on each edge of each clock by the macro's Liberty, about 5.7 mW a macro at 1.0625 GHz.
+
+Size
+----
+
+The first synthesis counts the cells, a trial through placement and hold repair measures the buffers,
+and ``NUM_TAPS`` is then set within 7 to 11 to come nearest 50,000 standard-cell instances in the
+routed netlist, counting no fill, tap or decap cell. The counts and the choice are in runs/.
+
+Floorplan
+---------
+
+Utilization is defined once, as the cell area of the scanned netlist plus the macro area over the core
+area less the keep-out, and starts at 53%. Sign-off's ``utilisation_pct`` counts taps and the whole core,
+so it reads lower; our floorplan check reports the defined figure.
+
+- Outline: a rectangle of about 1.6:1, long side east-west, sized by the floorplan script from the
+  netlist.
+- Keep-out: 25 x 25 um at the north-east corner for the lane's process and temperature monitor, with
+  no rows, cells, pins or wires below M8.
+- Macros: one row along the north edge, west of the keep-out, in back-to-back pairs (R0 beside MY).
+  The macros' pins all lie on their west edge on M4, so each pair faces its pins outward onto a channel
+  that opens south. They keep their native orientation, with M4 east-west.
+- West strip: input registers in pin order, level slicers, the capture's parity and write registers
+  near the macro row.
+- Paths: 25 east-west bands below the macro row in symbol order, symbol 0 at the south. Lookup and sum
+  near the west strip, transit registers midway, decisions and output registers at the east edge.
+- Engine south of the macro row, the bank east of the lookup column with three product copies at the
+  thirds of the band stack.
+- Configuration logic at the south beside its pins; the clock enters at the centre of the south edge,
+  with the configuration gate and its enable register at the root.
+
+Pins
+~~~~
+
+=====  =====  =================================================================
+edge   pins   contents
+=====  =====  =================================================================
+west   451    ``ffe_valid``, ``ffe_sample``, ``ffe_estimate`` in the FFE's pin order,
+              symbol 0 at the south end (hand-off file pins/ffe_pin_order.csv)
+east   301    ``fec_valid``, ``fec_soft``, ``fec_decision``, below the keep-out
+south  149    ``clk``, ``cfg_clk_en``, resets, ``s_axi_*``, ``scan_*``
+=====  =====  =================================================================
+
+Power grid
+~~~~~~~~~~
+
+Followpins on M1 and M2, a strap mesh on M8 (east-west) and M9 (north-south), block supply pins on M9,
+an M9 strap over every macro and via stacks down to the macros' M4 stripes. Signals use M1 to M7. The
+static drop is at most 3% on each rail, counting 1.5 mW per macro.
+
+Clock tree
+~~~~~~~~~~
+
+One root at ``clk`` at the south edge, with the configuration gate and its enable register at the
+root, the macro clock gates on the register tree, non-default rules on the trunks, and the port
+registers on the west, east and south edges within 5% of the mean arrival.
+
+Cell list
+---------
+
+A script builds the approved list from the installed Liberty and LEF at build time. Among logic cells
+it removes every drive with a fractional part and every 3-3-3 AO, OA, AOI and OAI gate; the HB hold
+buffers go with the fractional drives, so hold is fixed with whole-drive buffers. Physical-only cells
+(fill, tap, decap, FILLERxp5 among them) stay. Flops, latches and clock gates are LVT or RVT. SLVT is
+kept to at most 35% of the instances, and a script checks every netlist from synthesis to the routed
+database.
+
+Verification
+------------
+
+The reference model (model/nle_model.py) is written from this specification and is bit-exact and
+cycle-exact at the ports. The self-checking top-level bench (tb/) is written from this specification
+by an engineer who did not write the RTL. It runs in the simulator that sign-off uses and in ours.
+Every run that carries data prints ``FIGURE latency_cycles``, the workload run prints
+``FIGURE symbols_per_cycle``, and the adaptation runs print ``FIGURE update_latency_cycles``, all
+measured at the ports.
