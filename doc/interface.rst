@@ -75,7 +75,8 @@ every write issued at or before edge ``R`` and none issued after it, so a read a
 register in one cycle complete write first. The engine's own reads of the snapshot take priority on
 the macros' read port; a window read then waits one core cycle inside, which does not move ``rvalid``.
 
-Responses are OKAY (0) or SLVERR (2). An SLVERR read returns zero data. The outcome of each access
+Responses are OKAY (0) or SLVERR (2). An SLVERR read returns zero data. An address whose two low
+bits are not zero answers SLVERR. A CTRL write with ``wstrb[0]`` low gives no command. The outcome of each access
 is decided by the state at its decision edge. A configuration reset drops any access in flight with
 no response.
 

@@ -217,27 +217,34 @@ Stable step sizes
 ~~~~~~~~~~~~~~~~~
 
 The loop that matters is the one through the error: ``e(m)`` sees weights that are ``D = 7`` updates
-old. For one mode of the input correlation with eigenvalue ``lambda`` and step ``mu``, the delayed
-recursion ``z^(D+1) - z^D + mu * lambda = 0`` is stable while
+old. For one mode of the input correlation with eigenvalue ``lambda`` and step ``mu``, the mean of the
+delayed recursion ``z^(D+1) - z^D + mu * lambda = 0`` converges only while
 
 ::
 
     mu * lambda < 2 * sin(pi / (2 * (2D + 1))) = 2 * sin(pi / 30) = 0.209
 
+This is necessary, not sufficient. The mean square also needs ``mu`` times the trace of the
+correlation well below 1, and the delay tightens that further, so we take the largest stable step from
+the model and keep the defaults far below it.
+
 For the weights, ``mu = 2^-mu_w`` (a unit error with ``L`` at 1.0 moves ``w`` by ``2^-mu_w``) and the
-regressor is ``L[d(m-k)]``. Its correlation has trace ``K * E[L^2]``, which is 5.0 for equiprobable
-symbols with the default table and at most 36 for ``K = 9`` with every entry at its limit of 2.0.
-``mu_w = 2`` (0.25) keeps ``mu * lambda`` at 0.14 for the default table with independent symbols, and
-``mu_w = 8`` keeps it under 0.15 even at the trace bound of 36.
+regressor is ``L[d(m-k)]``. Its correlation has trace ``K * E[L^2]``, 5.0 for equiprobable symbols
+with the default table at ``K = 9``. On the model's test channel the largest stable step is
+``mu_w = 3`` at ``K`` = 7, 9 and 11 (``mu`` times the trace 0.63), and ``mu_w = 2`` diverges although
+it meets the bound above (runs/step_size.rst).
 
 For the table, ``mu = 2^-(mu_l + 16)`` and the regressor is ``S[i]``, whose mean square is at most
 ``(K * w_max / 2)^2`` for weights of magnitude ``w_max``. With ``w_max = 128`` (a quarter of the
-soft-value range, well above the distortion of the link) that is 331,776, and ``mu_l >= 3`` keeps
-``mu * lambda`` at 0.04 or less. The two loops share the error, so we keep each well inside the bound.
+soft-value range, well above the distortion of the link) that is 331,776, so the bound needs
+``mu_l >= 5`` (``mu * lambda`` 0.16). With the small weights of the test channel the table is stable
+even at ``mu_l = 0``.
 
-The defaults are ``mu_w = 8`` and ``mu_l = 6``. The reference model runs the adaptation cases at the
-defaults and at the largest steps that converge on the test channels (the figures and the runs that
-made them are in runs/), and the bench repeats the run at the largest stable step.
+The defaults are ``mu_w = 8`` and ``mu_l = 6``. The weights then converge within one sweep; the table,
+with a time constant of about 6,000 updates, takes about two sweeps on the test channel, and stays
+inside the bound for weights up to 128. Because the step shift rounds toward minus infinity, even a
+step of 31 moves an accumulator by one LSB on a negative gradient. The bench repeats the adaptation at
+the largest stable steps (``mu_w = 3``, ``mu_l = 0``) against the model.
 
 Clocks, resets and modes
 ------------------------
@@ -268,14 +275,17 @@ after edge ``F``):
 event                                 core edge
 ====================================  ===================================================
 synchronizer output asserted          ``E+2`` to ``F+2``
-AXI port closed (no handshake)        cfg_clk edges from ``E+4`` to ``F+7``
+AXI port closed (no handshake)        cfg_clk edges after ``E+4`` and before ``F+8``
 core logic reset (registers cleared)  edges ``E+8`` to ``F+3``
 first input cycle processed           presented in cycle ``F+3``
 AXI port open again                   cfg_clk edges from ``F+8``
 ====================================  ===================================================
 
-So the core reset reaches the AXI port four core cycles before the core logic and releases it four
-cycles after, and an access accepted before the port closed completes. A core reset alone clears the
+The AXI ready signals come from cfg_clk registers, to meet the 1,030 ps output budget, so the port is
+closed at the first cfg_clk edge at or after ``E+3`` and the last handshake can fall on ``E+3`` or
+``E+4``. Either way the core reset reaches the AXI port at least four core cycles before the core
+logic and releases it four cycles after, and every access accepted before the port closed completes
+before the core logic is reset. A core reset alone clears the
 datapath valid pipeline, returns the coefficients to their defaults, stops a sweep or capture and
 clears their status, and clears the parity counts. The configuration registers keep their values.
 
