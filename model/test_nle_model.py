@@ -1,0 +1,311 @@
+import sys
+from pathlib import Path
+
+import pytest
+
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+
+import make_cases
+import nle_model as nle
+
+SILENT = [0] * nle.SYMBOLS_PER_CYCLE
+
+
+def accumulators(weights, table=nle.RESET_TABLE):
+    return nle.Accumulators(tuple(weights), tuple(table))
+
+
+def snapshot(sample, estimate, estimate_errors=(), sample_errors=(), marked_rows=()):
+    """Rows of one repeated symbol, with parity errors planted on their parity bits."""
+    rows = []
+    for row in range(nle.ROW_COUNT):
+        rows.append(nle.make_row([sample] * 25, [estimate] * 25, gap=row in marked_rows))
+    for symbol in estimate_errors:
+        rows[symbol // 25] ^= 1 << (20 * (symbol % 25) + 19)
+    for symbol in sample_errors:
+        rows[symbol // 25] ^= 1 << (20 * (symbol % 25) + 18)
+    return rows
+
+
+def only_updating(*symbols):
+    return [m for m in range(nle.SWEEP_LENGTH) if m not in symbols]
+
+
+# SLICER
+
+def test_region_counts_unordered_thresholds():
+    assert nle.region(5, (10, 0, 3)) == 2
+    assert nle.region(10, (10, 0, 3)) == 3
+    assert nle.region(-1, (10, 0, 3)) == 0
+
+
+def test_region_counts_equal_thresholds():
+    assert nle.region(0, (0, 0, 0)) == 3
+    assert nle.region(-1, (0, 0, 0)) == 0
+    assert nle.region(7, (7, 7, -128)) == 3
+    assert nle.region(6, (7, 7, -128)) == 1
+
+
+def test_decisions_with_unordered_thresholds():
+    settings = nle.Settings(num_taps=7, decision_thresholds=(100, -100, 0))
+    estimates = [-200, -100, -1, 0, 99, 100, 511] + [0] * 18
+    outputs = nle.datapath([1], [SILENT], [estimates], nle.constant_products(
+        nle.products(nle.reset_accumulators(7))), settings)
+    assert outputs.decision[6][:7] == [0, 1, 1, 2, 2, 3, 3]
+
+
+# ARITHMETIC
+
+def test_soft_value_saturates_at_both_ends():
+    table = [[0, 0, 0, 300]] * 2
+    assert nle.soft_value(500, [3, 3], table) == 511
+    table = [[-300, 0, 0, 0]] * 2
+    assert nle.soft_value(-500, [0, 0], table) == -512
+    assert nle.soft_value(-500, [1, 1], table) == -500
+
+
+def test_product_saturates_at_both_ends():
+    largest = nle.products(accumulators([2047 << 8], (130816, 0, 0)))
+    assert largest[0][0] == 2047                                   # 2047 * 511 >>> 8 = 4086
+    smallest = nle.products(accumulators([-2048 << 8], (130816, 0, 0)))
+    assert smallest[0][0] == -2048                                 # -4088 before saturation
+
+
+def test_product_rounds_negative_values_down():
+    table = (-21760, 256, 21760)                                   # L = -85, 1, 85
+    row = nle.products(accumulators([-3 << 8], table))[0]
+    assert row[:3] == [0, -1, -1]                                  # 255, -3 and -255 over 256
+    row = nle.products(accumulators([5 << 8], table))[0]
+    assert row[:3] == [-2, 0, 1]                                   # -425, 5 and 425 over 256
+
+
+def test_product_of_level_three_is_the_weight():
+    weights = [-1, 255, -256, 0x7FFFF, -0x80000, 3 << 8, -(7 << 8)]
+    for row, weight in zip(nle.products(accumulators(weights)), weights):
+        assert row[3] == weight >> 8
+    assert nle.products(accumulators([-1]))[0][3] == -1
+
+
+@pytest.mark.parametrize("top", [True, False])
+def test_accumulators_saturate_at_both_ends(top):
+    settings = nle.Settings(num_taps=7, mu_w=0, mu_l=0)
+    high = (1 << 19) - 100
+    sign = 1 if top else -1
+
+    # products (2047, -2048, 3) or (-2048, 2047, 4) in region 0 leave y = -400 and e = -16
+    start = accumulators([high, -high, sign * (2 << 8), 0, 0, 0, 0], (sign * ((1 << 17) - 5), 0, 0))
+    estimate = -402 if top else -403
+    rows = snapshot(sample=-100, estimate=estimate, estimate_errors=only_updating(6))
+    result = nle.sweep(rows, settings, start)
+    assert result.error[6] == -16
+
+    after = result.trajectory[6]
+    if top:
+        assert after.weights[:2] == ((1 << 19) - 1, -high + 16 * 511)
+        assert after.table[0] == (1 << 17) - 1
+    else:
+        assert after.weights[:2] == (high - 16 * 512, -(1 << 19))
+        assert after.table[0] == -(1 << 17)
+
+
+# DATAPATH
+
+def test_latency_and_zero_outputs_when_not_valid():
+    settings = nle.Settings(num_taps=7)
+    estimates = [[10 * j - 120 for j in range(25)]] * 3
+    samples = [[0] * 25] * 3
+    outputs = nle.datapath([1, 0, 1], samples, estimates, nle.constant_products(
+        nle.products(nle.reset_accumulators(7))), settings)
+    assert outputs.valid == [0] * 6 + [1, 0, 1]
+    assert outputs.soft[6] == estimates[0]
+    assert outputs.soft[7] == [0] * 25
+    assert outputs.decision[7] == [0] * 25
+    assert all(value == 0 for cycle in range(6) for value in outputs.soft[cycle])
+
+
+def test_history_crosses_a_gap():
+    settings = nle.Settings(num_taps=11)
+    weights = [0] * 11
+    weights[10] = 1 << 8                                           # P[10] = (-1, -1, 0, 1)
+    product_table = nle.products(accumulators(weights))
+    samples = [
+        [-100] * 15 + [100] * 10,                                  # newest ten regions 3
+        [-100] * 25,                                               # not valid, must not count
+        [0] * 25,
+    ]
+    estimates = [[0] * 25] * 3
+    outputs = nle.datapath([1, 0, 1], samples, estimates, nle.constant_products(product_table), settings)
+    soft = outputs.soft[8]
+    assert soft[:10] == [1] * 10                                   # tap 10 reaches back to cycle 0
+    assert soft[10:] == [0] * 15                                   # region 2 of the cycle itself
+
+
+def test_history_starts_at_region_zero():
+    settings = nle.Settings(num_taps=7)
+    weights = [0] * 6 + [1 << 8]
+    product_table = nle.products(accumulators(weights))
+    outputs = nle.datapath([1], [[100] * 25], [[0] * 25], nle.constant_products(product_table), settings)
+    assert outputs.soft[6][:6] == [-1] * 6
+    assert outputs.soft[6][6] == 1
+
+
+def test_coefficient_write_reaches_outputs_seven_cycles_later():
+    settings = nle.Settings(num_taps=7)
+    cycles = 30
+    write = nle.CoefficientWrite(edge=10, kind="weight", index=0, value=5 << 8)
+    run = nle.run_lane([1] * cycles, [[100] * 25] * cycles, [[0] * 25] * cycles, settings, writes=[write])
+    assert run.outputs.soft[16] == [0] * 25
+    assert run.outputs.soft[17] == [5] * 25
+
+
+# SNAPSHOT
+
+def test_row_fields_and_parity():
+    samples = [-128, 127, -1, 0, 3] + [0] * 20
+    estimates = [-512, 511, -1, 0, 7] + [0] * 20
+    row = nle.make_row(samples, estimates, gap=True)
+    assert row >> 500 == 1
+    word = row & 0xFFFFF
+    assert word == 0x80 | 0x200 << 8 | 1 << 18 | 1 << 19
+    for j in range(5):
+        symbol = nle.read_symbol(row, j)
+        assert (symbol.sample, symbol.estimate) == (samples[j], estimates[j])
+        assert not symbol.sample_error and not symbol.estimate_error and symbol.gap
+    assert nle.read_symbol(row ^ 1 << 20 * 4, 4).sample_error
+    assert nle.read_symbol(row ^ 1 << 20 * 4 + 19, 4).estimate_error
+
+
+def test_capture_takes_valid_cycles_and_marks_gaps():
+    cycles = 140
+    valid = [1] * cycles
+    valid[5] = 0
+    valid[6] = 0
+    samples = [[cycle % 100] * 25 for cycle in range(cycles)]
+    estimates = [[cycle] * 25 for cycle in range(cycles)]
+    rows, row_cycles = nle.capture(valid, samples, estimates, capture_edge=3)
+    assert row_cycles[:5] == [2, 3, 4, 7, 8]
+    assert [row >> 500 for row in rows[:5]] == [0, 0, 0, 1, 0]
+    assert nle.read_symbol(rows[3], 24).estimate == 7
+    rows, row_cycles = nle.capture(valid, samples, estimates, capture_edge=1)
+    assert [row >> 500 for row in rows[:2]] == [1, 0]
+    with pytest.raises(ValueError):
+        nle.capture(valid[:100], samples, estimates, capture_edge=3)
+
+
+# ENGINE
+
+def test_first_update_by_hand():
+    settings = nle.Settings(num_taps=7, mu_w=8, mu_l=1)
+    start = accumulators([2 << 8, -3 << 8, 0, 0, 0, 0, 1 << 8])
+    samples = [-10] * 5 + [-100, 100] + [0] * 18                   # d(0..4) = 1, d(5) = 0, d(6) = 3
+    estimates = [0] * 6 + [130] + [0] * 18
+    rows = [nle.make_row(samples, estimates, gap=False)] * nle.ROW_COUNT
+    result = nle.sweep(rows, settings, start)
+
+    # y = 130 + w0 + P[1][0] + P[6][1] = 130 + 2 + 3 - 1, a = 2, e = 134 - 128
+    assert result.soft[6] == 134
+    assert result.error[6] == 6
+    assert result.first_update == 6
+
+    # S = (-3, 1, 0); e * L = (1536, -1536, -510 ...); e * S = (-18, 6, 0)
+    after = result.trajectory[6]
+    assert after.weights == (512 - 6, -768 + 6, 2, 2, 2, 2, 256 + 2)
+    assert after.table == (-65536 + 9, -21760 - 3, 21760)
+    assert result.trajectory[5] == start
+
+
+def test_error_sees_updates_up_to_eight_symbols_back():
+    settings = nle.Settings(num_taps=7, mu_w=0, mu_l=31)
+    rows = snapshot(sample=100, estimate=0, estimate_errors=only_updating(20))
+    result = nle.sweep(rows, settings, nle.reset_accumulators(7))
+
+    # e(20) = -128 moves every W by 128 * 256, so w = 128 and y saturates once it is seen
+    assert result.trajectory[20].weights == (32768,) * 7
+    assert result.soft[20:29] == [0] * 8 + [511]
+
+
+@pytest.mark.parametrize("distance, seen", [(2, False), (3, True)])
+def test_weight_sums_lag_two_updates(distance, seen):
+    settings = nle.Settings(num_taps=7, mu_w=0, mu_l=2)
+    first = 20
+    rows = snapshot(sample=-100, estimate=0, estimate_errors=only_updating(first, first + distance))
+    result = nle.sweep(rows, settings, nle.reset_accumulators(7))
+
+    # e = -128 at both; the second table update is e * S[0] with S[0] = 7 * -128 once seen
+    table_step = result.trajectory[first + distance].table[0] - result.trajectory[first].table[0]
+    assert table_step == (-((-128 * 7 * -128) >> 2) if seen else 0)
+
+
+@pytest.mark.parametrize("distance, seen", [(1, False), (2, True)])
+def test_table_in_gradient_lags_one_update(distance, seen):
+    settings = nle.Settings(num_taps=7, mu_w=0, mu_l=0)
+    first = 20
+    rows = snapshot(sample=-100, estimate=0, estimate_errors=only_updating(first, first + distance))
+    start = accumulators([1 << 8] * 7)
+    result = nle.sweep(rows, settings, start)
+
+    # y = 7 * -1, e = 121, S[0] = 7: A[0] moves by -847 to -66383, so L[0] goes from -256 to -260
+    assert result.trajectory[first].table[0] == -66383
+    weight_step = result.trajectory[first + distance].weights[0] - result.trajectory[first].weights[0]
+    assert weight_step == 121 * (260 if seen else 256)
+
+
+def test_skip_rules_and_counts():
+    settings = nle.Settings(num_taps=7)
+    rows = snapshot(sample=40, estimate=200, sample_errors=(100, 103, 2), estimate_errors=(200, 103),
+                    marked_rows=(3,))
+    result = nle.sweep(rows, settings, nle.reset_accumulators(7))
+    updated = result.updated
+
+    assert result.first_update == 9                                # the error at 2 skips 2 to 8
+    assert not any(updated[75:81]) and updated[81] and updated[74]
+    assert not any(updated[100:110]) and updated[99] and updated[110]
+    assert not updated[200] and updated[199] and updated[201]
+    assert result.sample_errors == 3
+    assert result.estimate_errors == 2
+    for m in range(1, nle.SWEEP_LENGTH):
+        if not updated[m]:
+            assert result.trajectory[m] == result.trajectory[m - 1]
+        else:
+            assert result.trajectory[m] != result.trajectory[m - 1]
+
+
+def test_sweep_reaches_lookups_ten_cycles_after_e0():
+    settings = nle.Settings(num_taps=9)
+    stream = make_cases.channel(5, [1] * 200)
+    rows, _ = nle.capture(stream.valid, stream.samples, stream.estimates, capture_edge=1)
+    sweep_edge = 40
+    quiet = nle.run_lane(stream.valid, stream.samples, stream.estimates, settings, rows=rows)
+    run = nle.run_lane(stream.valid, stream.samples, stream.estimates, settings, rows=rows,
+                       sweep_edge=sweep_edge)
+
+    # first update: symbol 8 in e0 at S + 10, first lookup at S + 20, on the ports at S + 24
+    first_output = sweep_edge + 2 + 8 + 10 - nle.LOOKUP_CYCLE + nle.LATENCY
+    assert run.outputs.soft[:first_output] == quiet.outputs.soft[:first_output]
+    assert run.outputs.soft[first_output] != quiet.outputs.soft[first_output]
+    assert run.timeline.during(sweep_edge + 3300) == run.sweep.trajectory[-1]
+
+
+# CASE FILES
+
+def test_case_files_are_up_to_date():
+    folders = sorted(make_cases.CASES.glob("k*"))
+    assert make_cases.CASES / "k9" in folders
+    for folder in folders:
+        taps = int(folder.name[1:])
+        expected = make_cases.file_texts(taps)
+        present = {path.name for path in folder.glob("*.mem")}
+        assert present == set(expected), f"{folder} holds other files"
+        for name, text in expected.items():
+            assert (folder / name).read_text() == text, f"{folder / name} is out of date"
+
+
+def test_case_config_words():
+    case = make_cases.adapt_parity(9)
+    words = make_cases.config_words(case)
+    assert words[0] == 9 and words[1] == 0x0608
+    assert words[2:5] == [0xC2, 0x02, 0x42]
+    assert words[26:29] == [7, 6, 15]
+    assert words[29:] == [0, 0, 0]
+    line = make_cases.trajectory_line(nle.reset_accumulators(9))
+    assert line == "05500" + "fab00" + "f0000" + "00000" * 11
