@@ -1,0 +1,123 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work began, in three parts: ordinary
+operation; limits, errors and mode changes; and the budgets. Each row gives the failing case that
+was shown, its severity, the fix now in the specification, and the test or run that covers it. Bench
+runs are named by their plusargs (``test=...``) as sign-off names them; flow runs are recorded in
+runs/.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 7 30 29
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - With ``K = 9``, all weights zero and symbols 8 and 9 usable, the textbook equations make
+       ``e(9)`` use the weights after update 8, but the pipelined engine forms ``y(9)`` seven cycles
+       before update 8 reaches any lookup, so a model written from the equations diverges in the
+       first sweep.
+     - serious
+     - The engine is a delayed LMS. The specification states which updates each term sees (``y``
+       and ``e`` up to ``m-8``, ``S`` two behind, ``L`` one behind), the model follows the same
+       schedule, and the step-size bound is derived at ``D = 7``.
+     - ``test=adapt`` against the model's trajectory, coefficient by coefficient, with
+       ``FIGURE update_latency_cycles``; ``test=adapt_max_step`` at the largest stable step
+       (runs/step_size.rst).
+   * - R2
+     - Symbols on ``ffe_*`` in cycle 0 passed seven register ranks and appeared in cycle 7, over
+       the bound of 6.
+     - serious
+     - Six ranks; the decision is formed on the way east and captured with the soft value in the
+       output registers.
+     - ``FIGURE latency_cycles`` from every run that carries data, against the goals
+       ``bench_max_latency_cycles`` at most 6 with no spread.
+   * - R3
+     - ``rst_n`` falls while a weight write is pending; the core logic was reset before the AXI
+       ready registers fell, so the write was accepted into logic in reset and its response could
+       be lost. Gating ready by the core reset directly missed the 1,030 ps output budget by
+       117 ps.
+     - serious
+     - The synchronized core reset closes the AXI port four core cycles before it reaches the core
+       logic and opens it four cycles after the core logic is released.
+     - ``test=core_reset``: accesses pending in every phase, nothing accepted while closed, and an
+       access in the first open cycle.
+   * - R4
+     - The gate at the root samples its enable about 40 ps after the clock pin, while the
+       ``cfg_clk_en`` budget counts from the mean arrival of about 300 ps, so the slack was
+       ``384 - 1.05 x latency`` ps, negative above 365 ps of insertion delay.
+     - serious
+     - A port register at the south edge samples ``cfg_clk_en`` and drives the gate's enable,
+       and the clock generator leads the fabric's edge by one cycle.
+     - Placed timing of the enable path at the slow corner (runs/); ``test=axi`` checks the AXI
+       phase against ``cfg_clk_en``.
+   * - R5
+     - Thresholds at -1, +1 and +3 slice a +1 symbol at +0.9 as 1, and after every configuration
+       reset the decision-directed error pulled the wrong way; the error's target levels had no
+       register.
+     - minor
+     - Threshold defaults at the midpoints, and LEVEL0 to LEVEL3 at the nominal levels.
+     - ``test=cfg_reset`` checks decisions on noisy symbols after the reset.
+   * - R6
+     - Only a capture wrote the macros and it computes parity itself, so the skip-and-count
+       logic could not be reached from the ports.
+     - minor
+     - The WINDOW registers are writable in masked 32-bit words while no capture or sweep runs.
+     - ``test=adapt_parity`` plants sample and estimate parity errors and checks the skipped
+       updates and the counts.
+   * - R7
+     - A symbol with a flipped sample bit was skipped, but its region still fed the lookups of
+       the next ``K-1`` updates.
+     - minor
+     - A sample parity error skips the updates of ``m`` to ``m+K-1``; an estimate parity error
+       skips ``m`` alone.
+     - ``test=adapt_parity``.
+   * - R8
+     - With ``ffe_valid`` low once every 100 cycles, the restart rule never let a capture end, and
+       a waiting sweep never started.
+     - minor
+     - A capture stores the next 128 valid cycles and marks a row that follows a gap; the engine
+       refills its history after a marked row.
+     - ``test=snapshot`` (capture with gaps); ``test=adapt`` (a marked row in the case).
+   * - R9
+     - After a reset and a weight write, symbol 0's tap-1 term used the region of a symbol never
+       loaded, so gate simulation from random starts disagreed.
+     - minor
+     - A core reset clears the history to region 0, and the history moves only on valid cycles.
+     - ``test=core_reset``; gate simulation from random starts in sign-off.
+   * - R10
+     - The list removes the HB delay cells, the macro inputs need 50 ps of hold and scan needs
+       hold repair, so 6,000 buffers was about 2,000 short.
+     - minor
+     - 8,000 buffers budgeted, and ``NUM_TAPS`` set from a trial through placement and hold
+       repair.
+     - Cell counts at the first placement (runs/).
+   * - R11
+     - FILLERxp5 matches the fractional-drive rule, but physical-only cells stay allowed.
+     - minor
+     - The rule applies to logic cells only.
+     - The cell-list check on the routed database with fill.
+   * - R12
+     - Free-running macro clocks cost 1.345 pJ on each edge of both clocks, 7.2 mW a macro with
+       the 1.5 mW that sign-off adds; a macro without an M9 strap would drop about 16 mV of the
+       21 mV allowed.
+     - minor
+     - The wrapper gates each macro's read and write clocks by their enables, and an M9 strap
+       runs over every macro.
+     - Sign-off's power and ir checks.
+   * - R13
+     - The kit's model of the macro is single-port and ORs each write into the old word, so a
+       second capture stored old OR new.
+     - minor
+     - The project's own 1R1W model with the LEF's pins.
+     - ``test=snapshot`` (two captures over the same rows).
+   * - R14
+     - Utilization had two bases, the plan's without the keep-out and sign-off's with it and the
+       taps, about 1.6 points apart.
+     - minor
+     - The specification defines the figure once, and the floorplan check reports it.
+     - The floorplan check in CI.
