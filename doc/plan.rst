@@ -281,7 +281,8 @@ first input cycle processed           presented in cycle ``F+3``
 AXI port open again                   cfg_clk edges from ``F+8``
 ====================================  ===================================================
 
-The AXI ready signals come from cfg_clk registers, to meet the 1,030 ps output budget, so the port is
+A reset request too short to reach ``E+8`` before ``F+3`` still holds the core logic in reset for one
+cycle, at edge ``E+8``. The AXI ready signals come from cfg_clk registers, to meet the 1,030 ps output budget, so the port is
 closed at the first cfg_clk edge at or after ``E+3`` and the last handshake can fall on ``E+3`` or
 ``E+4``. Either way the core reset reaches the AXI port at least four core cycles before the core
 logic and releases it four cycles after, and every access accepted before the port closed completes
