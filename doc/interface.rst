@@ -69,8 +69,8 @@ decided and performed at edge ``X+1``, where ``bvalid`` rises with its response.
 outstanding at a time. Bytes whose ``wstrb`` bit is low keep their old value.
 
 Reads. ``arready`` is high while the port is open and no read is outstanding. With the handshake at
-edge ``R``, the read is decided at ``R+1``. ``rvalid`` rises at ``R+2`` for registers and coefficients
-and at ``R+3`` for the snapshot window, and stays high until ``rready`` takes it. The data includes
+edge ``R``, the read is decided at ``R+1``. ``rvalid`` rises at ``R+2`` for registers, coefficients and
+refused accesses, and at ``R+3`` for a snapshot window read that is answered OKAY, and stays high until ``rready`` takes it. The data includes
 every write issued at or before edge ``R`` and none issued after it, so a read and a write of the same
 register in one cycle complete write first. The engine's own reads of the snapshot take priority on
 the macros' read port; a window read then waits one core cycle inside, which does not move ``rvalid``.

@@ -1,0 +1,33 @@
+include = "signoff/nle.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/synth/nle.synth.v"
+def = "build/pnr/final.def"
+gds = "build/pnr/final.gds"
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["model/fakeregfile_128x64.v"]
+
+[[mode]]
+name = "func"
+sdc = ["constraints/nle_clocks.sdc", "constraints/nle_func.sdc", "constraints/nle_ports.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/nle_shift.sdc"]
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["rst_n", "cfg_rst_n"]
+reason = "asynchronous reset pins, each sampled by a two-stage synchronizer in its own domain"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched by location after placement; the RTL ties scan_out low"
+
+[power]
+workload = "test=workload"

@@ -1,0 +1,308 @@
+  // SWEEP STATE
+  // A sweep starts at core edge S, known exactly from the command or, for a sweep that waited
+  // on a capture, to lie between sweep_start_low and sweep_start_high.
+  localparam int SWEEP_IDLE = 0;
+  localparam int SWEEP_WAITING = 1;   // pending behind a capture that has not ended
+  localparam int SWEEP_STARTED = 2;
+  int sweep_state = SWEEP_IDLE;
+  int sweep_start_low = FAR;
+  int sweep_start_high = FAR;
+  int sweep_scheduled = FAR;
+  bit sweep_done_flag = 0;
+  bit sweep_done_bit = 0;      // SWEEP_DONE of the last sweep, until the next one starts
+  bit sweep_done_before = 0;
+  bit probe_pending_sweep = 0;   // locate the start of the next pending sweep at the ports
+  int parity_previous_sample = 0;
+  int parity_previous_estimate = 0;
+
+  // TRAJECTORY
+  // trajectory_*[m] is the accumulator set after the update of symbol m, written at edge T(m)+7.
+  int trajectory_weight [SWEEP_SYMBOLS][MAX_TAPS];
+  int trajectory_table [SWEEP_SYMBOLS][3];
+  int trajectory_sample_prefix [SWEEP_SYMBOLS];
+  int trajectory_estimate_prefix [SWEEP_SYMBOLS];
+  int start_weight [MAX_TAPS];
+  int start_table [3];
+  bit trajectory_known = 0;
+  int trajectory_first_update = -1;
+  int trajectory_first_change = -1;
+  int trajectory_updates_count = 0;
+
+  function automatic int weight_after(int m, int k);
+    return (m < 0) ? start_weight[k] : trajectory_weight[m][k];
+  endfunction
+
+  function automatic int table_after(int m, int i);
+    return (m < 0) ? start_table[i] : trajectory_table[m][i];
+  endfunction
+
+  function automatic bit products_differ(int m);
+    for (int k = 0; k < num_taps; k++) begin
+      for (int i = 0; i < 4; i++) begin
+        if (product(weight_after(m, k), table_after(m, i), i) != product(weight_after(m - 1, k), table_after(m - 1, i), i)) return 1;
+      end
+    end
+    return 0;
+  endfunction
+
+  function automatic void compute_trajectory();
+    int region [SWEEP_SYMBOLS];
+    int last_sample_error;
+    int sample_count;
+    int estimate_count;
+    int sample_threshold [3];
+    int decision_threshold [3];
+    int level [4];
+    trajectory_known = 1;
+    foreach (snapshot_known[r]) if (snapshot_known[r] != 16'hFFFF) trajectory_known = 0;
+    for (int i = 0; i < 3; i++) begin
+      sample_threshold[i] = cfg_value[CFG_SAMPLE + i];
+      decision_threshold[i] = cfg_value[CFG_DECISION + i];
+    end
+    for (int i = 0; i < 4; i++) level[i] = cfg_value[CFG_LEVEL + i];
+    last_sample_error = -FAR;
+    sample_count = 0;
+    estimate_count = 0;
+    trajectory_first_update = -1;
+    trajectory_first_change = -1;
+    trajectory_updates_count = 0;
+    for (int m = 0; m < SWEEP_SYMBOLS; m++) begin
+      logic [511:0] row;
+      int j;
+      int sample;
+      int estimate;
+      bit sample_error;
+      bit estimate_error;
+      bit updates;
+      row = snapshot_rows[m / SYMBOLS];
+      j = m % SYMBOLS;
+      sample = sign_extend(int'(row[20*j +: 8]), 8);
+      estimate = sign_extend(int'(row[20*j + 8 +: 10]), 10);
+      sample_error = parity8(sample) != row[20*j + 18];
+      estimate_error = parity10(estimate) != row[20*j + 19];
+      region[m] = count_at_or_below(sample, sample_threshold[0], sample_threshold[1], sample_threshold[2]);
+      if (sample_error) begin
+        last_sample_error = m;
+        if (sample_count < 65535) sample_count++;
+      end
+      if (estimate_error && estimate_count < 65535) estimate_count++;
+      trajectory_sample_prefix[m] = sample_count;
+      trajectory_estimate_prefix[m] = estimate_count;
+
+      // skip rules
+      updates = 1;
+      if (m < num_taps - 1) updates = 0;
+      if (row[500] && j < num_taps - 1) updates = 0;
+      if (last_sample_error >= m - num_taps + 1) updates = 0;
+      if (estimate_error) updates = 0;
+
+      for (int k = 0; k < MAX_TAPS; k++) trajectory_weight[m][k] = weight_after(m - 1, k);
+      for (int i = 0; i < 3; i++) trajectory_table[m][i] = table_after(m - 1, i);
+      if (updates) begin
+        int sum;
+        int soft_level;
+        int decision;
+        int error;
+        int weight_sum [3];
+        sum = estimate;
+
+        // soft value with the updates up to m-8
+        for (int k = 0; k < num_taps; k++) begin
+          sum += product(weight_after(m - 8, k), table_after(m - 8, region[m - k]), region[m - k]);
+        end
+        soft_level = saturate(sum, 10);
+        decision = count_at_or_below(soft_level, decision_threshold[0], decision_threshold[1], decision_threshold[2]);
+        error = soft_level - level[decision];
+
+        // weight sums with the updates up to m-3
+        weight_sum = '{0, 0, 0};
+        for (int k = 0; k < num_taps; k++) begin
+          if (region[m - k] < 3) weight_sum[region[m - k]] += weight_after(m - 3, k) >>> 8;
+        end
+
+        // weight gradients with the table up to m-2, accumulate on the update of m-1
+        for (int k = 0; k < num_taps; k++) begin
+          int entry;
+          entry = (region[m - k] == 3) ? 256 : (table_after(m - 2, region[m - k]) >>> 8);
+          trajectory_weight[m][k] = saturate(weight_after(m - 1, k) - ((error * entry) >>> mu_w()), 20);
+        end
+        for (int i = 0; i < 3; i++) begin
+          trajectory_table[m][i] = saturate(table_after(m - 1, i) - ((error * weight_sum[i]) >>> mu_l()), 18);
+        end
+        if (trajectory_first_update < 0) trajectory_first_update = m;
+        trajectory_updates_count++;
+      end
+      if (trajectory_first_change < 0 && products_differ(m)) trajectory_first_change = m;
+    end
+  endfunction
+
+  // SWEEP CONTROL
+  function automatic void sweep_begin(int low, int high);
+    for (int k = 0; k < MAX_TAPS; k++) start_weight[k] = weight_now[k];
+    for (int i = 0; i < 3; i++) start_table[i] = table_now[i];
+    compute_trajectory();
+    sweep_state = SWEEP_STARTED;
+    sweep_start_low = low;
+    sweep_start_high = high;
+    sweep_scheduled = FAR;
+    sweep_done_flag = 0;
+    sweep_done_before = sweep_done_bit;
+    sweep_done_bit = 0;
+  endfunction
+
+  // A sweep command that found nothing busy
+  function automatic void sweep_command(int decision_edge);
+    parity_previous_sample = parity_count_at(decision_edge, 0);
+    parity_previous_estimate = parity_count_at(decision_edge, 1);
+    sweep_scheduled = decision_edge + 1;
+    sweep_state = SWEEP_WAITING;
+  endfunction
+
+  // A pending sweep starts at most two cycles after the capture ends, itself within four
+  function automatic void sweep_capture_ended(int last_input);
+    if (sweep_state != SWEEP_WAITING || sweep_scheduled != FAR) return;
+    parity_previous_sample = parity_count_at(last_input, 0);
+    parity_previous_estimate = parity_count_at(last_input, 1);
+    sweep_begin(last_input + 1, last_input + 6);
+    if (probe_pending_sweep && trajectory_first_change >= 0) begin
+      probe_arm(sweep_start_low + 2 + trajectory_first_change, trajectory_first_change);
+      probe_start_range = sweep_start_high - sweep_start_low;
+      probe_pending_sweep = 0;
+    end
+  endfunction
+
+  function automatic void sweep_stop();
+    sweep_state = SWEEP_IDLE;
+    sweep_done_bit = 0;
+    sweep_scheduled = FAR;
+    sweep_done_flag = 0;
+    parity_previous_sample = 0;
+    parity_previous_estimate = 0;
+    trajectory_known = 0;
+    sweep_start_low = FAR;
+    sweep_start_high = FAR;
+  endfunction
+
+  function automatic int clip_index(int value);
+    if (value < -1) return -1;
+    if (value > SWEEP_SYMBOLS - 1) return SWEEP_SYMBOLS - 1;
+    return value;
+  endfunction
+
+  // Coefficients during cycle now while a sweep has a trajectory
+  function automatic void sweep_step(int now);
+    int newest;
+    int oldest;
+    if (sweep_state == SWEEP_WAITING && now == sweep_scheduled) sweep_begin(now, now);
+    if (sweep_state != SWEEP_STARTED || sweep_done_flag) return;
+    newest = clip_index(now - sweep_start_low - 9);
+    oldest = clip_index(now - sweep_start_high - 9);
+    if (newest < 0 || newest < trajectory_first_update) return;
+    if (!trajectory_known || oldest != newest) begin
+      coef_unknown_now = 1;
+    end else begin
+      for (int k = 0; k < MAX_TAPS; k++) weight_now[k] = trajectory_weight[newest][k];
+      for (int i = 0; i < 3; i++) table_now[i] = trajectory_table[newest][i];
+      coef_unknown_now = 0;
+    end
+    if (oldest == SWEEP_SYMBOLS - 1) begin
+      sweep_done_flag = 1;
+      sweep_done_bit = 1;
+      if (!trajectory_known) coef_unknown_now = 1;
+    end
+  endfunction
+
+  // sweep busy or pending: 0 no, 1 yes, 2 either
+  function automatic int sweep_busy_state(int edge_number);
+    if (sweep_state == SWEEP_WAITING) return 1;
+    if (sweep_state != SWEEP_STARTED) return 0;
+    if (edge_number < sweep_start_low + SWEEP_CYCLES) return 1;
+    if (edge_number < sweep_start_high + SWEEP_CYCLES) return 2;
+    return 0;
+  endfunction
+
+  // PARITY COUNTS
+  // Counted near step e0 of each symbol; reads accept any count from a few cycles around.
+  function automatic int parity_count_for(int cycle_number, int start, bit estimate);
+    int index;
+    if (sweep_state != SWEEP_STARTED || cycle_number < start) begin
+      return estimate ? parity_previous_estimate : parity_previous_sample;
+    end
+    index = cycle_number - start - 3;
+    if (index < 0) return 0;
+    if (index > SWEEP_SYMBOLS - 1) index = SWEEP_SYMBOLS - 1;
+    return estimate ? trajectory_estimate_prefix[index] : trajectory_sample_prefix[index];
+  endfunction
+
+  function automatic int parity_count_at(int cycle_number, bit estimate);
+    return parity_count_for(cycle_number, sweep_start_high, estimate);
+  endfunction
+
+  function automatic bit parity_plausible(int read_edge, int value, bit estimate);
+    for (int t = read_edge - 4; t <= read_edge + 8; t++) begin
+      for (int start = sweep_start_low; start <= sweep_start_high && start < FAR; start++) begin
+        if (parity_count_for(t, start, estimate) == value) return 1;
+      end
+      if (sweep_state != SWEEP_STARTED && parity_count_for(t, FAR, estimate) == value) return 1;
+    end
+    return 0;
+  endfunction
+
+  // STATUS
+  function automatic void status_step(int now);
+    int status;
+    bit unsure;
+    int capture;
+    status = 0;
+    unsure = 0;
+    capture = capture_busy_state(now);
+    if (capture == 1) status |= 1 << STATUS_CAPTURE_BUSY;
+    if (capture == 2) unsure = 1;
+    if (capture_done_flag && capture == 0) status |= 1 << STATUS_CAPTURE_DONE;
+    if (sweep_state == SWEEP_WAITING) begin
+      if (sweep_scheduled == FAR) status |= 1 << STATUS_SWEEP_PENDING;
+      if (sweep_done_bit) status |= 1 << STATUS_SWEEP_DONE;
+    end
+    if (sweep_state == SWEEP_STARTED) begin
+      if (now < sweep_start_low) begin
+        if (sweep_start_low != sweep_start_high) status |= 1 << STATUS_SWEEP_PENDING;
+        if (sweep_done_before) status |= 1 << STATUS_SWEEP_DONE;
+      end else if (now <= sweep_start_high && sweep_start_low != sweep_start_high) begin
+        unsure = 1;
+      end
+      if (now >= sweep_start_high && now < sweep_start_low + SWEEP_CYCLES) status |= 1 << STATUS_SWEEP_BUSY;
+      if (now >= sweep_start_low + SWEEP_CYCLES && now < sweep_start_high + SWEEP_CYCLES) unsure = 1;
+      if (now >= sweep_start_high + SWEEP_CYCLES) status |= 1 << STATUS_SWEEP_DONE;
+    end
+    ring_status[slot(now)] = status;
+    ring_status_unsure[slot(now)] = unsure;
+  endfunction
+
+  // MODEL STEP
+  function automatic void model_step(int now);
+    int s;
+    s = slot(now);
+    if (ring_cfg_index[s] >= 0 && cfg_reset_edge(ring_cfg_index[s])) cfg_defaults(now);
+    if (core_logic_in_reset(now)) begin
+      coef_defaults();
+      coef_write_edge.delete();
+      coef_write_index.delete();
+      coef_write_value.delete();
+      capture_stop(core_reset_low[core_reset_low.size() - 1]);
+      capture_done_flag = 0;
+      sweep_stop();
+    end else begin
+      apply_coef_writes(now);
+      sweep_step(now);
+      capture_step(now);
+    end
+    for (int k = 0; k < MAX_TAPS; k++) ring_weight[s][k] = weight_now[k];
+    for (int i = 0; i < 3; i++) ring_table[s][i] = table_now[i];
+    ring_coef_unknown[s] = coef_unknown_now;
+    for (int i = 0; i < 3; i++) begin
+      ring_sample_threshold[s][i] = cfg_value[CFG_SAMPLE + i];
+      ring_decision_threshold[s][i] = cfg_value[CFG_DECISION + i];
+    end
+    status_step(now);
+    evaluate_reads(now);
+  endfunction
