@@ -1,0 +1,87 @@
+# FOUR-STATE AND SCAN SHIFT SIMULATIONS
+# Included after tools.mk and flow/flow.mk, whose variables name the RTL, the netlists and the chain file.
+CHECKS_DIR ?= $(BUILD)/checks
+CHECKS_SEED ?= 1
+CELL_MODEL_DIR ?= $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+MACRO_MODEL ?= model/$(MACRO).v
+XCHECK_NETLIST ?= $(SYNTH_NETLIST)
+SCAN_NETLIST ?= $(PLACED_NETLIST)
+SCAN_CHAINS ?= $(PNR_DIR)/scan_chains.csv
+
+CHECKS_SIM = $(SIM) sim --seed $(CHECKS_SEED) --threads $(TOOL_THREADS) --build-threads $(TOOL_THREADS)
+CELL_PRIMITIVES = $(CELL_MODEL_DIR)/asap7sc7p5t_INVBUF_RVT_TT_201020.v
+CELL_SEQUENTIAL = $(CELL_MODEL_DIR)/asap7sc7p5t_SEQ_RVT_TT_220101.v
+CELL_MODELS = $(CELL_PRIMITIVES) $(CELL_SEQUENTIAL) $(CELL_MODEL_DIR)/empty.v \
+    $(addprefix $(CELL_MODEL_DIR)/asap7sc7p5t_,SIMPLE_RVT_TT_201020.v AO_RVT_TT_201020.v OA_RVT_TT_201020.v)
+THRESHOLD_MODELS = $(CHECKS_DIR)/cells_L.v $(CHECKS_DIR)/cells_SL.v
+
+# The kit models its RVT cells only. LVT and SLVT cells have the same functions, so run-time copies give
+# the models their names, and the primitives they share stay in the RVT file alone.
+$(THRESHOLD_MODELS) &: $(CELL_MODELS)
+	@mkdir -p $(CHECKS_DIR)
+	for threshold in L SL; do \
+	    sed -e '/^primitive/,/^endprimitive/d' -e "s/_ASAP7_75t_R\b/_ASAP7_75t_$$threshold/g" $(CELL_MODELS) \
+	        > $(CHECKS_DIR)/cells_$$threshold.v || exit 1; \
+	done
+
+# Runs one bench and passes only on exit code 0 with the bench's own PASS line.
+# $(1) file list, $(2) top, $(3) log, $(4) more options
+define checks_run
+$(CHECKS_SIM) -f $(1) --top $(2) $(4) > $(3) 2>&1; status=$$?; \
+grep -E '^(xcheck|scan): |^[0-9]+ passed' $(3) | tail -24; \
+if [ $$status -ne 0 ] || ! grep -qE '^(xcheck: PASS|scan: SHIFT PASS)$$' $(3); then \
+    echo "$(2): FAIL (exit $$status), log $(3)"; exit 1; \
+fi
+endef
+
+.PHONY: xcheck xcheck-netlist xcheck-fault scan-shift scan-shift-fault
+
+# FOUR-STATE RESET CHECK
+xcheck:
+	@mkdir -p $(CHECKS_DIR)
+	@printf '%s\n' "-v $(CELL_PRIMITIVES)" "-v $(CELL_SEQUENTIAL)" $(MACRO_MODEL) $(RTL_FILES) \
+	    tb/nle_xcheck_tb.sv > $(CHECKS_DIR)/xcheck_rtl.f
+	@$(call checks_run,$(CHECKS_DIR)/xcheck_rtl.f,nle_xcheck_tb,$(CHECKS_DIR)/xcheck_rtl.log)
+
+xcheck-netlist: $(XCHECK_NETLIST) $(THRESHOLD_MODELS)
+	@printf '%s\n' $(CELL_MODELS) $(THRESHOLD_MODELS) $(MACRO_MODEL) $(XCHECK_NETLIST) \
+	    tb/nle_xcheck_tb.sv > $(CHECKS_DIR)/xcheck_netlist.f
+	@$(call checks_run,$(CHECKS_DIR)/xcheck_netlist.f,nle_xcheck_tb,$(CHECKS_DIR)/xcheck_netlist.log,-nospecify)
+
+# The check must fail on a copy of the RTL with one reset removed.
+XCHECK_FAULT ?= tests/cases/xcheck/bvalid_reset_removed.patch
+
+xcheck-fault:
+	@rm -rf $(CHECKS_DIR)/fault && mkdir -p $(CHECKS_DIR)/fault
+	@cp --parents $(RTL_FILES) $(CHECKS_DIR)/fault/
+	patch -p1 -d $(CHECKS_DIR)/fault < $(XCHECK_FAULT)
+	@printf '%s\n' "-v $(CELL_PRIMITIVES)" "-v $(CELL_SEQUENTIAL)" $(MACRO_MODEL) \
+	    $(addprefix $(CHECKS_DIR)/fault/,$(RTL_FILES)) tb/nle_xcheck_tb.sv > $(CHECKS_DIR)/xcheck_fault.f
+	@if ( $(call checks_run,$(CHECKS_DIR)/xcheck_fault.f,nle_xcheck_tb,$(CHECKS_DIR)/xcheck_fault.log) ); then \
+	    echo "xcheck-fault: the check passed the faulty RTL"; exit 1; \
+	fi
+	@grep -q '^xcheck: cycle .* unknown' $(CHECKS_DIR)/xcheck_fault.log \
+	    || { echo "xcheck-fault: the check failed without naming an unknown output"; exit 1; }
+	@echo "xcheck-fault: the check failed on the faulty RTL, as it must"
+
+# SCAN SHIFT
+# The chain table is written on every run, because the chain file may be given from another layout.
+scan-shift: $(SCAN_NETLIST) $(SCAN_CHAINS) $(THRESHOLD_MODELS)
+	$(PYTHON) scripts/scan_vectors.py --chains $(SCAN_CHAINS) --out $(CHECKS_DIR)/scan_chains.mem
+	@printf '%s\n' $(CELL_MODELS) $(THRESHOLD_MODELS) $(MACRO_MODEL) $(SCAN_NETLIST) \
+	    tb/nle_scan_tb.sv > $(CHECKS_DIR)/scan.f
+	@$(call checks_run,$(CHECKS_DIR)/scan.f,nle_scan_tb,$(CHECKS_DIR)/scan.log,-nospecify +chains=$(CHECKS_DIR)/scan_chains.mem)
+
+# The bench must fail when the chain table drops the last flop of chain 5.
+scan-shift-fault: $(SCAN_NETLIST) $(SCAN_CHAINS) $(THRESHOLD_MODELS)
+	awk -F, 'NR == FNR { if ($$1 == "5") last = FNR; next } FNR != last' $(SCAN_CHAINS) $(SCAN_CHAINS) \
+	    > $(CHECKS_DIR)/scan_chains_fault.csv
+	$(PYTHON) scripts/scan_vectors.py --chains $(CHECKS_DIR)/scan_chains_fault.csv --out $(CHECKS_DIR)/scan_chains_fault.mem
+	@printf '%s\n' $(CELL_MODELS) $(THRESHOLD_MODELS) $(MACRO_MODEL) $(SCAN_NETLIST) \
+	    tb/nle_scan_tb.sv > $(CHECKS_DIR)/scan_fault.f
+	@if ( $(call checks_run,$(CHECKS_DIR)/scan_fault.f,nle_scan_tb,$(CHECKS_DIR)/scan_fault.log,-nospecify +chains=$(CHECKS_DIR)/scan_chains_fault.mem) ); then \
+	    echo "scan-shift-fault: the bench passed a chain table with a flop missing"; exit 1; \
+	fi
+	@grep -qE '^scan: chain  5 .* [1-9][0-9]* wrong$$' $(CHECKS_DIR)/scan_fault.log \
+	    || { echo "scan-shift-fault: the bench failed elsewhere than chain 5"; exit 1; }
+	@echo "scan-shift-fault: the bench failed on the faulty chain table, as it must"

@@ -1,0 +1,87 @@
+# TOOLS
+TOOL_THREADS := 8
+SYNTH := gatesyn
+PNR := laypnr -exit -no_splash -threads $(TOOL_THREADS)
+SIM := poppy
+EQUIV := eqcheck
+
+# DESIGN
+PYTHON ?= python3
+FLOW_HOME ?= /opt/orfs/flow
+SIGNOFF_HOME ?= /opt/signoff
+DESIGN_JSON ?= design.json
+design_list = $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('$(DESIGN_JSON)')).get('$(1)') or []))" 2>/dev/null)
+RTL_TOP ?= nle
+RTL_FILES ?= $(call design_list,files)
+RTL_INCLUDES ?= $(call design_list,inc)
+
+# LIBRARIES
+BUILD ?= build
+LIB_DIR ?= $(BUILD)/lib
+CELL_LIST ?= $(LIB_DIR)/cells.txt
+CELL_CLASSES ?= $(LIB_DIR)/cell_classes.tsv
+DONT_USE_LIST ?= $(LIB_DIR)/dont_use.txt
+SLOW_LIBERTY_LIST ?= $(LIB_DIR)/liberty_SS.txt
+LEF_LIST ?= $(LIB_DIR)/lef.txt
+MACRO ?= fakeregfile_128x64
+MACRO_LIBERTY ?= $(FLOW_HOME)/platforms/asap7/lib/NLDM/$(MACRO).lib
+
+# CONSTRAINTS
+FUNC_SDC ?= constraints/nle_clocks.sdc constraints/nle_func.sdc constraints/nle_ports.sdc
+FLOW_SDC ?= constraints/nle_clocks.sdc constraints/nle_ports.sdc
+
+# SYNTHESIS
+SYNTH_DIR ?= $(BUILD)/synth
+SYNTH_NETLIST ?= $(SYNTH_DIR)/nle.synth.v
+SYNTH_SDC ?= $(SYNTH_DIR)/nle.sdc
+
+# The sources are copied first, so that the netlist and the reference for the equivalence check are built
+# from one text while the RTL is being edited.
+$(SYNTH_NETLIST): tools/synth.tcl $(RTL_FILES) $(FUNC_SDC) $(FLOW_SDC) $(CELL_LIST)
+	@test -n "$(strip $(RTL_FILES))" || { echo "synthesis: $(DESIGN_JSON) names no RTL files"; exit 1; }
+	rm -rf $(SYNTH_DIR)/stages $(SYNTH_DIR)/source $(SYNTH_NETLIST)
+	mkdir -p $(SYNTH_DIR)/source
+	cp -r --parents $(RTL_FILES) $(RTL_INCLUDES) $(SYNTH_DIR)/source/
+	$(SYNTH) tools/synth.tcl -top $(RTL_TOP) -files "$(addprefix $(SYNTH_DIR)/source/,$(RTL_FILES))" \
+	    -include "$(addprefix $(SYNTH_DIR)/source/,$(RTL_INCLUDES))" \
+	    -liberty $(SLOW_LIBERTY_LIST) -macro_liberty $(MACRO_LIBERTY) -lef $(LEF_LIST) \
+	    -dont_use $(DONT_USE_LIST) -sdc "$(FUNC_SDC)" -sdc_dir $(SIGNOFF_HOME) -out $(SYNTH_DIR) \
+	    -threads $(TOOL_THREADS) > $(SYNTH_DIR)/synth.log 2>&1 \
+	    || { tail -30 $(SYNTH_DIR)/synth.log; exit 1; }
+	@grep -E "^(ERROR|Warning)|FLOW-04[0-2]|PROOF-001" $(SYNTH_DIR)/synth.log | sort -u || true
+	cat $(FLOW_SDC) > $(SYNTH_SDC)
+
+.PHONY: synth
+synth: $(SYNTH_NETLIST)
+
+# EQUIVALENCE
+# eqcheck refuses paths through a link, such as build/, and inputs in its own folder, so each job runs in
+# the real folder with its inputs one level below. Only exit 0 is a pass.
+PLACED_NETLIST ?= $(BUILD)/pnr/nle.placed.v
+SCAN_OUTPUTS ?= scan_out
+
+define equiv_job
+sed -e "s|@LIBERTY@|$$(sed -e "s/.*/'&'/" $(SLOW_LIBERTY_LIST) | paste -sd, -), '$(MACRO_LIBERTY)'|" \
+    -e "s|@IGNORED@|$$(awk -F'\t' '$$3 == "physical" { printf "%s'\''%s'\''", separator, $$1; separator = ", " }' $(CELL_CLASSES))|" \
+    $(1) > $(2)
+endef
+
+.PHONY: equiv equiv-placed
+equiv: $(SYNTH_NETLIST)
+	folder=$$(realpath -m $(SYNTH_DIR))/equiv && rm -rf $$folder && mkdir -p $$folder/in \
+	&& cp -r $(SYNTH_DIR)/reference.v $(SYNTH_DIR)/reference.v.boxes $(SYNTH_NETLIST) $(SYNTH_DIR)/stages $$folder/in/ \
+	&& $(call equiv_job,tools/eqcheck/synth.yaml,$$folder/job.yaml) \
+	&& cd $$folder && $(EQUIV) --config job.yaml > equiv.out 2>&1; status=$$?; \
+	tail -1 $$folder/equiv.out; exit $$status
+
+equiv-placed: $(PLACED_NETLIST) $(SYNTH_NETLIST)
+	folder=$$(realpath -m $(SYNTH_DIR))/equiv_placed && rm -rf $$folder && mkdir -p $$folder/in \
+	&& $(SYNTH) ref --top $(RTL_TOP) $(addprefix -I ,$(RTL_INCLUDES)) $$(sed 's/^/--lib /' $(SLOW_LIBERTY_LIST)) \
+	    --lib $(MACRO_LIBERTY) $$(grep -lqE "^\s*module\s+$(MACRO)\b" $(RTL_FILES) && echo --blackbox $(MACRO)) \
+	    $(addprefix --remove-port ,$(SCAN_OUTPUTS)) -o $$folder/in/reference.v $(RTL_FILES) > $$folder/reference.log 2>&1 \
+	&& $(PYTHON) tools/eqcheck/remove_ports.py $(PLACED_NETLIST) $$folder/in/nle.placed.v --top $(RTL_TOP) \
+	    $(addprefix --port ,$(SCAN_OUTPUTS)) \
+	&& cp -r $(SYNTH_DIR)/stages $$folder/in/ \
+	&& $(call equiv_job,tools/eqcheck/placed.yaml,$$folder/job.yaml) \
+	&& cd $$folder && $(EQUIV) --config job.yaml > equiv.out 2>&1; status=$$?; \
+	tail -1 $$folder/equiv.out; exit $$status
