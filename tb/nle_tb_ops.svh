@@ -23,6 +23,7 @@
         OP_WRITE_SHAPED: exec_write_shaped(op_args[0][11:0], op_args[1], int'(op_args[2]), int'(op_args[3]), int'(op_args[4]));
         OP_READ_SHAPED: exec_read_shaped(op_args[0][11:0], int'(op_args[1]), int'(op_args[2]));
         OP_WRITE_AND_READ: exec_write_and_read(op_args[0][11:0], op_args[1], int'(op_args[2]));
+        OP_READ_HELD: exec_read_held(op_args[0][11:0], op_args[1]);
         OP_LOAD_ROWS: exec_load_rows();
         OP_CONFIGURE_CASE: exec_configure_case();
         OP_READ_BACK_CAPTURE: exec_read_back_capture();
@@ -101,6 +102,10 @@
 
   task automatic write_and_read(bit [11:0] addr, bit [31:0] data, int offset);
     perform(OP_WRITE_AND_READ, 32'(addr), data, 32'(offset));
+  endtask
+
+  task automatic read_held(bit [11:0] addr, bit [31:0] data);
+    perform(OP_READ_HELD, 32'(addr), data);
   endtask
 
   task automatic load_rows_by_window();

@@ -40,6 +40,24 @@
                     write.issue_edge, offset));
   endtask
 
+  // A read held by rready while a later write changes the same register keeps its data
+  task automatic exec_read_held(bit [11:0] addr, bit [31:0] data);
+    write_item write;
+    read_item read;
+    read = new_read(addr);
+    read.r_delay = 6;
+    write = new_write(addr, data);
+    write.aw_delay = 2;
+    write.w_delay = 2;
+    read_queue.push_back(read);
+    write_queue.push_back(write);
+    wait_write(write);
+    wait_read(read);
+    check(write.issue_edge > read.ar_edge && read.r_edge > write.issue_edge + 2,
+          $sformatf("write of 0x%03h at edge %0d does not fall inside the held read (edges %0d to %0d)", addr,
+                    write.issue_edge, read.ar_edge, read.r_edge));
+  endtask
+
   // Write with the given channel delays and back-pressure on the response
   task automatic exec_write_shaped(bit [11:0] addr, bit [31:0] data, int aw_delay, int w_delay, int b_delay);
     write_item item;
@@ -112,6 +130,17 @@
     read_reg(ADDR_WEIGHT + 12'h4, data);
     write_reg(ADDR_TABLE + 12'h8, 32'hFFFF_FF12, 4'b1001);
     read_reg(ADDR_TABLE + 12'h8, data);
+    for (int i = 0; i < 4; i++) begin
+      write_reg(ADDR_LEVEL + 12'(4 * i), 32'h0000_02AA, 4'b0001);
+      write_reg(ADDR_LEVEL + 12'(4 * i), 32'h0000_0155, 4'b0010);
+      read_reg(ADDR_LEVEL + 12'(4 * i), data);
+    end
+    write_reg(ADDR_SAMPLE_THRESHOLD + 12'h8, 32'h0000_0033, 4'b1110);
+    read_reg(ADDR_SAMPLE_THRESHOLD + 12'h8, data);
+
+    // read data holds under back-pressure while a write changes the register
+    read_held(ADDR_LEVEL + 12'h4, 32'h0000_0123);
+    read_held(ADDR_WEIGHT + 12'h4, 32'h0004_5678);
 
     // a CTRL write without wstrb[0] gives no command
     write_reg(ADDR_CTRL, 32'h3, 4'b1110);
