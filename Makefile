@@ -8,7 +8,7 @@ include tools/tools.mk
 include flow/flow.mk
 include tools/checks.mk
 
-.PHONY: all ci model-test cases cells bench early signoff clean
+.PHONY: all ci model-test cases cells cells-fault floorplan-fault check-faults bench early signoff picture clean
 
 all: place
 
@@ -27,9 +27,27 @@ cells: $(SYNTH_NETLIST) $(PNR_DIR)/7_place.odb
 	$(PYTHON) scripts/check_cells.py --list $(CELL_CLASSES) $(SYNTH_NETLIST)
 	$(PYTHON) scripts/check_cells.py --list $(CELL_CLASSES) $(PNR_DIR)/7_place.def
 
+# Each check of the project's own must fail on its bad input.
+cells-fault: $(CELL_CLASSES)
+	@if $(PYTHON) scripts/check_cells.py --list $(CELL_CLASSES) tests/cases/check_cells/off_list.v; then \
+	    echo "cells-fault: the cell check passed an off-list netlist"; exit 1; fi
+
+floorplan-fault: $(LEF_LIST)
+	@if $(PYTHON) scripts/check_floorplan.py --def tests/cases/check_floorplan/bad.def \
+	    --plan tests/cases/check_floorplan/plan.json --chains tests/cases/check_floorplan/chains.csv \
+	    --pin-order $(PIN_ORDER) --lef $(PNR_LEFS) $(MACRO_LEF); then \
+	    echo "floorplan-fault: the floorplan check passed a bad layout"; exit 1; fi
+
+check-faults: cells-fault floorplan-fault xcheck-fault scan-shift-fault
+
+# PICTURE
+# The README's picture is the placed layout, scaled down.
+picture: $(PNR_DIR)/7_place.png
+	convert $< -resize 640x -colors 64 -strip PNG8:doc/layout.png
+
 # SIGN-OFF
 bench:
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench,mutants --out $(BUILD)/signoff/bench
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/bench
 
 early: $(PNR_DIR)/7_place.odb
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --early $(PNR_DIR)/7_place.def --out $(BUILD)/signoff/early
@@ -38,7 +56,7 @@ signoff:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES)
 
 # CONTINUOUS INTEGRATION
-ci: model-test bench xcheck place cells scan-shift equiv-placed early
+ci: model-test bench xcheck place cells scan-shift equiv-placed early check-faults
 
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/pnr $(BUILD)/lib $(BUILD)/signoff

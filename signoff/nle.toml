@@ -31,3 +31,13 @@ reason = "scan chains are stitched by location after placement; the RTL ties sca
 
 [power]
 workload = "test=workload"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axi_awprot", "s_axi_arprot"]
+reason = "AXI4-Lite protection bits are accepted and ignored, as the interface notes state"
+
+[[allow]]
+what = "constant_output"
+names = ["s_axi_bresp[0]", "s_axi_rresp[0]"]
+reason = "the slave answers only OKAY (0) and SLVERR (2), so the low bit of each response is always 0"

@@ -1,0 +1,3 @@
+run,commit,stage reached,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,std_cells,note
+synthesis_k9,ec8b231,synthesis,1.0,,,,,8709.8,43855,estimate of the synthesis tool with a 10% late derate; 8.2% SLVT
+placement_trial,f2cf9f6,placement,-22.4,-82.8,,0,,7423.7,48111,ideal clocks; congestion 21.6% average with no overflow; utilization 53.0% at the start and 54.8% placed
