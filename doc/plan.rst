@@ -360,7 +360,10 @@ area less the keep-out, and starts at 53%. Sign-off's ``utilisation_pct`` counts
 so it reads lower; our floorplan check reports the defined figure.
 
 - Outline: a rectangle of about 1.6:1, long side east-west, sized by the floorplan script from the
-  netlist.
+  netlist. For the netlist of the placement trial (runs/placement_trial.rst) the scanned cells take
+  7,101 um2 and the macros 2,247 um2; at 53% that needs 17,638 um2 of core outside the keep-out, so
+  with the 625 um2 keep-out and 1.08 um (four rows) between die and core the die is 173.5 x 108.5 um
+  (1.60:1) and the figure lands at 52.96%.
 - Keep-out: 25 x 25 um at the north-east corner for the lane's process and temperature monitor, with
   no rows, cells, pins or wires below M8.
 - Macros: one row along the north edge, west of the keep-out, in back-to-back pairs (R0 beside MY).
@@ -386,6 +389,11 @@ west   451    ``ffe_valid``, ``ffe_sample``, ``ffe_estimate`` in the FFE's pin o
 east   301    ``fec_valid``, ``fec_soft``, ``fec_decision``, below the keep-out
 south  149    ``clk``, ``cfg_clk_en``, resets, ``s_axi_*``, ``scan_*``
 =====  =====  =================================================================
+
+The west edge gives the 451 input pins 106 um of core height, a mean pitch of 0.235 um, and the east
+edge gives the 301 output pins the 82 um below the keep-out, 0.273 um. Both alternate between M4 and
+M6 so that neighbouring pins sit on different layers. Each symbol's 18 input pins (sample bits, then
+estimate bits) lie together, so a symbol's band starts at its own pins.
 
 Power grid
 ~~~~~~~~~~
