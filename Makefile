@@ -7,6 +7,7 @@ SIGNOFF_CORES ?= 8
 include tools/tools.mk
 include flow/flow.mk
 include tools/checks.mk
+include flow/handoff.mk
 
 .PHONY: all ci model-test cases cells cells-fault floorplan-fault check-faults bench early signoff picture clean
 

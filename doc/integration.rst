@@ -55,4 +55,14 @@ Hand-off
 --------
 
 ``make handoff`` writes the GDS, the abstract LEF, the slow and fast timing models, the netlist, the
-SPEF and the SDC by mode into build/handoff/, with the pin-order file and the cell-list script.
+SPEF and the SDC by mode into build/handoff/, with the pin-order file, the scan chain table and the
+cell-list script. ``make check-handoff`` reads the views back and holds their pins to the RTL's ports,
+their edges and the FFE pin order.
+
+- ASAP7 has one set of RC rules, so there is one SPEF for both corners.
+- The timing models (``nle_ss.lib`` at SS 0.63 V 100 C, ``nle_ff.lib`` at FF 0.77 V 0 C) cover the
+  functional mode and already carry the block's 5% on-chip variation and the macros' 10%, so the lane
+  must not derate the block's arcs again.
+- The abstract shows the keep-out free below M8.
+- The SDC files load the sign-off helper that places port budgets at the mean clock arrival; a lane
+  without it must replace those lines by the mean arrival that the timing models give.
