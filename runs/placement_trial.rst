@@ -48,3 +48,13 @@ the entries in use get one register copy for each third of the taps in the RTL.
 Congestion: 21.6% of the routing resource is used, with no overflow; the tightest gcell is at 108%
 beside the macro row's third channel, over 0.3% of the die. Utilization as the specification defines
 it is 53.0% at the floorplan and 54.8% after placement and repair.
+
+Entry copies, tried and dropped
+-------------------------------
+
+To cut the fanout, we gave each tap's multipliers its own copy of the three table entries in use
+(270 more registers) and ran the same flow (``make place`` on a patched copy of commit 616d83d). The
+worst slack fell to -53.3 ps and TNS to -809 ps, still on the refresh multipliers
+(``entries_in_use[11] -> product_registers[19]``): synthesis mapped the multipliers differently, and
+the loss is in the multiplier's depth rather than in the select net alone. The RTL keeps one set of
+entries; the repair after the clock tree takes the remaining miss.
