@@ -9,7 +9,8 @@ include flow/flow.mk
 include tools/checks.mk
 include flow/handoff.mk
 
-.PHONY: all ci model-test cases cells cells-fault floorplan-fault check-faults bench early signoff picture clean
+.PHONY: all ci model-test cases cells cells-fault floorplan-fault check-faults bench early signoff picture clean \
+    cells-final floorplan-final own-checks
 
 all: place
 
@@ -53,8 +54,26 @@ bench:
 early: $(PNR_DIR)/7_place.odb
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --early $(PNR_DIR)/7_place.def --out $(BUILD)/signoff/early
 
-signoff:
+# The whole sign-off runs on the GDS, the final DEF and the synthesized netlist, then the project's
+# own checks on the same layout.
+signoff: $(PNR_DIR)/final.gds $(PNR_DIR)/final.def $(SYNTH_NETLIST)
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES)
+	$(MAKE) own-checks
+
+# OWN CHECKS OF THE FINAL LAYOUT
+cells-final: $(PNR_DIR)/final.def $(FINAL_NETLIST) $(SYNTH_NETLIST) $(PNR_DIR)/7_place.def
+	$(PYTHON) scripts/check_cells.py --list $(CELL_CLASSES) $(SYNTH_NETLIST)
+	$(PYTHON) scripts/check_cells.py --list $(CELL_CLASSES) $(PNR_DIR)/7_place.def
+	$(PYTHON) scripts/check_cells.py --list $(CELL_CLASSES) $(FINAL_NETLIST)
+	$(PYTHON) scripts/check_cells.py --list $(CELL_CLASSES) $(PNR_DIR)/final.def
+
+floorplan-final: $(PNR_DIR)/final.def
+	$(PYTHON) scripts/check_floorplan.py --def $(PNR_DIR)/final.def --plan $(PNR_DIR)/plan.json \
+	    --chains $(PNR_DIR)/scan_chains.csv --pin-order $(PIN_ORDER) --lef $(PNR_LEFS) $(MACRO_LEF)
+
+own-checks: cells-final floorplan-final xcheck xcheck-netlist clock-report
+	$(MAKE) scan-shift SCAN_NETLIST=$(FINAL_NETLIST)
+	$(MAKE) equiv-placed PLACED_NETLIST=$(FINAL_NETLIST)
 
 # CONTINUOUS INTEGRATION
 ci: model-test bench xcheck place cells scan-shift equiv-placed early check-faults

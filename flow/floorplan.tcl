@@ -20,7 +20,8 @@ foreach layer {M1 M2 M3 M4 M5 M6 M7} {
     odb::dbObstruction_create $block [$tech findLayer $layer] $keepout_x1 $keepout_y1 $keepout_x2 $keepout_y2
 }
 
-# Rows that reach into the keep-out or touch it end at its west edge, so no rail runs along its south edge.
+# Rows that reach into the keep-out or touch it end one site short of its west edge, so no rail runs along
+# its south edge and the rail ends keep their spacing from the keep-out's blockages.
 foreach row [$block getRows] {
     set box [$row getBBox]
     if {[$box yMax] < $keepout_y1 || [$box xMax] <= $keepout_x1} {
@@ -31,7 +32,7 @@ foreach row [$block getRows] {
     set orient [$row getOrient]
     set spacing [$row getSpacing]
     lassign [$row getOrigin] x y
-    set sites [expr {($keepout_x1 - $x) / $spacing}]
+    set sites [expr {($keepout_x1 - $x) / $spacing - 1}]
     odb::dbRow_destroy $row
     odb::dbRow_create $block $name $row_site $x $y $orient HORIZONTAL $sites $spacing
 }

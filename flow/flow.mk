@@ -3,17 +3,26 @@ PNR_DIR ?= $(BUILD)/pnr
 PNR_NETLIST ?= $(SYNTH_NETLIST)
 PNR_SDC ?= $(SYNTH_SDC)
 PIN_ORDER ?= pins/ffe_pin_order.csv
+FINAL_NETLIST ?= $(PNR_DIR)/nle.final.v
+GDS_PYTHON ?= $(or $(PYTHON_EXE),python3)
 KIT_DIR ?= $(FLOW_HOME)/platforms/asap7
 MACRO_LEF ?= $(KIT_DIR)/lef/$(MACRO).lef
 LAYOUT_VIEWER ?= openroad -no_init -no_splash -exit
+
+FAST_LIBERTY_LIST ?= $(LIB_DIR)/liberty_FF.txt
+TYPICAL_LIBERTY_LIST ?= $(LIB_DIR)/liberty_TT.txt
 
 PNR_ENV = PNR_BUILD=$(PNR_DIR) PNR_NETLIST=$(PNR_NETLIST) PNR_SDC="$(PNR_SDC)" PNR_DONT_USE=$(DONT_USE_LIST) \
     PNR_FUNC_SDC="$(filter-out $(FLOW_SDC),$(FUNC_SDC))" \
     PNR_TECH_LEF=$(word 1,$(PNR_LEFS)) PNR_CELL_LEFS="$(wordlist 2,$(words $(PNR_LEFS)),$(PNR_LEFS))" \
     PNR_MACRO_LEFS=$(MACRO_LEF) PNR_LIBS="$(PNR_LIBS)" PNR_TRACKS=$(KIT_DIR)/openRoad/make_tracks.tcl \
-    PNR_RC=$(KIT_DIR)/setRC.tcl PNR_PLACED_NETLIST=$(PLACED_NETLIST)
+    PNR_RC=$(KIT_DIR)/setRC.tcl PNR_PLACED_NETLIST=$(PLACED_NETLIST) \
+    PNR_FAST_LIBS="$(PNR_FAST_LIBS)" PNR_TYPICAL_LIBS="$(PNR_TYPICAL_LIBS)" \
+    PNR_RC_RULES=$(KIT_DIR)/rcx_patterns.rules PNR_FINAL_NETLIST=$(FINAL_NETLIST)
 PNR_LEFS = $(strip $(file < $(LEF_LIST)))
 PNR_LIBS = $(strip $(file < $(SLOW_LIBERTY_LIST))) $(MACRO_LIBERTY)
+PNR_FAST_LIBS = $(strip $(file < $(FAST_LIBERTY_LIST))) $(MACRO_LIBERTY)
+PNR_TYPICAL_LIBS = $(strip $(file < $(TYPICAL_LIBERTY_LIST))) $(MACRO_LIBERTY)
 
 # Each stage runs in a session of its own from the database of the stage before.
 define pnr_stage
@@ -55,8 +64,67 @@ $(PNR_DIR)/7_place.png: $(PNR_DIR)/7_place.odb flow/picture.tcl
 	    $(LAYOUT_VIEWER) flow/picture.tcl > $(PNR_DIR)/logs/picture.log 2>&1 \
 	    || { tail -30 $(PNR_DIR)/logs/picture.log; exit 1; }
 
-.PHONY: floorplan place check-floorplan pin-order
+# CLOCK TREE, ROUTING AND FINAL LAYOUT
+LATE_STAGE_FILES = flow/corners.tcl flow/reports.tcl $(FAST_LIBERTY_LIST)
+
+$(PNR_DIR)/8_cts.odb: $(PNR_DIR)/7_place.odb flow/cts.tcl $(wildcard tools/hooks/cts.tcl) $(LATE_STAGE_FILES)
+	$(call pnr_stage,cts)
+
+$(PNR_DIR)/9_route.odb: $(PNR_DIR)/8_cts.odb flow/route.tcl $(wildcard tools/hooks/route.tcl) $(LATE_STAGE_FILES)
+	$(call pnr_stage,route)
+
+$(PNR_DIR)/final.odb $(PNR_DIR)/final.def $(PNR_DIR)/final.spef $(FINAL_NETLIST) &: $(PNR_DIR)/9_route.odb \
+        flow/final.tcl $(wildcard tools/hooks/final.tcl) $(LATE_STAGE_FILES)
+	$(call pnr_stage,final)
+
+$(PNR_DIR)/final.png: $(PNR_DIR)/final.odb flow/picture.tcl
+	@echo "layout: final picture"
+	@$(PNR_ENV) PICTURE_DEF=$(PNR_DIR)/final.def PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen \
+	    $(LAYOUT_VIEWER) flow/picture.tcl > $(PNR_DIR)/logs/final_picture.log 2>&1 \
+	    || { tail -30 $(PNR_DIR)/logs/final_picture.log; exit 1; }
+
+# The DEF is streamed with the kit's cell layouts; the macros have none and stay black boxes.
+CELL_GDS = $(foreach threshold,L R SL,$(wildcard $(KIT_DIR)/gds/asap7sc7p5t_28_$(threshold)_*.gds))
+$(PNR_DIR)/final.gds: $(PNR_DIR)/final.odb flow/gds.py
+	@echo "layout: GDS"
+	@$(GDS_PYTHON) flow/gds.py --def $(PNR_DIR)/final.def --tech $(KIT_DIR)/KLayout/asap7.lyt \
+	    --lef $(PNR_LEFS) $(MACRO_LEF) --cells $(CELL_GDS) \
+	    --black-box $(MACRO) --top nle --out $@ > $(PNR_DIR)/logs/gds.log 2>&1 \
+	    || { tail -30 $(PNR_DIR)/logs/gds.log; exit 1; }
+
+# Clock arrival at the port registers, at the slow corner for the budgets and at the typical one for the
+# slew limit, on the final layout with its extracted wires.
+$(PNR_DIR)/reports/clock_%.rpt: $(PNR_DIR)/final.odb flow/clock_report.tcl
+	@echo "layout: clock report, corner $*"
+	@$(PNR_ENV) CLOCK_REPORT_CORNER=$* CLOCK_REPORT_LAYOUT=$(PNR_DIR)/final.def \
+	    CLOCK_REPORT_PARASITICS=$(PNR_DIR)/final.spef \
+	    CLOCK_REPORT_LIBS="$(if $(filter typical,$*),$(PNR_TYPICAL_LIBS),$(PNR_LIBS))" \
+	    $(PNR) flow/clock_report.tcl > $(PNR_DIR)/logs/clock_$*.log 2>&1 \
+	    || { tail -30 $(PNR_DIR)/logs/clock_$*.log; exit 1; }
+	@sed -n '/^clock arrival/,$$p' $(PNR_DIR)/logs/clock_$*.log > $@
+	@cat $@
+
+# Static drop at the typical corner, fed over the M9 straps as sign-off feeds it; IR_ACTIVITY is a rate
+# per core cycle or propagated.
+IR_ACTIVITY ?= 0.5
+$(PNR_DIR)/reports/ir_drop.rpt: $(PNR_DIR)/final.odb flow/ir_drop.tcl $(TYPICAL_LIBERTY_LIST)
+	@echo "layout: static drop, activity $(IR_ACTIVITY)"
+	@$(PNR_ENV) IR_LAYOUT=$(PNR_DIR)/final.odb IR_SPEF=$(PNR_DIR)/final.spef IR_ACTIVITY=$(IR_ACTIVITY) \
+	    $(PNR) flow/ir_drop.tcl > $(PNR_DIR)/logs/ir_drop.log 2>&1 \
+	    || { tail -30 $(PNR_DIR)/logs/ir_drop.log; exit 1; }
+	@grep -E "^(static|Net|Total power|Worstcase IR|Percentage)" $@
+
+$(TYPICAL_LIBERTY_LIST): $(SLOW_LIBERTY_LIST)
+	@test -f $@
+
+.PHONY: floorplan place cts route final gds clock-report ir check-floorplan pin-order
 floorplan: $(PNR_DIR)/5_grid.odb
+cts: $(PNR_DIR)/8_cts.odb
+route: $(PNR_DIR)/9_route.odb
+final: $(PNR_DIR)/final.odb $(PNR_DIR)/final.png
+gds: $(PNR_DIR)/final.gds
+clock-report: $(PNR_DIR)/reports/clock_slow.rpt $(PNR_DIR)/reports/clock_typical.rpt
+ir: $(PNR_DIR)/reports/ir_drop.rpt
 
 place: $(PNR_DIR)/7_place.odb $(PNR_DIR)/7_place.png check-floorplan
 

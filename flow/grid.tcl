@@ -15,7 +15,9 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # CORE GRID
 # The rails reach the M9 straps through stacks of single cuts in minimum-width metal, so M3 to M7 lose
 # few tracks. A stack cannot pass an M8 strap, so the M8 straps are narrow and run midway between two
-# rails (every 0.27 um from the core's bottom edge).
+# rails (every 0.27 um from the core's bottom edge). Only the M3 and M5 pieces of a stack sit on tracks:
+# with M4, M6 or M7 on their own tracks as well, M5 and M6 join cuts on different tracks in shapes that
+# are not rectangles, which the M3 to M7 rules forbid.
 set m8_width 0.12
 set m8_pitch 10.8
 define_pdn_grid -name core -voltage_domains CORE -pins M9
@@ -25,7 +27,7 @@ add_pdn_stripe -grid core -layer M8 -width $m8_width -pitch $m8_pitch -offset [e
 add_pdn_stripe -grid core -layer M9 -width $m9_width -spacing $m9_spacing -pitch $m9_pitch -offset $m9_offset
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M9} -max_rows 1 -max_columns 1 -min_width_layers {M3 M4 M5 M6 M7} \
-    -ongrid {M3 M4 M5 M6 M7}
+    -ongrid {M3 M5}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # MACRO GRID
