@@ -41,7 +41,7 @@ value              bits    meaning
 ``S[i]``           16      weight sum of the engine
 =================  ======  ==========================================================
 
-``K`` is the number of nonlinear taps (parameter ``NUM_TAPS``, 9, legal from 7 to 11). ``>>>`` is an
+``K`` is the number of nonlinear taps (parameter ``NUM_TAPS``, 8, legal from 7 to 11). ``>>>`` is an
 arithmetic shift right (a floor division by a power of two), and ``sat_b(z)`` clamps ``z`` to the
 ``b``-bit two's complement range.
 
@@ -184,7 +184,7 @@ step       core cycle   work
 =========  ===========  =====================================================================
 e0         ``T``        symbol taken from the row register, parity checked
 e1         ``T+1``      ``d(m)`` with the sample thresholds, engine region history
-e2, e3     ``T+2..3``   lookup with the products in use during ``T+2``, ten-term sum, ``y(m)``
+e2, e3     ``T+2..3``   lookup with the products in use during ``T+2``, ``K+1``-term sum, ``y(m)``
 e4         ``T+4``      decision ``a(m)``, error ``e(m)``, weight sums ``S[i]`` from ``w`` during ``T+4``
 e5         ``T+5``      gradients ``e * L[d(m-k)]`` with ``L`` during ``T+5``, and ``e * S[i]``
 e6         ``T+6``      step shifts, accumulator update and saturation, written at edge ``T+7``
@@ -350,7 +350,9 @@ Size
 
 The first synthesis counts the cells, a trial through placement and hold repair measures the buffers,
 and ``NUM_TAPS`` is then set within 7 to 11 to come nearest 50,000 standard-cell instances in the
-routed netlist, counting no fill, tap or decap cell. The counts and the choice are in runs/.
+routed netlist, counting no fill, tap or decap cell. The trial at nine taps routed with 51,649 cells,
+and each tap moves the count by about 2,500, so eight taps (about 49,150) come nearest and are the
+default. The counts and the choice are in runs/.
 
 Floorplan
 ---------

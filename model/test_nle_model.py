@@ -1,3 +1,4 @@
+import re
 import sys
 from pathlib import Path
 
@@ -8,6 +9,7 @@ sys.path.insert(0, str(Path(__file__).resolve().parent))
 import make_cases
 import nle_model as nle
 
+ROOT = Path(__file__).resolve().parent.parent
 SILENT = [0] * nle.SYMBOLS_PER_CYCLE
 
 
@@ -290,7 +292,9 @@ def test_sweep_reaches_lookups_ten_cycles_after_e0():
 
 def test_case_files_are_up_to_date():
     folders = sorted(make_cases.CASES.glob("k*"))
-    assert make_cases.CASES / "k9" in folders
+    rtl_taps = re.search(r"parameter int NUM_TAPS = (\d+)", (ROOT / "rtl" / "nle.sv").read_text())
+    assert rtl_taps, "rtl/nle.sv gives no NUM_TAPS"
+    assert make_cases.CASES / f"k{rtl_taps[1]}" in folders, "no cases for the RTL's tap count"
     for folder in folders:
         taps = int(folder.name[1:])
         expected = make_cases.file_texts(taps)

@@ -148,3 +148,12 @@ logic. The equivalence checker proved the final netlist equal to the RTL
 The routed count of 51,650 cells is 1,650 over 50,000. With about 2,500 cells a tap, eight taps would
 come to about 49,150, which is nearer. The count moves by up to 900 cells from one run to the next,
 mostly in hold buffers at the FFE inputs, so the choice is close.
+
+Tap count
+---------
+
+The routed count of 51,649 standard cells at nine taps is 1,649 over the target of about 50,000.
+One tap is about 2,500 cells (25 lookups and their sum terms, three refresh multipliers, the product
+registers and their copies, one gradient multiplier and an accumulator), so eight taps give about
+49,150, 850 under. ``NUM_TAPS`` is therefore 8 from the next commit on, and the flow was run again
+(runs/runs.csv).
