@@ -41,7 +41,7 @@ value              bits    meaning
 ``S[i]``           16      weight sum of the engine
 =================  ======  ==========================================================
 
-``K`` is the number of nonlinear taps (parameter ``NUM_TAPS``, 8, legal from 7 to 11). ``>>>`` is an
+``K`` is the number of nonlinear taps (parameter ``NUM_TAPS``, 9, legal from 7 to 11). ``>>>`` is an
 arithmetic shift right (a floor division by a power of two), and ``sat_b(z)`` clamps ``z`` to the
 ``b``-bit two's complement range.
 
@@ -350,9 +350,9 @@ Size
 
 The first synthesis counts the cells, a trial through placement and hold repair measures the buffers,
 and ``NUM_TAPS`` is then set within 7 to 11 to come nearest 50,000 standard-cell instances in the
-routed netlist, counting no fill, tap or decap cell. The trial at nine taps routed with 51,649 cells,
-and each tap moves the count by about 2,500, so eight taps (about 49,150) come nearest and are the
-default. The counts and the choice are in runs/.
+routed netlist, counting no fill, tap or decap cell. Nine taps routed with 51,649 cells and eight
+with 47,008: one tap moves the count by about 4,600, not the 2,500 first estimated, so nine taps come
+nearest and are the default. The counts and the choice are in runs/.
 
 Floorplan
 ---------

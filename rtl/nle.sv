@@ -1,6 +1,6 @@
 // Lane nonlinear equalizer top level.
 module nle #(
-    parameter int NUM_TAPS = 8
+    parameter int NUM_TAPS = 9
 ) (
     // CLOCK, PHASE AND RESETS
     input  logic         clk,

@@ -1,6 +1,6 @@
 // Coefficient bank with the accumulators, the refresh multipliers and the product copies.
 module nle_coef_bank #(
-    parameter int NUM_TAPS = 8
+    parameter int NUM_TAPS = 9
 ) (
     input  logic                      clk,
     input  logic                      rst,

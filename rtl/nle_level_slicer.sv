@@ -1,6 +1,6 @@
 // Input registers, level slicer and region history of the datapath.
 module nle_level_slicer #(
-    parameter int NUM_TAPS = 8
+    parameter int NUM_TAPS = 9
 ) (
     input  logic                         clk,
     input  logic                         rst,

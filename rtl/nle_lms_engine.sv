@@ -1,6 +1,6 @@
 // LMS engine that sweeps the snapshot and forms the coefficient gradients.
 module nle_lms_engine #(
-    parameter int NUM_TAPS = 8
+    parameter int NUM_TAPS = 9
 ) (
     input  logic                      clk,
     input  logic                      rst,

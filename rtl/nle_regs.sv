@@ -1,6 +1,6 @@
 // Register file on the configuration clock, with commands and coefficient writes passed to the core.
 module nle_regs #(
-    parameter int NUM_TAPS = 8
+    parameter int NUM_TAPS = 9
 ) (
     input  logic                   cfg_clk,
     input  logic                   cfg_reset,

@@ -1,6 +1,6 @@
 // One symbol path: nonlinear terms, saturation and output slicer.
 module nle_symbol_path #(
-    parameter int NUM_TAPS = 8
+    parameter int NUM_TAPS = 9
 ) (
     input  logic                      clk,
     input  logic                      rst,

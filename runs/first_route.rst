@@ -152,8 +152,16 @@ mostly in hold buffers at the FFE inputs, so the choice is close.
 Tap count
 ---------
 
-The routed count of 51,649 standard cells at nine taps is 1,649 over the target of about 50,000.
-One tap is about 2,500 cells (25 lookups and their sum terms, three refresh multipliers, the product
-registers and their copies, one gradient multiplier and an accumulator), so eight taps give about
-49,150, 850 under. ``NUM_TAPS`` is therefore 8 from the next commit on, and the flow was run again
-(runs/runs.csv).
+The routed count of 51,649 standard cells at nine taps is 1,649 over the target of about 50,000. We
+first estimated one tap at about 2,500 cells and ran the whole flow again at eight taps (commit
+efd4042). That route closed as well (21.6 ps of setup and 4.8 ps of hold slack in the flow's report)
+but counted 47,008 cells, 2,992 under the target: one tap is about 4,600 cells, because it also
+deepens each path's carry-save tree and adds a gradient multiplier and an accumulator to the engine.
+Nine taps come nearest, so ``NUM_TAPS`` went back to 9.
+
+=========  ==============  ================  ==============
+taps       synthesis       routed            from 50,000
+=========  ==============  ================  ==============
+9          43,855          51,649            +1,649
+8          39,406          47,008            -2,992
+=========  ==============  ================  ==============

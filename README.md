@@ -3,7 +3,7 @@
 `nle` is the nonlinear equalizer of one PAM4 receive lane, between the linear FFE and the FEC decoder.
 Every 941 ps core cycle it takes 25 symbols (8-bit sample, 10-bit linear estimate) and returns 25
 symbols (10-bit soft value, 2-bit decision) six cycles later. The correction is a level-indexed memory
-polynomial with eight nonlinear taps and a rank-one kernel, adapted by a decision-directed LMS engine
+polynomial with nine nonlinear taps and a rank-one kernel, adapted by a decision-directed LMS engine
 from a 3,200-symbol snapshot held in eight 128 x 64 register-file macros. Configuration is an
 AXI4-Lite slave on a half-rate clock made inside. The block is one flat level in ASAP7 on the
 yield-approved cell list.
