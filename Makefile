@@ -43,8 +43,8 @@ floorplan-fault: $(LEF_LIST)
 check-faults: cells-fault floorplan-fault xcheck-fault scan-shift-fault
 
 # PICTURE
-# The README's picture is the placed layout, scaled down.
-picture: $(PNR_DIR)/7_place.png
+# The README's picture is the final layout, scaled down.
+picture: $(PNR_DIR)/final.png
 	convert $< -resize 640x -colors 64 -strip PNG8:doc/layout.png
 
 # SIGN-OFF

@@ -35,7 +35,8 @@ runs/.
      - Six ranks; the decision is formed on the way east and captured with the soft value in the
        output registers.
      - ``FIGURE latency_cycles`` from every run that carries data, against the goals
-       ``bench_max_latency_cycles`` at most 6 with no spread.
+       ``bench_max_latency_cycles`` at most 6 with no spread. Measured 6 in every run, spread 0,
+       in the whole sign-off of commit 528d667 (runs/signoff_first.rst).
    * - R3
      - ``rst_n`` falls while a weight write is pending; the core logic was reset before the AXI
        ready registers fell, so the write was accepted into logic in reset and its response could
@@ -53,8 +54,11 @@ runs/.
      - serious
      - A port register at the south edge samples ``cfg_clk_en`` and drives the gate's enable,
        and the clock generator leads the fabric's edge by one cycle.
-     - Placed timing of the enable path at the slow corner (runs/); ``test=axi`` checks the AXI
-       phase against ``cfg_clk_en``.
+     - Timing of the enable path at the slow corner on the routed layout of commit 528d667:
+       ``cfg_clk_en`` to its port register has 269.5 ps of setup slack and the register to the
+       gate's enable 378.8 ps (OpenROAD on the final DEF with the flow's SPEF); sign-off's slack
+       check passes in every mode and corner. ``test=axi`` checks the AXI phase against
+       ``cfg_clk_en``.
    * - R5
      - Thresholds at -1, +1 and +3 slice a +1 symbol at +0.9 as 1, and after every configuration
        reset the decision-directed error pulled the wrong way; the error's target levels had no
@@ -95,12 +99,16 @@ runs/.
      - minor
      - 8,000 buffers budgeted, and ``NUM_TAPS`` set from a trial through placement and hold
        repair.
-     - Cell counts at the first placement (runs/).
+     - Cell counts at the first placement and route (runs/first_route.rst): 51,650 routed cells
+       at nine taps, of them 4,944 buffers, 2,216 of which fix hold; eight taps routed with
+       47,008, so ``NUM_TAPS`` stays at 9.
    * - R11
      - FILLERxp5 matches the fractional-drive rule, but physical-only cells stay allowed.
      - minor
      - The rule applies to logic cells only.
-     - The cell-list check on the routed database with fill.
+     - The cell-list check on the routed database with fill: no cell off the list among 51,650
+       standard cells and 64,981 physical-only cells, FILLERxp5 among them (``make own-checks``,
+       commit 528d667).
    * - R12
      - Free-running macro clocks cost 1.345 pJ on each edge of both clocks, 7.2 mW a macro with
        the 1.5 mW that sign-off adds; a macro without an M9 strap would drop about 16 mV of the
@@ -108,7 +116,8 @@ runs/.
      - minor
      - The wrapper gates each macro's read and write clocks by their enables, and an M9 strap
        runs over every macro.
-     - Sign-off's power and ir checks.
+     - Sign-off's power and ir checks on commit 528d667: 46.2 mW on the workload, 14.6 mW of it in
+       the macros with the 1.5 mW each that sign-off adds, and a static drop of 1.02% (7.1 mV).
    * - R13
      - The kit's model of the macro is single-port and ORs each write into the old word, so a
        second capture stored old OR new.

@@ -4,3 +4,4 @@ placement_trial,f2cf9f6,placement,-22.4,-82.8,,0,,7423.7,48111,ideal clocks; con
 bank_entry_copies,616d83d+patch,placement,-53.3,-809.4,,,,,,one copy of the table entries in use for each tap's multipliers; worse than the trial; not kept
 first_route_k9,c545baa,final,28.3,0,9.1,0,0,7801.8,51649,flow timing with both corners; sign-off layout timing and decks pass; 4944 buffers; SLVT 6.3%
 route_k8,efd4042,final,21.6,0,4.8,0,0,,47008,eight taps: 2992 under the target against 1649 over at nine; NUM_TAPS back to 9
+signoff_first,528d667,signoff,35.4,0,9.8,0,0,7801.8,51650,SIGNOFF PASS in both modes at SS TT FF; power 46.2 mW; IR 1.02%

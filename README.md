@@ -8,40 +8,59 @@ from a 3,200-symbol snapshot held in eight 128 x 64 register-file macros. Config
 AXI4-Lite slave on a half-rate clock made inside. The block is one flat level in ASAP7 on the
 yield-approved cell list.
 
-![placed layout](doc/layout.png)
+![final layout](doc/layout.png)
 
 ## Targets and results
 
-Figures from the runs named in the last column, at commit `f2cf9f6` unless stated.
+Every figure below comes from the layout of commit `528d667`: the whole sign-off run on it
+(runs/signoff_first.rst, runs/signoff.csv) unless the last column names another run.
 
 | target | limit | measured | run |
 |---|---|---|---|
+| sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks, both modes, SS TT FF | whole sign-off |
+| core clock, setup | 941 ps at SS with 5% OCV, 28 ps uncertainty | +35.4 ps | sign-off slack |
+| hold | at SS and FF, 8 ps uncertainty | +9.8 ps (FF) | sign-off slack |
+| scan shift | 100 MHz | +859.6 ps setup, +9.8 ps hold; 16 chains shift | sign-off slack; scan shift bench |
 | throughput | 25 symbols a cycle | 25 | bench, `test=workload` |
 | latency, input to output | at most 6 cycles, fixed | 6, no spread | bench, every data run |
 | update latency | at most 12 cycles | 10 | bench, `test=adapt` |
-| core clock, slow corner | 941 ps | placed WNS -22.4 ps | placement (runs/placement_trial.rst) |
-| standard-cell instances | about 50,000 | 48,111 placed, before the tree and hold repair | placement |
-| SLVT share | at most 35%, no SLVT sequential | 6.4%, none | cell check on the placed DEF |
-| starting utilization | 53% | 53.0% | floorplan |
-| outline | about 1.6:1 | 173.5 x 108.5 um | floorplan |
+| port registers | within 5% of the mean clock arrival | 7.6 ps of 47 ps | sign-off clocks |
+| static IR drop | at most 3% per rail, 1.5 mW a macro | 1.02% (7.1 mV) at 46.2 mW | sign-off ir |
+| standard-cell instances | about 50,000 | 51,650 routed (no fill, tap or decap) | runs/first_route.rst |
+| SLVT share | at most 35%, no SLVT sequential | 6.3%, none; no cell off the list | `make own-checks` |
+| starting utilization | 53% | 52.96%; 56.9% routed | floorplan check |
+| outline | about 1.6:1 | 173.502 x 108.54 um (18,832 um2) | floorplan |
+| signal layers | M1 to M7 | M2 to M7 | sign-off routing |
 
 ## Status
 
-Closed: the specification, the reference model, the full-size RTL and its bench (lock, design and
-bench pass under sign-off, coverage and mutants pass), synthesis on the approved list proved equal to
-the RTL, and the placed design on the designed floorplan. Open: clock tree, routing, GDS and the whole
-sign-off; the design is not signed off. Open items stand in signoff/pending.
+The design is signed off: the whole sign-off of commit `528d667` ended in SIGNOFF PASS, and the
+project's own checks pass on the same layout (`make own-checks`: the cell list on every netlist from
+synthesis to the routed database, the floorplan and scan targets, the four-state reset check on the
+RTL and the synthesized netlist, the scan shift through all 16 chains of the routed netlist, the
+equivalence of the routed netlist with the RTL, and the clock report at the port registers).
+
+RTL freeze: the RTL of commit `528d667` is frozen, with an outline of 173.502 x 108.54 um (die area
+18,832 um2, core 171.342 x 106.38 um). A later RTL change needs a reason from a report, a review or a
+failing test, named in its commit.
+
+The design is flat, so flat timing across a hierarchy does not apply. What the sign-off leaves as
+estimates or unproved is listed in runs/signoff_first.rst: the macros have typical timing views
+only, 534 compare points of the RTL comparison rest on random cycles, and one mutant (a macro
+write-clock gate held on) is invisible at the ports.
 
 ## Use
 
-    make ci          # the test command: model tests, bench with mutants, flow through placement, checks
+    make ci          # the test command: model tests, bench with mutants and coverage, flow through placement, checks
     make place       # synthesis, floorplan, power grid, scan and placement into build/pnr/
-    make signoff     # the whole sign-off
+    make final gds   # clock tree, routing, fill, final DEF and GDS
+    make signoff     # the whole sign-off, then the project's own checks of the final layout
+    make handoff     # GDS, abstract LEF, SS and FF timing models, netlist, SPEF, SDC into build/handoff/
 
 The project needs the installed `signoff` command (the sign-off: only SIGNOFF PASS is signed off), the
 ASAP7 platform under `$FLOW_HOME`, and the team's synthesis, layout, simulation and equivalence tools,
-which tools/README.rst lists with their versions. `build/` holds every result and is made anew from
-the committed files.
+which tools/README.rst lists with their versions and steps. `build/` holds every result and is made
+anew from the committed files.
 
 ## Layout of the repository
 
@@ -52,9 +71,10 @@ the committed files.
 | model/ | reference model in Python, its tests, the adaptation cases' generator, the macro's simulation model |
 | tb/ | self-checking top-level bench, reset and scan checks |
 | constraints/ | SDC by clock, interface and mode |
-| flow/ | layout stages and the floorplan and pin scripts |
+| flow/ | layout stages, floorplan and pin scripts, hand-off views |
+| pins/ | the FFE pin order, a hand-off file |
 | scripts/ | cell list and the project's own checks |
 | tools/ | everything that names the team's tools |
-| signoff/ | sign-off configuration, locked limits, open items |
-| runs/ | table of runs and their records |
+| signoff/ | sign-off configuration and locked limits |
+| runs/ | table of runs, their records and the recorded sign-off figures |
 | tests/cases/ | test inputs the project writes |
