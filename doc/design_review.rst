@@ -27,7 +27,7 @@ runs/.
        schedule, and the step-size bound is derived at ``D = 7``.
      - ``test=adapt`` against the model's trajectory, coefficient by coefficient, with
        ``FIGURE update_latency_cycles``; ``test=adapt_max_step`` at the largest stable step
-       (runs/step_size.rst).
+       (run record "Step sizes of the LMS engine").
    * - R2
      - Symbols on ``ffe_*`` in cycle 0 passed seven register ranks and appeared in cycle 7, over
        the bound of 6.
@@ -36,7 +36,7 @@ runs/.
        output registers.
      - ``FIGURE latency_cycles`` from every run that carries data, against the goals
        ``bench_max_latency_cycles`` at most 6 with no spread. Measured 6 in every run, spread 0,
-       in the whole sign-off of commit 528d667 (runs/signoff_first.rst).
+       in the whole sign-off of commit 528d667 (run record "First whole sign-off").
    * - R3
      - ``rst_n`` falls while a weight write is pending; the core logic was reset before the AXI
        ready registers fell, so the write was accepted into logic in reset and its response could
@@ -99,7 +99,7 @@ runs/.
      - minor
      - 8,000 buffers budgeted, and ``NUM_TAPS`` set from a trial through placement and hold
        repair.
-     - Cell counts at the first placement and route (runs/first_route.rst): 51,650 routed cells
+     - Cell counts at the first placement and route (run record "First route at NUM_TAPS = 9"): 51,650 routed cells
        at nine taps, of them 4,944 buffers, 2,216 of which fix hold; eight taps routed with
        47,008, so ``NUM_TAPS`` stays at 9.
    * - R11

@@ -4,7 +4,7 @@ Lane nonlinear equalizer: interface
 The block has one core clock, one configuration clock made inside from it, a symbol interface on each
 side and an AXI4-Lite slave for configuration. Cycle numbers below count rising edges of ``clk``:
 cycle ``c`` runs from edge ``c`` to edge ``c+1``. The function, the pipeline and the engine schedule
-are in the specification (doc/plan.rst).
+are in the specification.
 
 Ports
 -----
@@ -125,7 +125,7 @@ the capture or sweep ends and cleared when the next one starts.
 Commands and coefficient writes reach the core at the core edge that follows the decision edge
 ``X+1``. If ``X+1`` is core edge ``N``, a capture command is applied at core edge ``C = N+1``, a sweep
 command at ``S = N+1`` (when no capture is busy), and a TABLEn or WEIGHTk write changes the
-accumulator at core edge ``N+1``. The products in use follow three cycles later (doc/plan.rst,
+accumulator at core edge ``N+1``. The products in use follow three cycles later (specification,
 Coefficients in use).
 
 Threshold, level and step writes take effect at edge ``X+1``. An input presented more than eight core
@@ -164,7 +164,7 @@ Resets
 ------
 
 The port accepts no transfer (``awready``, ``wready`` and ``arready`` low) while either domain is in
-reset. The exact edges are in doc/plan.rst (Resets).
+reset. The exact edges are in the specification, section Resets.
 
 - A core reset alone closes the port first, then clears the datapath valid pipeline (so ``fec_valid``
   and every output fall to zero), returns WEIGHTk and TABLEn to their defaults, stops a sweep or

@@ -10,7 +10,7 @@ snapshot of the input.
 
 We build it in ASAP7 on the yield-approved cell list at 1.0625 GHz (941 ps) as one flat level ``nle``.
 This document is the specification. The ports, the register map and what is seen at them are in the
-interface notes (doc/interface.rst); the design review and its coverage are in doc/design_review.rst.
+interface notes, and the design review with its coverage in the design review notes.
 
 Function
 --------
@@ -232,7 +232,7 @@ For the weights, ``mu = 2^-mu_w`` (a unit error with ``L`` at 1.0 moves ``w`` by
 regressor is ``L[d(m-k)]``. Its correlation has trace ``K * E[L^2]``, 5.0 for equiprobable symbols
 with the default table at ``K = 9``. On the model's test channel the largest stable step is
 ``mu_w = 3`` at ``K`` = 7, 9 and 11 (``mu`` times the trace 0.63), and ``mu_w = 2`` diverges although
-it meets the bound above (runs/step_size.rst).
+it meets the bound above (run record "Step sizes of the LMS engine").
 
 For the table, ``mu = 2^-(mu_l + 16)`` and the regressor is ``S[i]``, whose mean square is at most
 ``(K * w_max / 2)^2`` for weights of magnitude ``w_max``. With ``w_max = 128`` (a quarter of the
@@ -362,7 +362,7 @@ area less the keep-out, and starts at 53%. Sign-off's ``utilisation_pct`` counts
 so it reads lower; our floorplan check reports the defined figure.
 
 - Outline: a rectangle of about 1.6:1, long side east-west, sized by the floorplan script from the
-  netlist. For the netlist of the placement trial (runs/placement_trial.rst) the scanned cells take
+  netlist. For the netlist of the placement trial (run record "Placement trial at NUM_TAPS = 9") the scanned cells take
   7,101 um2 and the macros 2,247 um2; at 53% that needs 17,638 um2 of core outside the keep-out, so
   with the 625 um2 keep-out and 1.08 um (four rows) between die and core the die is 173.5 x 108.5 um
   (1.60:1) and the figure lands at 52.96%.

@@ -13,7 +13,8 @@ yield-approved cell list.
 ## Targets and results
 
 Every figure below comes from the layout of commit `528d667`: the whole sign-off run on it
-(runs/signoff_first.rst, runs/signoff.csv) unless the last column names another run.
+(run record "First whole sign-off" and the figures it recorded in runs/) unless the last column
+names another run.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -26,7 +27,7 @@ Every figure below comes from the layout of commit `528d667`: the whole sign-off
 | update latency | at most 12 cycles | 10 | bench, `test=adapt` |
 | port registers | within 5% of the mean clock arrival | 7.6 ps of 47 ps | sign-off clocks |
 | static IR drop | at most 3% per rail, 1.5 mW a macro | 1.02% (7.1 mV) at 46.2 mW | sign-off ir |
-| standard-cell instances | about 50,000 | 51,650 routed (no fill, tap or decap) | runs/first_route.rst |
+| standard-cell instances | about 50,000 | 51,650 routed (no fill, tap or decap) | run record "First route" |
 | SLVT share | at most 35%, no SLVT sequential | 6.3%, none; no cell off the list | `make own-checks` |
 | starting utilization | 53% | 52.96%; 56.9% routed | floorplan check |
 | outline | about 1.6:1 | 173.502 x 108.54 um (18,832 um2) | floorplan |
@@ -45,7 +46,7 @@ RTL freeze: the RTL of commit `528d667` is frozen, with an outline of 173.502 x 
 failing test, named in its commit.
 
 The design is flat, so flat timing across a hierarchy does not apply. What the sign-off leaves as
-estimates or unproved is listed in runs/signoff_first.rst: the macros have typical timing views
+estimates or unproved is listed in the run record "First whole sign-off": the macros have typical timing views
 only, 534 compare points of the RTL comparison rest on random cycles, and one mutant (a macro
 write-clock gate held on) is invisible at the ports.
 
@@ -59,7 +60,7 @@ write-clock gate held on) is invisible at the ports.
 
 The project needs the installed `signoff` command (the sign-off: only SIGNOFF PASS is signed off), the
 ASAP7 platform under `$FLOW_HOME`, and the team's synthesis, layout, simulation and equivalence tools,
-which tools/README.rst lists with their versions and steps. `build/` holds every result and is made
+which the tools notes in tools/ list with their versions and steps. `build/` holds every result and is made
 anew from the committed files.
 
 ## Layout of the repository
