@@ -36,6 +36,8 @@ clock slew, typical                26.3 ps                         60 ps
 power, workload at TT              46.2 mW (macros 14.6 mW)
 static IR drop                     1.02% (7.1 mV)                  3%
 router violations, DRC             0, 0 judged                     0
+coverage, lines and branches       100%, 99.5%                     90%
+mutants caught                     29 of 30, 20 of 20 in control   85%, 70%
 placed cells                       51,650                          about 50,000
 utilisation (sign-off's basis)     55.6%
 die                                173.502 x 108.54 um, 18,832 um2

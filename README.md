@@ -22,6 +22,8 @@ names another run.
 | core clock, setup | 941 ps at SS with 5% OCV, 28 ps uncertainty | +35.4 ps | sign-off slack |
 | hold | at SS and FF, 8 ps uncertainty | +9.8 ps (FF) | sign-off slack |
 | scan shift | 100 MHz | +859.6 ps setup, +9.8 ps hold; 16 chains shift | sign-off slack; scan shift bench |
+| bench coverage | 90% of lines and branches | 100% of lines, 99.5% of branches | sign-off coverage |
+| mutants | 85% of 30, 70% of 20 in control | 29 of 30, 20 of 20 | sign-off mutants |
 | throughput | 25 symbols a cycle | 25 | bench, `test=workload` |
 | latency, input to output | at most 6 cycles, fixed | 6, no spread | bench, every data run |
 | update latency | at most 12 cycles | 10 | bench, `test=adapt` |
