@@ -10,7 +10,7 @@ include tools/checks.mk
 include flow/handoff.mk
 
 .PHONY: all ci model-test cases cells cells-fault floorplan-fault check-faults bench early signoff picture clean \
-    cells-final floorplan-final own-checks
+    cells-final floorplan-final own-checks ci-steps
 
 all: place
 
@@ -76,7 +76,12 @@ own-checks: cells-final floorplan-final xcheck xcheck-netlist clock-report
 	$(MAKE) equiv-placed PLACED_NETLIST=$(FINAL_NETLIST)
 
 # CONTINUOUS INTEGRATION
-ci: model-test bench xcheck place cells scan-shift equiv-placed early check-faults
+CI_STEPS = model-test bench xcheck place cells scan-shift equiv-placed early check-faults
+
+ci: $(CI_STEPS)
+
+ci-steps:
+	@echo $(CI_STEPS)
 
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/pnr $(BUILD)/lib $(BUILD)/signoff
