@@ -120,7 +120,8 @@ STATUS. CAPTURE_BUSY is set at the edge at which a capture command is applied an
 core cycles after the input cycle of row 127. SWEEP_PENDING is set by a sweep command that meets a
 capture and clears when that sweep starts. SWEEP_BUSY is set at the sweep's start edge ``S`` and clears
 at edge ``S+3208``, when the last update has been written. CAPTURE_DONE and SWEEP_DONE are set when
-the capture or sweep ends and cleared when the next one starts.
+the capture or sweep ends and cleared when the next one starts. A sweep stopped by a
+configuration reset leaves SWEEP_DONE clear (specification, section Resets).
 
 Commands and coefficient writes reach the core at the core edge that follows the decision edge
 ``X+1``. If ``X+1`` is core edge ``N``, a capture command is applied at core edge ``C = N+1``, a sweep
@@ -170,7 +171,11 @@ reset. The exact edges are in the specification, section Resets.
   and every output fall to zero), returns WEIGHTk and TABLEn to their defaults, stops a sweep or
   capture and clears STATUS and PARITY, then releases the core logic and opens the port four core
   cycles later. Configuration registers keep their values. An access accepted before the port closed
-  completes with its normal response.
+  completes with its normal response and data, a window read too. A write whose address or data alone
+  was taken keeps it across the core reset and completes after the port opens again.
 - A configuration reset alone returns ROW_SELECT, STEP, thresholds and levels to their defaults and
-  drops any access in flight. The datapath and engine keep running with their coefficients.
+  drops any access in flight. The datapath keeps running with its coefficients. A running sweep stops
+  one core cycle before the registers change, so no update is made with the default settings, and a
+  pending sweep is dropped. SWEEP_BUSY and SWEEP_PENDING clear, SWEEP_DONE stays clear, and WEIGHTk,
+  TABLEn and PARITY keep what they hold then. A capture goes on to its end.
 - The first access presented when the port opens is accepted at that first open edge.

@@ -149,7 +149,10 @@ row bits            contents
 
 A capture command applied at core edge ``C`` (see the interface notes) stores the first 128 valid
 input cycles presented in cycle ``C-1`` or later in rows 0 to 127, in order, so a capture always ends.
-A second capture overwrites every row; the macros store, they do not merge.
+A second capture overwrites every row; the macros store, they do not merge. A capture command
+while a sweep is busy or pending is refused (SLVERR, interface notes, section Requests that meet), so a
+capture never writes rows that a sweep has yet to read. With both commands in one write and nothing
+busy, the capture runs first and the sweep waits for it.
 
 LMS engine
 ----------
@@ -285,16 +288,27 @@ A reset request too short to reach ``E+8`` before ``F+3`` still holds the core l
 cycle, at edge ``E+8``. The AXI ready signals come from cfg_clk registers, to meet the 1,030 ps output budget, so the port is
 closed at the first cfg_clk edge at or after ``E+3`` and the last handshake can fall on ``E+3`` or
 ``E+4``. Either way the core reset reaches the AXI port at least four core cycles before the core
-logic and releases it four cycles after, and every access accepted before the port closed completes
-before the core logic is reset. A core reset alone clears the
+logic and releases it four cycles after. An access taken at ``E+4`` is decided at ``E+6`` and
+reaches the core at ``E+7``, before the core logic is reset. A window read decided at ``E+6`` reads
+the macros at ``E+7``, or at ``E+8`` when the engine goes first, and its data register and the
+arbitration that holds it have no reset, so its data arrives whatever the core reset does. Only a
+configuration reset clears the slave, so a write whose address or data alone was taken before the
+port closed keeps that half and completes once the port opens again. A core reset alone clears the
 datapath valid pipeline, returns the coefficients to their defaults, stops a sweep or capture and
 clears their status, and clears the parity counts. The configuration registers keep their values.
 
 ``cfg_rst_n`` is synchronized on ``cfg_clk``. With it low from cfg_clk cycle ``G`` to ``H`` (counted in
 cfg_clk edges), the port accepts nothing at cfg_clk edges ``G+3`` to ``H+2``, the registers take
 their defaults at edge ``G+3``, and any AXI access in flight is dropped (no response is given). The
-datapath and the engine keep running with the coefficients they have; thresholds, levels and steps
-are the defaults from then on. The first access is accepted at edge ``H+3``.
+first access is accepted at edge ``H+3``.
+
+The datapath keeps running with its coefficients, and the engine stops so that it cannot train them
+with the default settings. Let ``P`` be the core edge that follows cfg_clk edge ``G+2``, one core
+cycle before the registers change. A running sweep stops at ``P``: updates written at edges up to
+``P`` stand, none is written after it, and the accumulators keep their values. A pending sweep is
+dropped. SWEEP_BUSY and SWEEP_PENDING clear at ``P`` and SWEEP_DONE stays clear. The parity counts
+keep the symbols counted up to ``P`` (symbol ``m`` is counted at edge ``T(m)+2``). A capture is not
+stopped and ends as usual. A sweep started later uses the settings then in the registers.
 
 Modes
 ~~~~~

@@ -258,10 +258,12 @@ class SweepResult:
         return self.updated.index(True) if True in self.updated else None
 
 
-def sweep(rows, settings, start):
+def sweep(rows, settings, start, stop=None):
     """One sweep over the snapshot from the accumulators as they stand at its start edge S.
 
-    Cycles below are counted from S, so symbol m is in e0 during cycle T = m + 2.
+    Cycles below are counted from S, so symbol m is in e0 during cycle T = m + 2. A configuration
+    reset stops the sweep at edge stop: updates written up to that edge stand and the later ones are
+    dropped, and a symbol is counted for parity at edge T + 2.
     """
     taps = settings.num_taps
     after = [start]
@@ -277,6 +279,12 @@ def sweep(rows, settings, start):
 
     for m in range(SWEEP_LENGTH):
         step_e0 = SWEEP_OFFSET + m
+
+        # symbols not yet counted when a configuration reset stops the sweep
+        if stop is not None and step_e0 + 2 > stop:
+            after.extend([after[-1]] * (SWEEP_LENGTH - m))
+            result.updated.extend([False] * (SWEEP_LENGTH - m))
+            break
 
         # e0: symbol and parity
         symbol = read_symbol(rows[m // SYMBOLS_PER_CYCLE], m % SYMBOLS_PER_CYCLE)
@@ -312,6 +320,7 @@ def sweep(rows, settings, start):
         skip |= symbol.gap and m % SYMBOLS_PER_CYCLE < taps - 1
         skip |= last_sample_error is not None and m - last_sample_error < taps
         skip |= symbol.estimate_error
+        skip |= stop is not None and step_e0 + WRITE_STEP > stop
 
         # e6: update of the accumulators during T+6, written at edge T+7
         current = during(step_e0 + 6)
@@ -351,13 +360,17 @@ class CoefficientWrite:
 class CoefficientTimeline:
     """Accumulators during every core cycle, from writes and at most one sweep."""
 
-    def __init__(self, start, writes=(), sweep_edge=None, sweep_result=None):
+    def __init__(self, start, writes=(), sweep_edge=None, sweep_result=None, sweep_stop=None):
         self.start = start
         self.writes = sorted(writes, key=lambda write: write.edge)
         self.sweep_edge = sweep_edge
         self.sweep_result = sweep_result
+        self.sweep_end = None
         if sweep_edge is not None:
             end = sweep_edge + SWEEP_CYCLES
+            if sweep_stop is not None:
+                end = min(end, sweep_stop)
+            self.sweep_end = end
             for write in self.writes:
                 if sweep_edge < write.edge <= end:
                     raise ValueError(f"coefficient write at edge {write.edge} meets the sweep")
@@ -382,7 +395,7 @@ class CoefficientTimeline:
             updates = cycle - self.sweep_edge - (SWEEP_OFFSET + WRITE_STEP) + 1
             updates = min(max(updates, 0), SWEEP_LENGTH)
             state = self.sweep_result.after[updates]
-            state = self.apply(state, self.sweep_edge + SWEEP_CYCLES, cycle)
+            state = self.apply(state, self.sweep_end, cycle)
         self.cache[cycle] = state
         return state
 
@@ -400,12 +413,13 @@ class LaneRun:
 
 
 def run_lane(valid, samples, estimates, settings, start=None, writes=(),
-             capture_edge=None, rows=None, sweep_edge=None, valid_before=False):
+             capture_edge=None, rows=None, sweep_edge=None, valid_before=False, sweep_stop=None):
     """Ports of the lane for a stream that starts in core cycle 0 after a core reset.
 
     A capture applied at capture_edge takes its rows from the stream, otherwise rows are the
     snapshot as loaded. A sweep applied at sweep_edge starts from the accumulators as they
-    stand then, and its first update reaches the lookups in cycle S+12.
+    stand then, and its first update reaches the lookups in cycle S+12. A configuration reset that
+    stops the sweep does so at core edge sweep_stop.
     """
     if start is None:
         start = reset_accumulators(settings.num_taps)
@@ -420,8 +434,9 @@ def run_lane(valid, samples, estimates, settings, start=None, writes=(),
         if row_cycles and sweep_edge <= row_cycles[-1] + 1:
             raise ValueError("the sweep starts before the capture has ended")
         before = CoefficientTimeline(start, writes)
-        result = sweep(rows, settings, before.during(sweep_edge))
+        stop = None if sweep_stop is None else sweep_stop - sweep_edge
+        result = sweep(rows, settings, before.during(sweep_edge), stop)
 
-    timeline = CoefficientTimeline(start, writes, sweep_edge, result)
+    timeline = CoefficientTimeline(start, writes, sweep_edge, result, sweep_stop)
     outputs = datapath(valid, samples, estimates, timeline.products_in_use, settings)
     return LaneRun(outputs, rows, row_cycles, result, timeline)

@@ -288,6 +288,44 @@ def test_sweep_reaches_lookups_ten_cycles_after_e0():
     assert run.timeline.during(sweep_edge + 3300) == run.sweep.trajectory[-1]
 
 
+@pytest.mark.parametrize("stop", [9, 500, 1003])
+def test_configuration_reset_stops_the_sweep(stop):
+    settings = nle.Settings(num_taps=7)
+    rows = snapshot(sample=40, estimate=200, sample_errors=(stop - 5, stop - 2), estimate_errors=(stop - 3,))
+    full = nle.sweep(rows, settings, nle.reset_accumulators(7))
+    stopped = nle.sweep(rows, settings, nle.reset_accumulators(7), stop=stop)
+
+    # updates written at edges up to the stop stand: symbol m is written at S + m + 9
+    last = stop - nle.SWEEP_OFFSET - nle.WRITE_STEP
+    assert stopped.updated[:last + 1] == full.updated[:last + 1]
+    assert not any(stopped.updated[last + 1:])
+    assert stopped.after[:last + 2] == full.after[:last + 2]
+    assert all(state == full.after[last + 1] for state in stopped.after[last + 1:])
+    assert len(stopped.after) == nle.SWEEP_LENGTH + 1
+
+    # symbol m is counted at S + m + 4, so the error at stop - 2 is not
+    assert stopped.sample_errors == (1 if stop - 5 >= 0 else 0)
+    assert stopped.estimate_errors == 0
+
+
+def test_stopped_sweep_leaves_the_coefficients_in_use():
+    settings = nle.Settings(num_taps=9)
+    stream = make_cases.channel(5, [1] * 200)
+    rows, _ = nle.capture(stream.valid, stream.samples, stream.estimates, capture_edge=1)
+    sweep_edge = 40
+    stop_edge = sweep_edge + 90
+    run = nle.run_lane(stream.valid, stream.samples, stream.estimates, settings, rows=rows,
+                       sweep_edge=sweep_edge, sweep_stop=stop_edge)
+
+    frozen = run.timeline.during(stop_edge)
+    assert frozen != nle.reset_accumulators(9)
+    assert run.timeline.during(stop_edge - 1) != frozen
+    assert all(run.timeline.during(cycle) == frozen for cycle in range(stop_edge, stop_edge + 3300, 97))
+    write = nle.CoefficientWrite(edge=stop_edge + 1, kind="weight", index=0, value=300)
+    nle.run_lane(stream.valid, stream.samples, stream.estimates, settings, rows=rows,
+                 sweep_edge=sweep_edge, sweep_stop=stop_edge, writes=(write,))
+
+
 # CASE FILES
 
 def test_case_files_are_up_to_date():

@@ -249,6 +249,7 @@ module nle #(
         .clk                (clk),
         .rst                (rst),
         .sweep_start        (sweep_start),
+        .sweep_stop         (cfg_reset),
         .sample_thresholds  (sample_thresholds),
         .decision_thresholds(decision_thresholds),
         .levels             (levels),

@@ -5,6 +5,7 @@ module nle_lms_engine #(
     input  logic                      clk,
     input  logic                      rst,
     input  logic                      sweep_start,
+    input  logic                      sweep_stop,         // configuration reset, drops the updates in flight
     input  logic [23:0]               sample_thresholds,
     input  logic [29:0]               decision_thresholds,
     input  logic [39:0]               levels,
@@ -89,6 +90,9 @@ module nle_lms_engine #(
             sweep_busy <= 1'b0;
             sweep_done <= 1'b0;
             row_read <= 1'b0;
+        end else if (sweep_stop) begin
+            sweep_busy <= 1'b0;
+            row_read <= 1'b0;
         end else if (sweep_start) begin
             sweep_busy <= 1'b1;
             sweep_done <= 1'b0;
@@ -142,7 +146,7 @@ module nle_lms_engine #(
     assign first_of_row = (phase == 5'd2);
 
     always_ff @(posedge clk) begin
-        if (rst) begin
+        if (rst || sweep_stop) begin
             stage1_valid <= 1'b0;
         end else begin
             stage1_valid <= symbol_valid;
@@ -199,7 +203,7 @@ module nle_lms_engine #(
     end
 
     always_ff @(posedge clk) begin
-        if (rst) begin
+        if (rst || sweep_stop) begin
             stage2_update <= 1'b0;
         end else begin
             stage2_update <= stage1_valid && (fill_total == 4'd0) && !stage1_estimate_error;
@@ -254,7 +258,7 @@ module nle_lms_engine #(
     end
 
     always_ff @(posedge clk) begin
-        if (rst) begin
+        if (rst || sweep_stop) begin
             stage3_update <= 1'b0;
         end else begin
             stage3_update <= stage2_update;
@@ -313,7 +317,7 @@ module nle_lms_engine #(
     end
 
     always_ff @(posedge clk) begin
-        if (rst) begin
+        if (rst || sweep_stop) begin
             stage4_update <= 1'b0;
         end else begin
             stage4_update <= stage3_update;
@@ -350,7 +354,7 @@ module nle_lms_engine #(
     end
 
     always_ff @(posedge clk) begin
-        if (rst) begin
+        if (rst || sweep_stop) begin
             stage5_update <= 1'b0;
         end else begin
             stage5_update <= stage4_update;
@@ -435,7 +439,7 @@ module nle_lms_engine #(
     end
 
     always_ff @(posedge clk) begin
-        if (rst) begin
+        if (rst || sweep_stop) begin
             update_enable <= 1'b0;
         end else begin
             update_enable <= stage5_update;

@@ -285,11 +285,12 @@ module nle_regs #(
 
     // SWEEP PENDING
     // A sweep that meets a capture waits for it and starts in the cycle after the capture ends.
+    // A configuration reset drops a pending sweep, a core cycle before the settings take their defaults.
     assign capture_start = capture_command;
-    assign sweep_start = (sweep_command | sweep_pending) & ~capture_busy & ~capture_command;
+    assign sweep_start = (sweep_command | sweep_pending) & ~capture_busy & ~capture_command & ~cfg_reset;
 
     always_ff @(posedge clk) begin
-        if (rst) begin
+        if (rst | cfg_reset) begin
             sweep_pending <= 1'b0;
         end else if (sweep_start) begin
             sweep_pending <= 1'b0;
