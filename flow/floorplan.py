@@ -17,6 +17,10 @@ SITE = "asap7sc7p5t"
 MACRO = "fakeregfile_128x64"
 MACROS = 8
 
+# The outline was fixed at RTL freeze and handed over, so later netlists change the utilization and
+# not the die. The outline solved from the netlist is still reported beside it.
+FROZEN_DIE = (173.502, 108.54)
+
 # SETTINGS
 SIGNAL_LAYERS = ("M2", "M7")
 CLOCK_LAYERS = ("M4", "M7")
@@ -161,7 +165,8 @@ def main():
         fail(f"netlist holds cells of class {others}")
 
     # OUTLINE AND KEEP-OUT
-    die_width, die_height = outline(cell_area + macro_area, site, KEEPOUT)
+    solved_width, solved_height = outline(cell_area + macro_area, site, KEEPOUT)
+    die_width, die_height = FROZEN_DIE
     core = (CORE_MARGIN, CORE_MARGIN, round(die_width - CORE_MARGIN, 4), round(die_height - CORE_MARGIN, 4))
     keepout = (snap(die_width - KEEPOUT, site[0], CORE_MARGIN, math.floor),
                snap(die_height - KEEPOUT, site[1], CORE_MARGIN, math.floor), die_width, die_height)
@@ -247,7 +252,8 @@ def main():
     lines.append("}")
     Path(args.tcl).write_text("\n".join(lines) + "\n")
 
-    print(f"floorplan: die {die_width} x {die_height} um, cells {cell_area:.1f} um2, macros {macro_area:.1f} um2, "
+    print(f"floorplan: die {die_width} x {die_height} um (solved from this netlist {solved_width} x {solved_height}), "
+          f"cells {cell_area:.1f} um2, macros {macro_area:.1f} um2, "
           f"utilization {100 * utilization:.2f}% of the core less the keep-out")
 
 
