@@ -91,7 +91,9 @@
   endfunction
 
   // READ EXPECTATIONS
-  // Evaluated once the cycle records reach four cycles past the read handshake R.
+  // Evaluated once the cycle records reach four cycles past the read handshake R. A coefficient
+  // read takes the accumulator during cycle R+3: a write issued at R changes it at edge R+3, and
+  // rdata is registered at edge R+4. A core reset that clears it at R+4 comes too late.
   function automatic void coefficient_read(read_item item, bit is_table, int index, int bits);
     int r;
     bit engine_moving;
@@ -103,14 +105,14 @@
       if (ring_status[slot(t)][STATUS_SWEEP_BUSY] || ring_status_unsure[slot(t)]) engine_moving = 1;
     end
     matched = 0;
-    for (int t = engine_moving ? r - 1 : r + 4; t <= r + 4; t++) begin
+    for (int t = engine_moving ? r - 1 : r + 3; t <= (engine_moving ? r + 4 : r + 3); t++) begin
       int value;
       value = is_table ? ring_table[slot(t)][index] : ring_weight[slot(t)][index];
       if (item.data == field_image(value, bits)) matched = 1;
     end
     check(matched, $sformatf("%s%0d read 0x%08h at edge %0d, expected 0x%08h", is_table ? "TABLE" : "WEIGHT", index,
                              item.data, r,
-                             field_image(is_table ? ring_table[slot(r + 4)][index] : ring_weight[slot(r + 4)][index], bits)));
+                             field_image(is_table ? ring_table[slot(r + 3)][index] : ring_weight[slot(r + 3)][index], bits)));
   endfunction
 
   function automatic void evaluate_read(read_item item);
@@ -217,6 +219,14 @@
     item = new_write(addr, data, strobe);
     write_queue.push_back(item);
     wait_write(item);
+  endtask
+
+  task automatic exec_write_response(bit [11:0] addr, bit [31:0] data, bit [3:0] strobe, output bit [31:0] resp);
+    write_item item;
+    item = new_write(addr, data, strobe);
+    write_queue.push_back(item);
+    wait_write(item);
+    resp = 32'(item.resp);
   endtask
 
   task automatic exec_read(bit [11:0] addr, output bit [31:0] data);

@@ -189,15 +189,9 @@
       aw_expected = (open != 0) && !(write_active != null && write_active.aw_done);
       w_expected = (open != 0) && !(write_active != null && write_active.w_done);
       ar_expected = (open != 0) && !(read_active != null && read_active.ar_done);
-      if (open == 2) begin
-        if (!aw_expected) check(s_axi_awready === 1'b0, $sformatf("awready high at edge %0d", upcoming));
-        if (!w_expected) check(s_axi_wready === 1'b0, $sformatf("wready high at edge %0d", upcoming));
-        if (!ar_expected) check(s_axi_arready === 1'b0, $sformatf("arready high at edge %0d", upcoming));
-      end else begin
-        check(s_axi_awready === aw_expected, $sformatf("awready %0b at edge %0d, expected %0b", s_axi_awready, upcoming, aw_expected));
-        check(s_axi_wready === w_expected, $sformatf("wready %0b at edge %0d, expected %0b", s_axi_wready, upcoming, w_expected));
-        check(s_axi_arready === ar_expected, $sformatf("arready %0b at edge %0d, expected %0b", s_axi_arready, upcoming, ar_expected));
-      end
+      check(s_axi_awready === aw_expected, $sformatf("awready %0b at edge %0d, expected %0b", s_axi_awready, upcoming, aw_expected));
+      check(s_axi_wready === w_expected, $sformatf("wready %0b at edge %0d, expected %0b", s_axi_wready, upcoming, w_expected));
+      check(s_axi_arready === ar_expected, $sformatf("arready %0b at edge %0d, expected %0b", s_axi_arready, upcoming, ar_expected));
     end
 
     // handshakes at the coming edge

@@ -183,6 +183,40 @@
     sweep_start_high = FAR;
   endfunction
 
+  // A configuration reset stops a running sweep at its edge P: the updates written at edges up to
+  // P stand, the parity counts keep the symbols counted at edges up to P (symbol m at T(m)+2), and
+  // a pending sweep is dropped. sweep_step has already brought the coefficients to edge P.
+  int sweep_stop_edge = -1;
+  int sweep_stop_symbol = -1;   // last symbol whose update stands
+
+  function automatic int prefix_count(int index, bit estimate);
+    if (index < 0) return 0;
+    if (index > SWEEP_SYMBOLS - 1) index = SWEEP_SYMBOLS - 1;
+    return estimate ? trajectory_estimate_prefix[index] : trajectory_sample_prefix[index];
+  endfunction
+
+  function automatic void sweep_cfg_stop(int now);
+    if (sweep_state == SWEEP_WAITING) begin
+      sweep_state = SWEEP_IDLE;
+      sweep_scheduled = FAR;
+      return;
+    end
+    if (sweep_state != SWEEP_STARTED || sweep_done_flag) return;
+    if (sweep_start_low != sweep_start_high) begin
+      check(0, "configuration reset during a sweep whose start edge the bench knows only to a range");
+      coef_unknown_now = 1;
+    end
+    sweep_stop_edge = now;
+    sweep_stop_symbol = now - sweep_start_high - 9;
+    parity_previous_sample = prefix_count(now - sweep_start_high - 4, 0);
+    parity_previous_estimate = prefix_count(now - sweep_start_high - 4, 1);
+    sweep_state = SWEEP_IDLE;
+    sweep_done_bit = 0;
+    sweep_scheduled = FAR;
+    sweep_start_low = FAR;
+    sweep_start_high = FAR;
+  endfunction
+
   function automatic int clip_index(int value);
     if (value < -1) return -1;
     if (value > SWEEP_SYMBOLS - 1) return SWEEP_SYMBOLS - 1;
@@ -294,6 +328,7 @@
     end else begin
       apply_coef_writes(now);
       sweep_step(now);
+      if (cfg_stop_edge(now)) sweep_cfg_stop(now);
       capture_step(now);
     end
     for (int k = 0; k < MAX_TAPS; k++) ring_weight[s][k] = weight_now[k];

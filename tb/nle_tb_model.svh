@@ -101,19 +101,34 @@
     return 0;
   endfunction
 
-  // Port state at a cfg_clk edge, given as core edge and cfg_clk edge index: 0 closed, 1 open,
-  // 2 either. After a core reset the last handshake may fall on E+3 or E+4.
+  // Port state at a cfg_clk edge, given as core edge and cfg_clk edge index: 0 closed, 1 open.
+  // After a core reset the last handshake falls on E+3 or E+4, whichever is a cfg_clk edge.
   function automatic int port_open(int edge_number, int cfg_index);
-    int state;
-    state = 1;
     foreach (core_reset_low[i]) begin
       if (edge_number > core_reset_low[i] + 4 && edge_number < core_reset_high[i] + 8) return 0;
-      if (edge_number >= core_reset_low[i] + 3 && edge_number <= core_reset_low[i] + 4) state = 2;
     end
     foreach (cfg_reset_low[i]) begin
       if (cfg_index >= cfg_reset_low[i] + 3 && cfg_index <= cfg_reset_high[i] + 2) return 0;
     end
-    return state;
+    return 1;
+  endfunction
+
+  // Last cfg_clk edge that takes a handshake after rst_n falls in cycle E
+  function automatic bit last_open_edge(int reset_low, int edge_number);
+    if (edge_number < reset_low + 3 || edge_number > reset_low + 4) return 0;
+    return is_cfg_edge(edge_number);
+  endfunction
+
+  // P of a configuration reset: the core edge that follows its cfg_clk edge G+2
+  function automatic bit cfg_stop_edge(int edge_number);
+    int index;
+    if (edge_number < 1) return 0;
+    index = ring_cfg_index[slot(edge_number - 1)];
+    if (index < 0) return 0;
+    foreach (cfg_reset_low[i]) begin
+      if (index == cfg_reset_low[i] + 2) return 1;
+    end
+    return 0;
   endfunction
 
   function automatic bit cfg_reset_edge(int cfg_index);

@@ -11,10 +11,10 @@
     forever begin
       wait (op_busy);
       case (op_code)
-        OP_WRITE: exec_write(op_args[0][11:0], op_args[1], op_args[2][3:0]);
+        OP_WRITE: exec_write_response(op_args[0][11:0], op_args[1], op_args[2][3:0], op_result);
         OP_READ: exec_read(op_args[0][11:0], op_result);
         OP_WRITE_CFG: exec_write_cfg(int'(op_args[0]), int'(op_args[1]));
-        OP_READ_WINDOW: exec_read_window(int'(op_args[0]), int'(op_args[1]));
+        OP_READ_WINDOW: exec_read_window(int'(op_args[0]), int'(op_args[1]), op_result);
         OP_READ_COEFFICIENTS: exec_read_coefficients();
         OP_READ_ALL: exec_read_all();
         OP_WAIT_STATUS: exec_wait_status(int'(op_args[0]), op_args[1][0], int'(op_args[2]));
@@ -46,6 +46,11 @@
     perform(OP_WRITE, 32'(addr), data, 32'(strobe));
   endtask
 
+  task automatic write_reg_response(bit [11:0] addr, bit [31:0] data, output bit [1:0] resp);
+    perform(OP_WRITE, 32'(addr), data, 32'hF);
+    resp = op_result[1:0];
+  endtask
+
   task automatic read_reg(bit [11:0] addr, output bit [31:0] data);
     perform(OP_READ, 32'(addr));
     data = op_result;
@@ -70,6 +75,11 @@
 
   task automatic read_window_word(int row, int word);
     perform(OP_READ_WINDOW, 32'(row), 32'(word));
+  endtask
+
+  task automatic read_window_data(int row, int word, output bit [31:0] data);
+    perform(OP_READ_WINDOW, 32'(row), 32'(word));
+    data = op_result;
   endtask
 
   task automatic read_coefficients();

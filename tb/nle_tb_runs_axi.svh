@@ -84,6 +84,33 @@
     wait_read(item);
   endtask
 
+  // REFUSED CAPTURES
+  // A capture command while a sweep is busy or pending answers SLVERR and changes nothing: rows
+  // that the sweep has yet to read still hold the snapshot it started from.
+  logic [511:0] sweep_rows [ROWS];
+
+  task automatic refused_capture(bit [31:0] command, string when);
+    bit [1:0] resp;
+    write_reg_response(ADDR_CTRL, command, resp);
+    check(resp == RESP_SLVERR, $sformatf("CTRL 0x%0h while a sweep is %s answered %0d, expected SLVERR", command, when, resp));
+  endtask
+
+  task automatic check_rows_ahead(int rows [4]);
+    bit [31:0] data;
+    int sweep_row;
+    foreach (rows[n]) begin
+      for (int word = 0; word < 16; word += 5) begin
+        read_window_data(rows[n], word, data);
+        sweep_row = (cycle - sweep_start_low) / SYMBOLS;
+        check(sweep_state == SWEEP_STARTED && rows[n] > sweep_row,
+              $sformatf("row %0d read back after the sweep reached row %0d", rows[n], sweep_row));
+        check(data == sweep_rows[rows[n]][32*word +: 32],
+              $sformatf("row %0d word %0d reads 0x%08h after a refused capture, the sweep's snapshot holds 0x%08h", rows[n],
+                        word, data, sweep_rows[rows[n]][32*word +: 32]));
+      end
+    end
+  endtask
+
   // AXI RUN
   task automatic run_axi();
     bit [31:0] data;
@@ -189,22 +216,35 @@
     write_reg(ADDR_CTRL, 32'h2);
     read_status(data);
     check(data[STATUS_SWEEP_PENDING] && data[STATUS_CAPTURE_BUSY], "sweep not pending behind a capture");
-    write_reg(ADDR_CTRL, 32'h1);
+    refused_capture(32'h1, "pending");
     write_reg(ADDR_CTRL, 32'h2);
+    refused_capture(32'h3, "pending");
     write_reg(ADDR_WEIGHT, random_word());
     write_reg(ADDR_TABLE + 12'h4, random_word());
     write_reg(ADDR_WINDOW + 12'h10, random_word());
+    read_status(data);
+
+    // the sweep reads the rows of the capture that was running
+    wait_status(STATUS_SWEEP_BUSY, 1, 400);
+    sweep_rows = snapshot_rows;
+    check_rows_ahead('{20, 63, 101, 127});
 
     // requests that meet a sweep
-    wait_status(STATUS_SWEEP_BUSY, 1, 400);
     write_reg(ADDR_WEIGHT + 12'h4, random_word());
     write_reg(ADDR_TABLE, random_word());
-    write_reg(ADDR_CTRL, 32'h1);
+    refused_capture(32'h1, "busy");
     write_reg(ADDR_CTRL, 32'h2);
-    write_reg(ADDR_CTRL, 32'h3);
+    refused_capture(32'h3, "busy");
+    read_status(data);
+    check(data[STATUS_SWEEP_BUSY] && !data[STATUS_CAPTURE_BUSY] && !data[STATUS_SWEEP_PENDING],
+          $sformatf("STATUS 0x%02h after captures refused during a sweep", data));
     write_reg(ADDR_WINDOW + 12'h20, random_word());
     read_window_word(12, 7);
     read_window_word(100, 15);
+
+    // a capture started in error would have written every row by now
+    wait_cycles(ROWS + 20);
+    check_rows_ahead('{40, 77, 113, 126});
     wait_status(STATUS_SWEEP_DONE, 1, SWEEP_CYCLES + 200);
     traffic_off();
     check(!probe_armed && probe_start_range < 0, "the pending sweep's first update never reached the outputs");

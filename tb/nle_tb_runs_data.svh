@@ -171,15 +171,15 @@
   endtask
 
   // SNAPSHOT READ-BACK
-  task automatic exec_read_window(int row, int word);
-    bit [31:0] data;
+  task automatic exec_read_window(int row, int word, output bit [31:0] data);
     if (cfg_value[CFG_ROW_SELECT] != row) exec_write_cfg(CFG_ROW_SELECT, row);
     exec_read(ADDR_WINDOW + 12'(4 * word), data);
   endtask
 
   task automatic exec_read_back_capture();
+    bit [31:0] data;
     for (int row = 0; row < ROWS; row++) begin
-      for (int word = 0; word < 16; word++) exec_read_window(row, word);
+      for (int word = 0; word < 16; word++) exec_read_window(row, word, data);
     end
   endtask
 

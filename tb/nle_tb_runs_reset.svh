@@ -41,6 +41,112 @@
     return core_reset_high[core_reset_high.size() - 1];
   endfunction
 
+  task automatic wait_until_cycle(int target, string what);
+    if (target <= cycle) begin
+      check(0, $sformatf("%s: cycle %0d already passed at cycle %0d", what, target, cycle));
+      return;
+    end
+    wait_cycles(target - cycle);
+  endtask
+
+  // LAST OPEN EDGE
+  // Accesses whose handshake falls on the last cfg_clk edge that a core reset leaves open (E+3 or
+  // E+4), in both phases of cfg_clk against the reset. Each planned handshake is an alignment;
+  // one that lands elsewhere is a failed check.
+  int alignments_planned = 0;
+  int alignments_hit = 0;
+
+  function automatic string parity_name(int edge_number);
+    if (edge_number % 2) return "odd";
+    return "even";
+  endfunction
+
+  function automatic void alignment(bit hit, string what);
+    alignments_planned++;
+    if (hit) alignments_hit++;
+    check(hit, {"alignment not reached: ", what});
+  endfunction
+
+  // A window read taken at the last open edge R asks for the macros in cycle R+2, after its
+  // decision edge, so that they read at edge R+3. The engine reads row r in cycle S+25r; with
+  // S+25r = R+2 the engine goes first and the window read waits one cycle. A LEVEL write is taken
+  // at the same edge.
+  task automatic last_edge_window_read(int phase, int row, int word, int level_index, int level_value);
+    read_item read;
+    write_item write;
+    int start;
+    int sweep_row;
+    int last;
+    int reset_low;
+    bit running;
+    bit [31:0] expected;
+    write_cfg(CFG_ROW_SELECT, row);
+    start_sweep(0);
+    start = sweep_start_low;
+    sweep_row = 1;
+    while (start + 25 * sweep_row - 6 < cycle + 12) sweep_row += 2;
+    last = start + 25 * sweep_row - 2;
+    reset_low = last - 3 - phase;
+    read = new_read(ADDR_WINDOW + 12'(4 * word));
+    read.not_before = last;
+    write = new_write(ADDR_LEVEL + 12'(4 * level_index), field_image(level_value, 10));
+    write.not_before = last;
+    read_queue.push_back(read);
+    write_queue.push_back(write);
+    expected = snapshot_rows[row][32*word +: 32];
+    wait_until_cycle(reset_low, "core reset for a window read at the last open edge");
+    running = (sweep_state == SWEEP_STARTED) && sweep_start_low == start && !sweep_done_flag;
+    core_reset_pulse(6);
+    wait_read(read);
+    wait_write(write);
+    $display("core reset after edge %0d (%s), last open edge %0d: window read taken at %0d, engine reads row %0d in cycle %0d",
+             reset_low, parity_name(reset_low), last, read.ar_edge, sweep_row, start + 25 * sweep_row);
+    alignment(read.ar_edge == last && last_open_edge(reset_low, last) && running && start + 25 * sweep_row == last + 2,
+              $sformatf("window read at the last open edge %0d with the engine first (phase %0d)", last, phase));
+    alignment(write.aw_edge == last && write.w_edge == last && last_open_edge(reset_low, last),
+              $sformatf("LEVEL write at the last open edge %0d (phase %0d)", last, phase));
+    check(snapshot_known[row][word], $sformatf("row %0d of the snapshot is not known to the bench", row));
+    check(read.rvalid_edge == last + 6 && read.resp == RESP_OKAY && read.data == expected,
+          $sformatf("window read at the last open edge: rvalid at %0d (expected %0d), rresp %0d, data 0x%08h (expected 0x%08h)",
+                    read.rvalid_edge, last + 6, read.resp, read.data, expected));
+    check(write.bvalid_edge == last + 2 && write.resp == RESP_OKAY,
+          $sformatf("LEVEL write at the last open edge: bvalid at %0d (expected %0d), bresp %0d", write.bvalid_edge, last + 2,
+                    write.resp));
+  endtask
+
+  // A WEIGHT read and a write of the same WEIGHT at the last open edge: the read returns the
+  // written value, which reaches the core before the core logic is reset.
+  task automatic last_edge_weight(int phase, int k, int value);
+    read_item read;
+    write_item write;
+    int last;
+    int reset_low;
+    last = first_cfg_edge_from(cycle) + 16;
+    reset_low = last - 3 - phase;
+    read = new_read(ADDR_WEIGHT + 12'(4 * k));
+    read.not_before = last;
+    write = new_write(ADDR_WEIGHT + 12'(4 * k), field_image(value, 20));
+    write.not_before = last;
+    read_queue.push_back(read);
+    write_queue.push_back(write);
+    wait_until_cycle(reset_low, "core reset for a weight access at the last open edge");
+    core_reset_pulse(6);
+    wait_read(read);
+    wait_write(write);
+    $display("core reset after edge %0d (%s), last open edge %0d: WEIGHT%0d read taken at %0d, write at %0d", reset_low,
+             parity_name(reset_low), last, k, read.ar_edge, write.issue_edge);
+    alignment(read.ar_edge == last && last_open_edge(reset_low, last),
+              $sformatf("WEIGHT read at the last open edge %0d (phase %0d)", last, phase));
+    alignment(write.aw_edge == last && write.w_edge == last && last_open_edge(reset_low, last),
+              $sformatf("WEIGHT write at the last open edge %0d (phase %0d)", last, phase));
+    check(read.rvalid_edge == last + 4 && read.resp == RESP_OKAY && read.data == field_image(value, 20),
+          $sformatf("WEIGHT%0d read at the last open edge: rvalid at %0d (expected %0d), rresp %0d, data 0x%08h (expected 0x%08h)",
+                    k, read.rvalid_edge, last + 4, read.resp, read.data, field_image(value, 20)));
+    check(write.bvalid_edge == last + 2 && write.resp == RESP_OKAY,
+          $sformatf("WEIGHT%0d write at the last open edge: bvalid at %0d (expected %0d), bresp %0d", k, write.bvalid_edge,
+                    last + 2, write.resp));
+  endtask
+
   // CORE RESET
   task automatic run_core_reset();
     write_item write_a;
@@ -126,6 +232,19 @@
     wait_read(read_c);
     read_reg(ADDR_WEIGHT + 12'h10, data);
 
+    // accesses at the last open edge, rst_n falling after an even and after an odd core edge
+    capture_and_wait();
+    for (int phase = 0; phase < 2; phase++) begin
+      last_edge_window_read(phase, 90 + 7 * phase, 5 + 6 * phase, 2 * phase, 100 + 50 * phase);
+      read_reg(ADDR_LEVEL + 12'(8 * phase), data);
+      check(data == field_image(100 + 50 * phase, 10), $sformatf("LEVEL%0d reads 0x%08h after the core reset", 2 * phase, data));
+      write_weight(3 + phase, 1000 + phase);
+      last_edge_weight(phase, 3 + phase, -2345 - 1000 * phase);
+      read_coefficients();
+    end
+    $display("core reset alignments reached: %0d of %0d", alignments_hit, alignments_planned);
+    check(alignments_planned == 8, $sformatf("%0d core reset alignments planned, 8 expected", alignments_planned));
+
     // history cleared to region 0: weights are set while ffe_valid stays low after the reset
     write_reg(ADDR_CTRL, 32'h1);
     wait_cycles(40);
@@ -164,6 +283,132 @@
     check(data == 0, $sformatf("STATUS reads 0x%02h after a reset during a sweep", data));
     read_coefficients();
     wait_cycles(40);
+  endtask
+
+  // PARITY ERRORS BY WINDOW WRITES
+  task automatic plant_parity_error(int m, bit estimate);
+    int row;
+    int position;
+    int word;
+    logic [511:0] bits;
+    row = m / SYMBOLS;
+    position = 20 * (m % SYMBOLS) + (estimate ? 19 : 18);
+    word = position / 32;
+    bits = snapshot_rows[row];
+    write_cfg(CFG_ROW_SELECT, row);
+    write_reg(ADDR_WINDOW + 12'(4 * word), bits[32*word +: 32] ^ (32'h1 << (position % 32)));
+  endtask
+
+  function automatic bit update_changes(int m);
+    for (int k = 0; k < num_taps; k++) if (weight_after(m, k) != weight_after(m - 1, k)) return 1;
+    for (int i = 0; i < 3; i++) if (table_after(m, i) != table_after(m - 1, i)) return 1;
+    return 0;
+  endfunction
+
+  // A configuration reset stops a running sweep at edge P = S + STOP_OFFSET. The last update that
+  // stands is that of symbol STOP_OFFSET-9 and the last symbol counted is STOP_OFFSET-4, so parity
+  // errors are planted on both sides of that symbol.
+  localparam int STOP_OFFSET = 1004;
+
+  task automatic cfg_reset_stops_sweep();
+    bit [31:0] data;
+    int start;
+    int reset_cycle;
+    int last_update;
+    level_check_from = FAR;
+    write_cfg(CFG_STEP, 32'h0507);
+    write_cfg(CFG_SAMPLE, -70);
+    write_cfg(CFG_SAMPLE + 1, 4);
+    write_cfg(CFG_SAMPLE + 2, 60);
+    write_cfg(CFG_DECISION, -250);
+    write_cfg(CFG_DECISION + 1, 10);
+    write_cfg(CFG_DECISION + 2, 240);
+    write_cfg(CFG_LEVEL, -380);
+    write_cfg(CFG_LEVEL + 1, -130);
+    write_cfg(CFG_LEVEL + 2, 125);
+    write_cfg(CFG_LEVEL + 3, 390);
+    capture_and_wait();
+
+    // counted: sample errors at 900 and 1000, estimate error at 960
+    plant_parity_error(900, 0);
+    plant_parity_error(960, 1);
+    plant_parity_error(STOP_OFFSET - 4, 0);
+    plant_parity_error(STOP_OFFSET - 3, 1);
+    plant_parity_error(STOP_OFFSET + 26, 0);
+    plant_parity_error(STOP_OFFSET + 46, 1);
+
+    start_sweep(0);
+    start = sweep_start_low;
+    last_update = STOP_OFFSET - 9;
+    check(update_changes(last_update) && update_changes(last_update + 1),
+          $sformatf("updates %0d and %0d do not both change the accumulators, so the stop edge is not tested", last_update,
+                    last_update + 1));
+    wait_cycles(200);
+    read_status(data);
+    check(data[STATUS_SWEEP_BUSY] == 1, "SWEEP_BUSY not set before the configuration reset");
+
+    // cfg_rst_n falls after cfg_clk edge G, so P = that core edge + 5
+    reset_cycle = start + STOP_OFFSET - 5;
+    wait_until_cycle(reset_cycle, "configuration reset during a sweep");
+    check(is_cfg_edge(reset_cycle), $sformatf("core edge %0d is not a cfg_clk edge", reset_cycle));
+    cfg_reset_begin();
+    wait_cycles(8);
+    cfg_reset_end();
+    check(sweep_stop_edge == start + STOP_OFFSET && sweep_stop_symbol == last_update,
+          $sformatf("reference stopped the sweep at edge %0d after symbol %0d, planned %0d and %0d", sweep_stop_edge,
+                    sweep_stop_symbol, start + STOP_OFFSET, last_update));
+
+    // status, parity counts and frozen coefficients
+    read_status(data);
+    check(data[STATUS_SWEEP_BUSY] == 0 && data[STATUS_SWEEP_PENDING] == 0 && data[STATUS_SWEEP_DONE] == 0,
+          $sformatf("STATUS 0x%02h after a configuration reset stopped the sweep", data));
+    read_reg(ADDR_PARITY, data);
+    check(data == {16'd1, 16'd2}, $sformatf("PARITY 0x%08h after the stop, expected 2 sample and 1 estimate errors", data));
+    for (int k = 0; k < num_taps; k++) begin
+      read_reg(ADDR_WEIGHT + 12'(4 * k), data);
+      check(data == field_image(weight_after(last_update, k), 20),
+            $sformatf("WEIGHT%0d 0x%08h after the stop, the update of symbol %0d left 0x%08h", k, data, last_update,
+                      field_image(weight_after(last_update, k), 20)));
+    end
+    for (int i = 0; i < 3; i++) begin
+      read_reg(ADDR_TABLE + 12'(4 * i), data);
+      check(data == field_image(table_after(last_update, i), 18),
+            $sformatf("TABLE%0d 0x%08h after the stop, the update of symbol %0d left 0x%08h", i, data, last_update,
+                      field_image(table_after(last_update, i), 18)));
+    end
+    wait_cycles(100);
+    read_status(data);
+    check(data[STATUS_SWEEP_BUSY] == 0 && data[STATUS_SWEEP_DONE] == 0, $sformatf("STATUS 0x%02h later after the stop", data));
+  endtask
+
+  // A sweep pending behind a capture is dropped by a configuration reset; the capture ends as usual
+  task automatic cfg_reset_drops_pending_sweep();
+    bit [31:0] data;
+    write_reg(ADDR_CTRL, 32'h3);
+    read_status(data);
+    check(data[STATUS_CAPTURE_BUSY] && data[STATUS_SWEEP_PENDING], $sformatf("STATUS 0x%02h after CTRL 0x3", data));
+    cfg_reset_begin();
+    wait_cycles(8);
+    cfg_reset_end();
+    read_status(data);
+    check(data[STATUS_CAPTURE_BUSY] && !data[STATUS_SWEEP_PENDING] && !data[STATUS_SWEEP_BUSY],
+          $sformatf("STATUS 0x%02h after a configuration reset met a pending sweep", data));
+    wait_status(STATUS_CAPTURE_DONE, 1, 400);
+    wait_cycles(40);
+    read_status(data);
+    check(data == (1 << STATUS_CAPTURE_DONE), $sformatf("STATUS 0x%02h after the capture ended, the sweep was dropped", data));
+    read_coefficients();
+  endtask
+
+  // A sweep after the configuration reset, with the default settings
+  task automatic sweep_after_cfg_reset();
+    bit [31:0] data;
+    check(cfg_value[CFG_STEP] == CFG_DEFAULT[CFG_STEP], "bench: STEP is not at its default before the sweep");
+    start_sweep(0);
+    wait_status(STATUS_SWEEP_DONE, 1, SWEEP_CYCLES + 200);
+    read_coefficients();
+    read_reg(ADDR_PARITY, data);
+    check(data == 0, $sformatf("PARITY 0x%08h after a sweep of a fresh capture", data));
   endtask
 
   // CONFIGURATION RESET
@@ -222,4 +467,9 @@
     level_check_from = cycle;
     read_all_registers();
     wait_cycles(60);
+
+    // the engine against a configuration reset
+    cfg_reset_stops_sweep();
+    cfg_reset_drops_pending_sweep();
+    sweep_after_cfg_reset();
   endtask
