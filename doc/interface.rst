@@ -134,7 +134,8 @@ cycles before that edge uses the old values and one presented more than four cor
 the new ones; in between, which values an input meets is free. A write during a sweep reaches the
 engine at some symbol, which is also free.
 
-Coefficients read as the accumulator at the sampling edge, also during a sweep.
+A register read, coefficients and STATUS included, returns the value held in the core cycle that ends
+at the ``rvalid`` edge ``R+2``, also during a sweep.
 
 Requests that meet
 ------------------

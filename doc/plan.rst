@@ -163,9 +163,10 @@ Sweep
 A sweep reads the snapshot from row 0 to row 127 and feeds the engine one symbol per cycle, 3,200
 symbols in all. Snapshot symbol ``m`` is symbol ``m mod 25`` of row ``m div 25``. If the sweep
 command is applied at core edge ``S`` (a pending sweep starts at most two core cycles after its capture
-ends),
-symbol ``m`` is in engine step e0 during core cycle ``T(m) = S + 2 + m``. The engine reads one row
-every 25 cycles and has priority on the macros' read port.
+ends), symbol ``m`` is in engine step e0 during core cycle ``T(m) = S + 2 + m``. The engine asks for
+row ``r`` in core cycle ``S + 25r``, and the macros read it at the edge that ends that cycle. The
+engine has priority on the read port, so a window read that asks in the same cycle reads at the next
+edge.
 
 Symbol ``m`` updates the coefficients unless any of these holds:
 
@@ -307,8 +308,10 @@ with the default settings. Let ``P`` be the core edge that follows cfg_clk edge 
 cycle before the registers change. A running sweep stops at ``P``: updates written at edges up to
 ``P`` stand, none is written after it, and the accumulators keep their values. A pending sweep is
 dropped. SWEEP_BUSY and SWEEP_PENDING clear at ``P`` and SWEEP_DONE stays clear. The parity counts
-keep the symbols counted up to ``P`` (symbol ``m`` is counted at edge ``T(m)+2``). A capture is not
-stopped and ends as usual. A sweep started later uses the settings then in the registers.
+keep the symbols counted up to ``P`` (symbol ``m`` is counted at edge ``T(m)+2``). A sweep command
+that would be applied at ``P`` is dropped too, and a dropped pending sweep leaves SWEEP_DONE as it was.
+A capture is not stopped and ends as usual. A sweep started later uses the settings then in the
+registers.
 
 Modes
 ~~~~~
