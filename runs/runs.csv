@@ -5,3 +5,5 @@ bank_entry_copies,616d83d+patch,placement,-53.3,-809.4,,,,,,one copy of the tabl
 first_route_k9,c545baa,final,28.3,0,9.1,0,0,7801.8,51649,flow timing with both corners; sign-off layout timing and decks pass; 4944 buffers; SLVT 6.3%
 route_k8,efd4042,final,21.6,0,4.8,0,0,,47008,eight taps: 2992 under the target against 1649 over at nine; NUM_TAPS back to 9
 signoff_first,528d667,signoff,35.4,0,9.8,0,0,7801.8,51650,SIGNOFF PASS in both modes at SS TT FF; power 46.2 mW; IR 1.02%
+route_solved_die,2bb38e0,final,,,,0,135,,,die solved from the netlist moved to 173.61 um; 135 spacing markers at the keep-out edge; outline frozen next
+signoff_stop,01c6047,signoff,29.5,0,8.8,0,0,7783.0,51698,configuration-reset stop; outline kept at its frozen value; SIGNOFF PASS; power 46.5 mW; IR 0.82%
