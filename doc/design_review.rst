@@ -130,3 +130,57 @@ runs/.
      - minor
      - The specification defines the figure once, and the floorplan check reports it.
      - The floorplan check in CI.
+
+Second review
+-------------
+
+A second review read the plan against the requirements for cases where requests meet a reset or
+each other. Three of its cases held for the plan as written. The first two were already settled by
+the specification and are now covered by directed tests; the third changed the design.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 7 30 29
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R15
+     - With ``arready`` from a cfg_clk register and the core logic reset four core cycles after
+       the reset reaches the slave, a window read taken on the last open edge loses the read port
+       to the engine and would read the macros after the core logic is reset, so ``rvalid`` never
+       comes. A write with only its address taken cannot finish while ``wready`` is low.
+     - serious
+     - None needed. The specification resets the core logic at ``E+8`` while the last handshake
+       falls on ``E+3`` or ``E+4``, so every access taken reaches the core first. The window read's
+       data register and arbitration have no reset, and only a configuration reset clears the
+       slave, so a half-taken write completes once the port opens.
+     - ``test=core_reset``: four resets, two in each phase of cfg_clk, with a window read that meets
+       the engine, a full write and a coefficient read and write on the last open edge (8 of 8
+       alignments reached), and a write whose data follows the reset. A copy of the design with a
+       reset on the window read's registers failed it.
+   * - R16
+     - A capture started during a sweep is undefined. The capture writes a row a cycle and the sweep
+       reads one in 25, so the sweep would mix rows of two captures, with correct parity and no
+       error reported.
+     - minor
+     - None needed in the design. CTRL.CAPTURE while a sweep is busy or pending answers SLVERR and
+       changes nothing; with both commands in one write and nothing busy the capture runs first.
+       The specification's Capture section now says so beside the interface notes.
+     - ``test=axi``: CTRL 0x1 and 0x3 refused while a sweep is pending and while it is busy, rows
+       that the sweep has yet to read read back unchanged, and the coefficients checked at the
+       sweep's end. A copy that accepts the capture failed it.
+   * - R17
+     - A configuration reset during a sweep returns the thresholds, levels and steps to their
+       defaults while the engine goes on, so the rest of the sweep retrains the live coefficients
+       with the wrong settings.
+     - serious
+     - The engine stops at the core edge before the registers change. Updates written up to that
+       edge stand, later ones are dropped, a pending sweep is dropped and a capture goes on. The
+       model's sweep takes the stop edge.
+     - ``test=cfg_reset``: a stop placed at a chosen symbol, with coefficients, STATUS, PARITY and
+       outputs checked against the bench's reference; a pending sweep dropped while its capture
+       completes; a later sweep at the default settings. The design before the fix, and a copy
+       whose engine ignores the stop, failed it. Model tests of the stop edge.
