@@ -116,8 +116,8 @@ including WEIGHTk for ``k >= NUM_TAPS``, answers SLVERR and changes nothing. ROW
 thresholds and levels are reset by a configuration reset; TABLEn, WEIGHTk, STATUS and PARITY by a
 core reset. The snapshot is not reset.
 
-STATUS. CAPTURE_BUSY is set at the edge at which a capture command is applied and clears at most four
-core cycles after the input cycle of row 127. SWEEP_PENDING is set by a sweep command that meets a
+STATUS. CAPTURE_BUSY is set at the edge at which a capture command is applied and clears at core edge
+``L+3``, where ``L`` is the core cycle in which the input of row 127 was presented. SWEEP_PENDING is set by a sweep command that meets a
 capture and clears when that sweep starts. SWEEP_BUSY is set at the sweep's start edge ``S`` and clears
 at edge ``S+3208``, when the last update has been written. CAPTURE_DONE and SWEEP_DONE are set when
 the capture or sweep ends and cleared when the next one starts. A sweep stopped by a
@@ -154,8 +154,8 @@ WINDOWi read during a sweep                      OKAY       the row's data; the 
 CTRL.CAPTURE while a sweep is busy or pending    SLVERR     nothing changes (SWEEP in the same write
                                                             is dropped too)
 CTRL.CAPTURE while a capture is busy             OKAY       the running capture goes on
-CTRL.SWEEP while a capture is busy               OKAY       the sweep is pending and starts at most
-                                                            two core cycles after the capture ends
+CTRL.SWEEP while a capture is busy               OKAY       the sweep is pending and starts at core
+                                                            edge ``L+4``, one after CAPTURE_BUSY clears
 CTRL.SWEEP while a sweep is busy or pending      OKAY       ignored
 CTRL with CAPTURE and SWEEP, nothing busy        OKAY       capture starts, the sweep is pending
 read and write of one register in one cycle      OKAY       the read returns the written value

@@ -149,6 +149,11 @@ row bits            contents
 
 A capture command applied at core edge ``C`` (see the interface notes) stores the first 128 valid
 input cycles presented in cycle ``C-1`` or later in rows 0 to 127, in order, so a capture always ends.
+A row whose input was presented in core cycle ``L`` is written into all eight macros at core edge
+``L+3``. A WINDOWi write is written into macro ``i div 2`` at its decision edge (interface notes,
+section AXI4-Lite protocol). Each macro's write clock pulses only at the edges at which that macro
+is written, and its read clock only at the edges at which a row is read, by the engine or by a
+window read, which read all eight macros.
 A second capture overwrites every row; the macros store, they do not merge. A capture command
 while a sweep is busy or pending is refused (SLVERR, interface notes, section Requests that meet), so a
 capture never writes rows that a sweep has yet to read. With both commands in one write and nothing
@@ -162,8 +167,9 @@ Sweep
 
 A sweep reads the snapshot from row 0 to row 127 and feeds the engine one symbol per cycle, 3,200
 symbols in all. Snapshot symbol ``m`` is symbol ``m mod 25`` of row ``m div 25``. If the sweep
-command is applied at core edge ``S`` (a pending sweep starts at most two core cycles after its capture
-ends), symbol ``m`` is in engine step e0 during core cycle ``T(m) = S + 2 + m``. The engine asks for
+command is applied at core edge ``S``, symbol ``m`` is in engine step e0 during core cycle
+``T(m) = S + 2 + m``. A sweep that waits for a capture starts at ``S = L + 4``, where ``L`` is the core
+cycle in which the input of row 127 was presented at the ports. The engine asks for
 row ``r`` in core cycle ``S + 25r``, and the macros read it at the edge that ends that cycle. The
 engine has priority on the read port, so a window read that asks in the same cycle reads at the next
 edge.
@@ -310,6 +316,7 @@ cycle before the registers change. A running sweep stops at ``P``: updates writt
 dropped. SWEEP_BUSY and SWEEP_PENDING clear at ``P`` and SWEEP_DONE stays clear. The parity counts
 keep the symbols counted up to ``P`` (symbol ``m`` is counted at edge ``T(m)+2``). A sweep command
 that would be applied at ``P`` is dropped too, and a dropped pending sweep leaves SWEEP_DONE as it was.
+A sweep that starts at ``P-1`` clears SWEEP_DONE and the parity counts and writes no update.
 A capture is not stopped and ends as usual. A sweep started later uses the settings then in the
 registers.
 

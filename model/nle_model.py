@@ -25,6 +25,8 @@ PRODUCT_DELAY = 3       # products in use during t come from the accumulators du
 SWEEP_OFFSET = 2        # symbol m is in step e0 during cycle T(m) = S + 2 + m
 WRITE_STEP = 7          # the update of symbol m is written at edge T(m) + 7
 SWEEP_CYCLES = SWEEP_OFFSET + WRITE_STEP + SWEEP_LENGTH - 1
+CAPTURE_END = 3         # CAPTURE_BUSY clears at edge L + 3, L the input cycle of row 127
+PENDING_START = 4       # a sweep that waits for a capture starts at edge L + 4
 
 # RESET VALUES
 RESET_SAMPLE_THRESHOLDS = (-64, 0, 64)
@@ -236,6 +238,11 @@ def capture(valid, samples, estimates, capture_edge, valid_before=False):
     return rows, row_cycles
 
 
+def pending_sweep_edge(row_cycles):
+    """Start edge of a sweep that waited for the capture whose rows came from row_cycles."""
+    return row_cycles[-1] + PENDING_START
+
+
 # LMS ENGINE
 
 @dataclass
@@ -419,7 +426,8 @@ def run_lane(valid, samples, estimates, settings, start=None, writes=(),
     A capture applied at capture_edge takes its rows from the stream, otherwise rows are the
     snapshot as loaded. A sweep applied at sweep_edge starts from the accumulators as they
     stand then, and its first update reaches the lookups in cycle S+12. A configuration reset that
-    stops the sweep does so at core edge sweep_stop.
+    stops the sweep does so at core edge sweep_stop; a sweep that would start at that edge or later
+    is dropped.
     """
     if start is None:
         start = reset_accumulators(settings.num_taps)
@@ -427,11 +435,15 @@ def run_lane(valid, samples, estimates, settings, start=None, writes=(),
     if capture_edge is not None:
         rows, row_cycles = capture(valid, samples, estimates, capture_edge, valid_before)
 
+    if sweep_edge is not None and sweep_stop is not None and sweep_stop <= sweep_edge:
+        sweep_edge = None
+        sweep_stop = None
+
     result = None
     if sweep_edge is not None:
         if rows is None:
             raise ValueError("a sweep needs a snapshot")
-        if row_cycles and sweep_edge <= row_cycles[-1] + 1:
+        if row_cycles and sweep_edge < pending_sweep_edge(row_cycles):
             raise ValueError("the sweep starts before the capture has ended")
         before = CoefficientTimeline(start, writes)
         stop = None if sweep_stop is None else sweep_stop - sweep_edge

@@ -326,6 +326,33 @@ def test_stopped_sweep_leaves_the_coefficients_in_use():
                  sweep_edge=sweep_edge, sweep_stop=stop_edge, writes=(write,))
 
 
+def test_pending_sweep_starts_four_edges_after_the_last_row():
+    stream = make_cases.channel(5, [1] * 60 + [0] * 3 + [1] * 100)
+    rows, row_cycles = nle.capture(stream.valid, stream.samples, stream.estimates, capture_edge=2)
+    assert nle.pending_sweep_edge(row_cycles) == row_cycles[-1] + 4 == 135
+    settings = nle.Settings(num_taps=9)
+    with pytest.raises(ValueError):
+        nle.run_lane(stream.valid, stream.samples, stream.estimates, settings, capture_edge=2,
+                     sweep_edge=134)
+
+
+@pytest.mark.parametrize("offset, starts", [(-1, False), (0, False), (1, True)])
+def test_configuration_reset_at_the_start_of_a_pending_sweep(offset, starts):
+    settings = nle.Settings(num_taps=9)
+    stream = make_cases.channel(5, [1] * 300)
+    quiet = nle.run_lane(stream.valid, stream.samples, stream.estimates, settings, capture_edge=2)
+    sweep_edge = nle.pending_sweep_edge(quiet.row_cycles)
+    run = nle.run_lane(stream.valid, stream.samples, stream.estimates, settings, capture_edge=2,
+                       sweep_edge=sweep_edge, sweep_stop=sweep_edge + offset)
+
+    # a sweep that starts one edge before the stop clears its counts and writes no update
+    assert (run.sweep is not None) == starts
+    if starts:
+        assert not any(run.sweep.updated)
+        assert run.sweep.sample_errors == run.sweep.estimate_errors == 0
+    assert run.outputs == quiet.outputs
+
+
 # CASE FILES
 
 def test_case_files_are_up_to_date():
