@@ -3,6 +3,7 @@ BUILD ?= build
 SIGNOFF ?= signoff
 SIGNOFF_CONFIG ?= signoff/nle.toml
 SIGNOFF_CORES ?= 8
+PLANNED_CELLS ?= 50000
 
 include tools/tools.mk
 include flow/flow.mk
@@ -65,7 +66,7 @@ cells-final: $(PNR_DIR)/final.def $(FINAL_NETLIST) $(SYNTH_NETLIST) $(PNR_DIR)/7
 	$(PYTHON) scripts/check_cells.py --list $(CELL_CLASSES) $(SYNTH_NETLIST)
 	$(PYTHON) scripts/check_cells.py --list $(CELL_CLASSES) $(PNR_DIR)/7_place.def
 	$(PYTHON) scripts/check_cells.py --list $(CELL_CLASSES) $(FINAL_NETLIST)
-	$(PYTHON) scripts/check_cells.py --list $(CELL_CLASSES) $(PNR_DIR)/final.def
+	$(PYTHON) scripts/check_cells.py --list $(CELL_CLASSES) --planned $(PLANNED_CELLS) $(PNR_DIR)/final.def
 
 floorplan-final: $(PNR_DIR)/final.def
 	$(PYTHON) scripts/check_floorplan.py --def $(PNR_DIR)/final.def --plan $(PNR_DIR)/plan.json \

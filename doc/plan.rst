@@ -378,6 +378,11 @@ routed netlist, counting no fill, tap or decap cell. Nine taps routed with 51,64
 with 47,008: one tap moves the count by about 4,600, not the 2,500 first estimated, so nine taps come
 nearest and are the default. The counts and the choice are in runs/.
 
+The planned size is this count, taken on the routed layout without fill, tap or decap cells, and the
+project's own cell check prints it beside the planned 50,000 on every full run. The sign-off's
+``cells`` setting is a different figure: a ceiling on the synthesized size, set at twice the planned
+instances (100,000), and the sign-off fails a synthesized netlist of more than 1.5 times that.
+
 Floorplan
 ---------
 

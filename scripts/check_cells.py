@@ -178,6 +178,7 @@ def main():
     parser.add_argument("--top")
     parser.add_argument("--macro", action="append", default=list(MACROS))
     parser.add_argument("--max-slvt-percent", type=float, default=35.0)
+    parser.add_argument("--planned", type=int, help="planned standard-cell count, printed beside the measured one")
     arguments = parser.parse_args()
 
     try:
@@ -223,6 +224,9 @@ def main():
     print(f"cells: {total} instances, {standard} standard cells, SLVT share {share:.1f}% ({slvt}), "
           f"off-list {sum(off_list.values())}, SLVT sequential {sum(slvt_sequential.values())}, "
           f"macros {macros}, physical-only {physical}")
+    if arguments.planned:
+        print(f"size: {standard} standard cells without fill, tap or decap, against {arguments.planned:,} planned "
+              f"({100.0 * (standard - arguments.planned) / arguments.planned:+.1f}%)")
 
     # VERDICT
     failures = []

@@ -1,5 +1,7 @@
 kind = "block"
 kit = "asap7"
+# Ceiling on the synthesized size, twice the planned 50,000 instances. The planned size itself is
+# measured by the project on the routed netlist.
 cells = 100000
 
 [limits]
@@ -91,3 +93,9 @@ max = 0
 [[goal]]
 figure = "bench_max_update_latency_cycles"
 max = 12
+
+# Outline at RTL freeze: 173.502 x 108.54 um, from 53% starting utilization at about 1.6:1.
+[[goal]]
+figure = "die_area_um2"
+min = 18831
+max = 18832
