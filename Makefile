@@ -10,7 +10,7 @@ include flow/flow.mk
 include tools/checks.mk
 include flow/handoff.mk
 
-.PHONY: all ci model-test cases cells cells-fault floorplan-fault check-faults bench early signoff picture clean \
+.PHONY: all ci model-test cases cells cells-fault floorplan-fault check-faults bench early signoff release picture clean \
     cells-final floorplan-final own-checks ci-steps
 
 all: place
@@ -58,8 +58,16 @@ early: $(PNR_DIR)/7_place.odb
 # The whole sign-off runs on the GDS, the final DEF and the synthesized netlist, then the project's
 # own checks on the same layout.
 signoff: $(PNR_DIR)/final.gds $(PNR_DIR)/final.def $(SYNTH_NETLIST)
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES)
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 	$(MAKE) own-checks
+
+# RELEASE
+# From a clean clone: the whole sign-off with its figures recorded, the release bars on the same
+# layout, then the hand-off views and their checks. It runs outside CI, which can't record.
+release:
+	$(MAKE) signoff SIGNOFF_FLAGS=--record
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --release --out $(BUILD)/signoff/release
+	$(MAKE) handoff
 
 # OWN CHECKS OF THE FINAL LAYOUT
 cells-final: $(PNR_DIR)/final.def $(FINAL_NETLIST) $(SYNTH_NETLIST) $(PNR_DIR)/7_place.def
