@@ -409,6 +409,12 @@ so it reads lower; our floorplan check reports the defined figure.
 - Configuration logic at the south beside its pins; the clock enters at the centre of the south edge,
   with the configuration gate and its enable register at the root.
 
+The placer follows this plan only in part (run record "Placement by unit against the floorplan"). The
+bands keep the symbol order and run west to east, but they fill the eastern third of the core, and the
+bank, the engine and the configuration logic lie west of them. Holding the product copies to their
+thirds of the band stack lengthened the wire by 11% with no gain in slack, so the placement is left to
+the timing-driven placer.
+
 Pins
 ~~~~
 

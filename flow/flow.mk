@@ -83,6 +83,18 @@ $(PNR_DIR)/final.png: $(PNR_DIR)/final.odb flow/picture.tcl
 	    $(LAYOUT_VIEWER) flow/picture.tcl > $(PNR_DIR)/logs/final_picture.log 2>&1 \
 	    || { tail -30 $(PNR_DIR)/logs/final_picture.log; exit 1; }
 
+# Placement by unit against the floorplan, with the worst setup endpoints of the sign-off's SS run in
+# func mode marked.
+UNIT_TIMING ?= $(BUILD)/signoff/nle/timing/func/SS/sta.tsv
+UNIT_OUT ?= $(PNR_DIR)/reports
+.PHONY: unit-picture
+unit-picture: $(PNR_DIR)/final.def scripts/placement_units.py
+	@mkdir -p $(UNIT_OUT)
+	$(GDS_PYTHON) scripts/placement_units.py --def $(PNR_DIR)/final.def --lef $(PNR_LEFS) $(MACRO_LEF) \
+	    --plan $(PNR_DIR)/plan.json --setup-slacks $(UNIT_TIMING) \
+	    --report $(UNIT_OUT)/placement_units.rpt --png $(UNIT_OUT)/placement_units.png
+	convert $(UNIT_OUT)/placement_units.png -colors 64 -strip PNG8:doc/placement_units.png
+
 # The DEF is streamed with the kit's cell layouts; the macros have none and stay black boxes.
 CELL_GDS = $(foreach threshold,L R SL,$(wildcard $(KIT_DIR)/gds/asap7sc7p5t_28_$(threshold)_*.gds))
 $(PNR_DIR)/final.gds: $(PNR_DIR)/final.odb flow/gds.py

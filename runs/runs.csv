@@ -7,3 +7,5 @@ route_k8,efd4042,final,21.6,0,4.8,0,0,,47008,eight taps: 2992 under the target a
 signoff_first,528d667,signoff,35.4,0,9.8,0,0,7801.8,51650,SIGNOFF PASS in both modes at SS TT FF; power 46.2 mW; IR 1.02%
 route_solved_die,2bb38e0,final,,,,0,135,,,die solved from the netlist moved to 173.61 um; 135 spacing markers at the keep-out edge; outline frozen next
 signoff_stop,01c6047,signoff,29.5,0,8.8,0,0,7783.0,51698,configuration-reset stop; outline kept at its frozen value; SIGNOFF PASS; power 46.5 mW; IR 0.82%
+placement_units,01c6047,final,29.5,0,8.8,0,0,,51698,placement by unit drawn and compared with the floorplan; sign-off slack of run signoff_stop
+copies_fenced,01c6047+trial,final,24.3,0,4.9,0,0,,52126,product copies held to their thirds; mean of seeds 1 to 3; wire +11%; not kept
