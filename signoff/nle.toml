@@ -41,3 +41,24 @@ reason = "AXI4-Lite protection bits are accepted and ignored, as the interface n
 what = "constant_output"
 names = ["s_axi_bresp[0]", "s_axi_rresp[0]"]
 reason = "the slave answers only OKAY (0) and SLVERR (2), so the low bit of each response is always 0"
+
+# DESIGN REVIEW FAULTS
+[[fault]]
+patch = "tests/faults/r1_gradient_region_early.patch"
+fails = "bench:run/test=adapt"
+
+[[fault]]
+patch = "tests/faults/r3_early_core_reset.patch"
+fails = "bench:run/test=core_reset"
+
+[[fault]]
+patch = "tests/faults/r15_window_read_reset.patch"
+fails = "bench:run/test=core_reset"
+
+[[fault]]
+patch = "tests/faults/r16_capture_during_sweep.patch"
+fails = "bench:run/test=axi"
+
+[[fault]]
+patch = "tests/faults/r17_engine_ignores_stop.patch"
+fails = "bench:run/test=cfg_reset"
