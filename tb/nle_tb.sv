@@ -120,6 +120,7 @@ module nle_tb;
   `include "nle_tb_axi.svh"
   `include "nle_tb_access.svh"
   `include "nle_tb_ops.svh"
+  `include "nle_tb_clocks.svh"
   `include "nle_tb_runs_data.svh"
   `include "nle_tb_runs_adapt.svh"
   `include "nle_tb_runs_axi.svh"
@@ -158,6 +159,7 @@ module nle_tb;
       axi_sample(now);
       model_step(now);
       score_step(now);
+      clock_step(now);
       if (now > watchdog_cycles) finish_run($sformatf("watchdog at cycle %0d", now));
       ->cycle_done;
     end
@@ -178,6 +180,7 @@ module nle_tb;
     finishing = 1;
     if (forced_failure != "") check(0, forced_failure);
     report_figures();
+    report_macro_clocks(cycle);
     $display("%0d passed, %0d failed", checks_passed, checks_failed);
     if (checks_failed == 0 && checks_passed > 0) begin
       $display("BENCH PASS");
@@ -193,6 +196,7 @@ module nle_tb;
   initial begin : dispatcher
     void'($value$plusargs("test=%s", test_name));
     $display("run %s", test_name);
+    clock_start();
     start_up();
     case (test_name)
       "workload": run_workload();

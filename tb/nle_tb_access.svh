@@ -20,6 +20,7 @@
         parity_previous_sample = parity_count_at(n, 0);
         parity_previous_estimate = parity_count_at(n, 1);
         sweep_state = SWEEP_WAITING;
+        sweep_pending = 1;
         sweep_scheduled = FAR;
       end else begin
         sweep_command(n);
@@ -84,6 +85,7 @@
         int row;
         row = cfg_value[CFG_ROW_SELECT];
         snapshot_rows[row][32*index +: 32] = merge_word(snapshot_rows[row][32*index +: 32], item.data, item.strobe);
+        mark_window_write(n, index);
         if (item.strobe == 4'hF) snapshot_known[row][index] = 1;
       end
       default: ;

@@ -216,6 +216,7 @@
       if (s_axi_arvalid && s_axi_arready === 1'b1) begin
         read_active.ar_done = 1;
         read_active.ar_edge = upcoming;
+        note_window_read(read_active);
       end
       if (s_axi_rready && s_axi_rvalid === 1'b1 && read_active.rvalid_edge >= 0) begin
         check(s_axi_rdata === read_active.data && s_axi_rresp === read_active.resp,

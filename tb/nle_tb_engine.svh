@@ -1,6 +1,6 @@
   // SWEEP STATE
-  // A sweep starts at core edge S, known exactly from the command or, for a sweep that waited
-  // on a capture, to lie between sweep_start_low and sweep_start_high.
+  // A sweep starts at core edge S: the edge after its command's decision, or L+4 for a sweep that
+  // waited on a capture. sweep_start_low and sweep_start_high both hold S once it has started.
   localparam int SWEEP_IDLE = 0;
   localparam int SWEEP_WAITING = 1;   // pending behind a capture that has not ended
   localparam int SWEEP_STARTED = 2;
@@ -11,6 +11,7 @@
   bit sweep_done_flag = 0;
   bit sweep_done_bit = 0;      // SWEEP_DONE of the last sweep, until the next one starts
   bit sweep_done_before = 0;
+  bit sweep_pending = 0;       // SWEEP_PENDING: waiting on a capture until S
   bit probe_pending_sweep = 0;   // locate the start of the next pending sweep at the ports
   int parity_previous_sample = 0;
   int parity_previous_estimate = 0;
@@ -142,9 +143,11 @@
     for (int i = 0; i < 3; i++) start_table[i] = table_now[i];
     compute_trajectory();
     sweep_state = SWEEP_STARTED;
+    sweep_pending = 0;
     sweep_start_low = low;
     sweep_start_high = high;
     sweep_scheduled = FAR;
+    clock_sweep_begin(low);
     sweep_done_flag = 0;
     sweep_done_before = sweep_done_bit;
     sweep_done_bit = 0;
@@ -158,21 +161,15 @@
     sweep_state = SWEEP_WAITING;
   endfunction
 
-  // A pending sweep starts at most two cycles after the capture ends, itself within four
+  // A pending sweep starts at edge L+4, one after CAPTURE_BUSY clears
   function automatic void sweep_capture_ended(int last_input);
     if (sweep_state != SWEEP_WAITING || sweep_scheduled != FAR) return;
-    parity_previous_sample = parity_count_at(last_input, 0);
-    parity_previous_estimate = parity_count_at(last_input, 1);
-    sweep_begin(last_input + 1, last_input + 6);
-    if (probe_pending_sweep && trajectory_first_change >= 0) begin
-      probe_arm(sweep_start_low + 2 + trajectory_first_change, trajectory_first_change);
-      probe_start_range = sweep_start_high - sweep_start_low;
-      probe_pending_sweep = 0;
-    end
+    sweep_scheduled = last_input + PENDING_START;
   endfunction
 
   function automatic void sweep_stop();
     sweep_state = SWEEP_IDLE;
+    sweep_pending = 0;
     sweep_done_bit = 0;
     sweep_scheduled = FAR;
     sweep_done_flag = 0;
@@ -187,6 +184,7 @@
   // P stand, the parity counts keep the symbols counted at edges up to P (symbol m at T(m)+2), and
   // a pending sweep is dropped. sweep_step has already brought the coefficients to edge P.
   int sweep_stop_edge = -1;
+  int cfg_stop_seen = -1;       // last edge P of a configuration reset
   int sweep_stop_symbol = -1;   // last symbol whose update stands
 
   function automatic int prefix_count(int index, bit estimate);
@@ -195,17 +193,21 @@
     return estimate ? trajectory_estimate_prefix[index] : trajectory_sample_prefix[index];
   endfunction
 
+  // A sweep not yet applied at P, pending or commanded for P itself, is dropped and leaves
+  // SWEEP_DONE and the parity counts as they were.
+  int sweeps_dropped = 0;
+
+  function automatic void sweep_cfg_drop(int now);
+    if (sweep_state != SWEEP_WAITING) return;
+    sweep_state = SWEEP_IDLE;
+    sweep_pending = 0;
+    sweep_scheduled = FAR;
+    sweeps_dropped++;
+  endfunction
+
   function automatic void sweep_cfg_stop(int now);
-    if (sweep_state == SWEEP_WAITING) begin
-      sweep_state = SWEEP_IDLE;
-      sweep_scheduled = FAR;
-      return;
-    end
     if (sweep_state != SWEEP_STARTED || sweep_done_flag) return;
-    if (sweep_start_low != sweep_start_high) begin
-      check(0, "configuration reset during a sweep whose start edge the bench knows only to a range");
-      coef_unknown_now = 1;
-    end
+    clock_sweep_stop(now, now);
     sweep_stop_edge = now;
     sweep_stop_symbol = now - sweep_start_high - 9;
     parity_previous_sample = prefix_count(now - sweep_start_high - 4, 0);
@@ -227,7 +229,16 @@
   function automatic void sweep_step(int now);
     int newest;
     int oldest;
-    if (sweep_state == SWEEP_WAITING && now == sweep_scheduled) sweep_begin(now, now);
+    if (sweep_state == SWEEP_WAITING && now == sweep_scheduled) begin
+      bit pending;
+      pending = sweep_pending;
+      sweep_begin(now, now);
+      if (pending && probe_pending_sweep && trajectory_first_change >= 0) begin
+        probe_arm(now + 2 + trajectory_first_change, trajectory_first_change);
+        probe_pending_start = now;
+        probe_pending_sweep = 0;
+      end
+    end
     if (sweep_state != SWEEP_STARTED || sweep_done_flag) return;
     newest = clip_index(now - sweep_start_low - 9);
     oldest = clip_index(now - sweep_start_high - 9);
@@ -286,17 +297,15 @@
   function automatic void status_step(int now);
     int status;
     bit unsure;
-    int capture;
     status = 0;
     unsure = 0;
-    capture = capture_busy_state(now);
-    if (capture == 1) status |= 1 << STATUS_CAPTURE_BUSY;
-    if (capture == 2) unsure = 1;
-    if (capture_done_flag && capture == 0) status |= 1 << STATUS_CAPTURE_DONE;
+    if (capture_busy_bit(now)) status |= 1 << STATUS_CAPTURE_BUSY;
+    else if (capture_done_flag) status |= 1 << STATUS_CAPTURE_DONE;
     if (sweep_state == SWEEP_WAITING) begin
-      if (sweep_scheduled == FAR) status |= 1 << STATUS_SWEEP_PENDING;
+      if (sweep_pending) status |= 1 << STATUS_SWEEP_PENDING;
       if (sweep_done_bit) status |= 1 << STATUS_SWEEP_DONE;
     end
+    if (sweep_state == SWEEP_IDLE && sweep_done_bit) status |= 1 << STATUS_SWEEP_DONE;
     if (sweep_state == SWEEP_STARTED) begin
       if (now < sweep_start_low) begin
         if (sweep_start_low != sweep_start_high) status |= 1 << STATUS_SWEEP_PENDING;
@@ -324,9 +333,14 @@
       coef_write_value.delete();
       capture_stop(core_reset_low[core_reset_low.size() - 1]);
       capture_done_flag = 0;
+      clock_sweep_stop(now - 1, now);
       sweep_stop();
     end else begin
       apply_coef_writes(now);
+      if (cfg_stop_edge(now)) begin
+        cfg_stop_seen = now;
+        sweep_cfg_drop(now);
+      end
       sweep_step(now);
       if (cfg_stop_edge(now)) sweep_cfg_stop(now);
       capture_step(now);

@@ -101,6 +101,14 @@
     return 0;
   endfunction
 
+  // E of the core reset that kills an input
+  function automatic int killing_reset(int cycle_number);
+    foreach (core_reset_low[i]) begin
+      if (cycle_number >= core_reset_low[i] + 2 && cycle_number <= core_reset_high[i] + 2) return core_reset_low[i];
+    end
+    return -FAR;
+  endfunction
+
   // Port state at a cfg_clk edge, given as core edge and cfg_clk edge index: 0 closed, 1 open.
   // After a core reset the last handshake falls on E+3 or E+4, whichever is a cfg_clk edge.
   function automatic int port_open(int edge_number, int cfg_index);
@@ -300,16 +308,31 @@
     capture_done_flag = 0;
   endfunction
 
-  // 0 idle, 1 busy, 2 either (the end of a capture is known to four cycles)
+  // 0 idle, 1 busy, 2 either. CAPTURE_BUSY clears at edge L+3, so a request decided at that edge
+  // may see it either way.
   function automatic int capture_busy_state(int edge_number);
     if (capture_active && edge_number >= capture_busy_from) return 1;
-    if (edge_number > capture_last_input && edge_number <= capture_last_input + 4) return 2;
+    if (edge_number > capture_last_input && edge_number < capture_last_input + CAPTURE_END) return 1;
+    if (edge_number == capture_last_input + CAPTURE_END) return 2;
     return 0;
+  endfunction
+
+  // CAPTURE_BUSY during a cycle
+  function automatic bit capture_busy_bit(int cycle_number);
+    if (capture_active && cycle_number >= capture_busy_from) return 1;
+    return cycle_number > capture_last_input && cycle_number < capture_last_input + CAPTURE_END;
   endfunction
 
   function automatic void capture_step(int now);
     if (!capture_active || now < capture_first_input) return;
-    if (!ring_valid[slot(now)] || ring_killed[slot(now)]) return;
+    if (!ring_valid[slot(now)]) return;
+
+    // an input after rst_n fell reaches the macros if its row write comes before the core logic is reset
+    if (ring_killed[slot(now)]) begin
+      if (now + CAPTURE_END <= killing_reset(now) + 8) mark_capture_write(now + CAPTURE_END, 2, capture_row);
+      return;
+    end
+    mark_capture_write(now + CAPTURE_END, 1, capture_row);
     snapshot_rows[capture_row] = make_row(now);
     snapshot_known[capture_row] = 16'hFFFF;
     capture_row_cycle[capture_row] = now;

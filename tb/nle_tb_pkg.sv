@@ -11,6 +11,9 @@ package nle_tb_pkg;
   localparam int RING = 64;
   localparam int LATENCY = 6;
   localparam int CHECK_DELAY = 3;   // cycles between sampling and comparing an output
+  localparam int MACROS = 8;
+  localparam int CAPTURE_END = 3;     // the row of input cycle L is written at edge L+3; after row 127 CAPTURE_BUSY clears then
+  localparam int PENDING_START = 4;   // a sweep that waited on a capture starts at edge L+4
 
   // REGISTER MAP
   localparam bit [11:0] ADDR_INFO = 12'h000;
@@ -65,6 +68,27 @@ package nle_tb_pkg;
     OP_START_SWEEP, OP_CAPTURE_AND_WAIT, OP_WRITE_SHAPED, OP_READ_SHAPED, OP_WRITE_AND_READ, OP_READ_HELD, OP_LOAD_ROWS,
     OP_CONFIGURE_CASE, OP_READ_BACK_CAPTURE
   } op_t;
+
+  // MACRO CLOCK PULSES
+  // Rising edges of each macro's write and read clock since the bench last took them
+  int macro_write_pulses [MACROS] = '{default: 0};
+  int macro_read_pulses [MACROS] = '{default: 0};
+  bit [MACROS-1:0] macro_probes_found = '0;
+  int macro_probes_lost = 0;
+
+  // Macro number from the probe's path, which holds g_macro[q] in the RTL and in the netlists alike
+  function automatic int macro_number(string path);
+    string key;
+    key = "g_macro[";
+    for (int i = 0; i + key.len() < path.len(); i++) begin
+      if (path.substr(i, i + key.len() - 1) == key) begin
+        byte digit;
+        digit = path.getc(i + key.len());
+        if (digit >= "0" && digit <= "7") return int'(digit - "0");
+      end
+    end
+    return -1;
+  endfunction
 
   // ARITHMETIC
   function automatic int sign_extend(int value, int bits);

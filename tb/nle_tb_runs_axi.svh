@@ -247,7 +247,8 @@
     check_rows_ahead('{40, 77, 113, 126});
     wait_status(STATUS_SWEEP_DONE, 1, SWEEP_CYCLES + 200);
     traffic_off();
-    check(!probe_armed && probe_start_range < 0, "the pending sweep's first update never reached the outputs");
+    check(!probe_armed && probe_pending_start < 0 && !probe_pending_sweep,
+          "the pending sweep's first update never reached the outputs");
     read_coefficients();
     read_reg(ADDR_PARITY, data);
 

@@ -400,15 +400,110 @@
     read_coefficients();
   endtask
 
-  // A sweep after the configuration reset, with the default settings
+  // A sweep after the configuration reset, with the default settings; its parity counts stay for
+  // the cases that follow
   task automatic sweep_after_cfg_reset();
     bit [31:0] data;
     check(cfg_value[CFG_STEP] == CFG_DEFAULT[CFG_STEP], "bench: STEP is not at its default before the sweep");
+    plant_parity_error(500, 0);
+    plant_parity_error(1500, 1);
     start_sweep(0);
     wait_status(STATUS_SWEEP_DONE, 1, SWEEP_CYCLES + 200);
     read_coefficients();
     read_reg(ADDR_PARITY, data);
-    check(data == 0, $sformatf("PARITY 0x%08h after a sweep of a fresh capture", data));
+    check(data == {16'd1, 16'd1}, $sformatf("PARITY 0x%08h after a sweep with one planted error of each kind", data));
+  endtask
+
+  // cfg_clk edges alternate with the other core edges while no phase change is asked for
+  function automatic bit on_cfg_phase(int edge_number);
+    int known;
+    known = is_cfg_edge(cycle) ? cycle : cycle - 1;
+    return ((edge_number - known) % 2) == 0;
+  endfunction
+
+  function automatic string stop_name(int offset);
+    if (offset == 0) return "S";
+    return $sformatf("S%s%0d", (offset < 0) ? "-" : "+", (offset < 0) ? -offset : offset);
+  endfunction
+
+  // CONFIGURATION RESET AT THE START OF A PENDING SWEEP
+  // A sweep pending behind a capture starts at S = L+4. With the stop edge P at S-1 or S it is
+  // dropped and leaves SWEEP_DONE and PARITY as they were. With P at S+1 it has started at P-1, so it
+  // clears both, reads row 0 at P and writes no update. The scoreboard follows the outputs and the
+  // coefficients in use throughout, as the reference model's run_lane does with sweep_stop.
+  task automatic cfg_reset_at_pending_start(int offset);
+    bit [31:0] data;
+    bit [31:0] parity_before;
+    bit [31:0] expected;
+    bit done_before;
+    int weight_before [MAX_TAPS];
+    int table_before [3];
+    int dropped_before;
+    int last_input;
+    int start;
+    int reset_cycle;
+    read_reg(ADDR_PARITY, parity_before);
+    read_status(data);
+    done_before = data[STATUS_SWEEP_DONE];
+    for (int k = 0; k < num_taps; k++) weight_before[k] = weight_now[k];
+    for (int i = 0; i < 3; i++) table_before[i] = table_now[i];
+    dropped_before = sweeps_dropped;
+
+    write_reg(ADDR_CTRL, 32'h3);
+    read_status(data);
+    check(data[STATUS_CAPTURE_BUSY] && data[STATUS_SWEEP_PENDING], $sformatf("STATUS 0x%02h after CTRL 0x3", data));
+    while (capture_active && capture_row < ROWS - 24) wait_cycles(1);
+
+    // L with a valid input in every cycle from here on; one idle cycle moves it so that cfg_rst_n
+    // can fall after a cfg_clk edge five edges before P
+    last_input = cycle + ROWS - capture_row;
+    reset_cycle = last_input + PENDING_START + offset - 5;
+    if (!on_cfg_phase(reset_cycle)) begin
+      traffic_off();
+      wait_cycles(1);
+      traffic_random(0);
+      last_input = cycle + ROWS - capture_row;
+      reset_cycle = last_input + PENDING_START + offset - 5;
+    end
+    start = last_input + PENDING_START;
+    wait_until_cycle(reset_cycle, "configuration reset at the start of a pending sweep");
+    check(is_cfg_edge(reset_cycle), $sformatf("core edge %0d is not a cfg_clk edge", reset_cycle));
+    cfg_reset_begin();
+    wait_cycles(8);
+    cfg_reset_end();
+    check(capture_last_input == last_input && cfg_stop_seen == start + offset,
+          $sformatf("row 127 came from cycle %0d and P is edge %0d, planned %0d and %s = %0d", capture_last_input,
+                    cfg_stop_seen, last_input, stop_name(offset), start + offset));
+    check((sweeps_dropped > dropped_before) == (offset <= 0),
+          $sformatf("reference %s the sweep with P at %s", (sweeps_dropped > dropped_before) ? "dropped" : "kept", stop_name(offset)));
+    $display("configuration reset with P at %s: L %0d, S %0d, P %0d", stop_name(offset), last_input, start, cfg_stop_seen);
+
+    // status, parity counts and coefficients after the port opens again
+    read_status(data);
+    expected = 1 << STATUS_CAPTURE_DONE;
+    if (offset <= 0 && done_before) expected |= 1 << STATUS_SWEEP_DONE;
+    check(data == expected, $sformatf("STATUS 0x%02h after a configuration reset with P at %s, expected 0x%02h", data,
+                                      stop_name(offset), expected));
+    read_reg(ADDR_PARITY, data);
+    expected = (offset <= 0) ? parity_before : 0;
+    check(data == expected, $sformatf("PARITY 0x%08h after a configuration reset with P at %s, expected 0x%08h", data,
+                                      stop_name(offset), expected));
+    wait_cycles(30);
+    for (int k = 0; k < num_taps; k++) begin
+      read_reg(ADDR_WEIGHT + 12'(4 * k), data);
+      check(data == field_image(weight_before[k], 20),
+            $sformatf("WEIGHT%0d 0x%08h after a configuration reset with P at %s, 0x%08h before", k, data, stop_name(offset),
+                      field_image(weight_before[k], 20)));
+    end
+    for (int i = 0; i < 3; i++) begin
+      read_reg(ADDR_TABLE + 12'(4 * i), data);
+      check(data == field_image(table_before[i], 18),
+            $sformatf("TABLE%0d 0x%08h after a configuration reset with P at %s, 0x%08h before", i, data, stop_name(offset),
+                      field_image(table_before[i], 18)));
+    end
+    read_status(data);
+    check(!data[STATUS_SWEEP_BUSY] && !data[STATUS_SWEEP_PENDING], $sformatf("STATUS 0x%02h later, with P at %s", data,
+                                                                              stop_name(offset)));
   endtask
 
   // CONFIGURATION RESET
@@ -472,4 +567,5 @@
     cfg_reset_stops_sweep();
     cfg_reset_drops_pending_sweep();
     sweep_after_cfg_reset();
+    for (int offset = -1; offset <= 1; offset++) cfg_reset_at_pending_start(offset);
   endtask

@@ -148,7 +148,7 @@
   // Update latency probe: the first lookup whose output shows the first product change
   bit probe_armed = 0;
   int probe_step_e0 = 0;
-  int probe_start_range = -1;   // for a pending sweep: how far S may lie after its earliest edge
+  int probe_pending_start = -1;   // S = L+4 of a pending sweep, located by its first update
   int probe_weight [MAX_TAPS];
   int probe_table [3];
 
@@ -264,19 +264,18 @@
     for (int j = 0; j < SYMBOLS; j++) begin
       if (sign_extend(int'(ring_out_soft[slot(o)][10*j +: 10]), 10) != soft_value(c, j, regions, probe_weight, probe_table)) begin
         probe_armed = 0;
-        if (probe_start_range < 0) begin
+        if (probe_pending_start < 0) begin
           update_latency_figures.push_back(lookup - probe_step_e0);
           return;
         end
 
         // with the update latency of 10 cycles, the offset gives the start edge S
-        start = sweep_start_low + (lookup - probe_step_e0) - 10;
-        check(start >= sweep_start_low && start <= sweep_start_low + probe_start_range,
-              $sformatf("pending sweep started at edge %0d, %0d cycles after the capture's last input", start,
-                        start - sweep_start_low + 1));
-        $display("pending sweep started at edge %0d, %0d cycles after the capture's last input", start,
-                 start - sweep_start_low + 1);
-        probe_start_range = -1;
+        start = probe_pending_start + (lookup - probe_step_e0) - 10;
+        check(start == probe_pending_start,
+              $sformatf("pending sweep started at edge %0d, expected L+4 = %0d", start, probe_pending_start));
+        $display("pending sweep started at edge %0d, %0d edges after the input cycle L of row 127", start,
+                 start - capture_last_input);
+        probe_pending_start = -1;
         return;
       end
     end
