@@ -85,3 +85,42 @@ scan-shift-fault: $(SCAN_NETLIST) $(SCAN_CHAINS) $(THRESHOLD_MODELS)
 	@grep -qE '^scan: chain  5 .* [1-9][0-9]* wrong$$' $(CHECKS_DIR)/scan_fault.log \
 	    || { echo "scan-shift-fault: the bench failed elsewhere than chain 5"; exit 1; }
 	@echo "scan-shift-fault: the bench failed on the faulty chain table, as it must"
+
+# MACRO CLOCKS
+# The bench's runs with a probe bound into each macro, which counts its clock pulses. The sign-off's
+# bench must not look inside the design, so these runs stand apart from it.
+BENCH_RUNS ?= $(shell $(PYTHON) -c "import json; print(' '.join(arg.split('=', 1)[1] for arg in json.load(open('$(DESIGN_JSON)'))['bench']['plusargs']))")
+MACRO_CLOCK_FAULT ?= tests/cases/macro_clocks/write_gate_on.patch
+
+# $(1) RTL files, $(2) folder
+define macro_clock_runs
+mkdir -p $(2); \
+printf '%s\n' "-v $(CELL_PRIMITIVES)" "-v $(CELL_SEQUENTIAL)" $(MACRO_MODEL) $(1) -I tb \
+    tb/nle_tb_pkg.sv tb/nle_tb.sv tb/nle_tb_probe.sv > $(2)/files.f; \
+failed=0; \
+for run in $(BENCH_RUNS); do \
+    $(CHECKS_SIM) -f $(2)/files.f --top nle_tb +test=$$run +macro_clocks > $(2)/$$run.log 2>&1; \
+    if [ $$? -eq 0 ] && [ "$$(tail -1 $(2)/$$run.log)" = "BENCH PASS" ]; then \
+        echo "macro clocks, test=$$run: pass"; \
+    else \
+        echo "macro clocks, test=$$run: FAIL, log $(2)/$$run.log"; failed=1; \
+    fi; \
+done; \
+exit $$failed
+endef
+
+.PHONY: macro-clocks macro-clocks-fault
+macro-clocks:
+	@$(call macro_clock_runs,$(RTL_FILES),$(CHECKS_DIR)/macro_clocks)
+
+# The runs must fail on a copy whose macro 5 write clock gate is held on, and name that clock.
+macro-clocks-fault:
+	@rm -rf $(CHECKS_DIR)/macro_clocks_fault && mkdir -p $(CHECKS_DIR)/macro_clocks_fault/source
+	@cp --parents $(RTL_FILES) $(CHECKS_DIR)/macro_clocks_fault/source/
+	patch -p1 -d $(CHECKS_DIR)/macro_clocks_fault/source < $(MACRO_CLOCK_FAULT)
+	@if ( $(call macro_clock_runs,$(addprefix $(CHECKS_DIR)/macro_clocks_fault/source/,$(RTL_FILES)),$(CHECKS_DIR)/macro_clocks_fault) ); then \
+	    echo "macro-clocks-fault: the runs passed a held-on write clock"; exit 1; \
+	fi
+	@grep -q "macro 5 write clock: unexpected pulse" $(CHECKS_DIR)/macro_clocks_fault/*.log \
+	    || { echo "macro-clocks-fault: the runs failed without naming macro 5's write clock"; exit 1; }
+	@echo "macro-clocks-fault: the runs failed on the held-on write clock, as it must"
