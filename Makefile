@@ -41,7 +41,7 @@ floorplan-fault: $(LEF_LIST)
 	    --pin-order $(PIN_ORDER) --lef $(PNR_LEFS) $(MACRO_LEF); then \
 	    echo "floorplan-fault: the floorplan check passed a bad layout"; exit 1; fi
 
-check-faults: cells-fault floorplan-fault xcheck-fault scan-shift-fault
+check-faults: cells-fault floorplan-fault xcheck-fault scan-shift-fault macro-clocks-fault
 
 # PICTURE
 # The README's picture is the final layout, scaled down.
@@ -85,7 +85,7 @@ own-checks: cells-final floorplan-final xcheck xcheck-netlist clock-report
 	$(MAKE) equiv-placed PLACED_NETLIST=$(FINAL_NETLIST)
 
 # CONTINUOUS INTEGRATION
-CI_STEPS = model-test bench xcheck place cells scan-shift equiv-placed early check-faults
+CI_STEPS = model-test bench macro-clocks xcheck place cells scan-shift equiv-placed early check-faults
 
 ci: $(CI_STEPS)
 
