@@ -6,10 +6,10 @@ set views $::env(HANDOFF_DIR)
 # NETLIST
 write_verilog $views/nle.v
 
-# PARASITICS
-# ASAP7 has one set of extraction rules, so one SPEF serves both timing corners.
-extract_parasitics -ext_model_file $::env(HANDOFF_RC_RULES)
-write_spef $views/nle.spef
+# LAYOUT FOR EXTRACTION
+# The parasitics and the hand-off constraints are made from this DEF in OpenROAD, which can't read the
+# database.
+write_def $::env(HANDOFF_DEF)
 
 # ABSTRACT
 # The keep-out's obstructions on M1 to M7 only keep the block's own router out. The lane's monitor may
