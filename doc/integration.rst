@@ -1,15 +1,50 @@
 Integration notes
 =================
 
-These notes are for the lane integration. The block is one flat hardened level, ``nle``, with eight
-snapshot macros inside. Its ports and registers are in the interface notes, and the specification
-derives the numbers below.
+``nle`` is one flat hardened block with the eight snapshot macros inside. Its ports and registers are
+in the interface notes, and the specification derives the numbers below. Figures named "measured"
+come from the whole sign-off of the release, whose run record is named in the README.
+
+Outline and keep-out
+--------------------
+
+- The die is 173.502 x 108.54 um (18,832 um2), long side east-west, with the core 1.08 um inside each
+  edge. The outline has been fixed since RTL freeze.
+- The 25 x 25 um north-east corner is kept free below M8 for the lane's process and temperature
+  monitor: no rows, cells, pins or wires of the block. The monitor's own wiring may use that area from
+  M1 to M7. The abstract shows the corner free below M8.
+- The block routes signals on M1 to M7 and owns M8 and M9 only for its supply straps.
+
+Pins
+----
+
+=====  =====  =================================================================
+edge   pins   contents
+=====  =====  =================================================================
+west   451    ``ffe_valid``, ``ffe_sample``, ``ffe_estimate``, in the FFE's pin order
+east   301    ``fec_valid``, ``fec_soft``, ``fec_decision``, below the keep-out
+south  149    ``clk``, ``cfg_clk_en``, resets, ``s_axi_*``, ``scan_*``
+=====  =====  =================================================================
+
+Signal pins alternate between M4 and M6. The FFE must present its 25 symbols in the order of
+pins/ffe_pin_order.csv, symbol 0 at the south end, with each symbol's 18 pins (sample bits, then
+estimate bits) together. The FEC decoder takes the results six cycles later from the east edge.
+
+Supply
+------
+
+- ``VDD`` and ``VSS`` are M9 straps running north-south over the whole block, one over each macro.
+  The lane grid connects to them on M9 and owns everything above.
+- The block's static IR-drop budget is 3% of the 0.7 V supply on each rail, counting 1.5 mW for each
+  snapshot macro. Measured: 0.82% (5.7 mV) on VDD and 0.69% on VSS at 46.5 mW with the bench's
+  workload at TT, fed from every M9 strap. Drop in the lane grid above the block adds to it.
 
 Clocks and phase
 ----------------
 
 - ``clk`` is the lane's core clock, 941 ps, a 25th of the symbol rate. It enters at the centre of the
-  south edge and feeds one balanced tree inside.
+  south edge and feeds one balanced tree inside. The mean insertion delay to the registers is 200 ps
+  at SS, 147 ps at TT and 117 ps at FF.
 - ``cfg_clk_en`` must be high in every second core cycle, one cycle ahead of the configuration
   fabric's clock edge. The block registers it at the south edge, and its configuration clock rises at
   the end of the cycle after each high cycle. The AXI port is timed on that clock, so the fabric's
@@ -20,49 +55,115 @@ Resets
 ------
 
 - ``rst_n`` and ``cfg_rst_n`` are asynchronous active-low inputs, each synchronized inside in two
-  stages. Hold either low for at least three cycles of its clock.
-- A core reset alone leaves the configuration registers as they were; a configuration reset alone
-  leaves the datapath running. Software that changed thresholds or steps must write them again after a
-  configuration reset.
-- During a core reset ``fec_valid`` is low and every output is zero, and the AXI port accepts nothing.
+  stages of its own clock. Inside, every reset is synchronous, because ASAP7's scan flops have no
+  asynchronous reset, so ``clk`` must run and ``cfg_clk_en`` must toggle while either reset is low.
+  Hold either low for at least three cycles of its clock.
+- A core reset alone closes the AXI port about four core cycles before it clears the core logic and
+  opens it again about five cycles after the core logic is released, and the first input cycle
+  processed is presented three core cycles after ``rst_n`` rises. It leaves the configuration
+  registers as they were. During it ``fec_valid`` is low and every output is zero. The exact edges
+  are in the specification, section Resets.
+- A configuration reset alone returns the settings to their defaults, drops any AXI access in flight
+  and stops a sweep one core cycle before the settings change. The datapath keeps running with its
+  coefficients. Software that changed thresholds or steps must write them again.
 
 Port timing
 -----------
 
-The budgets of the interface notes hold against the mean clock arrival at the block's registers, with a
-``BUFx4_ASAP7_75t_R`` driving each input. The FFE must present its 25 symbols in its own pin order
-on the west edge (pins/ffe_pin_order.csv, symbol 0 at the south end). The FEC decoder takes the results
-six cycles later from the east edge.
+Every budget counts from the mean clock arrival at the block's registers, at the corner being timed.
+Inputs are driven by a ``BUFx4_ASAP7_75t_R``.
 
-Physical
---------
+=================================  =========  ==========  ==========  ==========================
+ports                              clock      max (ps)    min (ps)    load
+=================================  =========  ==========  ==========  ==========================
+``ffe_*`` inputs                   clk        376         0
+``fec_*`` outputs                  clk        470         0           2 fF
+``s_axi_*`` inputs                 cfg_clk    1,030       0
+``s_axi_*`` outputs                cfg_clk    1,030       0           4 fF
+``cfg_clk_en``                     clk        470         0
+``scan_en``, ``scan_in*``          clk        470         0
+``scan_out*``                      clk        470         0           4 fF
+=================================  =========  ==========  ==========  ==========================
 
-- Signals are on M1 to M7; the block's supply pins ``VDD`` and ``VSS`` are M9 straps. The lane grid
-  connects on M9 and owns everything above.
-- The 25 x 25 um north-east corner is kept free below M8 for the lane's process and temperature
-  monitor; its own wiring may use that area from M1 to M7.
-- The block's static IR-drop budget is 3% of the supply on each rail, counting 1.5 mW for each snapshot
-  macro. Drop in the lane grid above the block adds to it.
+The resets have no hold relation to either clock. Each has 941 ps from its pin to the first stage of
+its synchronizer.
+
+The hand-off SDC comes as one file for each mode and corner (``nle_func_ss.sdc`` and so on). Each is
+the block's own constraint set with the reference register of every budget written out, the register
+whose clock arrival is nearest the mean at that corner, so it needs no other file. Its header gives
+that register's early and late arrival. With the hand-off netlist and SPEF in a plain timing session,
+these files give exactly the sign-off's worst setup and hold slack, in both modes at SS, TT and FF
+(``make check-handoff``, 1 ps allowed, 0.000 ps seen).
+
+The timing models (``nle_ss.lib`` at SS 0.63 V 100 C, ``nle_ff.lib`` at FF 0.77 V 0 C) hold the
+functional mode. Their arcs start at the clock port, so a lane that times the block by its model sets
+each budget against the clock at that port plus the arrival that the SDC header states, the late one
+for a ``-max`` budget and the early one for a ``-min`` budget:
+
+=========  ===============  ===============  ===================  ===================
+corner     clk, -max (ps)   clk, -min (ps)   cfg_clk in, -max     cfg_clk in, -min
+=========  ===============  ===============  ===================  ===================
+SS         214.8            185.2            200.2                193.6
+FF         125.0            108.6            114.3                110.0
+=========  ===============  ===============  ===================  ===================
+
+The ``cfg_clk`` outputs use the late and early arrivals themselves (212.3 and 181.6 ps at SS, 120.2
+and 104.0 ps at FF). The ``cfg_clk`` inputs differ from them by the spread of that clock's source
+latency, which the flat timer removes from launch and capture as a common path.
+
+With these arrivals, each port group's worst slack in the model agrees with the flat timing of the
+same corner within 1 ps, except the hold of the ``s_axi_*`` inputs, where the model reads 2.7 ps
+(SS) and 1.5 ps (FF) below the flat figure. The tool that writes the models gives some cells longer
+delays than the sign-off's timer, so a model is pessimistic there. Port by port the model of an AXI
+input can lie up to 17.5 ps below the flat figure. ``make check-handoff`` holds every group to
+between 3 ps below and 1 ps above the flat figure and fails on a missing arc. It does not compare the
+scan ports in shift mode, which no model holds, nor the typical corner, which has no model.
+
+The models already carry the block's 5% on-chip variation, early and late, on cells and nets, and
+10% on the macros, whose timing views are typical only. The lane must not derate the block's arcs
+again.
 
 Scan
 ----
 
-Sixteen chains run from ``scan_in[15:0]`` to ``scan_out[15:0]`` with ``scan_en`` high, at 100 MHz.
-ASAP7's scan flops have only an inverting output, so a chain may invert; the chain lengths and their
-inversion are in the hand-off folder.
+Sixteen chains run from ``scan_in[15:0]`` to ``scan_out[15:0]`` with ``scan_en`` high, at 100 MHz in
+the shift mode, whose SDC is nle_shift.sdc. ASAP7's scan flops have only an inverting output, so a
+chain may invert: the chain table (scan_chains.csv) gives each chain's registers in shift order, its
+length and its inversion. ``scan_en`` must be low in functional operation, and the functional timing
+models assume it.
 
-Hand-off
---------
+Hand-off views
+--------------
 
-``make handoff`` writes the GDS, the abstract LEF, the slow and fast timing models, the netlist, the
-SPEF and the SDC by mode into build/handoff/, with the pin-order file, the scan chain table and the
-cell-list script. ``make check-handoff`` reads the views back and holds their pins to the RTL's ports,
-their edges and the FFE pin order.
+``make handoff`` writes these into build/handoff/ from the final database, and ``make check-handoff``
+reads them back: the pins against the RTL's ports, their edges and the FFE pin order, the keep-out in
+the abstract, the SDC against the sign-off's slack and the models against flat timing.
 
-- ASAP7 has one set of RC rules, so there is one SPEF for both corners.
-- The timing models (``nle_ss.lib`` at SS 0.63 V 100 C, ``nle_ff.lib`` at FF 0.77 V 0 C) cover the
-  functional mode and already carry the block's 5% on-chip variation and the macros' 10%, so the lane
-  must not derate the block's arcs again.
-- The abstract shows the keep-out free below M8.
-- The SDC files load the sign-off helper that places port budgets at the mean clock arrival; a lane
-  without it must replace those lines by the mean arrival that the timing models give.
+==========================  ===============================================================
+file                        contents
+==========================  ===============================================================
+nle.gds                     layout, with the macros as empty cells of their names
+nle.lef                     abstract: pins on their edges, supply pins on M9, keep-out free below M8
+nle.v                       netlist of the final layout
+nle.spef                    parasitics of every net (ASAP7 has one set of RC rules)
+nle_ss.lib, nle_ff.lib      timing models of the functional mode
+nle_func_*.sdc              functional constraints, one file for each of SS, TT and FF
+nle_shift_*.sdc             shift constraints, one file for each of SS, TT and FF
+pins/ffe_pin_order.csv      the FFE pin order of the west edge
+scan_chains.csv             scan chains in shift order
+scripts/cell_list.py        the script that builds the approved cell list
+==========================  ===============================================================
+
+The GDS holds the standard cells' layouts. The macros are black boxes in it, and their layouts must
+come from the lane's own macro library when the lane's GDS is merged.
+
+What rests on estimates
+-----------------------
+
+- The snapshot macros have typical timing and power views only. Their timing is derated by 10% at
+  every corner, and their power and the IR figure use the typical view at TT.
+- The sign-off's DRC deck ran on a sample of the layout's windows, not on the whole block (the
+  release's run record gives the count), and markers in rules that the stock blocks break too are
+  reported but not judged.
+- The power figure comes from one workload of the bench (an adaptation sweep with traffic), not from
+  a lane's traffic.

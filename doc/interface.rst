@@ -49,9 +49,10 @@ ports               clock       input delay   output delay    load
 ``s_axi_*``         cfg_clk     1,030 ps      1,030 ps        4 fF
 ``cfg_clk_en``      clk         470 ps        -               -
 ``scan_*`` (shift)  clk 10 ns   4.0 ns        4.0 ns          4 fF
-``rst_n``,          async       bounded by 941 ps into the synchronizer
-``cfg_rst_n``
 ==================  ==========  ============  ==============  =======
+
+``rst_n`` and ``cfg_rst_n`` are asynchronous, each bounded by 941 ps from its pin into its
+synchronizer.
 
 Latency from ``ffe_*`` to ``fec_*`` is exactly six cycles. The block takes and returns 25 symbols in
 every cycle, with no back-pressure.

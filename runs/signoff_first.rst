@@ -40,7 +40,8 @@ coverage, lines and branches       100%, 99.5%                     90%
 mutants caught                     29 of 30, 20 of 20 in control   85%, 70%
 placed cells                       51,650                          about 50,000
 utilisation (sign-off's basis)     55.6%
-die                                173.502 x 108.54 um, 18,832 um2
+die                                173.502 x 108.54 um
+die area                           18,832 um2
 =================================  ==============================  ==========================
 
 What it leaves open
