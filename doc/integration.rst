@@ -127,9 +127,9 @@ Scan
 ----
 
 Sixteen chains run from ``scan_in[15:0]`` to ``scan_out[15:0]`` with ``scan_en`` high, at 100 MHz in
-the shift mode, whose SDC is nle_shift.sdc. ASAP7's scan flops have only an inverting output, so a
-chain may invert: the chain table (scan_chains.csv) gives each chain's registers in shift order, its
-length and its inversion. ``scan_en`` must be low in functional operation, and the functional timing
+the shift mode (``nle_shift_*.sdc``), where the scan ports have budgets of 4.0 ns each way. ASAP7's
+scan flops have only an inverting output, so a chain may invert: the chain table (scan_chains.csv)
+gives each chain's registers in shift order. ``scan_en`` must be low in functional operation, and the functional timing
 models assume it.
 
 Hand-off views
