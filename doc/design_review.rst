@@ -27,7 +27,10 @@ runs/.
        schedule, and the step-size bound is derived at ``D = 7``.
      - ``test=adapt`` against the model's trajectory, coefficient by coefficient, with
        ``FIGURE update_latency_cycles``; ``test=adapt_max_step`` at the largest stable step
-       (run record "Step sizes of the LMS engine").
+       (run record "Step sizes of the LMS engine"). The sign-off's faults check plants a weight
+       gradient that reads the region history one step early
+       (tests/faults/r1_gradient_region_early.patch) and needs ``test=adapt`` to fail; caught in
+       the whole sign-off of release 1.0 (run record "Release 1.0").
    * - R2
      - Symbols on ``ffe_*`` in cycle 0 passed seven register ranks and appeared in cycle 7, over
        the bound of 6.
@@ -46,7 +49,10 @@ runs/.
      - The synchronized core reset closes the AXI port four core cycles before it reaches the core
        logic and opens it four cycles after the core logic is released.
      - ``test=core_reset``: accesses pending in every phase, nothing accepted while closed, and an
-       access in the first open cycle.
+       access in the first open cycle. The sign-off's faults check plants a core logic reset two
+       cycles early (tests/faults/r3_early_core_reset.patch) and needs ``test=core_reset`` to fail;
+       caught in the whole sign-off of release 1.0
+       (run record "Release 1.0").
    * - R4
      - The gate at the root samples its enable about 40 ps after the clock pin, while the
        ``cfg_clk_en`` budget counts from the mean arrival of about 300 ps, so the slack was
@@ -118,6 +124,10 @@ runs/.
        runs over every macro.
      - Sign-off's power and ir checks on commit 528d667: 46.2 mW on the workload, 14.6 mW of it in
        the macros with the 1.5 mW each that sign-off adds, and a static drop of 1.02% (7.1 mV).
+       ``make macro-clocks`` holds every pulse of each macro's write and read clocks to the edges
+       at which the specification writes or reads that macro, in all nine bench runs, and
+       ``make macro-clocks-fault`` sees them fail on a held-on write clock. The sign-off's bench
+       may look only at the ports, so its mutants check still counts that case as a survivor.
    * - R13
      - The kit's model of the macro is single-port and ORs each write into the old word, so a
        second capture stored old OR new.
@@ -159,8 +169,10 @@ the specification and are now covered by directed tests; the third changed the d
        slave, so a half-taken write completes once the port opens.
      - ``test=core_reset``: four resets, two in each phase of cfg_clk, with a window read that meets
        the engine, a full write and a coefficient read and write on the last open edge (8 of 8
-       alignments reached), and a write whose data follows the reset. A copy of the design with a
-       reset on the window read's registers failed it.
+       alignments reached), and a write whose data follows the reset. The sign-off's faults check
+       plants a reset on the window read's registers (tests/faults/r15_window_read_reset.patch) and
+       needs ``test=core_reset`` to fail; caught in the whole sign-off of release 1.0
+       (run record "Release 1.0").
    * - R16
      - A capture started during a sweep is undefined. The capture writes a row a cycle and the sweep
        reads one in 25, so the sweep would mix rows of two captures, with correct parity and no
@@ -171,7 +183,9 @@ the specification and are now covered by directed tests; the third changed the d
        The specification's Capture section now says so beside the interface notes.
      - ``test=axi``: CTRL 0x1 and 0x3 refused while a sweep is pending and while it is busy, rows
        that the sweep has yet to read read back unchanged, and the coefficients checked at the
-       sweep's end. A copy that accepts the capture failed it.
+       sweep's end. The sign-off's faults check plants a write decision that accepts the capture
+       (tests/faults/r16_capture_during_sweep.patch) and needs ``test=axi`` to fail; caught in the
+       whole sign-off of release 1.0 (run record "Release 1.0").
    * - R17
      - A configuration reset during a sweep returns the thresholds, levels and steps to their
        defaults while the engine goes on, so the rest of the sweep retrains the live coefficients
@@ -182,5 +196,9 @@ the specification and are now covered by directed tests; the third changed the d
        model's sweep takes the stop edge.
      - ``test=cfg_reset``: a stop placed at a chosen symbol, with coefficients, STATUS, PARITY and
        outputs checked against the bench's reference; a pending sweep dropped while its capture
-       completes; a later sweep at the default settings. The design before the fix, and a copy
-       whose engine ignores the stop, failed it. Model tests of the stop edge.
+       completes; a later sweep at the default settings; the stop one edge before, at and one edge
+       after a pending sweep's start edge ``S = L+4``. The design before the fix failed it. The
+       sign-off's faults check plants an engine that ignores the stop
+       (tests/faults/r17_engine_ignores_stop.patch) and needs ``test=cfg_reset`` to fail; caught in
+       the whole sign-off of release 1.0 (run record "Release 1.0"). Model tests of the stop edge
+       and of a stop at the start edge.

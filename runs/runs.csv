@@ -9,3 +9,4 @@ route_solved_die,2bb38e0,final,,,,0,135,,,die solved from the netlist moved to 1
 signoff_stop,01c6047,signoff,29.5,0,8.8,0,0,7783.0,51698,configuration-reset stop; outline kept at its frozen value; SIGNOFF PASS; power 46.5 mW; IR 0.82%
 placement_units,01c6047,final,29.5,0,8.8,0,0,,51698,placement by unit drawn and compared with the floorplan; sign-off slack of run signoff_stop
 copies_fenced,01c6047+trial,final,24.3,0,4.9,0,0,,52126,product copies held to their thirds; mean of seeds 1 to 3; wire +11%; not kept
+release_1_0,8790f0e,signoff,29.5,0,8.8,0,0,7782.9,51699,clean make release; whole sign-off and --release SIGNOFF PASS; faults 5 of 5; hand-off checks pass; 79 min
