@@ -77,9 +77,10 @@ register in one cycle complete write first. The engine's own reads of the snapsh
 the macros' read port; a window read then waits one core cycle inside, which does not move ``rvalid``.
 
 Responses are OKAY (0) or SLVERR (2). An SLVERR read returns zero data. An address whose two low
-bits are not zero answers SLVERR. A CTRL write with ``wstrb[0]`` low gives no command. The outcome of each access
-is decided by the state at its decision edge. A configuration reset drops any access in flight with
-no response.
+bits are not zero answers SLVERR. A CTRL write with ``wstrb[0]`` low gives no command. The outcome of
+each access is decided by the state held in the core cycle that ends at its decision edge, so a status
+bit that changes at that edge is seen with its old value. A configuration reset drops any access in
+flight with no response.
 
 Register map
 ------------
@@ -100,6 +101,9 @@ address     name                 access  reset value               fields
                                                                    ``[31:16]`` ESTIMATE_ERRORS
 0x010       ROW_SELECT           RW      0                         ``[6:0]`` row of the snapshot window
 0x014       STEP                 RW      ``0x0000_0608``           ``[4:0]`` MU_W, ``[12:8]`` MU_L
+0x018       SWEEP_ERROR          RO      0                         ``[31:0]`` sum of ``e(m)^2`` over the
+                                                                   symbols of the sweep that update
+0x01C       SWEEP_UPDATES        RO      0                         ``[11:0]`` number of those symbols
 0x020-028   SAMPLE_THRESHOLDn    RW      0xC0, 0x00, 0x40          ``[7:0]`` ``t0``, ``t1``, ``t2``
 0x030-038   DECISION_THRESHOLDn  RW      0x300, 0x000, 0x100       ``[9:0]`` ``u0``, ``u1``, ``u2``
 0x040-04C   LEVELn               RW      0x280, 0x380, 0x080,      ``[9:0]`` ``v0`` .. ``v3``
@@ -112,17 +116,28 @@ address     name                 access  reset value               fields
 0x200-23C   WINDOWi              RW      -                         row ``ROW_SELECT``, bits ``32i+31 : 32i``
 ==========  ===================  ======  ========================  ===========================================
 
-INFO, STATUS, PARITY and TABLE3 ignore writes and answer OKAY. Every address not in the table,
-including WEIGHTk for ``k >= NUM_TAPS``, answers SLVERR and changes nothing. ROW_SELECT, STEP and the
-thresholds and levels are reset by a configuration reset; TABLEn, WEIGHTk, STATUS and PARITY by a
-core reset. The snapshot is not reset.
+INFO, STATUS, PARITY, TABLE3, SWEEP_ERROR and SWEEP_UPDATES ignore writes and answer OKAY. Every
+address not in the table, including WEIGHTk for ``k >= NUM_TAPS``, answers SLVERR and changes
+nothing. ROW_SELECT, STEP and the thresholds and levels are reset by a configuration reset; TABLEn,
+WEIGHTk, STATUS, PARITY, SWEEP_ERROR and SWEEP_UPDATES by a core reset. The snapshot is not reset.
 
 STATUS. CAPTURE_BUSY is set at the edge at which a capture command is applied and clears at core edge
-``L+3``, where ``L`` is the core cycle in which the input of row 127 was presented. SWEEP_PENDING is set by a sweep command that meets a
-capture and clears when that sweep starts. SWEEP_BUSY is set at the sweep's start edge ``S`` and clears
-at edge ``S+3208``, when the last update has been written. CAPTURE_DONE and SWEEP_DONE are set when
-the capture or sweep ends and cleared when the next one starts. A sweep stopped by a
-configuration reset leaves SWEEP_DONE clear (specification, section Resets).
+``L+3``, where ``L`` is the core cycle in which the input of row 127 was presented. A request decided
+at edge ``L+3`` still meets the capture, so a WINDOWi write or read answers SLVERR, CTRL.CAPTURE is
+ignored, and CTRL.SWEEP is pending and starts at ``L+4``. SWEEP_PENDING is set by a sweep command
+that meets a capture and clears when that sweep starts. SWEEP_BUSY is set at the sweep's start edge
+``S`` and clears at edge ``S+3208``, when the last update has been written. A request decided at
+``S+3208`` still meets the sweep. CAPTURE_DONE and SWEEP_DONE are set when the capture or sweep ends
+and cleared when the next one starts. A sweep stopped by a configuration reset leaves SWEEP_DONE
+clear (specification, section Resets).
+
+SWEEP_ERROR and SWEEP_UPDATES. Both clear when a sweep starts and count each symbol that updates the
+coefficients at the edge that writes its update. They are final at edge ``S+3208``, where SWEEP_DONE
+sets, and hold until the next sweep starts. A read during a sweep returns the figures so far. The
+exact edges, and what a stopped sweep, a refused command and each reset leave, are in the
+specification, section Error monitor. Release 1.0 has no error monitor, and both addresses answer
+SLVERR with zero data there. Firmware tells the releases apart by a read of SWEEP_UPDATES, which
+answers OKAY from release 1.1 on.
 
 Commands and coefficient writes reach the core at the core edge that follows the decision edge
 ``X+1``. If ``X+1`` is core edge ``N``, a capture command is applied at core edge ``C = N+1``, a sweep
@@ -171,13 +186,14 @@ reset. The exact edges are in the specification, section Resets.
 
 - A core reset alone closes the port first, then clears the datapath valid pipeline (so ``fec_valid``
   and every output fall to zero), returns WEIGHTk and TABLEn to their defaults, stops a sweep or
-  capture and clears STATUS and PARITY, then releases the core logic and opens the port four core
-  cycles later. Configuration registers keep their values. An access accepted before the port closed
-  completes with its normal response and data, a window read too. A write whose address or data alone
-  was taken keeps it across the core reset and completes after the port opens again.
+  capture and clears STATUS, PARITY, SWEEP_ERROR and SWEEP_UPDATES, then releases the core logic and
+  opens the port four core cycles later. Configuration registers keep their values. An access
+  accepted before the port closed completes with its normal response and data, a window read too. A
+  write whose address or data alone was taken keeps it across the core reset and completes after the
+  port opens again.
 - A configuration reset alone returns ROW_SELECT, STEP, thresholds and levels to their defaults and
   drops any access in flight. The datapath keeps running with its coefficients. A running sweep stops
   one core cycle before the registers change, so no update is made with the default settings, and a
   pending sweep is dropped. SWEEP_BUSY and SWEEP_PENDING clear, SWEEP_DONE stays clear, and WEIGHTk,
-  TABLEn and PARITY keep what they hold then. A capture goes on to its end.
+  TABLEn, PARITY, SWEEP_ERROR and SWEEP_UPDATES keep what they hold then. A capture goes on to its end.
 - The first access presented when the port opens is accepted at that first open edge.

@@ -256,6 +256,44 @@ inside the bound for weights up to 128. Because the step shift rounds toward min
 step of 31 moves an accumulator by one LSB on a negative gradient. The bench repeats the adaptation at
 the largest stable steps (``mu_w = 3``, ``mu_l = 0``) against the model.
 
+Error monitor
+~~~~~~~~~~~~~
+
+Two read-only registers measure how well the coefficients fit the snapshot. From them the firmware
+forms the mean squared error of each sweep and follows convergence, or a drifting channel, from
+sweep to sweep.
+
+=================  =====  ====================================================================
+register           bits   contents
+=================  =====  ====================================================================
+SWEEP_ERROR        32     sum of ``e(m)^2`` over the symbols of the sweep that update
+SWEEP_UPDATES      12     number of those symbols
+=================  =====  ====================================================================
+
+A symbol is counted exactly when it updates the coefficients by the rule of section Sweep, so the
+first ``K-1`` symbols, the first ``K-1`` of a marked row, every symbol whose lookups use a region
+with a sample parity error and every symbol with an estimate parity error are left out. ``e(m)`` is
+the error that the update uses. It lies within +-1,023, so a sweep adds at most 3,200 x 1,046,529 =
+3,348,892,800 to SWEEP_ERROR, which is below ``2^32``, and counts at most ``3,201 - K`` symbols.
+Neither figure needs saturation, and both are unsigned.
+
+The monitor takes its own copy of ``e(m)`` and of the update enable at edge ``T+5``, registers the
+square at ``T+6`` and adds it at ``T+7``, the edge that writes the symbol's update. Symbol ``m`` is
+therefore counted at edge ``S+m+9``, and the last one at ``S+3208``, the edge at which SWEEP_BUSY
+clears and SWEEP_DONE sets. The figures are final from that edge and hold until the next sweep
+starts. Both clear at the start edge ``S``, as the parity counts do. The update loop and its
+latency do not change.
+
+A register read returns the value held in the core cycle that ends at its ``rvalid`` edge (interface
+notes, section Register map). With that edge at core edge ``V`` during a sweep that started at
+``S``, a read returns the figures of the updating symbols ``m <= V-S-10``.
+
+Only the start of a sweep clears the figures. A sweep command that is ignored because a sweep is
+busy or pending and a capture command refused with SLVERR leave them as they are, and a sweep that
+waits for a capture finds the last sweep's figures in place until it starts at ``L+4``. What the
+resets leave is given in section Resets. Release 1.0 has no error monitor (interface notes, section
+Register map).
+
 Clocks, resets and modes
 ------------------------
 
@@ -302,7 +340,16 @@ arbitration that holds it have no reset, so its data arrives whatever the core r
 configuration reset clears the slave, so a write whose address or data alone was taken before the
 port closed keeps that half and completes once the port opens again. A core reset alone clears the
 datapath valid pipeline, returns the coefficients to their defaults, stops a sweep or capture and
-clears their status, and clears the parity counts. The configuration registers keep their values.
+clears their status, and clears the parity counts and the error monitor. The configuration registers
+keep their values.
+
+Work due at edge ``E+8`` itself still takes place, because the macros' enables for that edge are
+registered in the cycle before it. A capture writes every row due at ``E+8`` or earlier, so the
+rows of the inputs presented in cycles ``E+2`` to ``E+5`` are written although the datapath drops
+those inputs, and the rows after them keep their old content. An engine row read due at ``E+8``
+reads the macros, and none follows. The registers themselves are cleared at ``E+8``, so an update,
+a parity count or an error monitor count due at that edge is lost, and the error monitor reads zero
+until the next sweep starts.
 
 ``cfg_rst_n`` is synchronized on ``cfg_clk``. With it low from cfg_clk cycle ``G`` to ``H`` (counted in
 cfg_clk edges), the port accepts nothing at cfg_clk edges ``G+3`` to ``H+2``, the registers take
@@ -314,9 +361,12 @@ with the default settings. Let ``P`` be the core edge that follows cfg_clk edge 
 cycle before the registers change. A running sweep stops at ``P``: updates written at edges up to
 ``P`` stand, none is written after it, and the accumulators keep their values. A pending sweep is
 dropped. SWEEP_BUSY and SWEEP_PENDING clear at ``P`` and SWEEP_DONE stays clear. The parity counts
-keep the symbols counted up to ``P`` (symbol ``m`` is counted at edge ``T(m)+2``). A sweep command
-that would be applied at ``P`` is dropped too, and a dropped pending sweep leaves SWEEP_DONE as it was.
-A sweep that starts at ``P-1`` clears SWEEP_DONE and the parity counts and writes no update.
+keep the symbols counted up to ``P`` (symbol ``m`` is counted at edge ``T(m)+2``), and SWEEP_ERROR
+and SWEEP_UPDATES keep the symbols counted up to ``P``, which are exactly those whose updates stand
+(symbol ``m`` is counted at edge ``T(m)+7``). A sweep command that would be applied at ``P`` is
+dropped too, and a dropped pending sweep leaves SWEEP_DONE, the parity counts and the error monitor
+as they were. A sweep that starts at ``P-1`` clears SWEEP_DONE, the parity counts and the error
+monitor, and writes and counts no update.
 A capture is not stopped and ends as usual. A sweep started later uses the settings then in the
 registers.
 
@@ -348,7 +398,7 @@ module                          contents
                                 three broadcast copies (and one for the engine)
 ``nle_lms_engine``              sweep control, row register, symbol select, region history,
                                 lookup and sum, decision, error, ``K + 3`` gradient
-                                multipliers, update enables, parity counts
+                                multipliers, update enables, parity counts, error monitor
 ``nle_snapshot``                capture control, parity, row write register, read
                                 arbitration, window access, eight ``nle_sram_128x64``
 ``nle_sram_128x64``             wrapper of ``fakeregfile_128x64`` with gated read and write

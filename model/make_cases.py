@@ -204,11 +204,18 @@ def trajectory_line(accumulators):
     return "".join(f"{value:05x}" for value in fields)
 
 
+def monitor_line(figures):
+    updates = nle.to_field(figures.updates, nle.MONITOR_COUNT_BITS)
+    error_sum = nle.to_field(figures.error_sum, nle.MONITOR_ERROR_BITS)
+    return f"{updates:03x}{error_sum:08x}"
+
+
 def case_files(case):
     return {
         f"{case.name}_rows.mem": [f"{row:0128x}" for row in case.rows],
         f"{case.name}_config.mem": [f"{word:08x}" for word in config_words(case)],
         f"{case.name}_trajectory.mem": [trajectory_line(state) for state in case.result.trajectory],
+        f"{case.name}_monitor.mem": [monitor_line(figures) for figures in case.result.counted[1:]],
     }
 
 

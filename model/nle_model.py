@@ -1,4 +1,5 @@
 from dataclasses import dataclass, replace
+from functools import cached_property
 
 # SIZES
 SYMBOLS_PER_CYCLE = 25
@@ -35,6 +36,10 @@ RESET_LEVELS = (-384, -128, 128, 384)
 RESET_TABLE = (-65536, -21760, 21760)
 RESET_MU_W = 8
 RESET_MU_L = 6
+
+# ERROR MONITOR
+MONITOR_ERROR_BITS = 32     # SWEEP_ERROR
+MONITOR_COUNT_BITS = 12     # SWEEP_UPDATES
 
 
 # ARITHMETIC
@@ -245,6 +250,15 @@ def pending_sweep_edge(row_cycles):
 
 # LMS ENGINE
 
+@dataclass(frozen=True)
+class Figures:
+    error_sum: int              # SWEEP_ERROR, sum of e(m)^2 over the symbols that updated
+    updates: int                # SWEEP_UPDATES, number of those symbols
+
+
+NO_FIGURES = Figures(0, 0)
+
+
 @dataclass
 class SweepResult:
     after: list                 # after[n]: accumulators once the updates of symbols 0..n-1 are written
@@ -264,13 +278,35 @@ class SweepResult:
     def first_update(self):
         return self.updated.index(True) if True in self.updated else None
 
+    @cached_property
+    def counted(self):
+        """counted[n]: error monitor figures once symbols 0..n-1 are counted, each at edge T(m)+7."""
+        figures = [NO_FIGURES]
+        for m in range(SWEEP_LENGTH):
+            last = figures[-1]
+            if m < len(self.updated) and self.updated[m]:
+                last = Figures(last.error_sum + self.error[m] ** 2, last.updates + 1)
+            figures.append(last)
+        return figures
+
+    @property
+    def figures(self):
+        """SWEEP_ERROR and SWEEP_UPDATES from the SWEEP_DONE edge S+3208, or what a stop leaves."""
+        return self.counted[-1]
+
+    def figures_during(self, cycle):
+        """Figures held during cycle S + cycle, which a read with its rvalid edge at S + cycle + 1 returns."""
+        index = cycle - (SWEEP_OFFSET + WRITE_STEP) + 1
+        return self.counted[min(max(index, 0), SWEEP_LENGTH)]
+
 
 def sweep(rows, settings, start, stop=None):
     """One sweep over the snapshot from the accumulators as they stand at its start edge S.
 
     Cycles below are counted from S, so symbol m is in e0 during cycle T = m + 2. A configuration
     reset stops the sweep at edge stop: updates written up to that edge stand and the later ones are
-    dropped, and a symbol is counted for parity at edge T + 2.
+    dropped, and a symbol is counted for parity at edge T + 2. The error monitor counts a symbol at the
+    edge that writes its update, so its figures follow updated and error.
     """
     taps = settings.num_taps
     after = [start]

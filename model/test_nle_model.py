@@ -353,6 +353,67 @@ def test_configuration_reset_at_the_start_of_a_pending_sweep(offset, starts):
     assert run.outputs == quiet.outputs
 
 
+# ERROR MONITOR
+
+def test_monitor_figures_by_hand():
+    settings = nle.Settings(num_taps=7, mu_w=31, mu_l=31)
+    rows = snapshot(sample=100, estimate=0, estimate_errors=only_updating(20, 21))
+    result = nle.sweep(rows, settings, nle.reset_accumulators(7))
+
+    # y = 0 with every weight near zero, a = 2, e = 0 - 128 at both symbols
+    assert result.error[20] == result.error[21] == -128
+    assert result.figures == nle.Figures(2 * 128 * 128, 2)
+
+
+def test_monitor_counts_only_symbols_that_update():
+    settings = nle.Settings(num_taps=7)
+    rows = snapshot(sample=40, estimate=200, sample_errors=(100, 103, 2), estimate_errors=(200, 103),
+                    marked_rows=(3,))
+    result = nle.sweep(rows, settings, nle.reset_accumulators(7))
+    counted = [m for m in range(nle.SWEEP_LENGTH) if result.updated[m]]
+
+    assert result.figures.updates == len(counted) == nle.SWEEP_LENGTH - 9 - 6 - 10 - 1
+    assert result.figures.error_sum == sum(result.error[m] ** 2 for m in counted)
+    assert result.counted[100] == result.counted[110]               # the sample errors skip 100 to 109
+    assert result.counted[201] == result.counted[200]               # the estimate error at 200
+
+
+def test_monitor_counts_each_symbol_with_its_update():
+    settings = nle.Settings(num_taps=9)
+    case = make_cases.adapt_default(9)
+    result = case.result
+    last = nle.SWEEP_LENGTH - 1
+    assert result.updated[last] and result.error[last] != 0
+
+    # symbol m is counted at edge S + m + 9; a read with its rvalid edge there misses it
+    for m in (8, 9, 1000, last):
+        assert result.figures_during(m + 9) == result.counted[m + 1]
+        assert result.figures_during(m + 8) == result.counted[m]
+    assert result.figures_during(nle.SWEEP_CYCLES) == result.figures
+    assert result.figures_during(nle.SWEEP_CYCLES - 1).updates == result.figures.updates - 1
+    assert result.figures_during(0) == nle.NO_FIGURES
+    assert nle.sweep(case.rows, settings, case.start).figures == result.figures
+
+
+@pytest.mark.parametrize("stop", [9, 500, 1003])
+def test_monitor_keeps_what_a_stop_leaves(stop):
+    settings = nle.Settings(num_taps=7)
+    rows = snapshot(sample=40, estimate=200, sample_errors=(stop - 5,), estimate_errors=(stop - 3,))
+    full = nle.sweep(rows, settings, nle.reset_accumulators(7))
+    stopped = nle.sweep(rows, settings, nle.reset_accumulators(7), stop=stop)
+
+    # the last symbol counted is the last whose update stands, written at S + m + 9
+    last = stop - nle.SWEEP_OFFSET - nle.WRITE_STEP
+    assert stopped.figures == full.counted[last + 1]
+    assert all(figures == stopped.figures for figures in stopped.counted[last + 1:])
+
+
+def test_monitor_figures_need_no_saturation():
+    largest_error = (1 << (nle.SOFT_BITS - 1)) - 1 - -(1 << (nle.SOFT_BITS - 1))
+    assert nle.SWEEP_LENGTH * largest_error ** 2 < 1 << nle.MONITOR_ERROR_BITS
+    assert nle.SWEEP_LENGTH < 1 << nle.MONITOR_COUNT_BITS
+
+
 # CASE FILES
 
 def test_case_files_are_up_to_date():
@@ -378,3 +439,4 @@ def test_case_config_words():
     assert words[29:] == [0, 0, 0]
     line = make_cases.trajectory_line(nle.reset_accumulators(9))
     assert line == "05500" + "fab00" + "f0000" + "00000" * 11
+    assert make_cases.monitor_line(nle.Figures(774130, 3184)) == "c70000bcff2"

@@ -22,6 +22,9 @@
         sweep_state = SWEEP_WAITING;
         sweep_pending = 1;
         sweep_scheduled = FAR;
+
+        // a capture that has taken its last row is still busy up to L+3, and the sweep starts at L+4
+        if (!capture_active) sweep_capture_ended(capture_last_input);
       end else begin
         sweep_command(n);
       end
@@ -51,7 +54,7 @@
       end
       REG_WINDOW: begin
         if (capture == 1 || sweep == 1) expected = RESP_SLVERR;
-        either = (capture == 2 || sweep == 2) && expected == RESP_OKAY;
+        either = (sweep == 2) && expected == RESP_OKAY;
       end
       default: expected = RESP_OKAY;
     endcase
@@ -128,7 +131,6 @@
     expected_resp = RESP_OKAY;
     if (kind == REG_UNMAPPED) expected_resp = RESP_SLVERR;
     if (kind == REG_WINDOW && capture_busy_state(r + 2) == 1) expected_resp = RESP_SLVERR;
-    if (kind == REG_WINDOW && capture_busy_state(r + 2) == 2) return;
     // a refused window read answers as early as a register read
     expected_edge = r + ((kind == REG_WINDOW && expected_resp == RESP_OKAY) ? 6 : 4);
     check(item.rvalid_edge == expected_edge, $sformatf("rvalid for 0x%03h rose at edge %0d, expected %0d", item.addr,

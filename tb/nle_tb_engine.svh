@@ -257,12 +257,13 @@
     end
   endfunction
 
-  // sweep busy or pending: 0 no, 1 yes, 2 either
+  // Sweep busy or pending at a decision edge: 0 no, 1 yes, 2 either. SWEEP_BUSY clears at edge
+  // S+3208, and a request decided there still meets the sweep.
   function automatic int sweep_busy_state(int edge_number);
     if (sweep_state == SWEEP_WAITING) return 1;
     if (sweep_state != SWEEP_STARTED) return 0;
-    if (edge_number < sweep_start_low + SWEEP_CYCLES) return 1;
-    if (edge_number < sweep_start_high + SWEEP_CYCLES) return 2;
+    if (edge_number <= sweep_start_low + SWEEP_CYCLES) return 1;
+    if (edge_number <= sweep_start_high + SWEEP_CYCLES) return 2;
     return 0;
   endfunction
 
@@ -331,9 +332,9 @@
       coef_write_edge.delete();
       coef_write_index.delete();
       coef_write_value.delete();
-      capture_stop(core_reset_low[core_reset_low.size() - 1]);
+      capture_stop();
       capture_done_flag = 0;
-      clock_sweep_stop(now - 1, now);
+      clock_sweep_stop(now, -1);
       sweep_stop();
     end else begin
       apply_coef_writes(now);

@@ -308,12 +308,11 @@
     capture_done_flag = 0;
   endfunction
 
-  // 0 idle, 1 busy, 2 either. CAPTURE_BUSY clears at edge L+3, so a request decided at that edge
-  // may see it either way.
+  // 0 idle, 1 busy. CAPTURE_BUSY clears at edge L+3, and a request decided at that edge still meets
+  // the capture, because the decision reads the busy bit of the cycle that ends there.
   function automatic int capture_busy_state(int edge_number);
     if (capture_active && edge_number >= capture_busy_from) return 1;
-    if (edge_number > capture_last_input && edge_number < capture_last_input + CAPTURE_END) return 1;
-    if (edge_number == capture_last_input + CAPTURE_END) return 2;
+    if (edge_number > capture_last_input && edge_number <= capture_last_input + CAPTURE_END) return 1;
     return 0;
   endfunction
 
@@ -327,11 +326,9 @@
     if (!capture_active || now < capture_first_input) return;
     if (!ring_valid[slot(now)]) return;
 
-    // an input after rst_n fell reaches the macros if its row write comes before the core logic is reset
-    if (ring_killed[slot(now)]) begin
-      if (now + CAPTURE_END <= killing_reset(now) + 8) mark_capture_write(now + CAPTURE_END, 2, capture_row);
-      return;
-    end
+    // The datapath drops inputs from cycle E+2 on, but the capture still writes every row due at
+    // edge E+8 or earlier, that is the inputs of cycles up to E+5.
+    if (ring_killed[slot(now)] && now + CAPTURE_END > killing_reset(now) + 8) return;
     mark_capture_write(now + CAPTURE_END, 1, capture_row);
     snapshot_rows[capture_row] = make_row(now);
     snapshot_known[capture_row] = 16'hFFFF;
@@ -346,13 +343,8 @@
     end
   endfunction
 
-  // A core reset stops a capture; rows near the reset may or may not be written.
-  function automatic void capture_stop(int reset_low);
-    if (!capture_active) return;
-    for (int r = 0; r < ROWS; r++) begin
-      if (r >= capture_row && r < capture_row + 10) snapshot_known[r] = '0;
-      if (r < capture_row && capture_row_cycle[r] >= reset_low - 4) snapshot_known[r] = '0;
-    end
+  // A core reset stops a capture at edge E+8; later rows keep what they held.
+  function automatic void capture_stop();
     capture_active = 0;
     capture_busy_from = FAR;
   endfunction

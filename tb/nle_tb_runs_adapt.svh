@@ -68,8 +68,24 @@
              trajectory_first_update, trajectory_first_change);
   endfunction
 
+  // A WEIGHT write decided at S+3208, where SWEEP_BUSY clears, still meets the sweep. One skipped
+  // cfg_clk_en pulse moves the phase when the write could not be taken at S+3206.
+  task automatic write_at_sweep_end(output write_item item);
+    int handshake;
+    handshake = sweep_start_low + SWEEP_CYCLES - 2;
+    if (!on_cfg_phase(handshake)) begin
+      cfg_skip_request = 1;
+      wait_cycles(8);
+    end
+    wait_until_cycle(handshake - 20, "WEIGHT write at the end of a sweep");
+    item = new_write(ADDR_WEIGHT + 12'h4, field_image(-1234, 20));
+    item.not_before = handshake;
+    write_queue.push_back(item);
+  endtask
+
   // ADAPTATION RUN
   task automatic run_adapt(string name);
+    write_item late_write;
     bit [31:0] data;
     load_case(name);
     load_rows_by_window();
@@ -91,9 +107,14 @@
     read_window_word(41, 9);
     wait_cycles(400);
     read_reg(ADDR_WEIGHT + 12'h8, data);
+    write_at_sweep_end(late_write);
 
     // after the sweep
     wait_status(STATUS_SWEEP_DONE, 1, SWEEP_CYCLES + 200);
+    wait_write(late_write);
+    check(late_write.issue_edge == sweep_start_low + SWEEP_CYCLES - 2 && late_write.resp == RESP_SLVERR,
+          $sformatf("WEIGHT1 write taken at edge %0d (S+%0d) answered %0d, planned S+%0d and SLVERR", late_write.issue_edge,
+                    late_write.issue_edge - sweep_start_low, late_write.resp, SWEEP_CYCLES - 2));
     read_reg(ADDR_PARITY, data);
     check(data == {case_config[27][15:0], case_config[26][15:0]},
           $sformatf("PARITY reads 0x%08h, the case expects %0d sample and %0d estimate errors", data, case_config[26],

@@ -183,6 +183,67 @@
     end
   endtask
 
+  // REQUESTS AT THE END OF A CAPTURE
+  // CAPTURE_BUSY clears at edge L+3, and a request decided there still meets the capture. With a
+  // valid input in every cycle, L follows from the rows still to come, and one idle cycle moves it
+  // onto the cfg_clk phase. A request taken at L+1 is decided at L+3.
+  task automatic capture_to_last_row(output int handshake);
+    int last_input;
+    traffic_random(0);
+    write_reg(ADDR_CTRL, 32'h1);
+    while (capture_active && capture_row < ROWS - 24) wait_cycles(1);
+    last_input = cycle + ROWS - capture_row;
+    if (!on_cfg_phase(last_input + 1)) begin
+      traffic_off();
+      wait_cycles(1);
+      traffic_random(0);
+      last_input = cycle + ROWS - capture_row;
+    end
+    handshake = last_input + 1;
+  endtask
+
+  task automatic requests_at_capture_end();
+    write_item write;
+    read_item read;
+    bit [31:0] data;
+    int handshake;
+
+    // window write and read, both refused
+    write_cfg(CFG_ROW_SELECT, 77);
+    capture_to_last_row(handshake);
+    write = new_write(ADDR_WINDOW + 12'h18, random_word());
+    write.not_before = handshake;
+    read = new_read(ADDR_WINDOW + 12'h2C);
+    read.not_before = handshake;
+    write_queue.push_back(write);
+    read_queue.push_back(read);
+    wait_write(write);
+    wait_read(read);
+    check(write.issue_edge == handshake && read.ar_edge == handshake && capture_last_input == handshake - 1,
+          $sformatf("window write and read taken at edges %0d and %0d, planned %0d = L+1 (L %0d)", write.issue_edge,
+                    read.ar_edge, handshake, capture_last_input));
+    check(write.resp == RESP_SLVERR && read.resp == RESP_SLVERR && read.data == 0,
+          $sformatf("window write and read decided at L+3 answered %0d and %0d, expected SLVERR", write.resp, read.resp));
+    read_window_word(77, 6);
+    read_window_word(77, 11);
+
+    // capture command, ignored as the running capture's
+    capture_to_last_row(handshake);
+    write = new_write(ADDR_CTRL, 32'h1);
+    write.not_before = handshake;
+    write_queue.push_back(write);
+    wait_write(write);
+    check(write.issue_edge == handshake && capture_last_input == handshake - 1 && write.resp == RESP_OKAY,
+          $sformatf("CTRL.CAPTURE taken at edge %0d, planned %0d = L+1 (L %0d), bresp %0d", write.issue_edge, handshake,
+                    capture_last_input, write.resp));
+    wait_cycles(8);
+    read_status(data);
+    check(data == (1 << STATUS_CAPTURE_DONE), $sformatf("STATUS 0x%02h after CTRL.CAPTURE decided at L+3", data));
+    traffic_off();
+    read_window_word(0, 0);
+    read_window_word(127, 15);
+  endtask
+
   // SNAPSHOT
   task automatic run_snapshot();
     bit [31:0] data;
@@ -220,4 +281,5 @@
     traffic_off();
     read_back_capture();
     full_range = 0;
+    requests_at_capture_end();
   endtask

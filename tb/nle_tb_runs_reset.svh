@@ -159,6 +159,8 @@
     bit [31:0] data;
     logic [511:0] row;
     int reopen;
+    int reset_low;
+    int sweep_start;
 
     // configuration that a core reset must keep, and coefficients that it must clear
     write_cfg(CFG_STEP, 32'h0305);
@@ -245,16 +247,25 @@
     $display("core reset alignments reached: %0d of %0d", alignments_hit, alignments_planned);
     check(alignments_planned == 8, $sformatf("%0d core reset alignments planned, 8 expected", alignments_planned));
 
-    // history cleared to region 0: weights are set while ffe_valid stays low after the reset
+    // A capture meets the reset with a valid input in every cycle up to E+6. The row of cycle E+5 is
+    // written at E+8, the reset edge, and the next row keeps its old content. The history is then
+    // cleared to region 0: weights are set while ffe_valid stays low after the reset.
     write_reg(ADDR_CTRL, 32'h1);
     wait_cycles(40);
     core_reset_begin();
-    traffic_off();
     wait_cycles(6);
+    traffic_off();
     core_reset_end();
     wait_cycles(10);
     read_status(data);
     check(data == 0, $sformatf("STATUS reads 0x%02h after a core reset", data));
+    check(capture_row > 2 && capture_row_cycle[capture_row - 1] == core_reset_low[core_reset_low.size() - 1] + 5,
+          $sformatf("last row written by the stopped capture came from cycle %0d, expected E+5 = %0d",
+                    capture_row_cycle[capture_row - 1], core_reset_low[core_reset_low.size() - 1] + 5));
+    for (int r = capture_row - 2; r <= capture_row + 1; r++) begin
+      read_window_word(r, 0);
+      read_window_word(r, 15);
+    end
     for (int k = 0; k < num_taps; k++) write_weight(k, (k + 1) * 9 * 256);
     wait_cycles(6);
     traffic_random(0);
@@ -269,7 +280,15 @@
     wait_cycles(300);
     read_reg(ADDR_PARITY, data);
     check(data == 32'h0001_0001, $sformatf("PARITY reads 0x%08h with one planted error of each kind", data));
+
+    // the reset falls so that an engine row read is due at E+8, which still takes place
+    sweep_start = sweep_start_low;
+    reset_low = sweep_start + 25 * ((cycle - sweep_start) / 25 + 2) - 7;
+    wait_until_cycle(reset_low, "core reset at an engine row read");
     core_reset_pulse(6);
+    check(core_reset_low[core_reset_low.size() - 1] == reset_low && (reset_low + 7 - sweep_start) % 25 == 0,
+          $sformatf("core reset from cycle %0d: edge E+8 is no engine row read of the sweep from %0d",
+                    core_reset_low[core_reset_low.size() - 1], sweep_start));
 
     // an access presented in the first open cycle is taken at once
     reopen = first_cfg_edge_from(reset_released() + 8);
