@@ -92,11 +92,13 @@ scan-shift-fault: $(SCAN_NETLIST) $(SCAN_CHAINS) $(THRESHOLD_MODELS)
 BENCH_RUNS ?= $(shell $(PYTHON) -c "import json; print(' '.join(arg.split('=', 1)[1] for arg in json.load(open('$(DESIGN_JSON)'))['bench']['plusargs']))")
 MACRO_CLOCK_FAULT ?= tests/cases/macro_clocks/write_gate_on.patch
 
+BENCH_DIR ?= tb
+
 # $(1) RTL files, $(2) folder
 define macro_clock_runs
 mkdir -p $(2); \
-printf '%s\n' "-v $(CELL_PRIMITIVES)" "-v $(CELL_SEQUENTIAL)" $(MACRO_MODEL) $(1) -I tb \
-    tb/nle_tb_pkg.sv tb/nle_tb.sv tb/nle_tb_probe.sv > $(2)/files.f; \
+printf '%s\n' "-v $(CELL_PRIMITIVES)" "-v $(CELL_SEQUENTIAL)" $(MACRO_MODEL) $(1) -I $(BENCH_DIR) \
+    $(BENCH_DIR)/nle_tb_pkg.sv $(BENCH_DIR)/nle_tb.sv $(BENCH_DIR)/nle_tb_probe.sv > $(2)/files.f; \
 failed=0; \
 for run in $(BENCH_RUNS); do \
     $(CHECKS_SIM) -f $(2)/files.f --top nle_tb +test=$$run +macro_clocks > $(2)/$$run.log 2>&1; \

@@ -22,3 +22,17 @@ eco-equiv-final: $(ECO_BUILD)/nle.final.v $(ECO_SYNTH_NETLIST)
 	&& $(call equiv_job,tools/eqcheck/placed.yaml,$$folder/job.yaml) \
 	&& cd $$folder && $(EQUIV) --config job.yaml > equiv.out 2>&1; status=$$?; \
 	tail -1 $$folder/equiv.out; exit $$status
+
+# The comparison must fail on a patched netlist with one OR of the read path turned into an AND.
+.PHONY: eco-equiv-fault
+eco-equiv-fault: $(ECO_PATCH)/nle.patched.v $(ECO_SYNTH_NETLIST)
+	folder=$$(realpath -m $(ECO_PATCH))/equiv_fault && rm -rf $$folder && mkdir -p $$folder/in \
+	&& cp $(ECO_SYNTH_NETLIST) $$folder/in/ \
+	&& awk '!done && /^ *OR2x2_ASAP7_75t_R eco_axi_slave_/ { sub(/OR2x2/, "AND2x2"); done = 1 } { print }' \
+	    $(ECO_PATCH)/nle.patched.v > $$folder/in/nle.patched.v \
+	&& ! cmp -s $(ECO_PATCH)/nle.patched.v $$folder/in/nle.patched.v \
+	&& $(call equiv_job,tools/eqcheck/eco.yaml,$$folder/job.yaml) \
+	&& cd $$folder && $(EQUIV) --config job.yaml > equiv.out 2>&1; status=$$?; \
+	tail -1 $$folder/equiv.out; \
+	if [ $$status -eq 1 ]; then echo "eco-equiv-fault: the comparison failed on the planted gate, as it must"; \
+	else echo "eco-equiv-fault: the comparison ended with exit $$status on the planted gate"; exit 1; fi
