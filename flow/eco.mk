@@ -170,7 +170,7 @@ eco: $(ECO_BUILD)/final.gds $(ECO_BUILD)/final.spef
 # OWN CHECKS OF THE ECO LAYOUT
 # The same scripts as for release 1.0, on the 1.1 netlists, the ECO's DEF and its chain table.
 ECO_CHECKS_DIR = $(ECO_BUILD)/checks
-.PHONY: eco-checks eco-cells eco-floorplan eco-clock-report eco-scan-shift eco-scan-shift-fault eco-equiv-final
+.PHONY: eco-checks eco-cells eco-floorplan eco-clock-report eco-scan-shift eco-scan-shift-fault eco-xcheck eco-macro-clocks
 eco-cells: $(ECO_BUILD)/final.def $(ECO_BUILD)/nle.final.v $(ECO_SYNTH_NETLIST) $(ECO_PATCH)/nle.patched.v
 	$(PYTHON) scripts/check_cells.py --list $(CELL_CLASSES) $(ECO_SYNTH_NETLIST)
 	$(PYTHON) scripts/check_cells.py --list $(CELL_CLASSES) $(ECO_PATCH)/nle.patched.v
@@ -204,7 +204,18 @@ eco-scan-shift-fault: $(ECO_BUILD)/nle.final.v
 	$(MAKE) --no-print-directory scan-shift-fault SCAN_NETLIST=$(ECO_BUILD)/nle.final.v \
 	    SCAN_CHAINS=$(ECO_BUILD)/scan_chains.csv CHECKS_DIR=$(ECO_CHECKS_DIR)
 
-eco-checks: eco-cells eco-floorplan eco-clock-report eco-scan-shift
+# The four-state reset check on the 1.1 RTL and its synthesized netlist.
+eco-xcheck: $(ECO_SOURCE)/patched $(ECO_SYNTH_NETLIST)
+	@mkdir -p $(ECO_CHECKS_DIR)
+	$(MAKE) --no-print-directory xcheck xcheck-netlist RTL_FILES="$(ECO_RTL_FILES)" XCHECK_NETLIST=$(ECO_SYNTH_NETLIST) \
+	    CHECKS_DIR=$(ECO_CHECKS_DIR)
+
+# The bench's runs with the macro clock probe, on the 1.1 sources and bench.
+eco-macro-clocks: $(ECO_SOURCE)/patched $(ECO_BUILD)/design.json
+	$(MAKE) --no-print-directory macro-clocks RTL_FILES="$(ECO_RTL_FILES)" BENCH_DIR=$(ECO_SOURCE)/tb \
+	    DESIGN_JSON=$(ECO_BUILD)/design.json CHECKS_DIR=$(ECO_CHECKS_DIR)
+
+eco-checks: eco-cells eco-floorplan eco-clock-report eco-scan-shift eco-xcheck eco-macro-clocks
 
 eco-checks: eco-equiv-final
 
@@ -248,3 +259,40 @@ $(ECO_BUILD)/reports/eco.png: $(ECO_BUILD)/reports/eco_ss.csv scripts/eco_pictur
 .PHONY: eco-picture
 eco-picture: $(ECO_BUILD)/reports/eco.png
 	convert $(ECO_BUILD)/reports/eco.png -colors 64 -strip PNG8:doc/eco.png
+
+# FAULTS OF THE ECO'S OWN CHECKS
+# Each check must fail on a copy with one planted fault.
+ECO_FAULT_DIR = $(ECO_BUILD)/faults
+.PHONY: eco-faults eco-wiring-fault eco-start-fault
+
+# The wiring check must fail when one held net's first routed point moves by one track.
+eco-wiring-fault: $(ECO_BUILD)/3_repair.def
+	@mkdir -p $(ECO_FAULT_DIR)
+	cat $(ECO_BUILD)/2_route_nets.txt $(wildcard $(ECO_BUILD)/3_repair_*_nets.txt) > $(ECO_FAULT_DIR)/routed_nets.txt
+	awk 'NR == FNR { routed[$$1] = 1; next } \
+	    /^NETS / { nets = 1 } /^END NETS/ { nets = 0 } \
+	    nets && /^ *- / { name = $$2; held = !(name in routed) } \
+	    nets && held && !done && match($$0, /ROUTED M[2-7] \( [0-9]+ /) { \
+	        split(substr($$0, RSTART, RLENGTH), part, " "); \
+	        sub("ROUTED " part[2] " \\( " part[4] " ", "ROUTED " part[2] " ( " part[4] + 54 " "); \
+	        done = 1; print name > "$(ECO_FAULT_DIR)/moved_net.txt" } \
+	    { print }' $(ECO_FAULT_DIR)/routed_nets.txt $(ECO_BUILD)/3_repair.def > $(ECO_FAULT_DIR)/moved.def
+	@test -s $(ECO_FAULT_DIR)/moved_net.txt || { echo "eco-wiring-fault: no held net was moved"; exit 1; }
+	@if $(PYTHON) scripts/eco_wiring.py --start $(PNR_DIR)/final.def --routed $(ECO_FAULT_DIR)/moved.def \
+	    --nets $(ECO_FAULT_DIR)/routed_nets.txt --report $(ECO_FAULT_DIR)/wiring.rpt > $(ECO_FAULT_DIR)/wiring.log 2>&1; then \
+	    echo "eco-wiring-fault: the check passed a moved held net"; exit 1; \
+	fi
+	@grep -q "held nets differ from the start layout, first $$(cat $(ECO_FAULT_DIR)/moved_net.txt)" $(ECO_FAULT_DIR)/wiring.log \
+	    || { echo "eco-wiring-fault: the check failed without naming the moved net"; cat $(ECO_FAULT_DIR)/wiring.log; exit 1; }
+	@echo "eco-wiring-fault: the check failed on the moved held net $$(cat $(ECO_FAULT_DIR)/moved_net.txt), as it must"
+
+# The start check must refuse a source that differs from release 1.0's.
+eco-start-fault: $(RELEASE_1_0)
+	@mkdir -p $(ECO_FAULT_DIR)/start/rtl
+	cp rtl/nle_regs.sv $(ECO_FAULT_DIR)/start/rtl/
+	echo "// changed" >> $(ECO_FAULT_DIR)/start/rtl/nle_regs.sv
+	@if (cd $(ECO_FAULT_DIR)/start && grep ' rtl/nle_regs.sv$$' $(CURDIR)/$(RELEASE_1_0) | sha256sum --check --quiet) \
+	    > /dev/null 2>&1; then echo "eco-start-fault: a changed 1.0 source passed the check"; exit 1; fi
+	@echo "eco-start-fault: the check refused a changed 1.0 source, as it must"
+
+eco-faults: eco-wiring-fault eco-start-fault eco-scan-shift-fault eco-equiv-fault
