@@ -20,6 +20,11 @@ foreach size {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
     }
 }
 filler_placement -prefix ECO_FILL_ $fill_cells
+
+# SUPPLY PINS
+# A session read from a DEF has no connection rules, so the grid's rules are given again for every cell.
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 
 # CHECKS
