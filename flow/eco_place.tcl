@@ -79,9 +79,11 @@ foreach cell [dict get $patch cells_added] {
     if {[$block findInst $name] ne "NULL"} {
         error "eco: $name is already in the start database"
     }
-    set inst [odb::dbInst_create $block $master $name]
+    # Brackets in a register's name are escaped, as in the names that the start database read from the
+    # netlist, so that the netlist and the parasitics written from the layout name the register alike.
+    set inst [odb::dbInst_create $block $master [string map {[ \\[ ] \\]} $name]]
     lappend added $inst
-    dict set unit_of $name [dict get $cell unit]
+    dict set unit_of [$inst getName] [dict get $cell unit]
     foreach {pin reference} [dict get $cell pins] {
         if {[string match SDFH* $master_name] && $pin eq "CLK"} {
             continue
@@ -410,7 +412,7 @@ proc leaf_arrival {net} {
 
 set candidates {}
 foreach inst $flops {
-    set clock [dict get $clock_nets [$inst getName]]
+    set clock [dict get $clock_nets [string map {\\ {}} [$inst getName]]]
     set leaves {}
     foreach peer $peers($clock) {
         if {[distance $inst $peer] <= $reach} {
