@@ -132,6 +132,22 @@ scan flops have only an inverting output, so a chain may invert: the chain table
 gives each chain's registers in shift order. ``scan_en`` must be low in functional operation, and the functional timing
 models assume it.
 
+Releases
+--------
+
+Release 1.1 adds two read-only registers to release 1.0, SWEEP_ERROR (0x018) and SWEEP_UPDATES
+(0x01C), the sum of squared errors and the count of the symbols that updated in the last sweep (the
+interface notes give both). Nothing else changes at the ports, in the pins, the outline, the supply
+or the port budgets, so a lane built for 1.0 takes 1.1 in its place.
+
+Firmware tells the releases apart by one read of 0x01C: release 1.0 answers SLVERR there, release 1.1
+answers OKAY with the update count of the last sweep (zero before the first). Writes to both addresses
+are ignored with OKAY in 1.1.
+
+The hand-off views of 1.1 come from its ECO layout. Their port timing is that of 1.0 within the
+figures above; the scan chains are longer by four or five flops each, with the new flops at each
+chain's start, so the chain table must be taken from the 1.1 views.
+
 Hand-off views
 --------------
 

@@ -381,7 +381,8 @@ shift    ``scan_en`` high; every register shifts on ``clk`` at 100 MHz, the
          configuration gate is held open by its test enable
 =======  ===========================================================================
 
-Scan has 16 chains from ``scan_in[15:0]`` to ``scan_out[15:0]``, stitched by location after placement.
+Scan has 16 chains from ``scan_in[15:0]`` to ``scan_out[15:0]``, stitched by location after placement
+and kept within one flop of each other (513 or 514 flops in release 1.1).
 The RTL ties ``scan_out`` low and leaves ``scan_in`` unread.
 
 Units
@@ -495,6 +496,37 @@ Clock tree
 One root at ``clk`` at the south edge, with the configuration gate and its enable register at the
 root, the macro clock gates on the register tree, non-default rules on the trunks, and the port
 registers on the west, east and south edges within 5% of the mean arrival.
+
+Release 1.1 as an ECO
+---------------------
+
+Release 1.1 adds the error monitor to the routed and filled layout of release 1.0, which the flow
+rebuilds from the 1.0 sources. The 1.0 sources stay as released; the RTL change and the bench's
+changes are patches in eco/ that the ECO applies to a copy. The ports, pins, outline, placement and
+clock tree of 1.0 stay, and the sign-off's frozen check holds them.
+
+- Patch: the 1.1 RTL is synthesized with the 1.0 script and settings. The cones of the 78 new
+  registers are copied from that netlist down to nets that 1.0 carries (ports, register outputs and
+  the inputs of unchanged registers), so the monitor's copy of ``e(m)`` joins the net at step e5's
+  register inputs and adds no load to the gradient multipliers. At the read data registers a gate
+  ORs in the two words under a decode of 0x018 and 0x01C, and the two response registers load zero
+  there, so the 1.0 read multiplexer stays. The patched 1.0 netlist is proved equal to the 1.1
+  synthesis register by register before any layout work.
+- Placement: each new cell goes to the mean place of what it connects to, fill and decap are removed in
+  windows around those places, and the new cells are legalized into the gaps with every start cell
+  fixed. The monitor's gates take SLVT: their cones were mapped by a synthesis that counts on the
+  flow's repair after placement, and the ECO only sizes.
+- Clock: each new register joins an existing leaf net of ``clk`` within 15 um whose sinks' 1.0 arrival
+  lies nearest the median of those leaves.
+- Scan: the new flops are shared among the 16 chains so that every chain holds 513 or 514 flops. Each
+  chain takes a group of neighbouring new flops at its start, fed from ``scan_in``, and a buffer beside
+  the group drives the chain's first 1.0 flop, so no long scan wire loads a functional output.
+- Routing: every net that the patch leaves alone keeps its 1.0 wiring; a held net is rerouted only
+  where its wires lie over a new cell's pin or meet a design rule marker, and each such net is named
+  in the ECO report. Timing is repaired on the sign-off's extraction in both modes, with the start
+  cells' sizes held.
+- Power grid: the macro grid's via stacks of 1.0 left M7 pads 872 nm wide, against 640 nm; the ECO
+  splits each into two pads of 392 nm over the same cuts.
 
 Cell list
 ---------
