@@ -53,7 +53,7 @@ check-faults: cells-fault floorplan-fault xcheck-fault scan-shift-fault macro-cl
 
 # PICTURE
 # The README's picture is the final layout, scaled down.
-picture: $(PNR_DIR)/final.png
+picture: $(ECO_BUILD)/final.png
 	convert $< -resize 640x -colors 64 -strip PNG8:doc/layout.png
 
 # SIGN-OFF

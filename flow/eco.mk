@@ -296,3 +296,10 @@ eco-start-fault: $(RELEASE_1_0)
 	@echo "eco-start-fault: the check refused a changed 1.0 source, as it must"
 
 eco-faults: eco-wiring-fault eco-start-fault eco-scan-shift-fault eco-equiv-fault
+
+# The layout picture of release 1.1.
+$(ECO_BUILD)/final.png: $(ECO_BUILD)/final.def flow/picture.tcl
+	@echo "eco: final picture"
+	@$(PNR_ENV) PICTURE_DEF=$(ECO_BUILD)/final.def PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen \
+	    $(LAYOUT_VIEWER) flow/picture.tcl > $(ECO_BUILD)/logs/final_picture.log 2>&1 \
+	    || { tail -30 $(ECO_BUILD)/logs/final_picture.log; exit 1; }

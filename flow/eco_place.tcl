@@ -348,9 +348,9 @@ foreach inst [$block getInsts] {
 
 # CLOCK PINS
 # A new register joins an existing leaf net of its clock, so the tree itself stays as it was. Of the
-# leaves that drive start registers within 15 um, it takes the one whose sinks' 1.0 arrival at SS lies
-# nearest the median of all those leaves, so that the new registers see one arrival between them and
-# their loops through the monitor get no skew.
+# leaves that drive start registers within 15 um, it takes the nearest whose sinks' 1.0 arrival at SS
+# lies within 2 ps of the median of all those leaves, so that the new registers see about one arrival.
+# A leaf takes at most four new registers: 64 on one leaf broke the clock slew limit at TT (97 ps).
 proc distance {first second} {
     lassign [center_of $first] x1 y1
     lassign [center_of $second] x2 y2
@@ -415,19 +415,24 @@ foreach inst $flops {
     set clock [dict get $clock_nets [string map {\\ {}} [$inst getName]]]
     set leaves {}
     foreach peer $peers($clock) {
-        if {[distance $inst $peer] <= $reach} {
+        set d [distance $inst $peer]
+        if {$d <= $reach} {
             set net [[$peer findITerm CLK] getNet]
-            dict set leaves [$net getName] $net
+            set name [$net getName]
+            if {![dict exists $leaves $name] || $d < [lindex [dict get $leaves $name] 1]} {
+                dict set leaves $name [list $net $d]
+            }
         }
     }
     if {![dict size $leaves]} {
-        set net [[[nearest $inst $peers($clock)] findITerm CLK] getNet]
-        dict set leaves [$net getName] $net
+        set peer [nearest $inst $peers($clock)]
+        set net [[$peer findITerm CLK] getNet]
+        dict set leaves [$net getName] [list $net [distance $inst $peer]]
     }
     dict set candidates [$inst getName] $leaves
-    foreach {name net} $leaves {
+    foreach {name entry} $leaves {
         if {![info exists leaf_time($name)]} {
-            set leaf_time($name) [leaf_arrival $net]
+            set leaf_time($name) [leaf_arrival [lindex $entry 0]]
         }
     }
 }
@@ -444,16 +449,19 @@ foreach inst [$block getInsts] {
 }
 set leaf_file [open $build/clock_leaves.tsv w]
 puts $leaf_file "instance\tleaf\tleaf_arrival_1_0_ps"
+set leaf_room 4
 foreach inst $flops {
-    set best ""
-    set best_gap 1e30
-    foreach {name net} [dict get $candidates [$inst getName]] {
+    set ranked {}
+    foreach {name entry} [dict get $candidates [$inst getName]] {
+        lassign $entry net d
         set gap [expr {abs($leaf_time($name) - $median)}]
-        if {$gap < $best_gap} {
-            set best $net
-            set best_gap $gap
-        }
+        set full [expr {[info exists leaf_added($name)] && $leaf_added($name) >= $leaf_room}]
+        lappend ranked [list $full [expr {$gap > 2.0}] $d $gap $name $net]
     }
+    set best [lindex [lsort -integer -index 0 [lsort -integer -index 1 [lsort -real -index 2 $ranked]]] 0]
+    set best_name [lindex $best 4]
+    set best [lindex $best 5]
+    incr leaf_added($best_name)
     [$inst findITerm CLK] connect $best
     note_net $best
     puts $leaf_file [format "%s\t%s\t%.1f" [$inst getName] [$best getName] $leaf_time([$best getName])]
