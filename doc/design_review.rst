@@ -2,7 +2,9 @@ Design review
 =============
 
 The plan was reviewed against the requirements before design work began, in three parts: ordinary
-operation; limits, errors and mode changes; and the budgets. Each row gives the failing case that
+operation; limits, errors and mode changes; and the budgets. The plan's release 1.1 section, the
+error monitor made as an ECO, was reviewed the same way against the released specification, RTL,
+flow and sign-off configuration; its rows are R18 to R22. Each row gives the failing case that
 was shown, its severity, the fix now in the specification, and the test or run that covers it. Bench
 runs are named by their plusargs (``test=...``) as sign-off names them; flow runs are recorded in
 runs/.
@@ -202,3 +204,61 @@ the specification and are now covered by directed tests; the third changed the d
        (tests/faults/r17_engine_ignores_stop.patch) and needs ``test=cfg_reset`` to fail; caught in
        the whole sign-off of release 1.0 (run record "Release 1.0"). Model tests of the stop edge
        and of a stop at the start edge.
+   * - R18
+     - About 80 new flops beside the engine join the chains that pass there, so the 16 chains no
+       longer lie within one flop of each other and the floorplan check fails; the worst FF hold
+       path of 1.0 is already a shift path in the engine.
+     - serious
+     - The 78 new flops are shared among the 16 chains, four to six each, so that every chain holds
+       513 or 514 flops. Each chain takes a group of neighbouring new flops at its start, fed from
+       ``scan_in``, and a buffer beside the group drives the chain's first 1.0 flop, so the long scan
+       wires hang on buffers and not on functional outputs. The chain table follows, and hold on the
+       new scan nets is repaired in shift mode at FF.
+     - The floorplan check on the ECO layout (16 chains of 513 to 514 flops, all stitched in the
+       listed order); the scan shift run on the ECO's routed netlist (16,448 bits, none wrong); shift
+       mode hold at FF in the whole sign-off of release 1.1 (+3.0 ps at FF, run record "Release 1.1").
+   * - R19
+     - Taking the read multiplexer's cone rebuilds the whole read path: it reaches about 400
+       register bits, so the patch would remove 1.0's multiplexer with its repair and hold buffers
+       and put new gates on ``clk`` to ``cfg_clk`` paths beside the worst endpoint.
+     - serious
+     - 1.0's multiplexer stays and gives zero at 0x018 and 0x01C. One gate a bit ORs the two words
+       in at the read data registers' inputs under a decode of those addresses, and the two response
+       registers load zero there; only that decode changes.
+     - The ECO report's cell counts: 82 cells added and none removed in the AXI slave, none
+       removed anywhere. The 1.1 bench reads every register after the change (``test=axi``) and both
+       new registers after every sweep. The patched netlist is proved equal to the 1.1 synthesis.
+   * - R20
+     - Equivalence against a fresh synthesis can fail on unchanged logic: outside the patch the
+       final netlist keeps 1.0's gates, a fresh synthesis restructures them, and the product
+       multipliers were proved only over random cycles in 1.0.
+     - serious
+     - The patched 1.0 synthesized netlist is proved against the fresh 1.1 synthesis before layout
+       work; if points stay undecided, the sign-off's reference is the patched netlist.
+     - ``make eco-equiv``: equal register by register from the first frame, nothing undecided,
+       7 s, so the sign-off's reference netlist is the fresh 1.1 synthesis. equiv and rtl pass in the
+       whole sign-off of release 1.1 (run record "Release 1.1"); ``make eco-equiv-fault`` shows the
+       comparison failing on a read-path OR turned into an AND.
+   * - R21
+     - The router reroutes neighbours and clock trunks whatever their wire type, and an ECO route
+       can stop on pins of untouched nets, so nets on the setup-critical paths and the trunks could
+       move while the frozen clock-tree check compares only cells, places and sinks.
+     - serious
+     - Every net that the patch leaves alone is held as special wiring in a session read from the
+       DEF while the changed nets route, then given back its own wire. A held net is rerouted only
+       where its wires lie over a new cell's pin or meet a design rule marker, and each such net is
+       named. Timing is judged on the sign-off's extraction at SS and FF in both modes.
+     - The ECO's wiring check (every held net's wiring equal to 1.0's: 56,957 nets; 547 held nets
+       named and rerouted over new pins, none at a marker) and its report of every net's wiring and every clock sink's arrival
+       against 1.0 (every sink of 1.0 later by at most 9.7 ps at SS, most on leaves that took
+       new registers; the 78 new sinks listed); slack and clocks in the whole sign-off of release 1.1.
+       ``make eco-wiring-fault`` shows the check failing on a held net moved by one track.
+   * - R22
+     - The DRC deck checks 40 of the die's 198 windows, drawn by seed, so a pass most likely never
+       looked at the windows that the ECO changed.
+     - moderate
+     - Further seeds are drawn until every window with an added or removed cell, new fill or a
+       rerouted net has been checked, or ten draws have run; the windows left unchecked are listed.
+     - Seeds 1 to 10 besides the whole sign-off's own draw (run record "Release 1.1"): 107 of the 133 windows that the ECO touched were
+       checked, all without a marker in a judged rule; the 26 left unchecked after ten draws are
+       listed there.

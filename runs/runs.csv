@@ -10,3 +10,9 @@ signoff_stop,01c6047,signoff,29.5,0,8.8,0,0,7783.0,51698,configuration-reset sto
 placement_units,01c6047,final,29.5,0,8.8,0,0,,51698,placement by unit drawn and compared with the floorplan; sign-off slack of run signoff_stop
 copies_fenced,01c6047+trial,final,24.3,0,4.9,0,0,,52126,product copies held to their thirds; mean of seeds 1 to 3; wire +11%; not kept
 release_1_0,8790f0e,signoff,29.5,0,8.8,0,0,7782.9,51699,clean make release; whole sign-off and --release SIGNOFF PASS; faults 5 of 5; hand-off checks pass; 79 min
+eco_nearest_link,before 32a8831,eco repair,-163.9,,5.8,0,0,,,release 1.1 ECO first route; new flops after their nearest chain flop put a long scan wire on monitor outputs; the ripple-like monitor adder misses; repair stopped on a moved start cell
+eco_chain_detour,before 32a8831,eco route,-123.8,,-12.5,0,0,,,new flops in the chain link they lengthen least; far chains put long scan wires on datapath flops (g_path[15] sum_soft)
+eco_chain_starts,before 32a8831,eco route,-118.5,,1.9,0,0,,,new flops at each chain's start behind a scan buffer; only the monitor accumulator misses
+eco_slvt_monitor,32a8831,eco final,13.6,0,4.4,0,0,7864.9,52298,monitor gates in SLVT and two repair rounds; whole sign-off FAIL on parasitics power ir: 196 nets of the new registers unannotated (unescaped names); 27 checks passed
+eco_escaped_names,767c4b9,eco final,2.8,0,4.5,0,0,,52311,new registers named as the start database names them; after route -75.1 setup -11.9 hold; three repair rounds; parasitics slack power ir frozen pass
+release_1_1,f758d48,signoff,1.5,0,3.0,0,0,7855.9,52211,clean make release; whole sign-off and --release SIGNOFF PASS with the frozen table; 512 cells added none moved; DRC seeds 0 to 10 pass; 107 of 133 touched windows checked
