@@ -144,9 +144,10 @@ Firmware tells the releases apart by one read of 0x01C: release 1.0 answers SLVE
 answers OKAY with the update count of the last sweep (zero before the first). Writes to both addresses
 are ignored with OKAY in 1.1.
 
-The hand-off views of 1.1 come from its ECO layout. Their port timing is that of 1.0 within the
-figures above; the scan chains are longer by four or five flops each, with the new flops at each
-chain's start, so the chain table must be taken from the 1.1 views.
+The hand-off views of 1.1 come from its ECO layout, whose port timing the README gives. At SS the FFE
+inputs and FEC outputs keep their 1.0 slack within 1.4 ps, the AXI inputs within 2.4 ps, and the AXI
+outputs lose 17.5 ps (532.1 ps left). The scan chains are longer by four or five flops each,
+with the new flops at each chain's start, so the chain table must be taken from the 1.1 views.
 
 Hand-off views
 --------------
