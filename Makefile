@@ -5,18 +5,10 @@ SIGNOFF_CONFIG ?= signoff/nle.toml
 SIGNOFF_CORES ?= 8
 PLANNED_CELLS ?= 50000
 
-# Release 1.1 is the ECO layout; the hand-off views are written from it.
-HANDOFF_DATABASE = $(BUILD)/eco/final.odb
-HANDOFF_GDS = $(BUILD)/eco/final.gds
-HANDOFF_CHAINS = $(BUILD)/eco/scan_chains.csv
-SIGNOFF_LAYOUT = $(BUILD)/eco/final.def
-
 include tools/tools.mk
 include flow/flow.mk
 include tools/checks.mk
 include flow/handoff.mk
-include flow/eco.mk
-include tools/eco.mk
 
 .PHONY: all ci model-test cases cells cells-fault floorplan-fault check-faults bench early signoff release picture clean \
     cells-final floorplan-final own-checks ci-steps
@@ -53,22 +45,21 @@ check-faults: cells-fault floorplan-fault xcheck-fault scan-shift-fault macro-cl
 
 # PICTURE
 # The README's picture is the final layout, scaled down.
-picture: $(ECO_BUILD)/final.png
+picture: $(PNR_DIR)/final.png
 	convert $< -resize 640x -colors 64 -strip PNG8:doc/layout.png
 
 # SIGN-OFF
-bench: eco-source
+bench:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/bench
 
 early: $(PNR_DIR)/7_place.odb
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --early $(PNR_DIR)/7_place.def --out $(BUILD)/signoff/early
 
-# The whole sign-off runs on the ECO layout of release 1.1 (GDS, final DEF, the 1.1 synthesis and the
-# patched sources), with the 1.0 layout as the frozen start, then the project's own checks and the ECO
-# report on the same layout.
-signoff: $(ECO_BUILD)/final.gds $(ECO_BUILD)/final.def $(ECO_SYNTH_NETLIST) eco-source
+# The whole sign-off runs on the GDS, the final DEF and the synthesized netlist, then the project's
+# own checks on the same layout.
+signoff: $(PNR_DIR)/final.gds $(PNR_DIR)/final.def $(SYNTH_NETLIST)
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
-	$(MAKE) eco-checks eco-report
+	$(MAKE) own-checks
 
 # RELEASE
 # From a clean clone: the whole sign-off with its figures recorded, the release bars on the same
@@ -78,7 +69,7 @@ release:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --release --out $(BUILD)/signoff/release
 	$(MAKE) handoff
 
-# OWN CHECKS OF THE 1.0 LAYOUT
+# OWN CHECKS OF THE FINAL LAYOUT
 cells-final: $(PNR_DIR)/final.def $(FINAL_NETLIST) $(SYNTH_NETLIST) $(PNR_DIR)/7_place.def
 	$(PYTHON) scripts/check_cells.py --list $(CELL_CLASSES) $(SYNTH_NETLIST)
 	$(PYTHON) scripts/check_cells.py --list $(CELL_CLASSES) $(PNR_DIR)/7_place.def
@@ -94,8 +85,7 @@ own-checks: cells-final floorplan-final xcheck xcheck-netlist clock-report
 	$(MAKE) equiv-placed PLACED_NETLIST=$(FINAL_NETLIST)
 
 # CONTINUOUS INTEGRATION
-CI_STEPS = model-test bench macro-clocks xcheck place cells scan-shift equiv-placed early check-faults \
-    eco eco-equiv eco-checks eco-faults
+CI_STEPS = model-test bench macro-clocks xcheck place cells scan-shift equiv-placed early check-faults
 
 ci: $(CI_STEPS)
 

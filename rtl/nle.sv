@@ -91,6 +91,8 @@ module nle #(
     logic                   sweep_done;
     logic [15:0]            sample_errors;
     logic [15:0]            estimate_errors;
+    logic [31:0]            sweep_error;
+    logic [11:0]            sweep_updates;
     logic                   row_read;
     logic [6:0]             row_address;
     logic [511:0]           row_data;
@@ -118,6 +120,7 @@ module nle #(
     logic                   read_error;
     logic                   read_window;
     logic [31:0]            read_data;
+    logic [31:0]            monitor_data;
 
     logic [24:0]            path_valid;
 
@@ -265,7 +268,9 @@ module nle #(
         .sweep_busy         (sweep_busy),
         .sweep_done         (sweep_done),
         .sample_errors      (sample_errors),
-        .estimate_errors    (estimate_errors)
+        .estimate_errors    (estimate_errors),
+        .sweep_error        (sweep_error),
+        .sweep_updates      (sweep_updates)
     );
 
     // SNAPSHOT BUFFER
@@ -324,7 +329,8 @@ module nle #(
         .read_address  (read_address),
         .read_error    (read_error),
         .read_window   (read_window),
-        .read_data     (read_data)
+        .read_data     (read_data),
+        .monitor_data  (monitor_data)
     );
 
     // REGISTER FILE
@@ -346,6 +352,7 @@ module nle #(
         .read_error         (read_error),
         .read_window        (read_window),
         .read_data          (read_data),
+        .monitor_data       (monitor_data),
         .sample_thresholds  (sample_thresholds),
         .decision_thresholds(decision_thresholds),
         .levels             (levels),
@@ -359,6 +366,8 @@ module nle #(
         .sweep_done         (sweep_done),
         .sample_errors      (sample_errors),
         .estimate_errors    (estimate_errors),
+        .sweep_error        (sweep_error),
+        .sweep_updates      (sweep_updates),
         .weights            (weights),
         .tables             (tables),
         .weight_write       (weight_write),

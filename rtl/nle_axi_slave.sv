@@ -33,7 +33,8 @@ module nle_axi_slave (
     output logic [11:0] read_address,
     input  logic        read_error,
     input  logic        read_window,
-    input  logic [31:0] read_data
+    input  logic [31:0] read_data,
+    input  logic [31:0] monitor_data       // error monitor words, zero at every other address
 );
 
     logic port_closed;
@@ -157,7 +158,7 @@ module nle_axi_slave (
             read_decided_window <= read_window;
         end
         if (read_data_load) begin
-            s_axi_rdata <= read_decided_error ? 32'd0 : read_data;
+            s_axi_rdata <= (read_decided_error ? 32'd0 : read_data) | monitor_data;
         end
     end
 

@@ -21,7 +21,9 @@ module nle_lms_engine #(
     output logic                      sweep_busy,
     output logic                      sweep_done,
     output logic [15:0]               sample_errors,
-    output logic [15:0]               estimate_errors
+    output logic [15:0]               estimate_errors,
+    output logic [31:0]               sweep_error,        // sum of e(m)^2 over the symbols that update
+    output logic [11:0]               sweep_updates       // number of those symbols
 );
 
     // SIZES
@@ -443,6 +445,48 @@ module nle_lms_engine #(
             update_enable <= 1'b0;
         end else begin
             update_enable <= stage5_update;
+        end
+    end
+
+    // ERROR MONITOR
+    // The monitor copies e(m) and the update enable into registers of its own beside e5 (edge T+5), so
+    // that it adds no load to the gradient multipliers' inputs. The square is registered at T+6 and
+    // summed at T+7, the edge at which the symbol's update reaches the coefficients; the valid bits
+    // follow the update enable, so exactly the symbols that update are counted. e(m)^2 <= 2^20 and a
+    // sweep updates at most 3,200 symbols, so neither figure can overflow.
+    logic signed [10:0] monitor_error;
+    logic               monitor_update;
+    logic [20:0]        monitor_square;
+    logic               monitor_square_valid;
+    logic signed [21:0] monitor_product;
+
+    always_ff @(posedge clk) begin
+        monitor_error <= errors_by_level[decision];
+    end
+
+    assign monitor_product = monitor_error * monitor_error;
+
+    always_ff @(posedge clk) begin
+        monitor_square <= monitor_product[20:0];
+    end
+
+    always_ff @(posedge clk) begin
+        if (rst || sweep_stop) begin
+            monitor_update <= 1'b0;
+            monitor_square_valid <= 1'b0;
+        end else begin
+            monitor_update <= stage4_update;
+            monitor_square_valid <= monitor_update;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (rst || sweep_start) begin
+            sweep_error <= '0;
+            sweep_updates <= '0;
+        end else if (monitor_square_valid) begin
+            sweep_error <= sweep_error + 32'(monitor_square);
+            sweep_updates <= sweep_updates + 12'd1;
         end
     end
 

@@ -19,6 +19,7 @@ module nle_regs #(
     output logic                   read_error,
     output logic                   read_window,
     output logic [31:0]            read_data,
+    output logic [31:0]            monitor_data,        // ORed into the read data registers' inputs
 
     // SETTINGS
     output logic [23:0]            sample_thresholds,
@@ -36,6 +37,8 @@ module nle_regs #(
     input  logic                   sweep_done,
     input  logic [15:0]            sample_errors,
     input  logic [15:0]            estimate_errors,
+    input  logic [31:0]            sweep_error,
+    input  logic [11:0]            sweep_updates,
 
     // COEFFICIENTS
     input  logic [NUM_TAPS*20-1:0] weights,
@@ -150,9 +153,17 @@ module nle_regs #(
     assign capture_request = write_strobe[0] & write_data[0];
     assign sweep_request = write_strobe[0] & write_data[1];
 
+    // The error monitor's two read-only words (release 1.1) lie outside the decode above, so that the
+    // read multiplexer gives zero there; only the decode that answers SLVERR knows them.
+    logic write_monitor;
+    logic read_monitor;
+
+    assign write_monitor = (write_address == 12'h018) | (write_address == 12'h01C);
+    assign read_monitor = (read_address == 12'h018) | (read_address == 12'h01C);
+
     always_comb begin
         case (write_kind)
-            UNMAPPED:  write_error = 1'b1;
+            UNMAPPED:  write_error = ~write_monitor;
             CONTROL:   write_error = capture_request & sweep_active;
             TABLE:     write_error = sweep_active;
             WEIGHT:    write_error = sweep_active;
@@ -310,7 +321,7 @@ module nle_regs #(
     assign window_read_word = read_index;
 
     // READ DECISION AND DATA
-    assign read_error = (read_kind == UNMAPPED) | ((read_kind == WINDOW) & capture_busy);
+    assign read_error = ((read_kind == UNMAPPED) & ~read_monitor) | ((read_kind == WINDOW) & capture_busy);
     assign read_window = (read_kind == WINDOW) & ~capture_busy;
 
     always_comb begin
@@ -330,5 +341,11 @@ module nle_regs #(
             default:            read_data = 32'd0;
         endcase
     end
+
+    // ERROR MONITOR WORDS
+    // SWEEP_ERROR and SWEEP_UPDATES are core registers, read across to the configuration clock within
+    // one core period as every other register is.
+    assign monitor_data = ({32{read_address == 12'h018}} & sweep_error)
+                        | ({32{read_address == 12'h01C}} & {20'd0, sweep_updates});
 
 endmodule

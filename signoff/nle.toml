@@ -1,33 +1,19 @@
 include = "signoff/nle.limits.toml"
-design = "build/eco/design.json"
+design = "design.json"
 
-# Release 1.1 is an ECO on the routed release 1.0 layout, which the flow rebuilds from the 1.0 sources.
 [files]
-synth = "build/eco/synth/nle.synth.v"
-def = "build/eco/final.def"
-gds = "build/eco/final.gds"
+synth = "build/synth/nle.synth.v"
+def = "build/pnr/final.def"
+gds = "build/pnr/final.gds"
 
-[frozen]
-start = "build/pnr/final.def"
-keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = [
-    "u_lms_engine.monitor_error[*",
-    "u_lms_engine.monitor_update$*",
-    "u_lms_engine.monitor_square[*",
-    "u_lms_engine.monitor_square_valid$*",
-    "u_lms_engine.sweep_error[*",
-    "u_lms_engine.sweep_updates[*",
-]
-reason = "the error monitor's 78 new registers join existing leaf nets of the clock tree as new sinks"
-
-# The ECO's own targets: no start cell moves, and the patch stays under 2% of the block's cells.
+# The release's own margins, above the specification's zero.
 [[goal]]
-figure = "cells_moved"
-max = 0
+figure = "setup_slack_ns"
+min = 0.020
 
 [[goal]]
-figure = "cells_added"
-max = 1000
+figure = "hold_slack_ns"
+min = 0.008
 
 [[macro]]
 name = "fakeregfile_128x64"
@@ -66,23 +52,22 @@ names = ["s_axi_bresp[0]", "s_axi_rresp[0]"]
 reason = "the slave answers only OKAY (0) and SLVERR (2), so the low bit of each response is always 0"
 
 # DESIGN REVIEW FAULTS
-# Planted in the patched 1.1 sources, which the bench reads.
 [[fault]]
-patch = "tests/faults/release_1_1/r1_gradient_region_early.patch"
+patch = "tests/faults/r1_gradient_region_early.patch"
 fails = "bench:run/test=adapt"
 
 [[fault]]
-patch = "tests/faults/release_1_1/r3_early_core_reset.patch"
+patch = "tests/faults/r3_early_core_reset.patch"
 fails = "bench:run/test=core_reset"
 
 [[fault]]
-patch = "tests/faults/release_1_1/r15_window_read_reset.patch"
+patch = "tests/faults/r15_window_read_reset.patch"
 fails = "bench:run/test=core_reset"
 
 [[fault]]
-patch = "tests/faults/release_1_1/r16_capture_during_sweep.patch"
+patch = "tests/faults/r16_capture_during_sweep.patch"
 fails = "bench:run/test=axi"
 
 [[fault]]
-patch = "tests/faults/release_1_1/r17_engine_ignores_stop.patch"
+patch = "tests/faults/r17_engine_ignores_stop.patch"
 fails = "bench:run/test=cfg_reset"

@@ -165,6 +165,16 @@
         check(parity_plausible(r + 2, int'(item.data[15:0]), 0), $sformatf("SAMPLE_ERRORS read %0d", item.data[15:0]));
         check(parity_plausible(r + 2, int'(item.data[31:16]), 1), $sformatf("ESTIMATE_ERRORS read %0d", item.data[31:16]));
       end
+      REG_MONITOR: begin
+        bit [31:0] expected;
+        expected = index ? 32'(ring_monitor_updates[slot(r + 3)]) : ring_monitor_error[slot(r + 3)];
+        if (!ring_monitor_unknown[slot(r + 3)]) begin
+          check(item.data == expected, $sformatf("%s read %0d with rvalid at edge %0d, expected %0d",
+                                                 index ? "SWEEP_UPDATES" : "SWEEP_ERROR", item.data, item.rvalid_edge,
+                                                 expected));
+          monitor_reads_checked++;
+        end
+      end
       REG_TABLE: coefficient_read(item, 1, index, 18);
       REG_WEIGHT: coefficient_read(item, 0, index, 20);
       REG_WINDOW: begin
@@ -239,6 +249,21 @@
     read_queue.push_back(item);
     wait_read(item);
     data = item.data;
+  endtask
+
+  // A read whose rvalid edge is the given core edge, when that is on the cfg_clk phase. It is queued
+  // shortly before, since an access that waits past the access timeout fails.
+  int read_edge;
+
+  task automatic exec_read_at(bit [11:0] addr, int valid_edge, output bit [31:0] data);
+    read_item item;
+    while (cycle < valid_edge - 16) @(cycle_done);
+    item = new_read(addr);
+    item.not_before = valid_edge - 4;
+    read_queue.push_back(item);
+    wait_read(item);
+    data = item.data;
+    read_edge = item.rvalid_edge;
   endtask
 
   task automatic exec_write_cfg(int index, int value);

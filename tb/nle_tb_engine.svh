@@ -22,6 +22,8 @@
   int trajectory_table [SWEEP_SYMBOLS][3];
   int trajectory_sample_prefix [SWEEP_SYMBOLS];
   int trajectory_estimate_prefix [SWEEP_SYMBOLS];
+  bit [31:0] trajectory_error_prefix [SWEEP_SYMBOLS];   // SWEEP_ERROR once symbol m is counted
+  int trajectory_update_prefix [SWEEP_SYMBOLS];         // SWEEP_UPDATES once symbol m is counted
   int start_weight [MAX_TAPS];
   int start_table [3];
   bit trajectory_known = 0;
@@ -51,6 +53,7 @@
     int last_sample_error;
     int sample_count;
     int estimate_count;
+    bit [31:0] error_sum;
     int sample_threshold [3];
     int decision_threshold [3];
     int level [4];
@@ -64,6 +67,7 @@
     last_sample_error = -FAR;
     sample_count = 0;
     estimate_count = 0;
+    error_sum = 0;
     trajectory_first_update = -1;
     trajectory_first_change = -1;
     trajectory_updates_count = 0;
@@ -132,7 +136,10 @@
         end
         if (trajectory_first_update < 0) trajectory_first_update = m;
         trajectory_updates_count++;
+        error_sum += 32'(error * error);
       end
+      trajectory_error_prefix[m] = error_sum;
+      trajectory_update_prefix[m] = trajectory_updates_count;
       if (trajectory_first_change < 0 && products_differ(m)) trajectory_first_change = m;
     end
   endfunction
@@ -322,6 +329,33 @@
     ring_status_unsure[slot(now)] = unsure;
   endfunction
 
+  // ERROR MONITOR
+  // SWEEP_ERROR and SWEEP_UPDATES during each cycle. Symbol m is counted with its update at edge
+  // T(m)+7 = S+m+9, so a configuration reset that stops the sweep at P leaves the symbols up to
+  // P-S-9, and a core reset clears both at E+8.
+  bit [31:0] monitor_error = 0;
+  int monitor_updates = 0;
+  bit monitor_unknown = 0;
+  bit [31:0] ring_monitor_error [RING];
+  int ring_monitor_updates [RING];
+  bit ring_monitor_unknown [RING] = '{default: 0};
+  int monitor_reads_checked = 0;
+
+  function automatic void monitor_clear();
+    monitor_error = 0;
+    monitor_updates = 0;
+    monitor_unknown = 0;
+  endfunction
+
+  function automatic void monitor_step(int now);
+    int index;
+    if (sweep_state != SWEEP_STARTED) return;
+    index = clip_index(now - sweep_start_high - 9);
+    monitor_unknown = !trajectory_known || sweep_start_low != sweep_start_high;
+    monitor_error = (index < 0) ? 0 : trajectory_error_prefix[index];
+    monitor_updates = (index < 0) ? 0 : trajectory_update_prefix[index];
+  endfunction
+
   // MODEL STEP
   function automatic void model_step(int now);
     int s;
@@ -336,6 +370,7 @@
       capture_done_flag = 0;
       clock_sweep_stop(now, -1);
       sweep_stop();
+      monitor_clear();
     end else begin
       apply_coef_writes(now);
       if (cfg_stop_edge(now)) begin
@@ -343,6 +378,7 @@
         sweep_cfg_drop(now);
       end
       sweep_step(now);
+      monitor_step(now);
       if (cfg_stop_edge(now)) sweep_cfg_stop(now);
       capture_step(now);
     end
@@ -353,6 +389,9 @@
       ring_sample_threshold[s][i] = cfg_value[CFG_SAMPLE + i];
       ring_decision_threshold[s][i] = cfg_value[CFG_DECISION + i];
     end
+    ring_monitor_error[s] = monitor_error;
+    ring_monitor_updates[s] = monitor_updates;
+    ring_monitor_unknown[s] = monitor_unknown;
     status_step(now);
     evaluate_reads(now);
   endfunction

@@ -195,6 +195,10 @@
       index = CFG_STEP;
       return REG_CONFIG;
     end
+    if (addr == ADDR_SWEEP_ERROR || addr == ADDR_SWEEP_UPDATES) begin
+      index = (addr == ADDR_SWEEP_UPDATES);
+      return REG_MONITOR;
+    end
     if (addr >= ADDR_SAMPLE_THRESHOLD && addr <= ADDR_SAMPLE_THRESHOLD + 8) begin
       index = CFG_SAMPLE + (addr - ADDR_SAMPLE_THRESHOLD) / 4;
       return REG_CONFIG;

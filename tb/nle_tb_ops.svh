@@ -27,6 +27,7 @@
         OP_LOAD_ROWS: exec_load_rows();
         OP_CONFIGURE_CASE: exec_configure_case();
         OP_READ_BACK_CAPTURE: exec_read_back_capture();
+        OP_READ_AT: exec_read_at(op_args[0][11:0], int'(op_args[1]), op_result);
         default: check(0, "unknown bench operation");
       endcase
       op_busy = 0;
@@ -128,4 +129,17 @@
 
   task automatic read_back_capture();
     perform(OP_READ_BACK_CAPTURE);
+  endtask
+
+  task automatic read_at(bit [11:0] addr, int valid_edge, output bit [31:0] data, output int edge_number);
+    perform(OP_READ_AT, 32'(addr), 32'(valid_edge));
+    data = op_result;
+    edge_number = read_edge;
+  endtask
+
+  task automatic read_monitor(output bit [31:0] error_sum, output bit [31:0] updates);
+    perform(OP_READ, 32'(ADDR_SWEEP_ERROR));
+    error_sum = op_result;
+    perform(OP_READ, 32'(ADDR_SWEEP_UPDATES));
+    updates = op_result;
   endtask

@@ -22,6 +22,8 @@ package nle_tb_pkg;
   localparam bit [11:0] ADDR_PARITY = 12'h00C;
   localparam bit [11:0] ADDR_ROW_SELECT = 12'h010;
   localparam bit [11:0] ADDR_STEP = 12'h014;
+  localparam bit [11:0] ADDR_SWEEP_ERROR = 12'h018;
+  localparam bit [11:0] ADDR_SWEEP_UPDATES = 12'h01C;
   localparam bit [11:0] ADDR_SAMPLE_THRESHOLD = 12'h020;
   localparam bit [11:0] ADDR_DECISION_THRESHOLD = 12'h030;
   localparam bit [11:0] ADDR_LEVEL = 12'h040;
@@ -58,7 +60,7 @@ package nle_tb_pkg;
   // REGISTER KINDS
   typedef enum int {
     REG_UNMAPPED, REG_INFO, REG_CTRL, REG_STATUS, REG_PARITY, REG_CONFIG, REG_TABLE, REG_TABLE3,
-    REG_WEIGHT, REG_WINDOW
+    REG_WEIGHT, REG_WINDOW, REG_MONITOR
   } reg_kind_t;
 
   // BENCH OPERATIONS
@@ -66,7 +68,7 @@ package nle_tb_pkg;
   typedef enum int {
     OP_WRITE, OP_READ, OP_WRITE_CFG, OP_READ_WINDOW, OP_READ_COEFFICIENTS, OP_READ_ALL, OP_WAIT_STATUS,
     OP_START_SWEEP, OP_CAPTURE_AND_WAIT, OP_WRITE_SHAPED, OP_READ_SHAPED, OP_WRITE_AND_READ, OP_READ_HELD, OP_LOAD_ROWS,
-    OP_CONFIGURE_CASE, OP_READ_BACK_CAPTURE
+    OP_CONFIGURE_CASE, OP_READ_BACK_CAPTURE, OP_READ_AT
   } op_t;
 
   // MACRO CLOCK PULSES

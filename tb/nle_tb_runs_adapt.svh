@@ -3,19 +3,24 @@
   logic [31:0] case_config [32];
   logic [511:0] case_rows [ROWS];
   logic [279:0] case_trajectory [SWEEP_SYMBOLS];
+  logic [43:0] case_monitor [SWEEP_SYMBOLS];   // SWEEP_UPDATES and SWEEP_ERROR once symbol m is counted
 
   task automatic load_case(string name);
     string folder;
     folder = $sformatf("tests/cases/k%0d/", num_taps);
     foreach (case_config[i]) case_config[i] = 32'hDEAD_BEEF;
     case_trajectory[SWEEP_SYMBOLS - 1] = '1;
+    case_monitor[SWEEP_SYMBOLS - 1] = '1;
     $readmemh({folder, name, "_config.mem"}, case_config);
     $readmemh({folder, name, "_rows.mem"}, case_rows);
     $readmemh({folder, name, "_trajectory.mem"}, case_trajectory);
+    $readmemh({folder, name, "_monitor.mem"}, case_monitor);
     check(case_config[0] == 32'(num_taps) && case_config[31] == 0,
           $sformatf("case file %s%s_config.mem missing or not for %0d taps", folder, name, num_taps));
     check(case_trajectory[SWEEP_SYMBOLS - 1] != '1 && !$isunknown(case_trajectory[SWEEP_SYMBOLS - 1]),
           $sformatf("case file %s%s_trajectory.mem missing or short", folder, name));
+    check(case_monitor[SWEEP_SYMBOLS - 1] != '1 && !$isunknown(case_monitor[SWEEP_SYMBOLS - 1]),
+          $sformatf("case file %s%s_monitor.mem missing or short", folder, name));
   endtask
 
   task automatic exec_load_rows();
@@ -59,6 +64,11 @@
       end
     end
     check(mismatches == 0, $sformatf("bench reference and trajectory file differ at %0d symbols", mismatches));
+    mismatches = 0;
+    for (int m = 0; m < SWEEP_SYMBOLS; m++) begin
+      if (case_monitor[m] != {12'(trajectory_update_prefix[m]), trajectory_error_prefix[m]}) mismatches++;
+    end
+    check(mismatches == 0, $sformatf("bench reference and monitor file differ at %0d symbols", mismatches));
     check(trajectory_first_update == int'(case_config[28]),
           $sformatf("first updating symbol %0d, case file says %0d", trajectory_first_update, case_config[28]));
     check(trajectory_sample_prefix[SWEEP_SYMBOLS - 1] == int'(case_config[26]) &&
@@ -67,6 +77,33 @@
     $display("trajectory: %0d updates, first at symbol %0d, first product change at symbol %0d", trajectory_updates_count,
              trajectory_first_update, trajectory_first_change);
   endfunction
+
+  // ERROR MONITOR AGAINST THE CASE
+  // A read with its rvalid edge V at S+m+10, or one edge later to meet the cfg_clk phase, returns
+  // the figures of symbols 0 to V-S-10 from the case file.
+  function automatic bit [31:0] case_figure(bit [11:0] addr, int last);
+    if (last < 0) return 0;
+    if (last > SWEEP_SYMBOLS - 1) last = SWEEP_SYMBOLS - 1;
+    return (addr == ADDR_SWEEP_UPDATES) ? 32'(case_monitor[last][43:32]) : case_monitor[last][31:0];
+  endfunction
+
+  task automatic case_monitor_read(bit [11:0] addr, int m);
+    bit [31:0] data;
+    int planned;
+    int valid_edge;
+    int last;
+    string name;
+    planned = sweep_start_low + m + 10;
+    if (!on_cfg_phase(planned - 4)) planned++;
+    read_at(addr, planned, data, valid_edge);
+    last = valid_edge - sweep_start_low - 10;
+    check(valid_edge == planned, $sformatf("monitor read answered at edge %0d, planned %0d", valid_edge, planned));
+    name = (addr == ADDR_SWEEP_UPDATES) ? "SWEEP_UPDATES" : "SWEEP_ERROR";
+    $display("%s reads %0d with rvalid at S+%0d: symbols 0 to %0d counted", name, data, valid_edge - sweep_start_low, last);
+    check(data == case_figure(addr, last),
+          $sformatf("%s read %0d with rvalid at S+%0d, the case gives %0d after symbol %0d", name, data,
+                    valid_edge - sweep_start_low, case_figure(addr, last), last));
+  endtask
 
   // A WEIGHT write decided at S+3208, where SWEEP_BUSY clears, still meets the sweep. One skipped
   // cfg_clk_en pulse moves the phase when the write could not be taken at S+3206.
@@ -87,6 +124,10 @@
   task automatic run_adapt(string name);
     write_item late_write;
     bit [31:0] data;
+    bit [31:0] error_sum;
+    bit [31:0] updates;
+    bit [31:0] written;
+    bit [1:0] resp;
     load_case(name);
     load_rows_by_window();
     configure_case();
@@ -107,7 +148,12 @@
     read_window_word(41, 9);
     wait_cycles(400);
     read_reg(ADDR_WEIGHT + 12'h8, data);
+
+    // error monitor at exact edges, the last with the phase of the write at the sweep's end
+    case_monitor_read(ADDR_SWEEP_ERROR, 1262);
+    case_monitor_read(ADDR_SWEEP_UPDATES, 2362);
     write_at_sweep_end(late_write);
+    case_monitor_read(ADDR_SWEEP_ERROR, 3198);
 
     // after the sweep
     wait_status(STATUS_SWEEP_DONE, 1, SWEEP_CYCLES + 200);
@@ -119,6 +165,21 @@
     check(data == {case_config[27][15:0], case_config[26][15:0]},
           $sformatf("PARITY reads 0x%08h, the case expects %0d sample and %0d estimate errors", data, case_config[26],
                     case_config[27]));
+    read_monitor(error_sum, updates);
+    check(error_sum == case_figure(ADDR_SWEEP_ERROR, SWEEP_SYMBOLS - 1) &&
+          updates == case_figure(ADDR_SWEEP_UPDATES, SWEEP_SYMBOLS - 1),
+          $sformatf("SWEEP_ERROR %0d and SWEEP_UPDATES %0d after the sweep, the case gives %0d and %0d", error_sum, updates,
+                    case_figure(ADDR_SWEEP_ERROR, SWEEP_SYMBOLS - 1), case_figure(ADDR_SWEEP_UPDATES, SWEEP_SYMBOLS - 1)));
+    $display("error monitor after the sweep: SWEEP_ERROR %0d, SWEEP_UPDATES %0d", error_sum, updates);
+
+    // both ignore writes and answer OKAY
+    write_reg_response(ADDR_SWEEP_ERROR, ~error_sum, resp);
+    check(resp == RESP_OKAY, $sformatf("write to SWEEP_ERROR answered %0d", resp));
+    write_reg_response(ADDR_SWEEP_UPDATES, 32'h0, resp);
+    check(resp == RESP_OKAY, $sformatf("write to SWEEP_UPDATES answered %0d", resp));
+    read_monitor(data, written);
+    check(data == error_sum && written == updates, $sformatf("SWEEP_ERROR %0d and SWEEP_UPDATES %0d after writes to both",
+                                                            data, written));
     read_coefficients();
     wait_cycles(20);
   endtask

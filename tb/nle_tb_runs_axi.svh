@@ -7,6 +7,8 @@
     exec_read(ADDR_PARITY, data);
     exec_read(ADDR_ROW_SELECT, data);
     exec_read(ADDR_STEP, data);
+    exec_read(ADDR_SWEEP_ERROR, data);
+    exec_read(ADDR_SWEEP_UPDATES, data);
     for (int i = 0; i < 3; i++) exec_read(ADDR_SAMPLE_THRESHOLD + 12'(4 * i), data);
     for (int i = 0; i < 3; i++) exec_read(ADDR_DECISION_THRESHOLD + 12'(4 * i), data);
     for (int i = 0; i < 4; i++) exec_read(ADDR_LEVEL + 12'(4 * i), data);
@@ -114,7 +116,9 @@
   // AXI RUN
   task automatic run_axi();
     bit [31:0] data;
-    bit [11:0] unmapped [16] = '{12'h018, 12'h01C, 12'h02C, 12'h03C, 12'h050, 12'h07C, 12'h090, 12'h0FC,
+    bit [31:0] error_sum;
+    bit [31:0] updates;
+    bit [11:0] unmapped [16] = '{12'h01A, 12'h05C, 12'h02C, 12'h03C, 12'h050, 12'h07C, 12'h090, 12'h0FC,
                                  12'h1FC, 12'h204 + 12'h3C, 12'h300, 12'h800, 12'hFFC, 12'h022, 12'h101, 12'h100};
 
     // defaults
@@ -139,10 +143,14 @@
     write_reg(ADDR_STATUS, random_word());
     write_reg(ADDR_PARITY, random_word());
     write_reg(ADDR_TABLE3, random_word());
+    write_reg(ADDR_SWEEP_ERROR, random_word());
+    write_reg(ADDR_SWEEP_UPDATES, random_word());
     read_reg(ADDR_INFO, data);
     read_reg(ADDR_STATUS, data);
     read_reg(ADDR_PARITY, data);
     read_reg(ADDR_TABLE3, data);
+    read_reg(ADDR_SWEEP_ERROR, data);
+    read_reg(ADDR_SWEEP_UPDATES, data);
 
     // byte strobes
     write_reg(ADDR_STEP, 32'hFFFF_FFFF, 4'b0001);
@@ -235,6 +243,8 @@
     refused_capture(32'h1, "busy");
     write_reg(ADDR_CTRL, 32'h2);
     refused_capture(32'h3, "busy");
+    read_monitor(error_sum, updates);
+    check(updates > 0, "SWEEP_UPDATES cleared by a refused command");
     read_status(data);
     check(data[STATUS_SWEEP_BUSY] && !data[STATUS_CAPTURE_BUSY] && !data[STATUS_SWEEP_PENDING],
           $sformatf("STATUS 0x%02h after captures refused during a sweep", data));
@@ -252,6 +262,14 @@
     read_coefficients();
     read_reg(ADDR_PARITY, data);
 
+    // the figures of the finished sweep stay through writes to both, and through a sweep that
+    // waits for a capture until it starts
+    read_monitor(error_sum, updates);
+    write_reg(ADDR_SWEEP_ERROR, 32'h0);
+    write_reg(ADDR_SWEEP_UPDATES, 32'h0);
+    read_monitor(error_sum, updates);
+    check(updates > 0, "SWEEP_UPDATES zero after a sweep");
+
     // capture and sweep in one command with nothing busy; no valid input follows, so the
     // capture goes on and the sweep stays pending
     write_reg(ADDR_CTRL, 32'h3);
@@ -259,4 +277,7 @@
     read_status(data);
     check(data[STATUS_CAPTURE_BUSY] && data[STATUS_SWEEP_PENDING], "CTRL with both commands did not queue the sweep");
     write_reg(ADDR_WEIGHT, random_word());
+    read_monitor(error_sum, updates);
+    check(updates > 0, "SWEEP_UPDATES cleared by a pending sweep");
+    $display("error monitor reads checked against the reference: %0d", monitor_reads_checked);
   endtask

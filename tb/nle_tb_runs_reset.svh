@@ -161,6 +161,8 @@
     int reopen;
     int reset_low;
     int sweep_start;
+    bit [31:0] error_sum;
+    bit [31:0] updates;
 
     // configuration that a core reset must keep, and coefficients that it must clear
     write_cfg(CFG_STEP, 32'h0305);
@@ -280,6 +282,8 @@
     wait_cycles(300);
     read_reg(ADDR_PARITY, data);
     check(data == 32'h0001_0001, $sformatf("PARITY reads 0x%08h with one planted error of each kind", data));
+    read_monitor(error_sum, updates);
+    check(updates > 0, "SWEEP_UPDATES still zero before the core reset");
 
     // the reset falls so that an engine row read is due at E+8, which still takes place
     sweep_start = sweep_start_low;
@@ -300,6 +304,9 @@
     check(read_d.data == 0, "PARITY not cleared by a core reset");
     read_status(data);
     check(data == 0, $sformatf("STATUS reads 0x%02h after a reset during a sweep", data));
+    read_monitor(error_sum, updates);
+    check(error_sum == 0 && updates == 0, $sformatf("SWEEP_ERROR %0d and SWEEP_UPDATES %0d after a core reset", error_sum,
+                                                    updates));
     read_coefficients();
     wait_cycles(40);
   endtask
@@ -331,6 +338,8 @@
 
   task automatic cfg_reset_stops_sweep();
     bit [31:0] data;
+    bit [31:0] error_sum;
+    bit [31:0] updates;
     int start;
     int reset_cycle;
     int last_update;
@@ -383,6 +392,12 @@
           $sformatf("STATUS 0x%02h after a configuration reset stopped the sweep", data));
     read_reg(ADDR_PARITY, data);
     check(data == {16'd1, 16'd2}, $sformatf("PARITY 0x%08h after the stop, expected 2 sample and 1 estimate errors", data));
+    read_monitor(error_sum, updates);
+    check(error_sum == trajectory_error_prefix[last_update] && updates == 32'(trajectory_update_prefix[last_update]) &&
+          trajectory_update_prefix[last_update + 1] != trajectory_update_prefix[last_update],
+          $sformatf("SWEEP_ERROR %0d and SWEEP_UPDATES %0d after the stop, the updates up to symbol %0d give %0d and %0d",
+                    error_sum, updates, last_update, trajectory_error_prefix[last_update],
+                    trajectory_update_prefix[last_update]));
     for (int k = 0; k < num_taps; k++) begin
       read_reg(ADDR_WEIGHT + 12'(4 * k), data);
       check(data == field_image(weight_after(last_update, k), 20),
@@ -403,6 +418,11 @@
   // A sweep pending behind a capture is dropped by a configuration reset; the capture ends as usual
   task automatic cfg_reset_drops_pending_sweep();
     bit [31:0] data;
+    bit [31:0] error_sum;
+    bit [31:0] updates;
+    bit [31:0] error_after;
+    bit [31:0] updates_after;
+    read_monitor(error_sum, updates);
     write_reg(ADDR_CTRL, 32'h3);
     read_status(data);
     check(data[STATUS_CAPTURE_BUSY] && data[STATUS_SWEEP_PENDING], $sformatf("STATUS 0x%02h after CTRL 0x3", data));
@@ -416,6 +436,10 @@
     wait_cycles(40);
     read_status(data);
     check(data == (1 << STATUS_CAPTURE_DONE), $sformatf("STATUS 0x%02h after the capture ended, the sweep was dropped", data));
+    read_monitor(error_after, updates_after);
+    check(error_after == error_sum && updates_after == updates && updates != 0,
+          $sformatf("SWEEP_ERROR %0d and SWEEP_UPDATES %0d after a dropped sweep, %0d and %0d before", error_after,
+                    updates_after, error_sum, updates));
     read_coefficients();
   endtask
 
@@ -452,6 +476,10 @@
   // coefficients in use throughout, as the reference model's run_lane does with sweep_stop.
   task automatic cfg_reset_at_pending_start(int offset);
     bit [31:0] data;
+    bit [31:0] error_before;
+    bit [31:0] updates_before;
+    bit [31:0] error_sum;
+    bit [31:0] updates;
     bit [31:0] parity_before;
     bit [31:0] expected;
     bit done_before;
@@ -462,6 +490,7 @@
     int start;
     int reset_cycle;
     read_reg(ADDR_PARITY, parity_before);
+    read_monitor(error_before, updates_before);
     read_status(data);
     done_before = data[STATUS_SWEEP_DONE];
     for (int k = 0; k < num_taps; k++) weight_before[k] = weight_now[k];
@@ -507,6 +536,10 @@
     expected = (offset <= 0) ? parity_before : 0;
     check(data == expected, $sformatf("PARITY 0x%08h after a configuration reset with P at %s, expected 0x%08h", data,
                                       stop_name(offset), expected));
+    read_monitor(error_sum, updates);
+    check((offset <= 0) ? (error_sum == error_before && updates == updates_before) : (error_sum == 0 && updates == 0),
+          $sformatf("SWEEP_ERROR %0d and SWEEP_UPDATES %0d after a configuration reset with P at %s, %0d and %0d before",
+                    error_sum, updates, stop_name(offset), error_before, updates_before));
     wait_cycles(30);
     for (int k = 0; k < num_taps; k++) begin
       read_reg(ADDR_WEIGHT + 12'(4 * k), data);
