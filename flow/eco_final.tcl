@@ -4,7 +4,7 @@ read_lef $::env(PNR_TECH_LEF)
 foreach lef [concat $::env(PNR_CELL_LEFS) $::env(PNR_MACRO_LEFS)] {
     read_lef $lef
 }
-read_def $::env(ECO_BUILD)/4_grid.def
+read_def $::env(ECO_FINAL_INPUT)
 
 # CONSTRAINTS
 set ::clock_tree_built 1
