@@ -96,8 +96,8 @@ stage_report 8_cts_tree
 # REPAIR
 # Setup at the slow corner, hold at the fast one, both in this session. Hold buffers are whole drives,
 # as the dont-use list bars the delay cells.
-repair_timing -setup -setup_margin 5
-repair_timing -hold -hold_margin 10
+repair_timing -setup -setup_margin $::env(REPAIR_SETUP_MARGIN)
+repair_timing -hold -hold_margin $::env(REPAIR_HOLD_MARGIN)
 detailed_placement
 check_placement -verbose
 

@@ -1,11 +1,8 @@
 source flow/corners.tcl
 source flow/reports.tcl
-read_db $::env(PNR_BUILD)/9_route.odb
+read_db $::env(PNR_BUILD)/10_repair.odb
 source $::env(PNR_BUILD)/plan.tcl
 
-# CONSTRAINTS
-set ::clock_tree_built 1
-read_sdc $::env(PNR_SDC)
 source $::env(PNR_RC)
 
 if {[file exists tools/hooks/final.tcl]} {
@@ -57,7 +54,19 @@ foreach lib [[ord::get_db] getLibs] {
 write_verilog -remove_cells $physical $::env(PNR_FINAL_NETLIST)
 
 # TIMING ON EXTRACTED WIRES
+# Each mode is timed with its own case on scan_en, as the sign-off's modes set it: functional paths at
+# the slow and fast corners, shift paths in scenes of their own.
 extract_parasitics -ext_model_file $::env(PNR_RC_RULES)
 write_spef $::env(PNR_BUILD)/final.spef
+set_mode func
+set_mode shift
+define_scene shift_slow -mode shift -liberty $::env(PNR_LIBS)
+define_scene shift_fast -mode shift -liberty $::env(PNR_FAST_LIBS)
 read_spef $::env(PNR_BUILD)/final.spef
-stage_report final
+set ::clock_tree_built 1
+foreach sdc [concat $::env(PNR_SDC) $::env(PNR_FUNC_SDC)] {
+    read_sdc -mode func $sdc
+}
+read_sdc -mode shift $::env(PNR_SHIFT_SDC)
+set_mode func
+stage_report final {slow fast shift_slow shift_fast}

@@ -18,7 +18,8 @@ PNR_ENV = PNR_BUILD=$(PNR_DIR) PNR_NETLIST=$(PNR_NETLIST) PNR_SDC="$(PNR_SDC)" P
     PNR_MACRO_LEFS=$(MACRO_LEF) PNR_LIBS="$(PNR_LIBS)" PNR_TRACKS=$(KIT_DIR)/openRoad/make_tracks.tcl \
     PNR_RC=$(KIT_DIR)/setRC.tcl PNR_PLACED_NETLIST=$(PLACED_NETLIST) \
     PNR_FAST_LIBS="$(PNR_FAST_LIBS)" PNR_TYPICAL_LIBS="$(PNR_TYPICAL_LIBS)" \
-    PNR_RC_RULES=$(KIT_DIR)/rcx_patterns.rules PNR_FINAL_NETLIST=$(FINAL_NETLIST)
+    PNR_RC_RULES=$(KIT_DIR)/rcx_patterns.rules PNR_FINAL_NETLIST=$(FINAL_NETLIST) \
+    PNR_SHIFT_SDC=$(SHIFT_SDC) REPAIR_SETUP_MARGIN=$(REPAIR_SETUP_MARGIN) REPAIR_HOLD_MARGIN=$(REPAIR_HOLD_MARGIN)
 PNR_LEFS = $(strip $(file < $(LEF_LIST)))
 PNR_LIBS = $(strip $(file < $(SLOW_LIBERTY_LIST))) $(MACRO_LIBERTY)
 PNR_FAST_LIBS = $(strip $(file < $(FAST_LIBERTY_LIST))) $(MACRO_LIBERTY)
@@ -67,13 +68,82 @@ $(PNR_DIR)/7_place.png: $(PNR_DIR)/7_place.odb flow/picture.tcl
 # CLOCK TREE, ROUTING AND FINAL LAYOUT
 LATE_STAGE_FILES = flow/corners.tcl flow/reports.tcl $(FAST_LIBERTY_LIST)
 
+# The release's timing goals in ps, as its sign-off configuration states them, and the repair margins
+# above them. The router's timer reads some cells slower and others faster than the sign-off's, so the
+# margins keep about 5 ps of setup and 4 ps of hold in hand.
+SETUP_GOAL ?= 20
+HOLD_GOAL ?= 8
+REPAIR_SETUP_MARGIN ?= 25
+REPAIR_HOLD_MARGIN ?= 12
+REPAIR_ROUNDS ?= 3
+SHIFT_SDC ?= constraints/nle_shift.sdc
+
 $(PNR_DIR)/8_cts.odb: $(PNR_DIR)/7_place.odb flow/cts.tcl $(wildcard tools/hooks/cts.tcl) $(LATE_STAGE_FILES)
 	$(call pnr_stage,cts)
 
 $(PNR_DIR)/9_route.odb: $(PNR_DIR)/8_cts.odb flow/route.tcl $(wildcard tools/hooks/route.tcl) $(LATE_STAGE_FILES)
 	$(call pnr_stage,route)
 
-$(PNR_DIR)/final.odb $(PNR_DIR)/final.def $(PNR_DIR)/final.spef $(FINAL_NETLIST) &: $(PNR_DIR)/9_route.odb \
+# REPAIR AFTER ROUTING
+# Each round writes the layout, extracts it as the sign-off does, vias included, and times both modes at
+# SS, TT and FF in plain timing sessions, one mode and corner each, as the sign-off reads them. Only a miss
+# of the goals in that timing starts another round, since the router's own timer read up to 100 ps away
+# from the sign-off on such layouts. The rounds' figures stand in reports/10_repair_slack.rpt.
+SLACK_TOOL ?= openroad -no_init -no_splash -exit -threads 1
+SLACK_LEFS = $(PNR_LEFS) $(MACRO_LEF)
+
+# $(1) stage
+define route_parasitics
+mkdir -p $(PNR_DIR)/$(1)_parasitics && HANDOFF_LEFS="$(SLACK_LEFS)" HANDOFF_DEF=$(PNR_DIR)/$(1).def \
+    HANDOFF_LIBS="$(PNR_LIBS)" HANDOFF_RC=$(KIT_DIR)/setRC.tcl HANDOFF_RC_RULES=$(KIT_DIR)/rcx_patterns.rules \
+    HANDOFF_DIR=$(PNR_DIR)/$(1)_parasitics $(SLACK_TOOL) flow/handoff_parasitics.tcl \
+    > $(PNR_DIR)/logs/parasitics_$(1).log 2>&1 || { tail -20 $(PNR_DIR)/logs/parasitics_$(1).log; exit 1; }
+endef
+
+# $(1) stage; six sessions side by side
+define route_slack
+for mode in func shift; do for corner in SS TT FF; do \
+    libs="$(PNR_LIBS)"; [ $$corner = TT ] && libs="$(PNR_TYPICAL_LIBS)"; [ $$corner = FF ] && libs="$(PNR_FAST_LIBS)"; \
+    sdc="$(FUNC_SDC)"; [ $$mode = shift ] && sdc=$(SHIFT_SDC); \
+    SLACK_LEFS="$(SLACK_LEFS)" SLACK_DEF=$(PNR_DIR)/$(1).def SLACK_LIBS="$$libs" \
+        SLACK_PARASITICS=$(PNR_DIR)/$(1)_parasitics/nle.spef SLACK_SDC="$$sdc" SLACK_MODE=$$mode \
+        SLACK_CORNER=$$corner SLACK_REPORT=$(PNR_DIR)/reports/$(1)_slack_$${mode}_$$corner.rpt \
+        $(SLACK_TOOL) flow/slack.tcl > $(PNR_DIR)/logs/slack_$(1)_$${mode}_$$corner.log 2>&1 & \
+done; done; wait; \
+for mode in func shift; do for corner in SS TT FF; do \
+    line=$$(head -1 $(PNR_DIR)/reports/$(1)_slack_$${mode}_$$corner.rpt 2>/dev/null); \
+    echo "$$line" | grep -qE "setup +-?[0-9.]+ ps +hold +-?[0-9.]+ ps" \
+        || { echo "repair: no slack for $(1) $$mode $$corner"; exit 1; }; \
+    echo "$(1): $$line" | tee -a $(PNR_DIR)/reports/10_repair_slack.rpt; \
+done; done
+endef
+
+define route_slack_met
+awk 'FNR == 1 { if ($$4 < $(SETUP_GOAL) || $$7 < $(HOLD_GOAL)) missed = 1 } END { exit missed }' \
+    $(PNR_DIR)/reports/$(1)_slack_*.rpt
+endef
+
+$(PNR_DIR)/10_repair.odb $(PNR_DIR)/10_repair.def &: $(PNR_DIR)/9_route.odb flow/repair.tcl flow/slack.tcl \
+        flow/handoff_parasitics.tcl $(LATE_STAGE_FILES) $(TYPICAL_LIBERTY_LIST)
+	@echo "layout: repair after routing"
+	@mkdir -p $(PNR_DIR)/reports $(PNR_DIR)/logs
+	@rm -f $(PNR_DIR)/reports/10_repair_slack.rpt
+	@set -e; input=9_route; \
+	for round in $$(seq 1 $$(($(REPAIR_ROUNDS) + 1))); do \
+	    $(call route_parasitics,$${input}); \
+	    $(call route_slack,$${input}); \
+	    if $(call route_slack_met,$${input}); then echo "repair: $$input meets the goals" \
+	        | tee -a $(PNR_DIR)/reports/10_repair_slack.rpt; break; fi; \
+	    if [ $$round -gt $(REPAIR_ROUNDS) ]; then echo "repair: $$input misses the goals after $(REPAIR_ROUNDS) rounds" \
+	        | tee -a $(PNR_DIR)/reports/10_repair_slack.rpt; break; fi; \
+	    $(PNR_ENV) REPAIR_INPUT=$$input REPAIR_OUTPUT=10_repair_$$round $(PNR) flow/repair.tcl \
+	        > $(PNR_DIR)/logs/repair_$$round.log 2>&1 || { tail -20 $(PNR_DIR)/logs/repair_$$round.log; exit 1; }; \
+	    grep "^repair" $(PNR_DIR)/logs/repair_$$round.log || true; \
+	    input=10_repair_$$round; \
+	done; \
+	cp $(PNR_DIR)/$$input.odb $(PNR_DIR)/10_repair.odb; cp $(PNR_DIR)/$$input.def $(PNR_DIR)/10_repair.def
+
+$(PNR_DIR)/final.odb $(PNR_DIR)/final.def $(PNR_DIR)/final.spef $(FINAL_NETLIST) &: $(PNR_DIR)/10_repair.odb \
         flow/final.tcl $(wildcard tools/hooks/final.tcl) $(LATE_STAGE_FILES)
 	$(call pnr_stage,final)
 
@@ -129,10 +199,11 @@ $(PNR_DIR)/reports/ir_drop.rpt: $(PNR_DIR)/final.odb flow/ir_drop.tcl $(TYPICAL_
 $(TYPICAL_LIBERTY_LIST): $(SLOW_LIBERTY_LIST)
 	@test -f $@
 
-.PHONY: floorplan place cts route final gds clock-report ir check-floorplan pin-order
+.PHONY: floorplan place cts route repair final gds clock-report ir check-floorplan pin-order
 floorplan: $(PNR_DIR)/5_grid.odb
 cts: $(PNR_DIR)/8_cts.odb
 route: $(PNR_DIR)/9_route.odb
+repair: $(PNR_DIR)/10_repair.odb
 final: $(PNR_DIR)/final.odb $(PNR_DIR)/final.png
 gds: $(PNR_DIR)/final.gds
 clock-report: $(PNR_DIR)/reports/clock_slow.rpt $(PNR_DIR)/reports/clock_typical.rpt

@@ -1,10 +1,10 @@
 # STAGE REPORT
-proc stage_report {stage} {
+proc stage_report {stage {scenes {slow fast}}} {
     set reports $::env(PNR_BUILD)/reports
     file mkdir $reports
     set timing $reports/${stage}_timing.rpt
     set summary [open $timing w]
-    foreach corner {slow fast} {
+    foreach corner $scenes {
         foreach {side label} {max setup min hold} {
             set line [format "%s %s: worst slack %.1f, total negative slack %.1f" $corner $label \
                 [sta::worst_slack -$side -scene $corner] [sta::total_negative_slack -$side -scene $corner]]
@@ -13,13 +13,14 @@ proc stage_report {stage} {
         }
     }
     close $summary
-    foreach corner {slow fast} {
+    foreach corner $scenes {
         foreach side {max min} {
             tee -append -quiet -file $timing [list report_checks -path_delay $side -scenes $corner \
                 -group_path_count 10 -endpoint_path_count 1 -format end]
         }
     }
-    foreach {corner side} {slow max fast min} {
+    foreach corner $scenes {
+        set side [expr {[string match *fast $corner] ? "min" : "max"}]
         tee -append -quiet -file $timing [list report_checks -path_delay $side -scenes $corner -group_path_count 2 \
             -fields {fanout cap slew} -digits 1]
     }

@@ -55,11 +55,12 @@ estimate_parasitics -global_routing
 stage_report 9_global_route
 
 # REPAIR ON GLOBAL ROUTES
-# Only a miss is repaired here, and hold without a margin: the margin was bought after the tree. The
-# routes of the changed nets are made again before detailed routing.
-if {[sta::worst_slack -max] < 0 || [sta::worst_slack -min] < 0} {
+# Setup below its margin and a hold miss are repaired here, hold without a margin, since the margin was
+# bought after the tree. The routes of the changed nets are made again before detailed routing.
+set setup_margin $::env(REPAIR_SETUP_MARGIN)
+if {[sta::worst_slack -max] < $setup_margin || [sta::worst_slack -min] < 0} {
     global_route -start_incremental
-    repair_timing -setup -setup_margin 5
+    repair_timing -setup -setup_margin $setup_margin
     repair_timing -hold -hold_margin 0
     detailed_placement
     global_route -end_incremental
@@ -72,28 +73,6 @@ lassign [split $signal_layers -] bottom_layer top_layer
 detailed_route -output_drc $reports/9_route_drc.rpt -bottom_routing_layer $bottom_layer \
     -top_routing_layer $top_layer
 
-# REPAIR ON EXTRACTED WIRES
-# Hold read from the extracted wires can fall a few ps below the estimate of the global routes. A miss,
-# or hold within 3 ps of one, is repaired once more, and only the changed nets are routed again.
-set spef $::env(PNR_BUILD)/9_route.spef
-extract_parasitics -ext_model_file $::env(PNR_RC_RULES)
-write_spef $spef
-read_spef $spef
-stage_report 9_route
-if {[sta::worst_slack -max] < 0 || [sta::worst_slack -min] < 3} {
-    global_route -start_incremental
-    repair_timing -setup -setup_margin 3
-    repair_timing -hold -hold_margin 3
-    detailed_placement
-    global_route -end_incremental
-    detailed_route -output_drc $reports/9_route_drc.rpt -bottom_routing_layer $bottom_layer \
-        -top_routing_layer $top_layer
-    extract_parasitics -ext_model_file $::env(PNR_RC_RULES)
-    write_spef $spef
-    read_spef $spef
-    stage_report 9_route_repaired
-}
-
 # ANTENNAS
 # The kit's LEF states no antenna rules, so this finds nothing unless the rules change.
 set antennas [check_antennas -report_file $reports/9_route_antenna.rpt]
@@ -101,4 +80,6 @@ if {$antennas > 0} {
     error "route: $antennas antenna violations"
 }
 
+# The layout is timed outside this session, on the sign-off's extraction.
 write_db $::env(PNR_BUILD)/9_route.odb
+write_def $::env(PNR_BUILD)/9_route.def
