@@ -71,3 +71,32 @@ fails = "bench:run/test=axi"
 [[fault]]
 patch = "tests/faults/r17_engine_ignores_stop.patch"
 fails = "bench:run/test=cfg_reset"
+
+# ERROR MONITOR FAULTS
+[[fault]]
+patch = "tests/faults/monitor_clear_at_start.patch"
+fails = "bench:run/test=cfg_reset"
+
+[[fault]]
+patch = "tests/faults/monitor_core_reset_clear.patch"
+fails = "bench:run/test=core_reset"
+
+[[fault]]
+patch = "tests/faults/monitor_count_early.patch"
+fails = "bench:run/test=adapt"
+
+[[fault]]
+patch = "tests/faults/monitor_copy_late.patch"
+fails = "bench:run/test=adapt"
+
+[[fault]]
+patch = "tests/faults/monitor_square_unsigned.patch"
+fails = "bench:run/test=adapt"
+
+[[fault]]
+patch = "tests/faults/monitor_read_swapped.patch"
+fails = "bench:run/test=adapt"
+
+[[fault]]
+patch = "tests/faults/monitor_write_slverr.patch"
+fails = "bench:run/test=axi"
