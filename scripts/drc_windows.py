@@ -184,7 +184,7 @@ def draw(grid, counts, most, macros, png):
 
 def main():
     parser = argparse.ArgumentParser(description="Which windows of the die the sampled DRC draws checked.")
-    parser.add_argument("runs", nargs="+", type=parse_run_argument, metavar="SEED:FOLDER",
+    parser.add_argument("--runs", nargs="+", required=True, type=parse_run_argument, metavar="SEED:FOLDER",
                         help="sign-off output folder of a run with the drc check, and the seed it was run with")
     parser.add_argument("--def", dest="layout", required=True,
                         help="the layout DEF; a run of any other layout is refused")
