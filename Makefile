@@ -9,6 +9,7 @@ include tools/tools.mk
 include flow/flow.mk
 include tools/checks.mk
 include flow/handoff.mk
+include flow/drc.mk
 
 .PHONY: all ci model-test cases cells cells-fault floorplan-fault check-faults bench early signoff release picture clean \
     cells-final floorplan-final own-checks ci-steps
