@@ -234,6 +234,9 @@ def main():
     print()
     print(f"checked {grid.count - len(unchecked)} of {grid.count} windows in {len(draws)} draws")
     print(f"never checked: {len(unchecked)}" + (": " + " ".join(unchecked) if unchecked else ""))
+    print()
+    for seed, run in draws.items():
+        print(f"seed {seed}: " + " ".join(sorted(run["windows"], key=grid.order)))
 
     if args.csv:
         with open(args.csv, "w", newline="") as handle:
