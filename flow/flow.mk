@@ -52,10 +52,16 @@ $(PNR_DIR)/4_pins.odb: $(PNR_DIR)/3_macros.odb flow/pins.tcl
 $(PNR_DIR)/5_grid.odb: $(PNR_DIR)/4_pins.odb flow/grid.tcl
 	$(call pnr_stage,grid)
 
-$(PNR_DIR)/6_scan.odb: $(PNR_DIR)/5_grid.odb flow/scan_chains.tcl
+$(PNR_DIR)/6_1_first_place.odb: $(PNR_DIR)/5_grid.odb flow/first_place.tcl
+	$(call pnr_stage,first_place)
+
+$(PNR_DIR)/6_2_spares.odb: $(PNR_DIR)/6_1_first_place.odb flow/spares.tcl
+	$(call pnr_stage,spares)
+
+$(PNR_DIR)/6_3_scan.odb: $(PNR_DIR)/6_2_spares.odb flow/scan_chains.tcl
 	$(call pnr_stage,scan_chains)
 
-$(PNR_DIR)/7_place.odb: $(PNR_DIR)/6_scan.odb flow/place.tcl $(PNR_SDC) $(FUNC_SDC) $(DONT_USE_LIST)
+$(PNR_DIR)/7_place.odb: $(PNR_DIR)/6_3_scan.odb flow/place.tcl $(PNR_SDC) $(FUNC_SDC) $(DONT_USE_LIST)
 	$(call pnr_stage,place)
 
 $(PNR_DIR)/7_place.png: $(PNR_DIR)/7_place.odb flow/picture.tcl

@@ -1,5 +1,5 @@
 source flow/setup.tcl
-read_db $::env(PNR_BUILD)/6_scan.odb
+read_db $::env(PNR_BUILD)/6_3_scan.odb
 source $::env(PNR_BUILD)/plan.tcl
 
 # CONSTRAINTS AND LIMITS

@@ -1,17 +1,14 @@
 source flow/setup.tcl
-read_db $::env(PNR_BUILD)/5_grid.odb
-source $::env(PNR_BUILD)/plan.tcl
+read_db $::env(PNR_BUILD)/6_2_spares.odb
 
 if {[file exists tools/hooks/scan_chains.tcl]} {
     source tools/hooks/scan_chains.tcl
 }
 
-# FIRST PLACEMENT
-global_placement -density $place_density
-
 # CHAINS
 # Chain k takes the k-th strip of flops from the west. It climbs the strip's west half and comes back
-# down the east half, so both its ends lie near the scan pins on the south edge.
+# down the east half, so both its ends lie near the scan pins on the south edge. Spare flops are scan
+# flops like any other and take their places in the strips.
 set block [ord::get_db_block]
 set chains 16
 set flops {}
@@ -108,4 +105,4 @@ for {set chain 0} {$chain < $chains} {incr chain} {
 }
 close $chain_file
 
-write_db $::env(PNR_BUILD)/6_scan.odb
+write_db $::env(PNR_BUILD)/6_3_scan.odb
