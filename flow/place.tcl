@@ -48,13 +48,21 @@ close $summary
 tee -append -file $reports/7_place_electrical.rpt {report_check_types -max_slew -max_capacitance -max_fanout -violators}
 
 # utilization over the core less the keep-out
+# The figure is judged without the spare cells; the one with them is given beside it.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set cell_area 0.0
 set macro_area 0.0
+set spare_area 0.0
+set spares 0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    if {[string match spare_* [$inst getName]]} {
+        set spare_area [expr {$spare_area + $area}]
+        incr spares
+        continue
+    }
     switch [$master getType] {
         CORE { set cell_area [expr {$cell_area + $area}] }
         BLOCK { set macro_area [expr {$macro_area + $area}] }
@@ -63,9 +71,12 @@ foreach inst [$block getInsts] {
 lassign $core_area core_x1 core_y1 core_x2 core_y2
 lassign $keepout keepout_x1 keepout_y1
 set free_area [expr {($core_x2 - $core_x1) * ($core_y2 - $core_y1) - ($core_x2 - $keepout_x1) * ($core_y2 - $keepout_y1)}]
+set utilization [expr {100 * ($cell_area + $macro_area) / $free_area}]
 set summary [open $reports/7_place_utilization.rpt w]
 puts $summary [format "cells %.1f um2, macros %.1f um2, core less keep-out %.1f um2, utilization %.2f%%" \
-    $cell_area $macro_area $free_area [expr {100 * ($cell_area + $macro_area) / $free_area}]]
+    $cell_area $macro_area $free_area $utilization]
+puts $summary [format "with %d spare cells of %.1f um2: utilization %.2f%%" $spares $spare_area \
+    [expr {$utilization + 100 * $spare_area / $free_area}]]
 close $summary
 
 # congestion estimate

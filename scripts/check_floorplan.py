@@ -21,6 +21,7 @@ SIGNAL_LAYERS = {f"M{index}" for index in range(1, 8)}
 HORIZONTAL = {"M2", "M4", "M6"}
 VERTICAL = {"M1", "M3", "M5", "M7"}
 SYNCHRONIZER = re.compile(r"u_\w*reset_sync")
+SPARE = "spare_"
 PASS_THROUGH = re.compile(r"^(BUF|HB|INV|CKINV)")
 
 
@@ -215,11 +216,29 @@ def component_box(component, masters, units):
     return (x, y, x + round(width * units), y + round(height * units))
 
 
-def check_plan(report, plan):
+def free_area(plan):
+    core = plan["core"]
+    keepout = plan["keepout"]
+    return (core[2] - core[0]) * (core[3] - core[1]) - (core[2] - keepout[0]) * (core[3] - keepout[1])
+
+
+def spare_cells(design, masters):
+    names = [name for name in design["components"] if name.startswith(SPARE)]
+    area = sum(masters[design["components"][name]["master"]]["size"][0] *
+               masters[design["components"][name]["master"]]["size"][1] for name in names)
+    return len(names), area
+
+
+# The starting figure is the scanned netlist's, before spare cells are added; the figure with them is
+# shown beside it and not judged.
+def check_plan(report, plan, design, masters):
+    spares, spare_area = spare_cells(design, masters)
+    with_spares = plan["utilization"] + spare_area / free_area(plan)
     report.check("plan utilization", plan["utilization_target"] == UTILIZATION and
                  abs(plan["utilization"] - UTILIZATION) <= PLAN_TOLERANCE,
                  f"target {plan['utilization_target']}, scanned netlist and macros fill "
-                 f"{100 * plan['utilization']:.2f}% of the core less the keep-out (the specification's {100 * UTILIZATION:.0f}%)")
+                 f"{100 * plan['utilization']:.2f}% of the core less the keep-out (the specification's {100 * UTILIZATION:.0f}%), "
+                 f"{100 * with_spares:.2f}% with {spares} spare cells")
     low, high = (int(layer[1:]) for layer in plan["signal_layers"])
     clock_low, clock_high = (int(layer[1:]) for layer in plan["clock_layers"])
     report.check("routing layers", 1 <= low <= high <= 7 and 1 <= clock_low <= clock_high <= 7,
@@ -242,20 +261,20 @@ def check_outline(report, design, plan, masters):
     report.check("placed", not unplaced, f"{len(unplaced)} unplaced of {len(design['components'])} instances")
 
     cell_area = macro_area = 0.0
-    for component in design["components"].values():
+    for name, component in design["components"].items():
         master = masters[component["master"]]
         area = master["size"][0] * master["size"][1]
-        if master["class"] == "CORE":
+        if master["class"] == "CORE" and not name.startswith(SPARE):
             cell_area += area
         elif master["class"] == "BLOCK":
             macro_area += area
-    core = plan["core"]
-    keepout = plan["keepout"]
-    free = (core[2] - core[0]) * (core[3] - core[1]) - (core[2] - keepout[0]) * (core[3] - keepout[1])
+    free = free_area(plan)
     utilization = (cell_area + macro_area) / free
+    spares, spare_area = spare_cells(design, masters)
     report.check("placed utilization", PLACED_BAND[0] <= utilization <= PLACED_BAND[1],
                  f"cells {cell_area:.1f} um2 and macros {macro_area:.1f} um2 fill {100 * utilization:.2f}% "
-                 f"of the core less the keep-out, band {100 * PLACED_BAND[0]:.0f} to {100 * PLACED_BAND[1]:.0f}%")
+                 f"of the core less the keep-out, band {100 * PLACED_BAND[0]:.0f} to {100 * PLACED_BAND[1]:.0f}%; "
+                 f"{100 * (utilization + spare_area / free):.2f}% with {spares} spare cells ({spare_area:.1f} um2)")
 
 
 def check_keepout(report, design, plan, masters):
@@ -466,7 +485,7 @@ def main():
         chains = read_chains(args.chains)
         hand_off_lines = Path(args.pin_order).read_text().splitlines()
         hand_off = list(csv.reader(hand_off_lines[2:]))
-        check_plan(report, plan)
+        check_plan(report, plan, design, masters)
         check_outline(report, design, plan, masters)
         check_keepout(report, design, plan, masters)
         check_pins(report, design, plan, hand_off)
