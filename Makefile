@@ -11,7 +11,7 @@ include tools/checks.mk
 include flow/handoff.mk
 
 .PHONY: all ci model-test cases cells cells-fault floorplan-fault check-faults bench early signoff release picture clean \
-    cells-final floorplan-final own-checks ci-steps
+    cells-final floorplan-final own-checks ci-steps spares spares-fault spares-final
 
 all: place
 
@@ -41,7 +41,43 @@ floorplan-fault: $(LEF_LIST)
 	    --pin-order $(PIN_ORDER) --lef $(PNR_LEFS) $(MACRO_LEF); then \
 	    echo "floorplan-fault: the floorplan check passed a bad layout"; exit 1; fi
 
-check-faults: cells-fault floorplan-fault xcheck-fault scan-shift-fault macro-clocks-fault
+# SPARE CELLS
+SPARE_CHECK = $(PYTHON) scripts/check_spares.py --lef $(PNR_LEFS) $(MACRO_LEF)
+SPARE_FAULTS = $(wildcard tests/cases/check_spares/*.sed)
+SPARE_FAULT_DIR = $(CHECKS_DIR)/spares_fault
+
+spares: $(PNR_DIR)/7_place.odb
+	$(SPARE_CHECK) --def $(PNR_DIR)/7_place.def --chains $(PNR_DIR)/scan_chains.csv
+
+# On the routed layout the check also counts the spare pins that other nets' wires cover.
+spares-final: $(PNR_DIR)/final.def
+	$(SPARE_CHECK) --def $(PNR_DIR)/final.def --chains $(PNR_DIR)/scan_chains.csv --covered
+
+# Each case plants one fault in a copy of the placed DEF (NAME.def.sed) or of the chain table
+# (NAME.chains.sed). The check must fail on it, naming the item given in the case's first line.
+spares-fault: $(PNR_DIR)/7_place.odb
+	@test -n "$(SPARE_FAULTS)" || { echo "spares-fault: no fault cases"; exit 1; }
+	@rm -rf $(SPARE_FAULT_DIR) && mkdir -p $(SPARE_FAULT_DIR)
+	@failed=0; for file in $(SPARE_FAULTS); do \
+	    name=$$(basename $$file .sed); def=$(PNR_DIR)/7_place.def; chains=$(PNR_DIR)/scan_chains.csv; \
+	    case $$name in \
+	        *.def) original=$$def; def=$(SPARE_FAULT_DIR)/$$name;; \
+	        *.chains) original=$$chains; chains=$(SPARE_FAULT_DIR)/$$name;; \
+	        *) echo "spares-fault: $$file names neither a DEF nor a chain table"; failed=1; continue;; \
+	    esac; \
+	    sed -f $$file $$original > $(SPARE_FAULT_DIR)/$$name; \
+	    if cmp -s $$original $(SPARE_FAULT_DIR)/$$name; then \
+	        echo "spares-fault, $$name: the case changed nothing"; failed=1; continue; fi; \
+	    expected=$$(sed -n '1s/^# //p' $$file); \
+	    $(SPARE_CHECK) --def $$def --chains $$chains > $(SPARE_FAULT_DIR)/$$name.log 2>&1; status=$$?; \
+	    if [ $$status -eq 1 ] && [ -n "$$expected" ] && grep -q "^$$expected:" $(SPARE_FAULT_DIR)/$$name.log; then \
+	        echo "spares-fault, $$name: $$expected, as it must"; \
+	    else \
+	        echo "spares-fault, $$name: exit $$status without '$$expected', log $(SPARE_FAULT_DIR)/$$name.log"; failed=1; \
+	    fi; \
+	done; exit $$failed
+
+check-faults: cells-fault floorplan-fault xcheck-fault scan-shift-fault macro-clocks-fault spares-fault
 
 # PICTURE
 # The README's picture is the final layout, scaled down.
@@ -80,12 +116,12 @@ floorplan-final: $(PNR_DIR)/final.def
 	$(PYTHON) scripts/check_floorplan.py --def $(PNR_DIR)/final.def --plan $(PNR_DIR)/plan.json \
 	    --chains $(PNR_DIR)/scan_chains.csv --pin-order $(PIN_ORDER) --lef $(PNR_LEFS) $(MACRO_LEF)
 
-own-checks: cells-final floorplan-final xcheck xcheck-netlist clock-report
+own-checks: cells-final floorplan-final spares-final xcheck xcheck-netlist clock-report
 	$(MAKE) scan-shift SCAN_NETLIST=$(FINAL_NETLIST)
 	$(MAKE) equiv-placed PLACED_NETLIST=$(FINAL_NETLIST)
 
 # CONTINUOUS INTEGRATION
-CI_STEPS = model-test bench macro-clocks xcheck place cells scan-shift equiv-placed early check-faults
+CI_STEPS = model-test bench macro-clocks xcheck place cells spares scan-shift equiv-placed early check-faults
 
 ci: $(CI_STEPS)
 

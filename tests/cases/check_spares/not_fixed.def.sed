@@ -1,0 +1,2 @@
+# FAIL spares fixed
+/^ *- spare_i12_inv_0 /s/+ FIXED/+ PLACED/

@@ -1,0 +1,2 @@
+# FAIL tied inputs
+s/( spare_i07_nand2_0 A )//
