@@ -101,6 +101,13 @@ unit-picture: $(PNR_DIR)/final.def scripts/placement_units.py
 	    --report $(UNIT_OUT)/placement_units.rpt --png $(UNIT_OUT)/placement_units.png
 	convert $(UNIT_OUT)/placement_units.png -colors 64 -strip PNG8:doc/placement_units.png
 
+# Spare islands framed over the placement by unit.
+.PHONY: spare-picture
+spare-picture: $(PNR_DIR)/final.def scripts/placement_units.py
+	@mkdir -p $(UNIT_OUT)
+	$(GDS_PYTHON) scripts/placement_units.py --def $(PNR_DIR)/final.def --lef $(PNR_LEFS) $(MACRO_LEF) \
+	    --plan $(PNR_DIR)/plan.json --spares --report $(UNIT_OUT)/spare_units.rpt --png $(UNIT_OUT)/spare_islands.png
+
 # The DEF is streamed with the kit's cell layouts; the macros have none and stay black boxes.
 CELL_GDS = $(foreach threshold,L R SL,$(wildcard $(KIT_DIR)/gds/asap7sc7p5t_28_$(threshold)_*.gds))
 $(PNR_DIR)/final.gds: $(PNR_DIR)/final.odb flow/gds.py

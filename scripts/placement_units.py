@@ -18,6 +18,7 @@ PICTURE_WIDTH = 800
 # Flat names keep the hierarchy path of registers and macros. The combinational cells of synthesis and
 # of repair have no path, so they take the unit of the registers they feed.
 UNIT_PATTERNS = [
+    (re.compile(r"^spare_"), "spare"),
     (re.compile(r"^g_path\[(\d+)\]\."), "path"),
     (re.compile(r"^u_level_slicer\."), "slicer"),
     (re.compile(r"^u_coef_bank\.products_south"), "copy_south"),
@@ -46,6 +47,7 @@ UNIT_TITLES = {
     "configuration": "AXI slave and registers",
     "top": "resets and clock gate",
     "buffer": "clock tree, port, repair buffers",
+    "spare": "spare cells",
     "unknown": "not assigned",
 }
 COPIES = {"copy_south": SOUTH_PATHS, "copy_middle": MIDDLE_PATHS, "copy_north": NORTH_PATHS}
@@ -63,6 +65,7 @@ FIXED_COLOURS = {
     "configuration": 0xC7A96B,
     "top": 0x000000,
     "buffer": 0xC8C8C8,
+    "spare": 0x000000,
     "unknown": 0xFFFFFF,
 }
 
@@ -491,7 +494,7 @@ def measure(design, masters, unit, resolved, sinks, slack_path, out):
 
 # PICTURE
 
-def draw(design, masters, unit, marks, plan, png):
+def draw(design, masters, unit, marks, plan, png, spares):
     import klayout.db as db
     import klayout.lay as lay
 
@@ -503,13 +506,14 @@ def draw(design, masters, unit, marks, plan, png):
     legend_top = die_y1 - 4 * legend_scale
     order = ["buffer", "unknown", "top", "configuration", "snapshot", "engine", "slicer"]
     order += [f"path{index}" for index in range(PATHS)]
-    order += ["bank", "copy_engine", "copy_south", "copy_middle", "copy_north"]
+    order += ["bank", "copy_engine", "copy_south", "copy_middle", "copy_north", "spare"]
     layers = {found: layout.layer(number + 1, 0) for number, found in enumerate(order)}
     outline_layer = layout.layer(100, 0)
     mark_layer = layout.layer(101, 0)
     text_layer = layout.layer(102, 0)
     macro_layer = layout.layer(103, 0)
     tag_layer = layout.layer(104, 0)
+    island_layer = layout.layer(105, 0)
 
     def box(layer, x1, y1, x2, y2):
         top.shapes(layer).insert(db.DBox(x1, y1, x2, y2))
@@ -554,6 +558,21 @@ def draw(design, masters, unit, marks, plan, png):
         box(tag_layer, tag_x, tag_y, tag_x + tag_width, tag_y + tag_height)
         label(tag_x + 0.4, tag_y + tag_height / 2, str(number))
 
+    # Each spare island is framed and named on a white tag above its frame.
+    islands = defaultdict(list)
+    if spares:
+        for name, found in unit.items():
+            if found == "spare":
+                master, x, y, orient = design["insts"][name]
+                width, height = masters[master]["size"]
+                islands[name.split("_")[1]].append((x, y, x + width, y + height))
+    for island, boxes in sorted(islands.items()):
+        x1, y1 = min(item[0] for item in boxes) - 1.0, min(item[1] for item in boxes) - 1.0
+        x2, y2 = max(item[2] for item in boxes) + 1.0, max(item[3] for item in boxes) + 1.0
+        box(island_layer, x1, y1, x2, y2)
+        box(tag_layer, x1, y2 + 0.3, x1 + 5.6, y2 + 0.3 + 2.6)
+        label(x1 + 0.4, y2 + 0.3 + 1.3, island)
+
     # LEGEND
     step = 14 * legend_scale
     patch = 9 * legend_scale
@@ -565,8 +584,9 @@ def draw(design, masters, unit, marks, plan, png):
         box(layers[f"path{symbol}"], x + ramp * symbol / PATHS, y - patch, x + ramp * (symbol + 1) / PATHS, y)
     label(x + ramp + gap, y - patch / 2, "symbol paths 0 to 24")
     x = die_x1 + (die_x2 - die_x1) / 2
-    box(mark_layer, x, y - patch, x + patch, y)
-    label(x + patch + gap, y - patch / 2, "worst setup endpoints at SS, numbered")
+    if marks:
+        box(mark_layer, x, y - patch, x + patch, y)
+        label(x + patch + gap, y - patch / 2, "worst setup endpoints at SS, numbered")
     entries = ["slicer", "bank", "copy_south", "copy_middle", "copy_north", "copy_engine",
                "engine", "snapshot", "configuration", "top", "buffer"]
     columns = 3
@@ -576,6 +596,13 @@ def draw(design, masters, unit, marks, plan, png):
         y = legend_top - (row + 1) * step
         box(layers[found], x, y - patch, x + patch, y)
         label(x + patch + gap, y - patch / 2, title_of(found))
+    if islands:
+        column, row = len(entries) % columns, len(entries) // columns
+        x = die_x1 + column * (die_x2 - die_x1) / columns
+        y = legend_top - (row + 1) * step
+        box(island_layer, x, y - patch, x + patch, y)
+        label(x + patch + gap, y - patch / 2, f"{len(islands)} spare islands")
+        entries = entries + ["spare"]
     legend_height = ((len(entries) + columns - 1) // columns + 1) * step + gap
 
     view = lay.LayoutView()
@@ -604,6 +631,7 @@ def draw(design, masters, unit, marks, plan, png):
     show(outline_layer, 0xFFFFFF, 0x000000, 1, 1)
     show(mark_layer, 0xFFFFFF, 0x000000, 0, 2)
     show(tag_layer, 0xFFFFFF, 0x000000, 0, 1)
+    show(island_layer, 0xFFFFFF, 0x000000, 1, 2)
     show(text_layer, 0x000000, 0x000000)
 
     margin = 2.0
@@ -620,6 +648,7 @@ def main():
     parser.add_argument("--setup-slacks", help="the sign-off's timing facts of one mode and corner (sta.tsv)")
     parser.add_argument("--report", required=True)
     parser.add_argument("--png")
+    parser.add_argument("--spares", action="store_true", help="frame and name the spare islands in the picture")
     args = parser.parse_args()
 
     try:
@@ -629,7 +658,7 @@ def main():
         marks = measure(design, masters, unit, resolved, sinks, args.setup_slacks, args.report)
         if args.png:
             plan = json.loads(Path(args.plan).read_text()) if args.plan else None
-            draw(design, masters, unit, marks, plan, args.png)
+            draw(design, masters, unit, marks, plan, args.png, args.spares)
     except (Unparsed, OSError, KeyError, ValueError) as error:
         print(f"placement units: {error}", file=sys.stderr)
         return 1
