@@ -11,7 +11,7 @@ include tools/checks.mk
 include flow/handoff.mk
 
 .PHONY: all ci model-test cases cells cells-fault floorplan-fault check-faults bench early signoff release picture clean \
-    cells-final floorplan-final own-checks ci-steps spares spares-fault spares-final
+    cells-final floorplan-final own-checks ci-steps spares spares-fault spares-final spare-table
 
 all: place
 
@@ -76,6 +76,10 @@ spares-fault: $(PNR_DIR)/7_place.odb
 	        echo "spares-fault, $$name: exit $$status without '$$expected', log $(SPARE_FAULT_DIR)/$$name.log"; failed=1; \
 	    fi; \
 	done; exit $$failed
+
+# The table in the plan is written from the routed layout.
+spare-table: $(PNR_DIR)/final.def
+	$(PYTHON) scripts/spare_table.py --def $(PNR_DIR)/final.def --out doc/spare_cells.csv
 
 check-faults: cells-fault floorplan-fault xcheck-fault scan-shift-fault macro-clocks-fault spares-fault
 
