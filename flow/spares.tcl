@@ -137,12 +137,14 @@ foreach row [$block getRows] {
     set site_width [$row getSpacing]
     set row_height [[$row getSite] getHeight]
 }
+set row_origin [expr {round($core_y1 * $dbu)}]
 foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] ni {FIRM LOCKED FIXED COVER}} {
+    if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
         continue
     }
     set box [$inst getBBox]
-    for {set y [expr {[$box yMin] - [$box yMin] % $row_height}]} {$y < [$box yMax]} {incr y $row_height} {
+    set first_row [expr {[$box yMin] - ([$box yMin] - $row_origin) % $row_height}]
+    for {set y $first_row} {$y < [$box yMax]} {incr y $row_height} {
         lappend blocked($y) [list [$box xMin] [$box xMax]]
     }
 }
@@ -200,7 +202,7 @@ foreach point $points {
 
     set best {}
     set best_distance inf
-    set base_y [expr {$centre_y - $centre_y % $row_height}]
+    set base_y [expr {$centre_y - ($centre_y - $row_origin) % $row_height}]
     for {set shift -4} {$shift <= 4} {incr shift} {
         set y [expr {$base_y + $shift * $row_height}]
         foreach step $steps {
