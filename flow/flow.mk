@@ -53,10 +53,16 @@ $(PNR_DIR)/4_pins.odb: $(PNR_DIR)/3_macros.odb flow/pins.tcl
 $(PNR_DIR)/5_grid.odb: $(PNR_DIR)/4_pins.odb flow/grid.tcl
 	$(call pnr_stage,grid)
 
-$(PNR_DIR)/6_scan.odb: $(PNR_DIR)/5_grid.odb flow/scan_chains.tcl
+$(PNR_DIR)/6_1_first_place.odb: $(PNR_DIR)/5_grid.odb flow/first_place.tcl
+	$(call pnr_stage,first_place)
+
+$(PNR_DIR)/6_2_spares.odb: $(PNR_DIR)/6_1_first_place.odb flow/spares.tcl
+	$(call pnr_stage,spares)
+
+$(PNR_DIR)/6_3_scan.odb: $(PNR_DIR)/6_2_spares.odb flow/scan_chains.tcl
 	$(call pnr_stage,scan_chains)
 
-$(PNR_DIR)/7_place.odb: $(PNR_DIR)/6_scan.odb flow/place.tcl $(PNR_SDC) $(FUNC_SDC) $(DONT_USE_LIST)
+$(PNR_DIR)/7_place.odb: $(PNR_DIR)/6_3_scan.odb flow/place.tcl $(PNR_SDC) $(FUNC_SDC) $(DONT_USE_LIST)
 	$(call pnr_stage,place)
 
 $(PNR_DIR)/7_place.png: $(PNR_DIR)/7_place.odb flow/picture.tcl
@@ -164,6 +170,13 @@ unit-picture: $(PNR_DIR)/final.def scripts/placement_units.py
 	    --plan $(PNR_DIR)/plan.json --setup-slacks $(UNIT_TIMING) \
 	    --report $(UNIT_OUT)/placement_units.rpt --png $(UNIT_OUT)/placement_units.png
 	convert $(UNIT_OUT)/placement_units.png -colors 64 -strip PNG8:doc/placement_units.png
+
+# Spare islands framed over the placement by unit.
+.PHONY: spare-picture
+spare-picture: $(PNR_DIR)/final.def scripts/placement_units.py
+	@mkdir -p $(UNIT_OUT)
+	$(GDS_PYTHON) scripts/placement_units.py --def $(PNR_DIR)/final.def --lef $(PNR_LEFS) $(MACRO_LEF) \
+	    --plan $(PNR_DIR)/plan.json --spares --report $(UNIT_OUT)/spare_units.rpt --png $(UNIT_OUT)/spare_islands.png
 
 # The DEF is streamed with the kit's cell layouts; the macros have none and stay black boxes.
 CELL_GDS = $(foreach threshold,L R SL,$(wildcard $(KIT_DIR)/gds/asap7sc7p5t_28_$(threshold)_*.gds))
