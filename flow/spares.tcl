@@ -14,7 +14,7 @@ if {[file exists tools/hooks/spares.tcl]} {
 # also serve the rows between the last macro pair and the keep-out.
 set west_region {1.08 1.08 84.68 72.744}
 set east_region {84.68 1.08 172.422 83.43}
-set west_pitch 15.0
+set west_pitch 17.0
 set east_pitch 25.0
 
 # The five channels lie between the core's west edge, the macro pairs and the keep-out. Each gets one
@@ -23,7 +23,7 @@ set channels {{1.08 17.8} {34.52 51.24} {67.96 84.68} {101.4 118.12} {134.84 148
 set channel_y 90.624
 
 # Every row site must lie within the reach of an island's centre. The grid's farthest points lie half a
-# pitch away on both axes: 10.0 um in the west (13.93 by 14.33 um) and 17.6 um in the east (21.94 by
+# pitch away on both axes: 12.3 um in the west (16.72 by 17.92 um) and 17.6 um in the east (21.94 by
 # 27.45 um). A channel, 16.72 by 33.6 um with its island in the middle, reaches 18.8 um. The reach
 # leaves about 1 um for an island to find free sites beside taps.
 set reach 20.0
@@ -85,12 +85,12 @@ foreach channel $channels {
 }
 
 # ISLAND CONTENTS
-# Two rows of cells, each row with its own tie cell in the middle, so that each tie drives 16 inputs.
+# Two rows of cells around one tie cell, which drives the island's 32 data inputs.
 # Kind and number make the instance name; a flop's entry names its clock.
 set island_rows {
     {{flop_0 SDFHx1 clk} {inv_0 INVx1} {inv_1 INVx2} {buf_0 BUFx2} {tie_0 TIELOx1} {buf_1 BUFx4}
      {aoi22_0 AOI22x1} {oai22_0 OAI22x1} {xor2_0 XOR2x1} {flop_1 SDFHx1 cfg_clk}}
-    {{nand2_0 NAND2x1} {nor2_0 NOR2x1} {and2_0 AND2x2} {or2_0 OR2x2} {tie_1 TIELOx1} {aoi21_0 AOI21x1}
+    {{nand2_0 NAND2x1} {nor2_0 NOR2x1} {and2_0 AND2x2} {or2_0 OR2x2} {aoi21_0 AOI21x1}
      {oai21_0 OAI21x1} {xnor2_0 XNOR2x1}}
 }
 set threshold _ASAP7_75t_R
@@ -231,11 +231,11 @@ foreach point $points {
     set cells_x 0
     set cells_y 0
     set count 0
+    set tie NULL
     foreach cells $island_rows start $starts offset {0 1} {
         set row_y [expr {$y + $offset * $row_height}]
         set orient [row_orient $row_y $start]
         set insts {}
-        set tie NULL
         foreach cell $cells {
             lassign $cell kind master clock
             set inst [odb::dbInst_create $block [$db findMaster $master$threshold] spare_${island}_$kind]
@@ -271,9 +271,9 @@ foreach point $points {
                 $inst setDoNotTouch 1
             }
         }
-        $tie setDoNotTouch 1
         incr spares [llength $cells]
     }
+    $tie setDoNotTouch 1
     set island_x [expr {$cells_x / $count / $dbu}]
     set island_y [expr {$cells_y / $count / $dbu}]
     lappend centres [list $island_x $island_y]

@@ -1,2 +1,2 @@
 # FAIL reach
-s/spare_i42_/moved_i42_/g
+s/spare_i32_/moved_i32_/g
