@@ -58,6 +58,10 @@ $(PNR_DIR)/6_scan.odb: $(PNR_DIR)/5_grid.odb flow/scan_chains.tcl
 $(PNR_DIR)/7_place.odb: $(PNR_DIR)/6_scan.odb flow/place.tcl $(PNR_SDC) $(FUNC_SDC) $(DONT_USE_LIST)
 	$(call pnr_stage,place)
 
+# The placed layout's abstract, written as the hand-off abstract is, for the drop-in check in CI.
+$(PNR_DIR)/7_place.lef: $(PNR_DIR)/7_place.odb flow/place_abstract.tcl flow/abstract.tcl
+	$(call pnr_stage,place_abstract)
+
 $(PNR_DIR)/7_place.png: $(PNR_DIR)/7_place.odb flow/picture.tcl
 	@echo "layout: picture"
 	@$(PNR_ENV) PICTURE_DEF=$(PNR_DIR)/7_place.def PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen \

@@ -84,7 +84,7 @@ $(HANDOFF_MODEL_SDC): $(FUNC_SDC)
 
 # LAYOUT VIEWS
 $(HANDOFF_DIR)/nle.v $(HANDOFF_DIR)/nle.lef $(HANDOFF_DEF) &: $(HANDOFF_DATABASE) flow/handoff.tcl \
-        $(PNR_DIR)/plan.tcl $(SLOW_LIBERTY_LIST)
+        flow/abstract.tcl $(PNR_DIR)/plan.tcl $(SLOW_LIBERTY_LIST)
 	$(call handoff_session,flow/handoff.tcl,views)
 
 # The router's extractor leaves the vias without resistance, which left the SS setup slack 4.4 ps below
