@@ -11,7 +11,7 @@ include tools/checks.mk
 include flow/handoff.mk
 
 .PHONY: all ci model-test cases cells cells-fault floorplan-fault check-faults bench early signoff release picture clean \
-    cells-final floorplan-final own-checks ci-steps
+    cells-final floorplan-final own-checks ci-steps pin-table
 
 all: place
 
@@ -42,6 +42,15 @@ floorplan-fault: $(LEF_LIST)
 	    echo "floorplan-fault: the floorplan check passed a bad layout"; exit 1; fi
 
 check-faults: cells-fault floorplan-fault xcheck-fault scan-shift-fault macro-clocks-fault
+
+# DROP-IN
+# The pin table of release 1.1 is the reference. pin-table writes it again from that release's abstract,
+# which make handoff builds in a clean clone of the release commit.
+PIN_TABLE ?= pins/release_1_1_pins.csv
+
+pin-table:
+	@test -n "$(RELEASE_1_1_LEF)" || { echo "pin-table: give RELEASE_1_1_LEF, the abstract of release 1.1"; exit 1; }
+	$(PYTHON) scripts/pin_table.py $(RELEASE_1_1_LEF) --release "1.1 (commit f758d48)" --out $(PIN_TABLE)
 
 # PICTURE
 # The README's picture is the final layout, scaled down.
