@@ -11,7 +11,7 @@ include tools/checks.mk
 include flow/handoff.mk
 
 .PHONY: all ci model-test cases cells cells-fault floorplan-fault check-faults bench early signoff release picture clean \
-    cells-final floorplan-final own-checks ci-steps pin-table
+    cells-final floorplan-final own-checks ci-steps pin-table dropin dropin-final dropin-fault
 
 all: place
 
@@ -41,16 +41,40 @@ floorplan-fault: $(LEF_LIST)
 	    --pin-order $(PIN_ORDER) --lef $(PNR_LEFS) $(MACRO_LEF); then \
 	    echo "floorplan-fault: the floorplan check passed a bad layout"; exit 1; fi
 
-check-faults: cells-fault floorplan-fault xcheck-fault scan-shift-fault macro-clocks-fault
+check-faults: cells-fault floorplan-fault xcheck-fault scan-shift-fault macro-clocks-fault dropin-fault
 
 # DROP-IN
 # The pin table of release 1.1 is the reference. pin-table writes it again from that release's abstract,
 # which make handoff builds in a clean clone of the release commit.
 PIN_TABLE ?= pins/release_1_1_pins.csv
+DROPIN_CHECK = $(PYTHON) scripts/check_dropin.py --table $(PIN_TABLE)
 
 pin-table:
 	@test -n "$(RELEASE_1_1_LEF)" || { echo "pin-table: give RELEASE_1_1_LEF, the abstract of release 1.1"; exit 1; }
 	$(PYTHON) scripts/pin_table.py $(RELEASE_1_1_LEF) --release "1.1 (commit f758d48)" --out $(PIN_TABLE)
+
+dropin: $(PNR_DIR)/7_place.lef
+	$(DROPIN_CHECK) $<
+
+dropin-final: $(HANDOFF_DIR)/nle.lef
+	$(DROPIN_CHECK) $<
+
+# The check must fail on a copy of the placed abstract with fec_decision[0] one M6 track (0.064 um)
+# further north, and name that pin.
+DROPIN_FAULT = $(PNR_DIR)/dropin_fault
+
+dropin-fault: $(PNR_DIR)/7_place.lef
+	@mkdir -p $(DROPIN_FAULT)
+	$(PYTHON) -c "import re; text = open('$<').read(); pin = text.index('PIN fec_decision[0]\n'); \
+	    rect = re.compile(r'RECT +(\S+) +(\S+) +(\S+) +(\S+) +;').search(text, pin); \
+	    assert rect and rect.start() < text.index('END fec_decision[0]\n', pin); \
+	    moved = 'RECT %s %.3f %s %.3f ;' % (rect[1], float(rect[2]) + 0.064, rect[3], float(rect[4]) + 0.064); \
+	    open('$(DROPIN_FAULT)/nle.lef', 'w').write(text[:rect.start()] + moved + text[rect.end():])"
+	@if $(DROPIN_CHECK) $(DROPIN_FAULT)/nle.lef > $(DROPIN_FAULT)/check.log 2>&1; then \
+	    echo "dropin-fault: the check passed a moved pin"; exit 1; fi
+	@grep "^DIFF pin fec_decision\[0\]: shapes" $(DROPIN_FAULT)/check.log \
+	    || { echo "dropin-fault: the check did not name the moved pin"; cat $(DROPIN_FAULT)/check.log; exit 1; }
+	@echo "dropin-fault: the check failed on the moved pin, as it must"
 
 # PICTURE
 # The README's picture is the final layout, scaled down.
@@ -77,6 +101,7 @@ release:
 	$(MAKE) signoff SIGNOFF_FLAGS=--record
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --release --out $(BUILD)/signoff/release
 	$(MAKE) handoff
+	$(MAKE) dropin-final
 
 # OWN CHECKS OF THE FINAL LAYOUT
 cells-final: $(PNR_DIR)/final.def $(FINAL_NETLIST) $(SYNTH_NETLIST) $(PNR_DIR)/7_place.def
@@ -94,7 +119,7 @@ own-checks: cells-final floorplan-final xcheck xcheck-netlist clock-report
 	$(MAKE) equiv-placed PLACED_NETLIST=$(FINAL_NETLIST)
 
 # CONTINUOUS INTEGRATION
-CI_STEPS = model-test bench macro-clocks xcheck place cells scan-shift equiv-placed early check-faults
+CI_STEPS = model-test bench macro-clocks xcheck place cells dropin scan-shift equiv-placed early check-faults
 
 ci: $(CI_STEPS)
 
