@@ -30,13 +30,394 @@ add_pdn_connect -grid core -layers {M2 M9} -max_rows 1 -max_columns 1 -min_width
     -ongrid {M3 M5}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
-# MACRO GRID
-# The generated stacks down to the macros' M4 stripes set their cuts closer than the V6 spacing rule
-# allows, so the cut pitch is given.
-define_pdn_grid -name macros -macro -cells $macro_master -voltage_domains CORE -halo 0
-add_pdn_connect -grid macros -layers {M4 M9} -cut_pitch 0.12
+# MACRO BLOCKAGES
+# The macros get no grid of their own, whose generated stacks would leave wide pads. M8 blockages over
+# them keep the core grid's M8 straps off the macros while the grid is generated, so that only the M9
+# straps cross them, and are removed again afterwards. Until the stacks below are drawn, the grid
+# generator reports the macros as cut off from the grid.
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+set macros {}
+set macro_blockages {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $macro_master} {
+        lappend macros $inst
+        set box [$inst getBBox]
+        lappend macro_blockages [odb::dbObstruction_create $block [$tech findLayer M8] \
+            [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+}
 
 pdngen
+
+foreach blockage $macro_blockages {
+    odb::dbObstruction_destroy $blockage
+}
+
+# MACRO STACKS
+# Each crossing of an M9 strap with one of its net's M4 stripes in a macro gets a stack drawn here. M5 and
+# M7 run north-south and allow at most 0.48 and 0.64 um across, so each of their cuts has a pad of its
+# own, as wide as the cut, on a track and long enough for the layer's minimum area. An M6 bar on an M6
+# track joins the M5 and M7 pads, and an M8 bar joins the M7 pads to the V8 cuts. The M8 bar is 0.12 um
+# tall, which meets every M8 minimum width below 1.8 um of length, and under 0.5 um long, so that bars
+# 0.768 um apart keep the M8 spacing.
+set dbu [$block getDbUnitsPerMicron]
+set m5_pad {0.024 0.084}
+set m7_pad {0.032 0.070}
+set m6_bar_height 0.032
+set m8_bar_height 0.120
+set m5_columns 4
+set m7_columns 4
+set v8_cuts 4
+set v8_pitch 0.120
+
+proc to_dbu {microns} {
+    return [expr {round($microns * $::dbu)}]
+}
+
+proc microns {box} {
+    return [lmap value $box { expr {$value / double($::dbu)} }]
+}
+
+# Each shape is a layer and a box in microns around the via's origin.
+proc create_stack_via {name shapes} {
+    set via [odb::dbVia_create $::block $name]
+    foreach shape $shapes {
+        lassign $shape layer x1 y1 x2 y2
+        odb::dbBox_create $via [$::tech findLayer $layer] [to_dbu $x1] [to_dbu $y1] [to_dbu $x2] [to_dbu $y2]
+    }
+    return $via
+}
+
+lassign $m5_pad m5_width m5_length
+lassign $m7_pad m7_width m7_length
+set m5_x [expr {$m5_width / 2}]
+set m5_y [expr {$m5_length / 2}]
+set m7_x [expr {$m7_width / 2}]
+set m7_y [expr {$m7_length / 2}]
+set m6_y [expr {$m6_bar_height / 2}]
+set m8_y [expr {$m8_bar_height / 2}]
+set via_v4 [create_stack_via nle_macro_v4 [list {M4 -0.023 -0.012 0.023 0.012} {V4 -0.012 -0.012 0.012 0.012} \
+    [list M5 -$m5_x -$m5_y $m5_x $m5_y]]]
+set via_v5 [create_stack_via nle_macro_v5 [list [list M5 -$m5_x -$m5_y $m5_x $m5_y] {V5 -0.012 -0.016 0.012 0.016} \
+    [list M6 -0.023 -$m6_y 0.023 $m6_y]]]
+set via_v6 [create_stack_via nle_macro_v6 [list [list M6 -0.027 -$m6_y 0.027 $m6_y] {V6 -0.016 -0.016 0.016 0.016} \
+    [list M7 -$m7_x -$m7_y $m7_x $m7_y]]]
+set via_v7 [create_stack_via nle_macro_v7 [list [list M7 -$m7_x -$m7_y $m7_x $m7_y] {V7 -0.016 -0.016 0.016 0.016} \
+    [list M8 -0.027 -$m8_y 0.027 $m8_y]]]
+set via_v8 [create_stack_via nle_macro_v8 [list [list M8 -0.020 -$m8_y 0.020 $m8_y] {V8 -0.020 -0.020 0.020 0.020} \
+    {M9 -0.020 -0.040 0.020 0.040}]]
+
+# Every second track, so that neighbouring pads keep more than the minimum spacing, in the set whose
+# middle lies nearest the middle of the range.
+proc pick_tracks {tracks low high count} {
+    set inside {}
+    foreach track $tracks {
+        if {$track >= $low && $track <= $high} {
+            lappend inside $track
+        }
+    }
+    set center [expr {($low + $high) / 2.0}]
+    set best {}
+    for {set first 0} {$first + 2 * ($count - 1) < [llength $inside]} {incr first} {
+        set picked {}
+        for {set column 0} {$column < $count} {incr column} {
+            lappend picked [lindex $inside [expr {$first + 2 * $column}]]
+        }
+        set offset [expr {abs(([lindex $picked 0] + [lindex $picked end]) / 2.0 - $center)}]
+        if {$best eq "" || $offset < $best_offset} {
+            set best $picked
+            set best_offset $offset
+        }
+    }
+    return $best
+}
+
+proc nearest_track {tracks value} {
+    set index [lsearch -integer -sorted -bisect $tracks $value]
+    set below [lindex $tracks [expr {max($index, 0)}]]
+    set above [lindex $tracks [expr {min($index + 1, [llength $tracks] - 1)}]]
+    return [expr {$value - $below <= $above - $value ? $below : $above}]
+}
+
+set m5_tracks [[$block findTrackGrid [$tech findLayer M5]] getGridX]
+set m6_tracks [[$block findTrackGrid [$tech findLayer M6]] getGridY]
+set m7_tracks [[$block findTrackGrid [$tech findLayer M7]] getGridX]
+set m5_margin [to_dbu [expr {$m5_x + 0.011}]]
+set m7_margin [to_dbu [expr {$m7_x + 0.011}]]
+set v4_half [to_dbu 0.012]
+
+# The deck keeps every M8 shape 1 um from one with an edge of 1 um or more (M8.S.8). The core grid's M8
+# straps end just below the macros, so the stacks whose M8 bars would come nearer are left out. Each
+# macro pin still reaches the grid through its other stripes.
+set m8_far [to_dbu 1.0]
+set long_m8 {}
+foreach net_name {VDD VSS} {
+    foreach wire [[$block findNet $net_name] getSWires] {
+        foreach box [$wire getWires] {
+            if {![$box isVia] && [[$box getTechLayer] getName] eq "M8" && max([$box getDX], [$box getDY]) >= $m8_far} {
+                lappend long_m8 [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+            }
+        }
+    }
+}
+
+proc near_any {box shapes distance} {
+    lassign $box x1 y1 x2 y2
+    foreach shape $shapes {
+        lassign $shape a1 b1 a2 b2
+        if {$x1 - $distance < $a2 && $a1 < $x2 + $distance && $y1 - $distance < $b2 && $b1 < $y2 + $distance} {
+            return 1
+        }
+    }
+    return 0
+}
+
+# Every shape drawn is also kept by stack and layer for the width check below.
+proc place_stack_via {swire via x y shapes_name} {
+    upvar $shapes_name shapes
+    odb::dbSBox_create $swire $via $x $y STRIPE
+    foreach box [$via getBoxes] {
+        dict lappend shapes [[$box getTechLayer] getName] \
+            [list [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}]]
+    }
+}
+
+set stacks {}
+set left_out 0
+foreach inst $macros {
+    foreach pin {VDD VSS} {
+        set iterm [$inst findITerm $pin]
+        set net [$iterm getNet]
+        if {$net eq "NULL"} {
+            error "grid: [$inst getName]/$pin is on no net"
+        }
+        set net_name [$net getName]
+        if {![info exists stack_wire($net_name)]} {
+            set stack_wire($net_name) [odb::dbSWire_create $net ROUTED]
+        }
+        set swire $stack_wire($net_name)
+
+        set stripes {}
+        foreach geometry [$iterm getGeometries] {
+            lassign $geometry layer box
+            if {[$layer getName] eq "M4"} {
+                lappend stripes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+            }
+        }
+        set straps {}
+        if {[llength $stripes] > 0} {
+            lassign [lindex $stripes 0] stripe_x1 - stripe_x2 -
+            foreach wire [$net getSWires] {
+                foreach box [$wire getWires] {
+                    if {![$box isVia] && [[$box getTechLayer] getName] eq "M9"
+                        && [$box xMin] >= $stripe_x1 && [$box xMax] <= $stripe_x2} {
+                        lappend straps [list [$box xMin] [$box xMax]]
+                    }
+                }
+            }
+        }
+        if {[llength $stripes] == 0 || [llength $straps] == 0} {
+            error "grid: [$inst getName]/$pin has [llength $stripes] M4 stripes and [llength $straps] M9 straps over them"
+        }
+
+        set drawn [llength $stacks]
+        foreach strap $straps {
+            lassign $strap strap_x1 strap_x2
+            set strap_x [expr {($strap_x1 + $strap_x2) / 2}]
+            set m5_xs [pick_tracks $m5_tracks [expr {$strap_x1 + $m5_margin}] [expr {$strap_x2 - $m5_margin}] $m5_columns]
+            set m7_xs [pick_tracks $m7_tracks [expr {$strap_x1 + $m7_margin}] [expr {$strap_x2 - $m7_margin}] $m7_columns]
+            if {[llength $m5_xs] != $m5_columns || [llength $m7_xs] != $m7_columns} {
+                error "grid: the M9 strap at x = $strap_x has room for [llength $m5_xs] M5 and [llength $m7_xs] M7 pads"
+            }
+            set v8_xs {}
+            for {set cut 0} {$cut < $v8_cuts} {incr cut} {
+                lappend v8_xs [expr {$strap_x + [to_dbu [expr {($cut - ($v8_cuts - 1) / 2.0) * $v8_pitch}]]}]
+            }
+            set m6_x1 [expr {min([lindex $m5_xs 0] - [to_dbu 0.023], [lindex $m7_xs 0] - [to_dbu 0.027])}]
+            set m6_x2 [expr {max([lindex $m5_xs end] + [to_dbu 0.023], [lindex $m7_xs end] + [to_dbu 0.027])}]
+            set m8_x1 [expr {min([lindex $m7_xs 0] - [to_dbu 0.027], [lindex $v8_xs 0] - [to_dbu 0.020])}]
+            set m8_x2 [expr {max([lindex $m7_xs end] + [to_dbu 0.027], [lindex $v8_xs end] + [to_dbu 0.020])}]
+
+            foreach stripe $stripes {
+                lassign $stripe - stripe_y1 - stripe_y2
+                set y [nearest_track $m6_tracks [expr {($stripe_y1 + $stripe_y2) / 2}]]
+                if {$y - $v4_half < $stripe_y1 || $y + $v4_half > $stripe_y2} {
+                    error "grid: no M6 track lets a V4 cut at y = $y land on the stripe of [$inst getName]/$pin"
+                }
+                set m6_bar [list $m6_x1 [expr {$y - [to_dbu $m6_y]}] $m6_x2 [expr {$y + [to_dbu $m6_y]}]]
+                set m8_bar [list $m8_x1 [expr {$y - [to_dbu $m8_y]}] $m8_x2 [expr {$y + [to_dbu $m8_y]}]]
+                if {[near_any $m8_bar $long_m8 $m8_far]} {
+                    incr left_out
+                    continue
+                }
+
+                set shapes [dict create]
+                foreach x $m5_xs {
+                    place_stack_via $swire $via_v4 $x $y shapes
+                    place_stack_via $swire $via_v5 $x $y shapes
+                }
+                foreach x $m7_xs {
+                    place_stack_via $swire $via_v6 $x $y shapes
+                    place_stack_via $swire $via_v7 $x $y shapes
+                }
+                foreach x $v8_xs {
+                    place_stack_via $swire $via_v8 $x $y shapes
+                }
+                odb::dbSBox_create $swire [$tech findLayer M6] {*}$m6_bar STRIPE
+                odb::dbSBox_create $swire [$tech findLayer M8] {*}$m8_bar STRIPE
+                dict lappend shapes M6 $m6_bar
+                dict lappend shapes M8 $m8_bar
+                lappend stacks [list "[$inst getName]/$pin" $shapes]
+            }
+        }
+        if {[llength $stacks] == $drawn} {
+            error "grid: no stack reaches [$inst getName]/$pin"
+        }
+    }
+}
+puts "grid: [llength $stacks] macro stacks, each with $m5_columns M5 pads, $m7_columns M7 pads and $v8_cuts V8 cuts;\
+    $left_out left out beside the core grid's M8 straps"
+
+# PAD WIDTHS
+# The width rules of the design rule manual on M5 to M8, in nm: for the layers that run one way, the
+# width across the layer may not be below the minimum or above the maximum, nor an even multiple of the
+# minimum, and the length must reach the minimum. The M8 pads run east-west and their minimum width
+# grows with their length. Every pad must also reach the technology's minimum area. The grid stops on
+# the first stack with a pad that breaks any of them.
+if {$dbu != 1000} {
+    error "grid: the pad rules are written in nm, and the database unit is 1/$dbu um"
+}
+set width_rules {
+    M5 {across x minimum 24 maximum 480 length 44 names {M5.W.1 M5.W.2 M5.W.3 M5.W.5}}
+    M6 {across y minimum 32 maximum 640 length 44 names {M6.W.1 M6.W.2 M6.W.3 M6.W.5}}
+    M7 {across x minimum 32 maximum 640 length 44 names {M7.W.1 M7.W.2 M7.W.3 M7.W.5}}
+}
+set m8_rules {{0 400 60 M8.W.2} {400 1200 80 M8.W.3} {1200 1800 120 M8.W.4}}
+
+# A pad is the shapes of one layer that touch; it must be one of them, holding all the others.
+proc pads_of {boxes} {
+    set pads {}
+    set left $boxes
+    while {[llength $left] > 0} {
+        set group [list [lindex $left 0]]
+        set left [lrange $left 1 end]
+        set grown 1
+        while {$grown} {
+            set grown 0
+            set rest {}
+            foreach box $left {
+                lassign $box x1 y1 x2 y2
+                set touches 0
+                foreach member $group {
+                    lassign $member a1 b1 a2 b2
+                    if {$x1 <= $a2 && $a1 <= $x2 && $y1 <= $b2 && $b1 <= $y2} {
+                        set touches 1
+                        break
+                    }
+                }
+                if {$touches} {
+                    lappend group $box
+                    set grown 1
+                } else {
+                    lappend rest $box
+                }
+            }
+            set left $rest
+        }
+        set outer {}
+        foreach box $group {
+            lassign $box x1 y1 x2 y2
+            set holds 1
+            foreach member $group {
+                lassign $member a1 b1 a2 b2
+                if {$a1 < $x1 || $b1 < $y1 || $a2 > $x2 || $b2 > $y2} {
+                    set holds 0
+                    break
+                }
+            }
+            if {$holds} {
+                set outer $box
+                break
+            }
+        }
+        lappend pads [list $outer $group]
+    }
+    return $pads
+}
+
+proc pad_faults {layer box} {
+    lassign $box x1 y1 x2 y2
+    set faults {}
+    set area [expr {($x2 - $x1) * ($y2 - $y1)}]
+    if {$area < [[$::tech findLayer $layer] getArea]} {
+        lappend faults "area [expr {$area / 1e6}] um2 below the minimum area"
+    }
+    if {$layer eq "M8"} {
+        set length [expr {$x2 - $x1}]
+        set width [expr {$y2 - $y1}]
+        if {min($width, $length) < 40} {
+            lappend faults "M8.W.1, [expr {min($width, $length)}] nm wide"
+        }
+        if {max($width, $length) > 2000} {
+            lappend faults "M8.W.5, [expr {max($width, $length)}] nm wide"
+        }
+        foreach pair [list [list $width $length] [list $length $width]] {
+            lassign $pair across along
+            foreach rule $::m8_rules {
+                lassign $rule shortest longest minimum name
+                if {$along >= $shortest && $along < $longest && $across < $minimum} {
+                    lappend faults "$name, $across nm wide and $along nm long"
+                }
+            }
+        }
+        return $faults
+    }
+    dict with ::width_rules $layer {
+        lassign $names minimum_name maximum_name multiple_name length_name
+        if {$across eq "x"} {
+            set width [expr {$x2 - $x1}]
+            set long [expr {$y2 - $y1}]
+        } else {
+            set width [expr {$y2 - $y1}]
+            set long [expr {$x2 - $x1}]
+        }
+        if {$width < $minimum} {
+            lappend faults "$minimum_name, $width nm wide"
+        }
+        if {$width > $maximum} {
+            lappend faults "$maximum_name, $width nm wide"
+        }
+        if {$width % (2 * $minimum) == 0} {
+            lappend faults "$multiple_name, $width nm wide"
+        }
+        if {$long < $length} {
+            lappend faults "$length_name, $long nm long"
+        }
+    }
+    return $faults
+}
+
+set checked_pads 0
+foreach stack $stacks {
+    lassign $stack place shapes
+    foreach layer {M5 M6 M7 M8} {
+        foreach pad [pads_of [dict get $shapes $layer]] {
+            lassign $pad outer group
+            if {$outer eq ""} {
+                error "grid: a $layer pad of the stack on $place at ([microns [lindex $group 0]]) um is not one rectangle"
+            }
+            set faults [pad_faults $layer $outer]
+            if {[llength $faults] > 0} {
+                error "grid: the $layer pad ([microns $outer]) um of the stack on $place breaks [join $faults {; }]"
+            }
+            incr checked_pads
+        }
+    }
+}
+puts "grid: $checked_pads stack pads on M5 to M8 keep the width rules"
+
+# CHECKS
 check_power_grid -net VDD
 check_power_grid -net VSS
 
