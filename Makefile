@@ -11,7 +11,7 @@ include tools/checks.mk
 include flow/handoff.mk
 
 .PHONY: all ci model-test cases cells cells-fault floorplan-fault check-faults bench early signoff release picture clean \
-    cells-final floorplan-final own-checks ci-steps pin-table dropin dropin-final dropin-fault
+    cells-final floorplan-final own-checks ci-steps pin-table dropin dropin-final dropin-fault grid-fault
 
 all: place
 
@@ -41,7 +41,22 @@ floorplan-fault: $(LEF_LIST)
 	    --pin-order $(PIN_ORDER) --lef $(PNR_LEFS) $(MACRO_LEF); then \
 	    echo "floorplan-fault: the floorplan check passed a bad layout"; exit 1; fi
 
-check-faults: cells-fault floorplan-fault xcheck-fault scan-shift-fault macro-clocks-fault dropin-fault
+# The grid must stop on a copy of its script that draws the M7 pads of release 1.0, 0.872 um across.
+GRID_FAULT ?= tests/cases/grid/wide_m7_pads.patch
+GRID_FAULT_DIR = $(PNR_DIR)/grid_fault
+
+grid-fault: $(PNR_DIR)/4_pins.odb $(PNR_DIR)/plan.tcl
+	@rm -rf $(GRID_FAULT_DIR) && mkdir -p $(GRID_FAULT_DIR)/flow
+	cp flow/grid.tcl $(GRID_FAULT_DIR)/flow/
+	patch -p1 -d $(GRID_FAULT_DIR) < $(GRID_FAULT)
+	ln -s $(abspath $(PNR_DIR)/4_pins.odb $(PNR_DIR)/plan.tcl) $(GRID_FAULT_DIR)/
+	@if $(PNR_ENV) PNR_BUILD=$(GRID_FAULT_DIR) $(PNR) $(GRID_FAULT_DIR)/flow/grid.tcl > $(GRID_FAULT_DIR)/grid.log 2>&1; then \
+	    echo "grid-fault: the grid passed M7 pads 0.872 um across"; exit 1; fi
+	@grep "breaks M7.W.2" $(GRID_FAULT_DIR)/grid.log \
+	    || { echo "grid-fault: the grid stopped without naming M7.W.2"; tail -5 $(GRID_FAULT_DIR)/grid.log; exit 1; }
+	@echo "grid-fault: the grid stopped on the wide M7 pads, as it must"
+
+check-faults: cells-fault floorplan-fault xcheck-fault scan-shift-fault macro-clocks-fault grid-fault dropin-fault
 
 # DROP-IN
 # The pin table of release 1.1 is the reference. pin-table writes it again from that release's abstract,
