@@ -16,3 +16,4 @@ eco_chain_starts,before 32a8831,eco route,-118.5,,1.9,0,0,,,new flops at each ch
 eco_slvt_monitor,32a8831,eco final,13.6,0,4.4,0,0,7864.9,52298,monitor gates in SLVT and two repair rounds; whole sign-off FAIL on parasitics power ir: 196 nets of the new registers unannotated (unescaped names); 27 checks passed
 eco_escaped_names,767c4b9,eco final,2.8,0,4.5,0,0,,52311,new registers named as the start database names them; after route -75.1 setup -11.9 hold; three repair rounds; parasitics slack power ir frozen pass
 release_1_1,f758d48,signoff,1.5,0,3.0,0,0,7855.9,52211,clean make release; whole sign-off and --release SIGNOFF PASS with the frozen table; 512 cells added none moved; DRC seeds 0 to 10 pass; 107 of 133 touched windows checked
+grid_stacks,332f4ef,gds,19.0,0,6.4,5,0,7868.6,52273,flow figures; macro stacks drawn by the grid script; deck seeds 2 3 4 7 pass with no M5.W.2 M7.W.2 or M8.W.3 marker; 11 of 32 stack windows checked; static drop 0.93% VDD and 0.88% VSS
