@@ -38,7 +38,7 @@ breaks one. ``make grid-fault`` shows it stopping on the M7 pads of release 1.0:
     grid: 680 macro stacks, each with 4 M5 pads, 4 M7 pads and 4 V8 cuts; 24 left out beside the core grid's M8 straps
     grid: 6800 stack pads on M5 to M8 keep the width rules
 
-    Error: grid.tcl, 417 grid: the M7 pad (23.132 74.997 24.004 75.051) um of the stack on
+    grid: the M7 pad (23.132 74.997 24.004 75.051) um of the stack on
     u_snapshot.g_macro\[0\].u_sram.u_macro/VDD breaks M7.W.2, 872 nm wide
 
 Outside the macros the core grid is the same shape for shape, which we compared on the database
