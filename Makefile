@@ -12,7 +12,8 @@ include flow/handoff.mk
 include flow/drc.mk
 
 .PHONY: all ci model-test cases cells cells-fault floorplan-fault check-faults bench early signoff release picture clean \
-    cells-final floorplan-final own-checks ci-steps spares spares-fault spares-final spare-table
+    cells-final floorplan-final own-checks ci-steps spares spares-fault spares-final spare-table pin-table dropin \
+    dropin-final dropin-fault grid-fault
 
 all: place
 
@@ -82,7 +83,56 @@ spares-fault: $(PNR_DIR)/7_place.odb
 spare-table: $(PNR_DIR)/final.def
 	$(PYTHON) scripts/spare_table.py --def $(PNR_DIR)/final.def --out doc/spare_cells.csv
 
-check-faults: cells-fault floorplan-fault xcheck-fault scan-shift-fault macro-clocks-fault spares-fault
+# The grid must stop on a copy of its script that draws the M7 pads of release 1.0, 0.872 um across.
+GRID_FAULT ?= tests/cases/grid/wide_m7_pads.patch
+GRID_FAULT_DIR = $(PNR_DIR)/grid_fault
+
+grid-fault: $(PNR_DIR)/4_pins.odb $(PNR_DIR)/plan.tcl
+	@rm -rf $(GRID_FAULT_DIR) && mkdir -p $(GRID_FAULT_DIR)/flow
+	cp flow/grid.tcl $(GRID_FAULT_DIR)/flow/
+	patch -p1 -d $(GRID_FAULT_DIR) < $(GRID_FAULT)
+	ln -s $(abspath $(PNR_DIR)/4_pins.odb $(PNR_DIR)/plan.tcl) $(GRID_FAULT_DIR)/
+	@if $(PNR_ENV) PNR_BUILD=$(GRID_FAULT_DIR) $(PNR) $(GRID_FAULT_DIR)/flow/grid.tcl > $(GRID_FAULT_DIR)/grid.log 2>&1; then \
+	    echo "grid-fault: the grid passed M7 pads 0.872 um across"; exit 1; fi
+	@grep "breaks M7.W.2" $(GRID_FAULT_DIR)/grid.log \
+	    || { echo "grid-fault: the grid stopped without naming M7.W.2"; tail -5 $(GRID_FAULT_DIR)/grid.log; exit 1; }
+	@echo "grid-fault: the grid stopped on the wide M7 pads, as it must"
+
+check-faults: cells-fault floorplan-fault xcheck-fault scan-shift-fault macro-clocks-fault spares-fault grid-fault \
+    dropin-fault
+
+# DROP-IN
+# The pin table of release 1.1 is the reference. pin-table writes it again from that release's abstract,
+# which make handoff builds in a clean clone of the release commit.
+PIN_TABLE ?= pins/release_1_1_pins.csv
+DROPIN_CHECK = $(PYTHON) scripts/check_dropin.py --table $(PIN_TABLE)
+
+pin-table:
+	@test -n "$(RELEASE_1_1_LEF)" || { echo "pin-table: give RELEASE_1_1_LEF, the abstract of release 1.1"; exit 1; }
+	$(PYTHON) scripts/pin_table.py $(RELEASE_1_1_LEF) --release "1.1 (commit f758d48)" --out $(PIN_TABLE)
+
+dropin: $(PNR_DIR)/7_place.lef
+	$(DROPIN_CHECK) $<
+
+dropin-final: $(HANDOFF_DIR)/nle.lef
+	$(DROPIN_CHECK) $<
+
+# The check must fail on a copy of the placed abstract with fec_decision[0] one M6 track (0.064 um)
+# further north, and name that pin.
+DROPIN_FAULT = $(PNR_DIR)/dropin_fault
+
+dropin-fault: $(PNR_DIR)/7_place.lef
+	@mkdir -p $(DROPIN_FAULT)
+	$(PYTHON) -c "import re; text = open('$<').read(); pin = text.index('PIN fec_decision[0]\n'); \
+	    rect = re.compile(r'RECT +(\S+) +(\S+) +(\S+) +(\S+) +;').search(text, pin); \
+	    assert rect and rect.start() < text.index('END fec_decision[0]\n', pin); \
+	    moved = 'RECT %s %.3f %s %.3f ;' % (rect[1], float(rect[2]) + 0.064, rect[3], float(rect[4]) + 0.064); \
+	    open('$(DROPIN_FAULT)/nle.lef', 'w').write(text[:rect.start()] + moved + text[rect.end():])"
+	@if $(DROPIN_CHECK) $(DROPIN_FAULT)/nle.lef > $(DROPIN_FAULT)/check.log 2>&1; then \
+	    echo "dropin-fault: the check passed a moved pin"; exit 1; fi
+	@grep "^DIFF pin fec_decision\[0\]: shapes" $(DROPIN_FAULT)/check.log \
+	    || { echo "dropin-fault: the check did not name the moved pin"; cat $(DROPIN_FAULT)/check.log; exit 1; }
+	@echo "dropin-fault: the check failed on the moved pin, as it must"
 
 # PICTURE
 # The README's picture is the final layout, scaled down.
@@ -109,6 +159,7 @@ release:
 	$(MAKE) signoff SIGNOFF_FLAGS=--record
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --release --out $(BUILD)/signoff/release
 	$(MAKE) handoff
+	$(MAKE) dropin-final
 
 # OWN CHECKS OF THE FINAL LAYOUT
 cells-final: $(PNR_DIR)/final.def $(FINAL_NETLIST) $(SYNTH_NETLIST) $(PNR_DIR)/7_place.def
@@ -126,7 +177,7 @@ own-checks: cells-final floorplan-final spares-final xcheck xcheck-netlist clock
 	$(MAKE) equiv-placed PLACED_NETLIST=$(FINAL_NETLIST)
 
 # CONTINUOUS INTEGRATION
-CI_STEPS = model-test bench macro-clocks xcheck place cells spares scan-shift equiv-placed early check-faults
+CI_STEPS = model-test bench macro-clocks xcheck place cells spares dropin scan-shift equiv-placed early check-faults
 
 ci: $(CI_STEPS)
 
