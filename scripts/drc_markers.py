@@ -499,7 +499,9 @@ class Layout:
         index += 2
         last = None
         last_extension = 0
-        while index < len(words) and words[index] not in ("NEW", ";") and words[index:index + 2] != ["+", "RECT"]:
+        # A net with several wires starts each with its own '+ ROUTED'.
+        while index < len(words) and words[index] not in ("NEW", ";") and not (
+                words[index] == "+" and words[index + 1] in ("RECT", "ROUTED", "FIXED", "COVER", "SHIELD")):
             word = words[index]
             if word == "+" and words[index + 1] in ("SHAPE", "STYLE", "MASK"):
                 index += 3
