@@ -18,3 +18,6 @@ eco_escaped_names,767c4b9,eco final,2.8,0,4.5,0,0,,52311,new registers named as 
 release_1_1,f758d48,signoff,1.5,0,3.0,0,0,7855.9,52211,clean make release; whole sign-off and --release SIGNOFF PASS with the frozen table; 512 cells added none moved; DRC seeds 0 to 10 pass; 107 of 133 touched windows checked
 spare_islands,2bf5794,final,20.6,0,8.2,4,0,7925.8,52640,47 spare islands of 18 cells (846); 51794 cells without them; tree 6 levels and mean clk arrival 208.7 ps at SS against 5 and 178.9 without spares; structure equiv electrical pass
 grid_stacks,332f4ef,gds,19.0,0,6.4,5,0,7868.6,52273,flow figures; macro stacks drawn by the grid script; deck seeds 2 3 4 7 pass with no M5.W.2 M7.W.2 or M8.W.3 marker; 11 of 32 stack windows checked; static drop 0.93% VDD and 0.88% VSS
+repair_loop,5bdcbca,final,52.4,0,11.3,,0,7871.3,52084,no spares; repair after routing timed in plain timing sessions on the sign-off's extraction; one round (62 hold buffers); sign-off slack and electrical on this layout: setup 52.4 hold 11.3 ps
+spares_37,872e30f,final,58.5,0,12.1,9,0,8017.4,53151,37 spare islands of 17 cells (629); one repair round (90 nets); flow figures from the sign-off's extraction; starting utilization 53.35% without spares
+signoff_spares,872e30f,signoff,58.5,0,11.3,9,0,8019.1,53190,whole sign-off of the spare layout before the grid's drawn macro stacks: 29 checks pass; record fails only on the figures recorded for release 1.1 (cell area and setup slack); IR 1.41%; clk insertion 212.8 ps at SS against 201.6 in 1.1
