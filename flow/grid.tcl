@@ -13,11 +13,8 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # CORE GRID
-# The rails reach the M9 straps through stacks of single cuts in minimum-width metal, so M3 to M7 lose
-# few tracks. A stack cannot pass an M8 strap, so the M8 straps are narrow and run midway between two
-# rails (every 0.27 um from the core's bottom edge). Only the M3 and M5 pieces of a stack sit on tracks:
-# with M4, M6 or M7 on their own tracks as well, M5 and M6 join cuts on different tracks in shapes that
-# are not rectangles, which the M3 to M7 rules forbid.
+# The M8 straps are narrow and run midway between two rails (every 0.27 um from the core's bottom
+# edge). The rails' stacks up to the M9 straps are drawn further down rather than generated.
 set m8_width 0.12
 set m8_pitch 10.8
 define_pdn_grid -name core -voltage_domains CORE -pins M9
@@ -26,8 +23,6 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M8 -width $m8_width -pitch $m8_pitch -offset [expr {8.5 * 0.27}]
 add_pdn_stripe -grid core -layer M9 -width $m9_width -spacing $m9_spacing -pitch $m9_pitch -offset $m9_offset
 add_pdn_connect -grid core -layers {M1 M2}
-add_pdn_connect -grid core -layers {M2 M9} -max_rows 1 -max_columns 1 -min_width_layers {M3 M4 M5 M6 M7} \
-    -ongrid {M3 M5}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # MACRO BLOCKAGES
@@ -279,6 +274,209 @@ foreach inst $macros {
 puts "grid: [llength $stacks] macro stacks, each with $m5_columns M5 pads, $m7_columns M7 pads and $v8_cuts V8 cuts;\
     $left_out left out beside the core grid's M8 straps"
 
+# CORE STACKS
+# Each crossing of a rail with an M9 strap of its net gets a stack drawn here. The M3 and M5 pieces sit
+# on the tracks nearest the stack's column and the M4 to M7 pieces keep the sizes that the grid
+# generator gave them, except that the M5 pad is exactly as wide as the V4 cut. The V5 and V7 cuts sit
+# flush with the west end of their M6 bar and M8 pad. The M8 pad is 0.12 x 0.064 um, which meets
+# M8.W.2 and the minimum area.
+set m3_tracks [[$block findTrackGrid [$tech findLayer M3]] getGridX]
+set core_m8_pad {0.120 0.064}
+lassign $core_m8_pad core_m8_length core_m8_height
+set core_m8_y [expr {$core_m8_height / 2}]
+set core_v2 [create_stack_via nle_core_v2 {{M2 -0.014 -0.009 0.014 0.009} {V2 -0.009 -0.009 0.009 0.009} \
+    {M3 -0.009 -0.019 0.009 0.019}}]
+set core_v3 [create_stack_via nle_core_v3 {{M3 -0.009 -0.019 0.009 0.019} {V3 -0.009 -0.012 0.009 0.012} \
+    {M4 -0.020 -0.012 0.020 0.012}}]
+set core_v4 [create_stack_via nle_core_v4 {{M4 -0.023 -0.012 0.023 0.012} {V4 -0.012 -0.012 0.012 0.012} \
+    {M5 -0.012 -0.042 0.012 0.042}}]
+set core_v5 [create_stack_via nle_core_v5 {{M5 -0.012 -0.042 0.012 0.042} {V5 -0.012 -0.016 0.012 0.016} \
+    {M6 -0.012 -0.027 0.012 0.027}}]
+set core_v6 [create_stack_via nle_core_v6 {{M6 -0.027 -0.027 0.027 0.027} {V6 -0.016 -0.016 0.016 0.016} \
+    {M7 -0.016 -0.035 0.016 0.035}}]
+set core_v7 [create_stack_via nle_core_v7 [list {M7 -0.016 -0.035 0.016 0.035} {V7 -0.016 -0.016 0.016 0.016} \
+    [list M8 -0.016 -$core_m8_y 0.016 $core_m8_y]]]
+set core_v8 [create_stack_via nle_core_v8 [list {M8 -0.040 -0.020 0.040 0.020} {V8 -0.020 -0.020 0.020 0.020} \
+    {M9 -0.020 -0.020 0.020 0.020}]]
+
+proc add_bar {swire layer box shapes_name} {
+    upvar $shapes_name shapes
+    odb::dbSBox_create $swire [$::tech findLayer $layer] {*}$box STRIPE
+    dict lappend shapes $layer $box
+}
+
+# From the rail up to M7, in the column nearest x; returns the M7 column.
+proc draw_rail_part {swire x y shapes_name} {
+    upvar $shapes_name shapes
+    set m3_x [nearest_track $::m3_tracks $x]
+    set m5_x [nearest_track $::m5_tracks $x]
+    set m7_x [expr {$m5_x + [to_dbu 0.036]}]
+    set m4_x1 [expr {min($m3_x - [to_dbu 0.020], $m5_x - [to_dbu 0.023])}]
+    set m4_x2 [expr {max($m3_x + [to_dbu 0.020], $m5_x + [to_dbu 0.023])}]
+    set grow [expr {max(0, [to_dbu 0.084] - ($m4_x2 - $m4_x1))}]
+    set m4_x1 [expr {$m4_x1 - $grow / 2}]
+    set m4_x2 [expr {$m4_x2 + $grow - $grow / 2}]
+    place_stack_via $swire $::core_v2 $m3_x $y shapes
+    place_stack_via $swire $::core_v3 $m3_x $y shapes
+    place_stack_via $swire $::core_v4 $m5_x $y shapes
+    place_stack_via $swire $::core_v5 $m5_x $y shapes
+    place_stack_via $swire $::core_v6 $m7_x $y shapes
+    add_bar $swire M4 [list $m4_x1 [expr {$y - [to_dbu 0.012]}] $m4_x2 [expr {$y + [to_dbu 0.012]}]] shapes
+    add_bar $swire M6 [list [expr {$m5_x - [to_dbu 0.012]}] [expr {$y - [to_dbu 0.027]}] \
+        [expr {$m7_x + [to_dbu 0.027]}] [expr {$y + [to_dbu 0.027]}]] shapes
+    return $m7_x
+}
+
+proc m8_pad_box {m7_x y} {
+    return [list [expr {$m7_x - [to_dbu 0.016]}] [expr {$y - [to_dbu $::core_m8_y]}] \
+        [expr {$m7_x - [to_dbu 0.016] + [to_dbu $::core_m8_length]}] [expr {$y + [to_dbu $::core_m8_y]}]]
+}
+
+# The M9 straps end 9 nm beyond the outer rails, so the V8 cut moves into the strap there, still inside
+# the pad, to avoid an M9 step at the strap's end.
+proc draw_m8_pad {swire m7_x y strap_y1 strap_y2 shapes_name} {
+    upvar $shapes_name shapes
+    set cut_y [expr {min(max($y, $strap_y1 + [to_dbu 0.020]), $strap_y2 - [to_dbu 0.020])}]
+    if {abs($cut_y - $y) > [to_dbu [expr {$::core_m8_y - 0.020}]]} {
+        error "grid: no V8 cut at y = $y lies inside both its M8 pad and the M9 strap"
+    }
+    place_stack_via $swire $::core_v7 $m7_x $y shapes
+    place_stack_via $swire $::core_v8 [expr {$m7_x + [to_dbu 0.044]}] $cut_y shapes
+    add_bar $swire M8 [m8_pad_box $m7_x $y] shapes
+}
+
+set straps_m8 {}
+foreach net_name {VDD VSS} {
+    foreach wire [[$block findNet $net_name] getSWires] {
+        foreach box [$wire getWires] {
+            if {![$box isVia] && [[$box getTechLayer] getName] eq "M8" && [$box getDX] >= $m8_far} {
+                lappend straps_m8 [list $net_name [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+            }
+        }
+    }
+}
+
+set macro_boxes {}
+foreach inst $macros {
+    set box [$inst getBBox]
+    lappend macro_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+
+# A rail that runs within 1.092 um of an M8 strap cannot have its M8 pad beside it (M8.S.8). Such a
+# rail rises on M7 in one of two columns west of the stack's own: to the strap itself when it is of
+# the rail's net, or else away from the strap to a pad 1.11 or 1.30 um from its middle. The nearer of
+# the two rails on each side of a strap takes the first column.
+set strap_reach [to_dbu 1.092]
+set riser_columns [list [to_dbu -0.420] [to_dbu -0.250]]
+set far_pads [list [to_dbu 1.110] [to_dbu 1.300]]
+set rank_split [to_dbu 0.540]
+set core_count 0
+set strap_risers 0
+set pad_risers 0
+set core_left_out 0
+foreach net_name {VDD VSS} {
+    set net [$block findNet $net_name]
+    set rails {}
+    set m9_straps {}
+    foreach wire [$net getSWires] {
+        foreach box [$wire getWires] {
+            if {[$box isVia]} {
+                continue
+            }
+            set layer [[$box getTechLayer] getName]
+            if {$layer eq "M2" && [$box getWireShapeType] eq "FOLLOWPIN"} {
+                lappend rails [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+            } elseif {$layer eq "M9" && [$box getDY] > [$box getDX]} {
+                lappend m9_straps [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+            }
+        }
+    }
+    if {![info exists stack_wire($net_name)]} {
+        set stack_wire($net_name) [odb::dbSWire_create $net ROUTED]
+    }
+    set swire $stack_wire($net_name)
+
+    foreach rail $rails {
+        lassign $rail rail_x1 rail_y1 rail_x2 rail_y2
+        set y [expr {($rail_y1 + $rail_y2) / 2}]
+        foreach strap $m9_straps {
+            lassign $strap strap_x1 strap_y1 strap_x2 strap_y2
+            if {$strap_x2 <= $rail_x1 || $strap_x1 >= $rail_x2 || $y < $strap_y1 || $y > $strap_y2} {
+                continue
+            }
+            set center [expr {($strap_x1 + $strap_x2) / 2}]
+            set nearest {}
+            foreach shape $straps_m8 {
+                lassign $shape m8_net a1 b1 a2 b2
+                if {$a1 - $m8_far < $strap_x2 && $a2 + $m8_far > $strap_x1} {
+                    set distance [expr {abs(($b1 + $b2) / 2 - $y)}]
+                    if {$nearest eq "" || $distance < [lindex $nearest 0]} {
+                        set nearest [list $distance $m8_net $a1 $b1 $a2 $b2]
+                    }
+                }
+            }
+
+            set shapes [dict create]
+            if {$nearest eq "" || [lindex $nearest 0] >= $strap_reach} {
+                set x $center
+            } else {
+                lassign $nearest distance m8_net a1 b1 a2 b2
+                set rank [expr {$distance > $rank_split ? 1 : 0}]
+                set x [expr {$center + [lindex $riser_columns $rank]}]
+            }
+            set m3_x [nearest_track $m3_tracks $x]
+            if {$m3_x - [to_dbu 0.014] < $rail_x1 || $m3_x + [to_dbu 0.014] > $rail_x2} {
+                incr core_left_out
+                continue
+            }
+
+            if {$nearest eq "" || [lindex $nearest 0] >= $strap_reach} {
+                set m7_x [expr {[nearest_track $m5_tracks $x] + [to_dbu 0.036]}]
+                if {[near_any [m8_pad_box $m7_x $y] $long_m8 $m8_far]} {
+                    incr core_left_out
+                    continue
+                }
+                set m7_x [draw_rail_part $swire $x $y shapes]
+                add_bar $swire M7 [list [expr {$m7_x - [to_dbu 0.016]}] [expr {$y - [to_dbu 0.035]}] \
+                    [expr {$m7_x + [to_dbu 0.016]}] [expr {$y + [to_dbu 0.035]}]] shapes
+                draw_m8_pad $swire $m7_x $y $strap_y1 $strap_y2 shapes
+            } else {
+                set strap_y [expr {($b1 + $b2) / 2}]
+                set m7_x [expr {[nearest_track $m5_tracks $x] + [to_dbu 0.036]}]
+                if {$m8_net eq $net_name} {
+                    set top_y $strap_y
+                    if {$m7_x - [to_dbu 0.016] < $a1 || $m7_x + [to_dbu 0.016] > $a2} {
+                        incr core_left_out
+                        continue
+                    }
+                } else {
+                    set side [expr {$y > $strap_y ? 1 : -1}]
+                    set top_y [expr {$strap_y + $side * [lindex $far_pads $rank]}]
+                    set pad [m8_pad_box $m7_x $top_y]
+                    if {[near_any $pad $long_m8 $m8_far] || [near_any $pad $macro_boxes [to_dbu 1.08]]} {
+                        incr core_left_out
+                        continue
+                    }
+                }
+                set m7_x [draw_rail_part $swire $x $y shapes]
+                add_bar $swire M7 [list [expr {$m7_x - [to_dbu 0.016]}] [expr {min($y, $top_y) - [to_dbu 0.035]}] \
+                    [expr {$m7_x + [to_dbu 0.016]}] [expr {max($y, $top_y) + [to_dbu 0.035]}]] shapes
+                if {$m8_net eq $net_name} {
+                    odb::dbSBox_create $swire $core_v7 $m7_x $top_y STRIPE
+                    incr strap_risers
+                } else {
+                    draw_m8_pad $swire $m7_x $top_y $strap_y1 $strap_y2 shapes
+                    incr pad_risers
+                }
+            }
+            lappend stacks [list "the $net_name rail at y = [expr {$y / double($dbu)}] um" $shapes]
+            incr core_count
+        }
+    }
+}
+puts "grid: $core_count rail stacks, of which $strap_risers rise on M7 to an M8 strap of their net and $pad_risers to\
+    an M8 pad clear of the other net's strap; $core_left_out left out"
+
 # PAD WIDTHS
 # The width rules of the design rule manual on M5 to M8, in nm: for the layers that run one way, the
 # width across the layer may not be below the minimum or above the maximum, nor an even multiple of the
@@ -402,6 +600,9 @@ set checked_pads 0
 foreach stack $stacks {
     lassign $stack place shapes
     foreach layer {M5 M6 M7 M8} {
+        if {![dict exists $shapes $layer]} {
+            continue
+        }
         foreach pad [pads_of [dict get $shapes $layer]] {
             lassign $pad outer group
             if {$outer eq ""} {
