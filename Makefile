@@ -83,20 +83,25 @@ spares-fault: $(PNR_DIR)/7_place.odb
 spare-table: $(PNR_DIR)/final.def
 	$(PYTHON) scripts/spare_table.py --def $(PNR_DIR)/final.def --out doc/spare_cells.csv
 
-# The grid must stop on a copy of its script that draws the M7 pads of release 1.0, 0.872 um across.
-GRID_FAULT ?= tests/cases/grid/wide_m7_pads.patch
+# The grid must stop on copies of its script that draw the M7 pads of release 1.0, 0.872 um across, and
+# the rails' M8 pieces that the grid generator drew in release 2.0, 0.188 x 0.040 um.
 GRID_FAULT_DIR = $(PNR_DIR)/grid_fault
 
+define grid_fault
+	@rm -rf $(GRID_FAULT_DIR)/$(1) && mkdir -p $(GRID_FAULT_DIR)/$(1)/flow
+	cp flow/grid.tcl $(GRID_FAULT_DIR)/$(1)/flow/
+	patch -p1 -d $(GRID_FAULT_DIR)/$(1) < tests/cases/grid/$(1).patch
+	ln -s $(abspath $(PNR_DIR)/4_pins.odb $(PNR_DIR)/plan.tcl) $(GRID_FAULT_DIR)/$(1)/
+	@if $(PNR_ENV) PNR_BUILD=$(GRID_FAULT_DIR)/$(1) $(PNR) $(GRID_FAULT_DIR)/$(1)/flow/grid.tcl \
+	    > $(GRID_FAULT_DIR)/$(1)/grid.log 2>&1; then echo "grid-fault: the grid passed $(2)"; exit 1; fi
+	@grep "breaks $(3)" $(GRID_FAULT_DIR)/$(1)/grid.log \
+	    || { echo "grid-fault: the grid stopped without naming $(3)"; tail -5 $(GRID_FAULT_DIR)/$(1)/grid.log; exit 1; }
+	@echo "grid-fault: the grid stopped on $(2) as it must"
+endef
+
 grid-fault: $(PNR_DIR)/4_pins.odb $(PNR_DIR)/plan.tcl
-	@rm -rf $(GRID_FAULT_DIR) && mkdir -p $(GRID_FAULT_DIR)/flow
-	cp flow/grid.tcl $(GRID_FAULT_DIR)/flow/
-	patch -p1 -d $(GRID_FAULT_DIR) < $(GRID_FAULT)
-	ln -s $(abspath $(PNR_DIR)/4_pins.odb $(PNR_DIR)/plan.tcl) $(GRID_FAULT_DIR)/
-	@if $(PNR_ENV) PNR_BUILD=$(GRID_FAULT_DIR) $(PNR) $(GRID_FAULT_DIR)/flow/grid.tcl > $(GRID_FAULT_DIR)/grid.log 2>&1; then \
-	    echo "grid-fault: the grid passed M7 pads 0.872 um across"; exit 1; fi
-	@grep "breaks M7.W.2" $(GRID_FAULT_DIR)/grid.log \
-	    || { echo "grid-fault: the grid stopped without naming M7.W.2"; tail -5 $(GRID_FAULT_DIR)/grid.log; exit 1; }
-	@echo "grid-fault: the grid stopped on the wide M7 pads, as it must"
+	$(call grid_fault,wide_m7_pads,the macro stacks' wide M7 pads,M7.W.2)
+	$(call grid_fault,thin_core_m8,the rail stacks' thin M8 pieces,M8.W.2)
 
 check-faults: cells-fault floorplan-fault xcheck-fault scan-shift-fault macro-clocks-fault spares-fault grid-fault \
     dropin-fault
