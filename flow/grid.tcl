@@ -334,12 +334,17 @@ proc m8_pad_box {m7_x y} {
 
 # The M9 straps end 9 nm beyond the outer rails, so the V8 cut moves into the strap there, still inside
 # the pad, to avoid an M9 step at the strap's end.
+proc v8_y {y strap_y1 strap_y2} {
+    return [expr {min(max($y, $strap_y1 + [to_dbu 0.020]), $strap_y2 - [to_dbu 0.020])}]
+}
+
+proc v8_fits {y strap_y1 strap_y2} {
+    return [expr {abs([v8_y $y $strap_y1 $strap_y2] - $y) <= [to_dbu [expr {$::core_m8_y - 0.020}]]}]
+}
+
 proc draw_m8_pad {swire m7_x y strap_y1 strap_y2 shapes_name} {
     upvar $shapes_name shapes
-    set cut_y [expr {min(max($y, $strap_y1 + [to_dbu 0.020]), $strap_y2 - [to_dbu 0.020])}]
-    if {abs($cut_y - $y) > [to_dbu [expr {$::core_m8_y - 0.020}]]} {
-        error "grid: no V8 cut at y = $y lies inside both its M8 pad and the M9 strap"
-    }
+    set cut_y [v8_y $y $strap_y1 $strap_y2]
     place_stack_via $swire $::core_v7 $m7_x $y shapes
     place_stack_via $swire $::core_v8 [expr {$m7_x + [to_dbu 0.044]}] $cut_y shapes
     add_bar $swire M8 [m8_pad_box $m7_x $y] shapes
@@ -432,7 +437,7 @@ foreach net_name {VDD VSS} {
 
             if {$nearest eq "" || [lindex $nearest 0] >= $strap_reach} {
                 set m7_x [expr {[nearest_track $m5_tracks $x] + [to_dbu 0.036]}]
-                if {[near_any [m8_pad_box $m7_x $y] $long_m8 $m8_far]} {
+                if {[near_any [m8_pad_box $m7_x $y] $long_m8 $m8_far] || ![v8_fits $y $strap_y1 $strap_y2]} {
                     incr core_left_out
                     continue
                 }
@@ -453,7 +458,8 @@ foreach net_name {VDD VSS} {
                     set side [expr {$y > $strap_y ? 1 : -1}]
                     set top_y [expr {$strap_y + $side * [lindex $far_pads $rank]}]
                     set pad [m8_pad_box $m7_x $top_y]
-                    if {[near_any $pad $long_m8 $m8_far] || [near_any $pad $macro_boxes [to_dbu 1.08]]} {
+                    if {[near_any $pad $long_m8 $m8_far] || [near_any $pad $macro_boxes [to_dbu 1.08]]
+                        || ![v8_fits $top_y $strap_y1 $strap_y2]} {
                         incr core_left_out
                         continue
                     }
