@@ -18,3 +18,6 @@ eco_escaped_names,767c4b9,eco final,2.8,0,4.5,0,0,,52311,new registers named as 
 release_1_1,f758d48,signoff,1.5,0,3.0,0,0,7855.9,52211,clean make release; whole sign-off and --release SIGNOFF PASS with the frozen table; 512 cells added none moved; DRC seeds 0 to 10 pass; 107 of 133 touched windows checked
 spare_islands,2bf5794,final,20.6,0,8.2,4,0,7925.8,52640,47 spare islands of 18 cells (846); 51794 cells without them; tree 6 levels and mean clk arrival 208.7 ps at SS against 5 and 178.9 without spares; structure equiv electrical pass
 grid_stacks,332f4ef,gds,19.0,0,6.4,5,0,7868.6,52273,flow figures; macro stacks drawn by the grid script; deck seeds 2 3 4 7 pass with no M5.W.2 M7.W.2 or M8.W.3 marker; 11 of 32 stack windows checked; static drop 0.93% VDD and 0.88% VSS
+grid_rail_stacks,4fb903f,gds,45.5,0,11.7,11,0,7984.5,53018,rail stacks drawn by the grid script at all 6796 crossings; 1364 rise on M7 to an M8 strap and 1192 to a pad clear of it; router 0 markers; repair loop met its goals after one round (func SS setup +52.9 and FF hold +12.3)
+grid_rail_stacks_drc,4fb903f,signoff,,,,,0,,,deck seeds 2 3 4 7 pass; grid markers M8.W.2 V4.M5.AUX.2 M8.S.8 M8.S.6 from 8644 4322 824 408 to none; V5.M6.AUX.2 701 and V7.M8.AUX.2 1129 left at the macro stacks and the strap landings
+grid_rail_stacks_ir,4fb903f,signoff,,,,,,,,grid and ir pass; static drop 1.19% VDD (8.30 mV) and 0.75% VSS (5.22 mV)
