@@ -276,10 +276,9 @@ puts "grid: [llength $stacks] macro stacks, each with $m5_columns M5 pads, $m7_c
 
 # CORE STACKS
 # Each crossing of a rail with an M9 strap of its net gets a stack drawn here. The M3 and M5 pieces sit
-# on the tracks nearest the stack's column and the M4 to M7 pieces keep the sizes that the grid
-# generator gave them, except that the M5 pad is exactly as wide as the V4 cut. The V5 and V7 cuts sit
-# flush with the west end of their M6 bar and M8 pad. The M8 pad is 0.12 x 0.064 um, which meets
-# M8.W.2 and the minimum area.
+# on the tracks nearest the stack's column. The M5 pad is exactly as wide as the V4 cut, and the V5 and
+# V7 cuts sit flush with the west end of their M6 bar and M8 pad, which the deck's AUX.2 rules accept.
+# The M8 pad is 0.12 x 0.064 um, which meets M8.W.2 and the minimum area.
 set m3_tracks [[$block findTrackGrid [$tech findLayer M3]] getGridX]
 set core_m8_pad {0.120 0.064}
 lassign $core_m8_pad core_m8_length core_m8_height
