@@ -21,3 +21,6 @@ grid_stacks,332f4ef,gds,19.0,0,6.4,5,0,7868.6,52273,flow figures; macro stacks d
 repair_loop,5bdcbca,final,52.4,0,11.3,,0,7871.3,52084,no spares; repair after routing timed in plain timing sessions on the sign-off's extraction; one round (62 hold buffers); sign-off slack and electrical on this layout: setup 52.4 hold 11.3 ps
 spares_37,872e30f,final,58.5,0,12.1,9,0,8017.4,53151,37 spare islands of 17 cells (629); one repair round (90 nets); flow figures from the sign-off's extraction; starting utilization 53.35% without spares
 signoff_spares,872e30f,signoff,58.5,0,11.3,9,0,8019.1,53190,whole sign-off of the spare layout before the grid's drawn macro stacks: 29 checks pass; record fails only on the figures recorded for release 1.1 (cell area and setup slack); IR 1.41%; clk insertion 212.8 ps at SS against 201.6 in 1.1
+grid_rail_stacks,4fb903f,gds,45.5,0,11.7,11,0,7984.5,53018,rail stacks drawn by the grid script at all 6796 crossings; 1364 rise on M7 to an M8 strap and 1192 to a pad clear of it; router 0 markers; repair loop met its goals after one round (func SS setup +52.9 and FF hold +12.3)
+grid_rail_stacks_drc,4fb903f,signoff,,,,,0,,,deck seeds 2 3 4 7 pass; grid markers M8.W.2 V4.M5.AUX.2 M8.S.8 M8.S.6 from 8644 4322 824 408 to none; V5.M6.AUX.2 701 and V7.M8.AUX.2 1129 left at the macro stacks and the strap landings
+grid_rail_stacks_ir,4fb903f,signoff,,,,,,,,grid and ir pass; static drop 1.19% VDD (8.30 mV) and 0.75% VSS (5.22 mV)
