@@ -262,3 +262,73 @@ the specification and are now covered by directed tests; the third changed the d
      - Seeds 1 to 10 besides the whole sign-off's own draw (run record "Release 1.1"): 107 of the 133 windows that the ECO touched were
        checked, all without a marker in a judged rule; the 26 left unchecked after ten draws are
        listed there.
+
+Release 2.0
+-----------
+
+The plan's section on release 2.0 was read against the released specification, flow, checks and
+sign-off configuration, in three passes: ordinary operation, limits and mode changes, and budgets.
+Its smaller points were folded into the plan's text. The make targets that R18 to R22 name stand at
+release 1.1's commit.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 7 30 29
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R23
+     - The flow's timer cannot steer the margin goals. It gives some cells longer delays than the
+       sign-off's (AO32x1 A2 to Y: 65.1 against 54.4 ps at SS), it read up to about 100 ps away from
+       the sign-off on the ECO's layouts, and nets that a repair adds are missing from a parasitics
+       file read before it, so a +8 ps hold goal is met or missed by chance.
+     - serious
+     - After routing, and after each repair round, the layout is written, extracted as the
+       sign-off extracts it and timed in plain timing sessions in both modes at SS, TT and FF; only
+       a miss of the goals there starts another round. The goals are judged by the sign-off alone.
+     - The repair-loop table (reports/10_repair_slack.rpt) against the whole sign-off's slack, in the
+       run record "Release 2.0": without spare cells the flow read +52.4 ps setup and +11.4 ps hold
+       and the sign-off +52.4 and +11.3; the release's own pair is given there.
+   * - R24
+     - A metal-only trial judged by the frozen check alone passes whatever its routing, hold and
+       function: a spare output under held wires stays open, a short new path misses hold at FF, and
+       a spare flop wired as Q inverts its bit, and none of these changes a cell, a place or a sink.
+     - moderate
+     - The trial is dropped from 2.0. Release 2.1 is the metal-only ECO with its own sign-off
+       configuration. 2.0 reports how many spare pins the route covers, and the plan states that the
+       spare flop has QN only.
+     - The spare check's count of covered spare pins on the routed layout, in the run record "Release
+       2.0"; the whole sign-off of release 2.1, a later job.
+   * - R25
+     - Spare flops of one clock per region strand the likeliest fixes: the configuration logic and
+       the engine share a centroid, so ``cfg_clk`` flops there leave an engine fix without a ``clk``
+       flop in reach, and moving a spare's clock pin to another leaf changes the tree's sinks.
+     - moderate
+     - Every island holds one ``clk`` and one ``cfg_clk`` scan flop, both tree sinks from the
+       start; the spare table gives each flop's clock.
+     - The spare check on the placed layout in CI and on the routed one: a flop on ``clk`` and one on
+       ``cfg_clk`` in every island, each traced to the clock pin or through the configuration gate
+       and placed in the chains. Its fault case one_clock.def, an island with both flops on ``clk``,
+       fails it (``make spares-fault``).
+   * - R26
+     - The plan's starting utilization of 54.5% fails the floorplan check, which holds the figure
+       to 53% within half a point, on every landing. Recomputed on the core less the keep-out
+       (17,652 um2): the monitor adds about 0.41 point and the spares about 0.42, so the netlist
+       starts near 53.45% without spares, just under the bar.
+     - serious
+     - The judged figure stays the scanned netlist's without spare cells under the unchanged
+       check; the figure with spares is reported beside it; a miss would stand in signoff/pending.
+     - The floorplan check in CI: 53.35% without spare cells, 53.83% with them, on the 2.0 netlist.
+   * - R27
+     - The macro channels (16.7 um wide, 33.6 um tall) hold the macro clock gates and the macro
+       inputs' hold buffers near the pins at about 105.6 um north, at least 31 um from any island
+       outside them.
+     - moderate
+     - Each channel gets one island at mid-height; the spare check measures every standard cell's
+       distance to the nearest island and fails beyond the plan's reach of 20 um.
+     - The spare check's reach in CI (worst standard cell 17.6 um from its island, against 20 um). Its
+       fault case out_of_reach.def takes the first channel's island away and fails it
+       (``make spares-fault``).

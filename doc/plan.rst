@@ -430,7 +430,9 @@ with 47,008: one tap moves the count by about 4,600, not the 2,500 first estimat
 nearest and are the default. The counts and the choice are in runs/.
 
 The planned size is this count, taken on the routed layout without fill, tap or decap cells, and the
-project's own cell check prints it beside the planned 50,000 on every full run. The sign-off's
+project's own cell check prints it beside the planned 50,000 on every full run. From release 2.0 the
+count includes the 629 spare cells, which serve later fixes, so the README gives it with and without
+them. The sign-off's
 ``cells`` setting is a different figure: a ceiling on the synthesized size, set at twice the planned
 instances (100,000), and the sign-off fails a synthesized netlist of more than 1.5 times that.
 
@@ -439,7 +441,9 @@ Floorplan
 
 Utilization is defined once, as the cell area of the scanned netlist plus the macro area over the core
 area less the keep-out, and starts at 53%. Sign-off's ``utilisation_pct`` counts taps and the whole core,
-so it reads lower; our floorplan check reports the defined figure.
+so it reads lower; our floorplan check reports the defined figure. The spare cells of release 2.0 are
+not part of the scanned netlist and stay out of it: the 2.0 netlist starts at 53.35%, and 53.83% with
+the spare cells, which the check reports beside it.
 
 - Outline: a rectangle of about 1.6:1, long side east-west, sized by the floorplan script from the
   netlist. For the netlist of the placement trial (run record "Placement trial at NUM_TAPS = 9") the scanned cells take
@@ -490,6 +494,20 @@ Followpins on M1 and M2, a strap mesh on M8 (east-west) and M9 (north-south), bl
 an M9 strap over every macro and via stacks down to the macros' M4 stripes. Signals use M1 to M7. The
 static drop is at most 3% on each rail, counting 1.5 mW per macro.
 
+From release 2.0 the grid script draws every via stack itself, rail stacks and macro stacks, so that
+each pad keeps the deck's width rules by construction, and it stops on any pad that breaks one:
+
+- M5 and M7 run north-south and allow at most 0.48 and 0.64 um across (M5.W.2, M7.W.2), so a macro
+  stack gives each of its four V4 and V6 cuts a pad of its own, as wide as the cut and on a track, and
+  a rail stack's M5 pad is exactly as wide as its V4 cut.
+- An M8 piece shorter than 0.4 um must be at least 60 nm wide (M8.W.2) and one of 0.4 to 1.2 um at
+  least 80 nm (M8.W.3), so a rail stack's M8 pad is 0.120 x 0.064 um and a macro stack's M8 bar is
+  0.12 um tall.
+- Every M8 shape keeps 1 um from an M8 strap (M8.S.8). A rail within 1.092 um of a strap rises on M7
+  beside its stack, into the strap when the strap is of its net, or else to a pad clear of it, so that
+  all 6,796 rail crossings keep a stack. Macro stacks within 1 um of a strap's end are left out (24 of
+  704); each macro pin still reaches the grid through its other stripes.
+
 Clock tree
 ~~~~~~~~~~
 
@@ -500,33 +518,120 @@ registers on the west, east and south edges within 5% of the mean arrival.
 Release 1.1 as an ECO
 ---------------------
 
-Release 1.1 adds the error monitor to the routed and filled layout of release 1.0, which the flow
-rebuilds from the 1.0 sources. The 1.0 sources stay as released; the RTL change and the bench's
-changes are patches in eco/ that the ECO applies to a copy. The ports, pins, outline, placement and
-clock tree of 1.0 stay, and the sign-off's frozen check holds them.
+Release 1.1 added the error monitor to the routed and filled layout of release 1.0 as a functional
+ECO: the monitor's cones were copied from a synthesis of the 1.1 RTL into the 1.0 database, placed in
+the gaps without moving a start cell, and routed with every other net held as it was. The patches,
+ECO scripts and sign-off configuration of that release stand at its release commit (README, section
+Releases). From release 2.0 on, rtl/ and tb/ hold its function and the flow lays it out anew.
 
-- Patch: the 1.1 RTL is synthesized with the 1.0 script and settings. The cones of the 78 new
-  registers are copied from that netlist down to nets that 1.0 carries (ports, register outputs and
-  the inputs of unchanged registers), so the monitor's copy of ``e(m)`` joins the net at step e5's
-  register inputs and adds no load to the gradient multipliers. At the read data registers a gate
-  ORs in the two words under a decode of 0x018 and 0x01C, and the two response registers load zero
-  there, so the 1.0 read multiplexer stays. The patched 1.0 netlist is proved equal to the 1.1
-  synthesis register by register before any layout work.
-- Placement: each new cell goes to the mean place of what it connects to, fill and decap are removed in
-  windows around those places, and the new cells are legalized into the gaps with every start cell
-  fixed. The monitor's gates take SLVT: their cones were mapped by a synthesis that counts on the
-  flow's repair after placement, and the ECO only sizes.
-- Clock: each new register joins an existing leaf net of ``clk`` within 15 um whose sinks' 1.0 arrival
-  lies nearest the median of those leaves.
-- Scan: the new flops are shared among the 16 chains so that every chain holds 513 or 514 flops. Each
-  chain takes a group of neighbouring new flops at its start, fed from ``scan_in``, and a buffer beside
-  the group drives the chain's first 1.0 flop, so no long scan wire loads a functional output.
-- Routing: every net that the patch leaves alone keeps its 1.0 wiring; a held net is rerouted only
-  where its wires lie over a new cell's pin or meet a design rule marker, and each such net is named
-  in the ECO report. Timing is repaired on the sign-off's extraction in both modes, with the start
-  cells' sizes held.
-- Power grid: the macro grid's via stacks of 1.0 left M7 pads 872 nm wide, against 640 nm; the ECO
-  splits each into two pads of 392 nm over the same cuts.
+Release 2.0
+-----------
+
+Release 2.0 is the second base layout of the block. It carries release 1.1's function in rtl/, is laid
+out anew by the flow on the outline and pins of 1.1, and puts spare cells into the base layers, so
+that a later functional fix can change metal only. It replaces 1.1 in the module floorplan without
+change there.
+
+What stays
+~~~~~~~~~~
+
+- Function, register map, ports, port budgets, latency (6 cycles) and update latency (10 cycles) as in
+  release 1.1, with nine taps. rtl/ is the 1.0 RTL with the 1.1 change applied, and tb/ the 1.1 bench.
+- Outline (173.502 x 108.54 um), keep-out, pin shapes, pin places and pin order as in the 1.1
+  abstract. pins/release_1_1_pins.csv is written from that abstract by scripts/pin_table.py and is
+  the reference of the drop-in check, which holds the 2.0 abstract to it.
+- Clocks, modes, constraints, the 16 scan chains within one flop of each other, the cell list, the
+  SLVT rules and the locked limits.
+- The starting utilization is still the scanned netlist's without spare cells and is held to 53%
+  within half a point (section Floorplan); the figure with spares is reported beside it.
+- The clock tree is built anew. Its insertion delay stays within 10 ps of 1.1's at each corner, or
+  the integration notes give the change.
+
+Spare cells
+~~~~~~~~~~~
+
+Spare cells serve the block's later functional fixes and are not logic added to reach a size: the
+tap count stays at nine, and the instance count is given with and without them (section Size).
+
+A flow stage between the first global placement and scan stitching (flow/spares.tcl) places them
+in islands and fixes them in place before the timing-driven placement. The islands sit at the
+centres of a regular grid over each region:
+
+=====================================  ====================  ===============  =======
+region                                 extent (um)           pitch (um)       islands
+=====================================  ====================  ===============  =======
+engine, bank, register file, AXI       x 1.08 to 84.68,      16.72 x 17.92    20
+(west, below the macro row)            y 1.08 to 72.744
+symbol paths (east, below the          x 84.68 to 172.422,   21.94 x 27.45    12
+keep-out)                              y 1.08 to 83.43
+macro channels, at mid-height          five channels,        one each         5
+                                       y 90.62
+=====================================  ====================  ===============  =======
+
+The west region holds the logic where functional fixes are most likely, so it gets the finer grid.
+Its pitch keeps the block near 36 islands and 600 spare cells: a 15 um pitch there gives 30 islands
+in the west alone, 47 in all and 846 cells (run record "Spare islands in the release 2.0 layout"), about 0.6 point of
+utilization.
+Each macro channel gets its own island because the macro clock gates and the hold buffers of the
+macro inputs lie up the channels, 31 um or more from any island outside them. No standard cell may
+lie more than 20 um from the centre of its nearest island (the reach). The grid's farthest row sites
+are 12.3 um away in the west, 17.6 um in the east and 18.8 um in a channel corner.
+
+Every island holds the same 17 cells, all RVT from the approved list:
+
+- INVx1, INVx2, BUFx2, BUFx4, NAND2x1, NOR2x1, AND2x2, OR2x2, AOI21x1, OAI21x1, AOI22x1, OAI22x1,
+  XOR2x1 and XNOR2x1;
+- one SDFHx1 on ``clk`` and one on ``cfg_clk``, so that a fix in either domain finds a flop of its
+  clock within reach;
+- one TIELOx1, which holds the island's 32 data inputs low.
+
+Gate outputs drive nothing, and the gates and the tie cell and its net are held from resizing and
+removal. The spare flops are clock tree sinks from the start, so that a fix that uses one changes no
+clock net. They sit in the scan chains, stitched by place like every other scan flop, with SE on
+``scan_en`` and D tied low, so a spare flop is scan-tested before it is used. The kit's scan flop has
+QN only: a fix that needs Q inverts it. Until then QN drives only the next scan input.
+
+Instances are named ``spare_<island>_<kind>_<n>`` (``spare_i07_nand2_0``), with the islands numbered
+from the south-west corner, west region first. The spare table doc/spare_cells.csv (instance, kind,
+cell, clock, island and place) is written from the routed database by scripts/spare_table.py. The
+spare check (scripts/check_spares.py) runs on the placed layout in CI and on the final one, and fails
+on an island without every kind or without either clock's flop, an untied data input, a loaded spare
+output, a spare flop off the clock tree or off the chains, and a standard cell beyond the reach.
+
+The route may cover unused spare pins with other nets' wires. The flow reports how many it covers, so
+that a metal-only fix knows how many nets it may have to reroute.
+
+Timing goals and repair
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 2.0 restores the margin that 1.1 lost: its sign-off configuration asks for a worst setup
+slack of at least +20 ps and a worst hold slack of at least +8 ps over both modes and every corner,
+judged by the sign-off alone. The flow repairs with margins above these goals, 25 ps of setup and
+12 ps of hold from the clock tree on, because the router's timer reads some cells apart from the
+sign-off's (AO32x1 A2 to Y: 65.1 against 54.4 ps at SS).
+
+After detailed routing the layout is written, extracted as the sign-off extracts it (via resistance
+included), and timed in plain timing sessions in both modes at SS, TT and FF, one mode and corner a
+session. Only a miss of the goals in that timing starts a round of repair (setup at SS, hold at FF,
+in both modes), which routes the changed nets again, and the round is timed the same way. At most
+three rounds run. The flow's own final report times each mode with its own case on ``scan_en``.
+
+Rebuilding earlier releases
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.0 and release 1.1 are rebuilt from clean clones of their release commits with
+``make release`` (README, section Releases). This tree no longer holds the 1.0 sources or the 1.1 ECO
+scripts that only rebuilt 1.1. The scripts that a metal-only ECO can use again stay: the held-wire
+route (flow/eco_route.tcl, flow/eco_wiring.tcl), the wiring and clock-arrival comparisons
+(scripts/eco_wiring.py, scripts/eco_compare.py, flow/eco_clock_arrivals.tcl), the final stage of an
+ECO (flow/eco_final.tcl) and its picture (scripts/eco_picture.py).
+
+Spare table
+~~~~~~~~~~~
+
+.. csv-table:: Spare cells of release 2.0, generated from the routed layout
+   :file: spare_cells.csv
+   :header-rows: 2
 
 Cell list
 ---------
