@@ -36,15 +36,16 @@ Supply
 - ``VDD`` and ``VSS`` are M9 straps running north-south over the whole block, one over each macro.
   The lane grid connects to them on M9 and owns everything above.
 - The block's static IR-drop budget is 3% of the 0.7 V supply on each rail, counting 1.5 mW for each
-  snapshot macro. Measured: 0.82% (5.7 mV) on VDD and 0.69% on VSS at 46.5 mW with the bench's
-  workload at TT, fed from every M9 strap. Drop in the lane grid above the block adds to it.
+  snapshot macro. Measured in release 2.0: 1.19% (8.3 mV) on VDD and 0.75% (5.2 mV) on VSS at
+  46.9 mW with the bench's workload at TT, fed from every M9 strap. Drop in the lane grid above the
+  block adds to it.
 
 Clocks and phase
 ----------------
 
 - ``clk`` is the lane's core clock, 941 ps, a 25th of the symbol rate. It enters at the centre of the
-  south edge and feeds one balanced tree inside. The mean insertion delay to the registers is 200 ps
-  at SS, 147 ps at TT and 117 ps at FF.
+  south edge and feeds one balanced tree inside. In release 2.0 the mean insertion delay to the
+  registers is 213 ps at SS, 155 ps at TT and 123 ps at FF (section Releases compares 1.1).
 - ``cfg_clk_en`` must be high in every second core cycle, one cycle ahead of the configuration
   fabric's clock edge. The block registers it at the south edge, and its configuration clock rises at
   the end of the cycle after each high cycle. The AXI port is timed on that clock, so the fabric's
@@ -103,21 +104,22 @@ for a ``-max`` budget and the early one for a ``-min`` budget:
 =========  ===============  ===============  ===================  ===================
 corner     clk, -max (ps)   clk, -min (ps)   cfg_clk in, -max     cfg_clk in, -min
 =========  ===============  ===============  ===================  ===================
-SS         214.8            185.2            200.2                193.6
-FF         125.0            108.6            114.3                110.0
+SS         228.4            197.0            219.0                207.6
+FF         131.9            114.7            126.6                119.9
 =========  ===============  ===============  ===================  ===================
 
-The ``cfg_clk`` outputs use the late and early arrivals themselves (212.3 and 181.6 ps at SS, 120.2
-and 104.0 ps at FF). The ``cfg_clk`` inputs differ from them by the spread of that clock's source
-latency, which the flat timer removes from launch and capture as a common path.
+The ``cfg_clk`` outputs use the late and early arrivals themselves (229.5 and 197.1 ps at SS, 131.9
+and 114.6 ps at FF). The ``cfg_clk`` inputs differ from them by the spread of that clock's source
+latency, which the flat timer removes from launch and capture as a common path. These are release
+2.0's figures.
 
 With these arrivals, each port group's worst slack in the model agrees with the flat timing of the
-same corner within 1 ps, except the hold of the ``s_axi_*`` inputs, where the model reads 2.7 ps
-(SS) and 1.5 ps (FF) below the flat figure. The tool that writes the models gives some cells longer
-delays than the sign-off's timer, so a model is pessimistic there. Port by port the model of an AXI
-input can lie up to 17.5 ps below the flat figure. ``make check-handoff`` holds every group to
-between 3 ps below and 1 ps above the flat figure and fails on a missing arc. It does not compare the
-scan ports in shift mode, which no model holds, nor the typical corner, which has no model.
+same corner within 1 ps (release 2.0: at most 0.69 ps). The tool that writes the models gives some
+cells longer delays than the sign-off's timer, so port by port the model of an AXI input can lie up
+to 18.1 ps from the flat figure at SS (hold) while its group's worst port agrees. ``make
+check-handoff`` holds every group to between 3 ps below and 1 ps above the flat figure and fails on a
+missing arc. It does not compare the scan ports in shift mode, which no model holds, nor the typical
+corner, which has no model.
 
 The models already carry the block's 5% on-chip variation, early and late, on cells and nets, and
 10% on the macros, whose timing views are typical only. The lane must not derate the block's arcs
@@ -129,8 +131,9 @@ Scan
 Sixteen chains run from ``scan_in[15:0]`` to ``scan_out[15:0]`` with ``scan_en`` high, at 100 MHz in
 the shift mode (``nle_shift_*.sdc``), where the scan ports have budgets of 4.0 ns each way. ASAP7's
 scan flops have only an inverting output, so a chain may invert: the chain table (scan_chains.csv)
-gives each chain's registers in shift order. ``scan_en`` must be low in functional operation, and the functional timing
-models assume it.
+gives each chain's registers in shift order. In release 2.0 every chain holds 518 flops, among them
+the spare flops of the islands near it (74 in all, named ``spare_*``), which shift like any other.
+``scan_en`` must be low in functional operation, and the functional timing models assume it.
 
 Releases
 --------
@@ -148,6 +151,32 @@ The hand-off views of 1.1 come from its ECO layout, whose port timing the README
 inputs and FEC outputs keep their 1.0 slack within 1.4 ps, the AXI inputs within 2.4 ps, and the AXI
 outputs lose 17.5 ps (532.1 ps left). The scan chains are longer by four or five flops each,
 with the new flops at each chain's start, so the chain table must be taken from the 1.1 views.
+
+Release 2.0 is a new base layout of release 1.1's function and a drop-in replacement for it. The
+register map, the port budgets, the pins (names, shapes, layers and places), the pin order, the
+outline and the keep-out are those of 1.1; the drop-in check holds the 2.0 abstract to the pin table
+written from the 1.1 abstract (pins/release_1_1_pins.csv). Firmware sees no difference between 1.1
+and 2.0. What changes for the lane:
+
+- The clock tree is built anew. The mean insertion delay to the registers, from the whole sign-off
+  of each release:
+
+  =========  ===============  ===============  ===================  ===================
+  corner     ``clk``, 1.1     ``clk``, 2.0     ``cfg_clk``, 1.1     ``cfg_clk``, 2.0
+  =========  ===============  ===============  ===================  ===================
+  SS         201.6 ps         212.7 ps         200.2 ps             213.3 ps
+  TT         147.8 ps         155.4 ps         144.8 ps             155.6 ps
+  FF         117.6 ps         123.3 ps         113.9 ps             123.3 ps
+  =========  ===============  ===============  ===================  ===================
+
+  The delay grew by up to 11.1 ps on ``clk`` and 13.1 ps on ``cfg_clk`` at SS, beyond the 10 ps that
+  the specification aims at, because the tree gained one level for the spare flops. A lane that
+  balances its own tree to the block's must take the 2.0 figures, which the SDC headers and the
+  model arrivals below give.
+- The scan chains are stitched anew and hold the spare flops, so the chain table must be taken from
+  the 2.0 views.
+- The block holds 629 spare cells in 37 islands (specification, section Release 2.0) for metal-only
+  fixes.
 
 Hand-off views
 --------------

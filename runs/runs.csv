@@ -24,3 +24,4 @@ signoff_spares,872e30f,signoff,58.5,0,11.3,9,0,8019.1,53190,whole sign-off of th
 grid_rail_stacks,4fb903f,gds,45.5,0,11.7,11,0,7984.5,53018,rail stacks drawn by the grid script at all 6796 crossings; 1364 rise on M7 to an M8 strap and 1192 to a pad clear of it; router 0 markers; repair loop met its goals after one round (func SS setup +52.9 and FF hold +12.3)
 grid_rail_stacks_drc,4fb903f,signoff,,,,,0,,,deck seeds 2 3 4 7 pass; grid markers M8.W.2 V4.M5.AUX.2 M8.S.8 M8.S.6 from 8644 4322 824 408 to none; V5.M6.AUX.2 701 and V7.M8.AUX.2 1129 left at the macro stacks and the strap landings
 grid_rail_stacks_ir,4fb903f,signoff,,,,,,,,grid and ir pass; static drop 1.19% VDD (8.30 mV) and 0.75% VSS (5.22 mV)
+release_2_0,b8067a4,signoff,52.9,0,12.3,11,0,7986.3,53057,clean make release: whole sign-off and --release SIGNOFF PASS (28 and 29 checks); own checks and hand-off checks pass; drop-in check FAIL on the hand-off abstract (VSS strap ends and obstructions beside the keep-out); 96 min

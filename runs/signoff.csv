@@ -2,17 +2,17 @@ name,figure,value
 nle,bench_latency_cycles,6
 nle,bench_symbols_per_cycle,25
 nle,bench_update_latency_cycles,10
-nle,cell_area_um2,7855.88
+nle,cell_area_um2,7986.25
 nle,core_area_um2,18227.4
 nle,die_area_um2,18831.9
 nle,excepted_endpoints,8
 nle,exceptions,6
-nle,hold_slack_ns,0.00298
+nle,hold_slack_ns,0.012325
 nle,latency_spread_cycles,0
 nle,max_delays_ns,0.941
 nle,period_ns,0.941
-nle,power_mw,46.8343
-nle,setup_slack_ns,0.001487
+nle,power_mw,46.8509
+nle,setup_slack_ns,0.052885
 nle,synth_cells,44207
-nle,timed_endpoints,35912
-nle,wire_length_um,426940
+nle,timed_endpoints,36060
+nle,wire_length_um,425640

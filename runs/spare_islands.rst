@@ -91,3 +91,13 @@ and electrical checks pass on the routed layout with the spare cells, without an
 
 The rest of the sign-off, the DRC deck among it, was not run on this layout. The insertion delay
 against release 1.1 is open.
+
+What followed
+-------------
+
+The count of 47 islands and 846 cells lay well above the plan's estimate of about 36 islands and 600
+cells, so the west pitch was widened to 16.72 x 17.92 um (20 islands there) and each island given one
+tie cell for its 32 data inputs: 37 islands of 17 cells, 629 cells (commit 872e30f, runs.csv row
+spares_37). The plan's 10 ps bound on the insertion delay is against release 1.1 (201.6 ps at SS),
+not against this run without spares; the released layout reads 212.7 ps at SS (run record
+"Release 2.0").
