@@ -378,7 +378,9 @@ set core_count 0
 set strap_risers 0
 set pad_risers 0
 set core_left_out 0
+set strap_end [to_dbu 0.040]
 foreach net_name {VDD VSS} {
+    set strap_ends($net_name) {}
     set net [$block findNet $net_name]
     set rails {}
     set m9_straps {}
@@ -476,11 +478,74 @@ foreach net_name {VDD VSS} {
             }
             lappend stacks [list "the $net_name rail at y = [expr {$y / double($dbu)}] um" $shapes]
             incr core_count
+            set strap [list $strap_x1 $strap_y1 $strap_x2 $strap_y2]
+            if {$y - $strap_y1 < $strap_end} {
+                dict set strap_ends($net_name) $strap low [expr {$y - $strap_end}]
+            }
+            if {$strap_y2 - $y < $strap_end} {
+                dict set strap_ends($net_name) $strap high [expr {$y + $strap_end}]
+            }
         }
     }
 }
 puts "grid: $core_count rail stacks, of which $strap_risers rise on M7 to an M8 strap of their net and $pad_risers to\
     an M8 pad clear of the other net's strap; $core_left_out left out"
+
+# STRAP ENDS
+# An M9 strap with a stack on the outermost rail ends 40 nm past that rail, as the generated grid of
+# release 1.1 drew it, so that the block's supply pins keep 1.1's shapes in the abstract. The strap and
+# its pin shape are drawn again with the longer extent.
+foreach net_name {VDD VSS} {
+    set net [$block findNet $net_name]
+    set longer {}
+    foreach wire [$net getSWires] {
+        foreach box [$wire getWires] {
+            if {[$box isVia] || [[$box getTechLayer] getName] ne "M9"} {
+                continue
+            }
+            set strap [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+            if {[dict exists $strap_ends($net_name) $strap]} {
+                set ends [dict get $strap_ends($net_name) $strap]
+                lassign $strap x1 y1 x2 y2
+                if {[dict exists $ends low]} {
+                    set y1 [dict get $ends low]
+                }
+                if {[dict exists $ends high]} {
+                    set y2 [dict get $ends high]
+                }
+                lappend longer [list $wire $box $strap [list $x1 $y1 $x2 $y2]]
+            }
+        }
+    }
+    set redrawn {}
+    foreach entry $longer {
+        lassign $entry wire box strap new
+        set layer [$box getTechLayer]
+        odb::dbSBox_destroy $box
+        odb::dbSBox_create $wire $layer {*}$new STRIPE
+        dict set redrawn $strap $new
+    }
+    set bterm [$block findBTerm $net_name]
+    foreach bpin [$bterm getBPins] {
+        set status [$bpin getPlacementStatus]
+        set shapes {}
+        foreach box [$bpin getBoxes] {
+            set shape [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+            if {[dict exists $redrawn $shape]} {
+                set shape [dict get $redrawn $shape]
+            }
+            lappend shapes [list [$box getTechLayer] $shape]
+        }
+        odb::dbBPin_destroy $bpin
+        set pin [odb::dbBPin_create $bterm]
+        foreach entry $shapes {
+            lassign $entry layer shape
+            odb::dbBox_create $pin $layer {*}$shape
+        }
+        $pin setPlacementStatus $status
+    }
+    puts "grid: [llength $longer] $net_name straps end 40 nm past the outermost rail"
+}
 
 # PAD WIDTHS
 # The width rules of the design rule manual on M5 to M8, in nm: for the layers that run one way, the
