@@ -1,7 +1,9 @@
 Release 2.0
 ===========
 
-Release 2.0 is commit b8067a4. It is the block's second base layout: release 1.1's function, now in
+Release 2.0 is commit 9db7abd, whose layout equals that of commit b8067a4, which a clean clone took
+through ``make release``, except for the ends of the VSS M9 straps (section "After the release
+run"). It is the block's second base layout: release 1.1's function, now in
 rtl/ and tb/, laid out anew by the flow on the outline and pins of 1.1, with 629 spare cells in 37
 islands, the grid's via stacks drawn by the grid script, and the timing margin of 1.0 restored
 (specification, section Release 2.0).
@@ -87,7 +89,7 @@ placed utilization                 not recorded          not remade            5
 SLVT share                         7.7%                  8.4%                  8.7%, none sequential
 scan chains                        508 and 509 flops     513 and 514 flops     518 flops each, 74 spare
                                                                                flops among them
-DRC windows checked                40 (seed 0)           151 of 198 in 11      167 of 198 in 20 draws
+DRC windows checked                40 (seed 0)           151 of 198 in 11      172 of 198 in 23 draws
                                                          draws
 spare pins covered by wiring       no spares             no spares             796 of 2,035 (477 of the
                                                                                518 unused outputs)
@@ -162,7 +164,8 @@ DRC
 ---
 
 The sign-off's deck checks 40 of the die's 198 windows a draw, by seed. Beside the whole sign-off's
-draw (seed 0) the deck alone ran with further seeds, two or three side by side (``make drc-draws``):
+draw (seed 0) the deck alone ran with further seeds, two or three side by side (``make drc-draws``), 23 draws in all (a 24th,
+seed 23, ran on the layout of 9db7abd after the strap ends changed and is not counted here):
 seeds 2, 3, 4 and 7 on the grid's run of the same final DEF (run record "Macro grid stacks of release
 2.0"), the others on the working tree's layout, whose final DEF has the release's checksum and whose
 GDS has the same geometry (KLayout's layout comparison; only the time stamps differ). Every draw
@@ -188,15 +191,18 @@ seed        result  new windows      windows so far
 17          pass    1                154
 18          pass    3                157
 19          pass    2                159
-2           pass    0                159
-3           pass    2                161
-4           pass    2                163
-7           pass    4                167
+20          pass    3                162
+21          pass    2                164
+22          pass    3                167
+2           pass    0                167
+3           pass    2                169
+4           pass    0                169
+7           pass    3                172
 ==========  ======  ===============  ==================
 
-Together the 20 draws checked 167 of the 198 windows. The 31 never checked are
-x0y0 x1y0 x16y0 x0y1 x9y7 x2y8 x12y8 x13y8 x16y8 x17y8 x0y9 x2y9 x5y9 x6y9 x12y9 x13y9 x15y9
-x16y9 x17y9 x0y10 x2y10 x3y10 x6y10 x7y10 x8y10 x9y10 x11y10 x12y10 x13y10 x16y10 x17y10 (x counts from the west, y from the south; rows y9 and y10 lie
+Together the 23 draws checked 172 of the 198 windows. The 26 never checked are
+x0y0 x1y0 x16y0 x0y1 x9y7 x13y8 x16y8 x17y8 x0y9 x2y9 x12y9 x13y9 x15y9 x16y9 x17y9 x0y10 x2y10
+x3y10 x6y10 x7y10 x8y10 x9y10 x12y10 x13y10 x16y10 x17y10 (x counts from the west, y from the south; rows y9 and y10 lie
 over the macro row and the keep-out, which the deck's draw reaches least).
 
 Markers in rules that the sign-off does not judge, merged over the draws by rule and box and
@@ -204,24 +210,24 @@ attributed by ``make drc-markers`` (a marker is router wiring if it touches a ro
 its rule's layers, else the grid's or a pin's if it touches a special wire, via or pin, else the cell
 that it lies in):
 
-230556 marker lines in 20 draws, 45964 after merging; none in a judged rule.
+265682 marker lines in 23 draws, 47317 after merging; none in a judged rule.
 
 =============  ========  ======  ======  ====
 rule           markers   cell    router  grid
 =============  ========  ======  ======  ====
-V5.M6.AUX.2    22239     0       21077   1162
-M1.S.2         8592      8592    0       0
-LIG.S.4-5      8037      8037    0       0
-M4.S.5         3928      0       3903    25
-V7.M8.AUX.2    1797      0       0       1797
-M5.S.5         1098      0       1002    96
+V5.M6.AUX.2    23001     0       21392   1609
+M1.S.2         8642      8642    0       0
+LIG.S.4-5      8088      8088    0       0
+M4.S.5         3949      0       3924    25
+V7.M8.AUX.2    2252      0       0       2252
+M5.S.5         1112      0       1015    97
 LIG.LISD.S.7   144       144     0       0
 V0.S.1         45        45      0       0
 M4.S.3         34        0       11      23
 M4.S.4         24        0       6       18
 GATE.S.1       22        22      0       0
 V1.S.4         4         4       0       0
-all            45964     16844   25999   3121
+all            47317     16945   26348   4024
 =============  ========  ======  ======  ====
 
 - Stock cell layout: M1.S.2, LIG.S.4-5, LIG.LISD.S.7, V0.S.1, GATE.S.1 and V1.S.4 lie inside the
@@ -269,36 +275,68 @@ The drop-in check, the last step of ``make release``, failed on the hand-off abs
 All 903 signal pins, the outline and VDD's pins equal release 1.1's, and the placed layout's
 abstract passed the same check in CI. Two things differ:
 
-- VSS: every M9 strap of 2.0 runs from 1.071 to 107.469 um. In 1.1 the generated V8 vias at the
+- VSS: every M9 strap of b8067a4 runs from 1.071 to 107.469 um. In 1.1 the generated V8 vias at the
   outermost rails carried M9 pads 31 nm past the strap's end, so the abstract's VSS rectangles began
   at 1.04 um and, on the ten straps over the macro channels, ended at 107.5 um. The drawn rail
-  stacks of 2.0 keep their V8 cuts inside the straps. The straps' places and widths are unchanged.
+  stacks of 2.0 keep their V8 cuts inside the straps. Mended in 9db7abd (next section).
 - The keep-out: the table holds the corner that 1.1's abstract left clear, from (148.446, 83.291) um.
   Routed wires of 2.0 on M2 to M5 come up to 83.399 um beside that corner's south-west edge, so the
   abstract's obstructions reach into it by up to 0.108 um. Both abstracts keep the specified
   keep-out, from (148.5, 83.43) um, free below M8 (the hand-off check: "keep-out: nothing below M8
   in (148.5, 83.43) to (173.502, 108.54)").
 
-A module floorplan that joins the VSS straps away from their last 31 nm and routes nothing between
-83.291 and 83.43 um in that corner takes 2.0 unchanged; one that does must be checked against the 2.0
-abstract. The item stands in signoff/pending (``dropin``); mending it changes the grid script (V8 pads
-past the outer rails) and a routing blockage below the keep-out, and so a new layout and sign-off.
+A module floorplan that routes nothing between 83.291 and 83.43 um in that corner takes 2.0
+unchanged; one that does must be checked against the 2.0 abstract. The item stands in
+signoff/pending (``dropin``); mending it needs a routing blockage below the keep-out, and so a new
+route and sign-off.
+
+After the release run
+---------------------
+
+CI on the record commit failed at ``make dropin`` on the placed abstract, on the VSS pin shapes: CI
+had last passed on a commit before the rail stacks were drawn, and the release run showed the same
+difference only in its last step. Commit 9db7abd makes the grid script end each M9 strap that has a
+stack on the outermost rail 40 nm past that rail, as 1.1's generated grid did, and draws the strap
+and its pin shape again (21 VSS straps; VDD has no stack on the outermost rails). The flow of
+9db7abd gives a final DEF that differs from b8067a4's in 88 lines, all of them VSS M9 strap and pin
+shapes, the VSS pin's place and the order of two grid wires; no cell, signal wire or other grid shape
+moved, and the repair loop read the same slack. On that layout the placed abstract passes the
+drop-in check and the hand-off abstract fails it only on the keep-out (5 items)::
+
+    FAIL dropin: 5 differences between build/handoff/nle.lef and pins/release_1_1_pins.csv
+
+The whole sign-off of 9db7abd's layout, run in a checkout of that commit on the flow's build folder
+(the lock check N/A there, as in the clone), gave the same figures as the release run::
+
+    N/A   lock         there is no ../shared/lock, so nothing was compared
+    PASS  grid         7 of 7 items passed, 73 s
+    PASS  slack        36 of 36 items passed, 483 s
+    PASS  ir           2 of 2 items passed, 1884 s
+    PASS  drc          3 of 3 items passed, 1886 s
+    PASS  goals        8 of 8 items passed, 0 s
+    PASS  faults       12 of 12 items passed, 320 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS nle: 29 passed; not applicable: lock, frozen, antenna, rebuilt, levels
+
+Setup +52.9 ps, hold +12.3 ps, IR drop 1.19% on the worst rail,
+53057 placed cells, as in the release run. The hand-off views of this layout were written for the
+drop-in check only; ``make release`` was not run again from a clean clone.
 
 What stays open
 ---------------
 
 - The drop-in check fails on the hand-off abstract (section above), listed in signoff/pending.
-- The grid script's own stacks still give 2,959 markers in two rules that the sign-off does not judge,
-  over 20 draws of the deck: V7.M8.AUX.2 (1,797) and V5.M6.AUX.2 (1,162). A cut passes these only
+- The grid script's own stacks still give 3,861 markers in two rules that the sign-off does not judge,
+  over 23 draws of the deck: V7.M8.AUX.2 (2,252) and V5.M6.AUX.2 (1,609). A cut passes these only
   with an edge on an end of the bar above it; the macro stacks put four cuts under one M6 bar and
   one M8 bar, and the rails of a strap's own net land their V7 inside the M8 strap. Release 1.1 had
   37,796 grid markers in nine rules over eleven draws, and the width rules M5.W.2, M7.W.2, M8.W.2
   and M8.W.3 are now clear. Not fixed in this release (run record "Release 2.0", section DRC).
 - Spacing rules that the technology LEF does not give the router (M1 to M3 line-end spacings, M4.S.5
-  and M5.S.5, V6.S.1-2-3 among them) leave markers beside router wiring and, 162 of them, beside grid
+  and M5.S.5, V6.S.1-2-3 among them) leave markers beside router wiring and, 163 of them, beside grid
   pads; they are listed, not fixed by hand.
-- The deck's draws checked 167 of the 198 windows in 20 draws, with no marker in a judged
-  rule; the 31 never checked, most over the macro row and the keep-out, are listed in the run record.
+- The deck's draws checked 172 of the 198 windows in 23 draws, with no marker in a judged
+  rule; the 26 never checked, most over the macro row and the keep-out, are listed in the run record.
 - The clock tree gained a level for the 74 spare flops, so the mean insertion delay at SS is 11.1 ps
   (``clk``) and 13.1 ps (``cfg_clk``) above release 1.1's, beyond the 10 ps that the specification
   aims at. The integration notes give the 2.0 figures at each corner.

@@ -25,3 +25,5 @@ grid_rail_stacks,4fb903f,gds,45.5,0,11.7,11,0,7984.5,53018,rail stacks drawn by 
 grid_rail_stacks_drc,4fb903f,signoff,,,,,0,,,deck seeds 2 3 4 7 pass; grid markers M8.W.2 V4.M5.AUX.2 M8.S.8 M8.S.6 from 8644 4322 824 408 to none; V5.M6.AUX.2 701 and V7.M8.AUX.2 1129 left at the macro stacks and the strap landings
 grid_rail_stacks_ir,4fb903f,signoff,,,,,,,,grid and ir pass; static drop 1.19% VDD (8.30 mV) and 0.75% VSS (5.22 mV)
 release_2_0,b8067a4,signoff,52.9,0,12.3,11,0,7986.3,53057,clean make release: whole sign-off and --release SIGNOFF PASS (28 and 29 checks); own checks and hand-off checks pass; drop-in check FAIL on the hand-off abstract (VSS strap ends and obstructions beside the keep-out); 96 min
+drc_draws_2_0,b8067a4,signoff,,,,,0,,,deck alone with seeds 1 to 22 beside the sign-off's seed 0: 23 draws on the release layout all pass; 172 of 198 windows checked; grid markers only in V7.M8.AUX.2 and V5.M6.AUX.2
+vss_strap_ends,9db7abd,signoff,52.9,0,12.3,11,0,7986.3,53057,VSS M9 straps end 40 nm past the outermost rail as in 1.1; only grid lines of the final DEF change; placed abstract passes the drop-in check; hand-off abstract fails on the keep-out only; whole sign-off SIGNOFF PASS 29 checks

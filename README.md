@@ -14,9 +14,11 @@ anew on the same outline and pins, with 629 spare cells in 37 islands for later 
 
 ## Targets and results
 
-Every figure below comes from release 2.0, commit `b8067a4`, rebuilt from a clean clone by
-`make release`: the whole sign-off of its layout (run record "Release 2.0", figures in
-runs/signoff.csv) unless the last column names another run of the same layout.
+Every figure below comes from release 2.0, whose layout a clean clone of commit `b8067a4` rebuilt
+by `make release`: the whole sign-off of that layout (run record "Release 2.0", figures in
+runs/signoff.csv) unless the last column names another run. The release commit `9db7abd` differs
+from `b8067a4` only in the ends of the VSS M9 straps and their pin shapes, which now match release
+1.1's; its layout passed the whole sign-off again (the whole sign-off of its layout in a checkout of `9db7abd`: SIGNOFF PASS 29 passed; not applicable: lock, frozen, antenna, rebuilt, levels, setup +52.9 ps, hold +12.3 ps, IR 1.19%).
 
 | requirement | target | measured | run |
 |---|---|---|---|
@@ -44,7 +46,7 @@ runs/signoff.csv) unless the last column names another run of the same layout.
 | bench | sign-off's coverage and mutant bars | 100% lines, 99.5% branches; mutants 29 of 30 and 20 of 20 | sign-off coverage, mutants |
 | faults | each caught by its test | 12 of 12 (5 design review, 7 error monitor) | sign-off faults |
 | spare cells | islands with every kind and both clocks' flops, within reach of every cell | 37 islands, 629 cells; worst cell 17.6 um from its island (reach 20 um) | `make spares-final` |
-| hand-off | GDS, LEF, SS and FF models, pin order, list script | all built from the 2.0 layout; SDC gives the sign-off's slack exactly; each port group's worst slack in the models within 0.69 ps of flat (single AXI input ports up to 18.1 ps); the abstract differs from release 1.1's in the VSS strap ends and beside the keep-out (drop-in check fails, listed in signoff/pending) | `make handoff` |
+| hand-off | GDS, LEF, SS and FF models, pin order, list script | all built from the 2.0 layout; SDC gives the sign-off's slack exactly; each port group's worst slack in the models within 0.69 ps of flat (single AXI input ports up to 18.1 ps); pins and outline as release 1.1's, but the abstract's obstructions beside the keep-out reach 0.108 um further (drop-in check fails, listed in signoff/pending) | `make handoff` |
 
 ## Status
 
@@ -54,29 +56,29 @@ ended in SIGNOFF PASS, run with signoff/pending empty, and the project's own che
 checks pass on it.
 
 Open: two of the project's own items stand in signoff/pending since those runs. The drop-in check
-finds the 2.0 abstract unequal to release 1.1's in the VSS strap ends and beside the keep-out, and
-the grid script's own stacks still break two rules that the sign-off does not judge. So `make
-release` from a clean clone stops at its last step, the drop-in check, after both sign-off runs and
-the hand-off passed.
+finds the 2.0 hand-off abstract's obstructions reaching 0.108 um into the corner that release 1.1's
+abstract left clear beside the keep-out, and the grid script's own stacks still break two rules that
+the sign-off does not judge. So `make release` from a clean clone stops at its last step, the
+drop-in check, after both sign-off runs and the hand-off checks passed.
 
 Open items, each written down where it is measured:
 
-- The drop-in check fails on the hand-off abstract: the VSS M9 straps end 31 nm short of release
-  1.1's at the south end and on the ten straps over the macro channels at the north end, and routed
-  wires on M2 to M5 reach 0.108 um into the corner that 1.1's abstract left clear, below the
-  specified keep-out, which both keep free. Listed in signoff/pending (run record "Release 2.0",
-  section Hand-off and drop-in).
-- The grid script's own stacks still give 2,959 markers in two rules that the sign-off does not judge,
-  over 20 draws of the deck: V7.M8.AUX.2 (1,797) and V5.M6.AUX.2 (1,162). A cut passes these only
+- The drop-in check fails on the hand-off abstract: routed wires on M2 to M5 put its obstructions up
+  to 83.399 um beside the keep-out's south-west corner, where release 1.1's stopped at 83.291 um, so
+  0.108 um inside the corner that 1.1's abstract left clear. Both keep the specified keep-out, from
+  83.43 um, free below M8; every pin and the outline match. Listed in signoff/pending (run record
+  "Release 2.0", section Hand-off and drop-in).
+- The grid script's own stacks still give 3,861 markers in two rules that the sign-off does not judge,
+  over 23 draws of the deck: V7.M8.AUX.2 (2,252) and V5.M6.AUX.2 (1,609). A cut passes these only
   with an edge on an end of the bar above it; the macro stacks put four cuts under one M6 bar and
   one M8 bar, and the rails of a strap's own net land their V7 inside the M8 strap. Release 1.1 had
   37,796 grid markers in nine rules over eleven draws, and the width rules M5.W.2, M7.W.2, M8.W.2
   and M8.W.3 are now clear. Not fixed in this release (run record "Release 2.0", section DRC).
 - Spacing rules that the technology LEF does not give the router (M1 to M3 line-end spacings, M4.S.5
-  and M5.S.5, V6.S.1-2-3 among them) leave markers beside router wiring and, 162 of them, beside grid
+  and M5.S.5, V6.S.1-2-3 among them) leave markers beside router wiring and, 163 of them, beside grid
   pads; they are listed, not fixed by hand.
-- The deck's draws checked 167 of the 198 windows in 20 draws, with no marker in a judged
-  rule; the 31 never checked, most over the macro row and the keep-out, are listed in the run record.
+- The deck's draws checked 172 of the 198 windows in 23 draws, with no marker in a judged
+  rule; the 26 never checked, most over the macro row and the keep-out, are listed in the run record.
 - The clock tree gained a level for the 74 spare flops, so the mean insertion delay at SS is 11.1 ps
   (`clk`) and 13.1 ps (`cfg_clk`) above release 1.1's, beyond the 10 ps that the specification
   aims at. The integration notes give the 2.0 figures at each corner.
@@ -105,7 +107,7 @@ Open items, each written down where it is measured:
 
 | release | commit | contents | rebuilt by |
 |---|---|---|---|
-| 2.0 | `b8067a4` | 1.1's function laid out anew on 1.1's outline and pins, with 629 spare cells, drawn grid stacks and the margins restored | `make release` from a clean clone (run record "Release 2.0") |
+| 2.0 | `9db7abd` | 1.1's function laid out anew on 1.1's outline and pins, with 629 spare cells, drawn grid stacks and the margins restored | `make release` from a clean clone (run record "Release 2.0") |
 | 1.1 | `f758d48` | 1.0 with the error monitor (SWEEP_ERROR, SWEEP_UPDATES), made as a functional ECO on the 1.0 layout | `make release` from a clean clone of that commit (run record "Release 1.1" there) |
 | 1.0 | `8790f0e` | the first signed-off layout | `make release` from a clean clone of that commit (run record "Release 1.0") |
 
