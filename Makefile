@@ -7,6 +7,7 @@ PLANNED_CELLS ?= 50000
 
 include tools/tools.mk
 include flow/flow.mk
+include flow/eco.mk
 include tools/checks.mk
 include flow/handoff.mk
 include flow/drc.mk
