@@ -80,3 +80,198 @@ $(ECO_SYNTH_NETLIST): $(ECO_SOURCE)/patched tools/synth.tcl $(FUNC_SDC) $(FLOW_S
 endif
 
 eco-synth: $(ECO_SYNTH_NETLIST)
+
+# LAYOUT
+# The patch's files (binding, patch script, patched netlist and net lists) come from the patch rules; the
+# layout stages take them from ECO_PATCH. Each stage runs in a session of its own and writes a DEF,
+# because the held-wire route works only in a session read from one.
+ECO_PATCH ?= $(ECO_BUILD)/patch
+ECO_ENV = $(PNR_ENV) ECO_BUILD=$(ECO_BUILD) ECO_START_DEF=$(PNR_DIR)/final.def ECO_PATCH_DIR=$(ECO_PATCH)
+
+# $(1) stage script, $(2) more settings
+define eco_stage
+@echo "eco: $(1)"
+@mkdir -p $(ECO_BUILD)/logs $(ECO_BUILD)/reports
+@$(ECO_ENV) $(2) $(PNR) flow/$(1).tcl > $(ECO_BUILD)/logs/$(1).log 2>&1 || { tail -30 $(ECO_BUILD)/logs/$(1).log; exit 1; }
+@grep "^eco" $(ECO_BUILD)/logs/$(1).log || true
+endef
+
+$(ECO_BUILD)/1_patch.odb $(ECO_BUILD)/1_patch.def $(ECO_BUILD)/1_patch_pins.txt &: $(ECO_BUILD)/start.ok \
+        $(ECO_PATCH)/patch.tcl $(ECO_PATCH)/changed_nets.txt flow/eco_patch.tcl
+	$(call eco_stage,eco_patch)
+
+.PHONY: eco-layout
+eco-layout: $(ECO_BUILD)/1_patch.odb
+
+# The stage must fail on a patch that moves one cell by a site, and on a list of changed nets that leaves
+# out one whose pins change. Each case runs in a folder of its own.
+ECO_FAULT_DIR = $(ECO_BUILD)/faults
+
+.PHONY: eco-patch-fault
+eco-patch-fault: $(ECO_BUILD)/start.ok $(ECO_PATCH)/patch.tcl $(ECO_PATCH)/changed_nets.txt flow/eco_patch.tcl
+	@rm -rf $(ECO_FAULT_DIR)/moved_cell $(ECO_FAULT_DIR)/unlisted_net
+	@mkdir -p $(ECO_FAULT_DIR)/moved_cell $(ECO_FAULT_DIR)/unlisted_net
+	cp $(ECO_PATCH)/patch.tcl $(ECO_PATCH)/changed_nets.txt $(ECO_FAULT_DIR)/moved_cell/
+	echo 'set moved [lindex [[ord::get_db_block] getInsts] 0]; lassign [$$moved getLocation] x y; \
+	    $$moved setLocation [expr {$$x + 54}] $$y' >> $(ECO_FAULT_DIR)/moved_cell/patch.tcl
+	cp $(ECO_PATCH)/patch.tcl $(ECO_FAULT_DIR)/unlisted_net/
+	sed 1d $(ECO_PATCH)/changed_nets.txt > $(ECO_FAULT_DIR)/unlisted_net/changed_nets.txt
+	@failed=0; for case in moved_cell:"cells differ from the start layout" \
+	        unlisted_net:"are missing from changed_nets.txt: $$(head -1 $(ECO_PATCH)/changed_nets.txt)"; do \
+	    name=$${case%%:*}; expected=$${case#*:}; folder=$(ECO_FAULT_DIR)/$$name; \
+	    if $(ECO_ENV) ECO_BUILD=$$folder ECO_PATCH_DIR=$$folder $(PNR) flow/eco_patch.tcl > $$folder/eco_patch.log 2>&1; then \
+	        echo "eco-patch-fault, $$name: the stage passed"; failed=1; \
+	    elif grep -qF "$$expected" $$folder/eco_patch.log; then \
+	        echo "eco-patch-fault, $$name: the stage failed with '$$expected', as it must"; \
+	    else \
+	        echo "eco-patch-fault, $$name: the stage failed without '$$expected', log $$folder/eco_patch.log"; failed=1; \
+	    fi; \
+	done; exit $$failed
+
+# ROUTE
+# The bound (the patch's changed and released nets and the drop-in's nets) is written by the route stage
+# before it routes. Every other net is held as 2.0 drew it, and the wiring check fails on any held net
+# whose wiring differs from the start or any change outside the nets and the drop-in's blockage.
+ECO_ROUTING_LAYERS ?= M2-M5
+ECO_DROPIN ?= flow/eco_dropin.tcl
+ECO_WIRING_CHECK = $(PYTHON) scripts/eco_wiring.py --start $(PNR_DIR)/final.def --base $(ECO_BUILD)/1_patch.def
+
+$(ECO_BUILD)/2_route.odb $(ECO_BUILD)/2_route.def $(ECO_BUILD)/bound.txt &: $(ECO_BUILD)/1_patch.odb \
+        $(ECO_PATCH)/released_nets.txt flow/eco_route.tcl flow/eco_wiring.tcl $(wildcard $(ECO_DROPIN))
+	$(call eco_stage,eco_route,ECO_ROUTING_LAYERS=$(ECO_ROUTING_LAYERS) ECO_DROPIN=$(ECO_DROPIN))
+
+$(ECO_BUILD)/reports/2_route_wiring.rpt: $(ECO_BUILD)/2_route.def scripts/eco_wiring.py
+	$(ECO_WIRING_CHECK) --routed $(ECO_BUILD)/2_route.def --nets $(ECO_BUILD)/bound.txt --report $@.part
+	@mv $@.part $@
+
+.PHONY: eco-route
+eco-route: $(ECO_BUILD)/reports/2_route_wiring.rpt
+
+# The route must stop before routing, naming the net, when the bound leaves out a held net that lies over
+# a bound spare's pin.
+.PHONY: eco-route-fault
+eco-route-fault: $(ECO_BUILD)/1_patch.odb $(ECO_PATCH)/released_nets.txt flow/eco_route.tcl flow/eco_wiring.tcl
+	@test -s $(ECO_PATCH)/released_nets.txt || { echo "eco-route-fault: the patch releases no net to leave out"; exit 1; }
+	@rm -rf $(ECO_FAULT_DIR)/unreleased && mkdir -p $(ECO_FAULT_DIR)/unreleased
+	cp $(ECO_PATCH)/changed_nets.txt $(ECO_FAULT_DIR)/unreleased/
+	sed 1d $(ECO_PATCH)/released_nets.txt > $(ECO_FAULT_DIR)/unreleased/released_nets.txt
+	ln -s $(abspath $(ECO_BUILD))/1_patch.def $(abspath $(ECO_BUILD))/1_patch_pins.txt $(ECO_FAULT_DIR)/unreleased/
+	@folder=$(ECO_FAULT_DIR)/unreleased; expected="pins connected anew: $$(head -1 $(ECO_PATCH)/released_nets.txt)"; \
+	if $(ECO_ENV) ECO_BUILD=$$folder ECO_PATCH_DIR=$$folder ECO_ROUTING_LAYERS=$(ECO_ROUTING_LAYERS) \
+	        ECO_DROPIN=$(ECO_DROPIN) $(PNR) flow/eco_route.tcl > $$folder/eco_route.log 2>&1; then \
+	    echo "eco-route-fault: the route passed"; exit 1; \
+	elif grep -qF "$$expected" $$folder/eco_route.log; then \
+	    echo "eco-route-fault: the route stopped with '$$expected', as it must"; \
+	else \
+	    echo "eco-route-fault: the route failed without '$$expected', log $$folder/eco_route.log"; exit 1; \
+	fi
+
+# The wiring check must fail when one held net's first routed point moves by one track.
+.PHONY: eco-wiring-fault
+eco-wiring-fault: $(ECO_BUILD)/2_route.def
+	@mkdir -p $(ECO_FAULT_DIR)
+	awk 'NR == FNR { routed[$$1] = 1; next } \
+	    /^NETS / { nets = 1 } /^END NETS/ { nets = 0 } \
+	    nets && /^ *- / { name = $$2; held = !(name in routed) } \
+	    nets && held && !done && match($$0, /ROUTED M[2-7] \( [0-9]+ /) { \
+	        split(substr($$0, RSTART, RLENGTH), part, " "); \
+	        sub("ROUTED " part[2] " \\( " part[4] " ", "ROUTED " part[2] " ( " part[4] + 54 " "); \
+	        done = 1; print name > "$(ECO_FAULT_DIR)/moved_net.txt" } \
+	    { print }' $(ECO_BUILD)/bound.txt $(ECO_BUILD)/2_route.def > $(ECO_FAULT_DIR)/moved.def
+	@test -s $(ECO_FAULT_DIR)/moved_net.txt || { echo "eco-wiring-fault: no held net was moved"; exit 1; }
+	@if $(ECO_WIRING_CHECK) --routed $(ECO_FAULT_DIR)/moved.def --nets $(ECO_BUILD)/bound.txt \
+	    --report $(ECO_FAULT_DIR)/wiring.rpt > $(ECO_FAULT_DIR)/wiring.log 2>&1; then \
+	    echo "eco-wiring-fault: the check passed a moved held net"; exit 1; \
+	fi
+	@grep -q "held nets differ from the start layout, first $$(cat $(ECO_FAULT_DIR)/moved_net.txt)" $(ECO_FAULT_DIR)/wiring.log \
+	    || { echo "eco-wiring-fault: the check failed without naming the moved net"; cat $(ECO_FAULT_DIR)/wiring.log; exit 1; }
+	@echo "eco-wiring-fault: the check failed on the moved held net $$(cat $(ECO_FAULT_DIR)/moved_net.txt), as it must"
+
+# TIMING
+# The routed layout is extracted and timed as the 2.0 flow's repair rounds time theirs: OpenROAD's
+# extraction with the kit's via resistances, then both modes at SS, TT and FF in six sessions side by
+# side. No cell may be added or resized, so nothing is repaired here: a miss of the goals is reported,
+# and only another binding mends it.
+ECO_SLACK_REPORT = $(ECO_BUILD)/reports/eco_slack.rpt
+
+# The table sets each figure beside 2.0's from the round that ended its repair. It reads 2.0's round
+# report, then the ECO's six lines.
+ECO_SLACK_TABLE = awk -v setup_goal=$(SETUP_GOAL) -v hold_goal=$(HOLD_GOAL) ' \
+    FNR == NR && /^repair: .* meets the goals/ { final = $$2 } \
+    FNR == NR && /^repair: .* misses the goals/ { final = $$2 } \
+    FNR == NR && / setup .* hold / { sub(":", "", $$1); start[$$1, $$2, $$3] = $$5 " " $$8 } \
+    FNR == NR { next } \
+    { after[$$1, $$2] = $$4 " " $$7; order[++rows] = $$1 " " $$2 } \
+    END { \
+        if (final == "") { print "eco timing: no final round in the 2.0 repair report" > "/dev/stderr"; exit 1 } \
+        printf "%-5s %-6s  %12s %12s  %12s %12s\n", "mode", "corner", "setup 2.0", "setup ECO", "hold 2.0", "hold ECO"; \
+        for (row = 1; row <= rows; row++) { \
+            split(order[row], key, " "); \
+            if (!((final, key[1], key[2]) in start)) { print "eco timing: 2.0 has no figure for " order[row] > "/dev/stderr"; exit 1 } \
+            split(start[final, key[1], key[2]], old, " "); split(after[key[1], key[2]], new, " "); \
+            printf "%-5s %-6s  %9.1f ps %9.1f ps  %9.1f ps %9.1f ps\n", key[1], key[2], old[1], new[1], old[2], new[2]; \
+            if (new[1] < setup_goal || new[2] < hold_goal) missed = missed " " key[1] "/" key[2] \
+        } \
+        printf "2.0 figures from its repair round %s\n", final; \
+        if (missed) print "MISS of the goals (setup " setup_goal " ps, hold " hold_goal " ps) at" missed; \
+        else print "every mode and corner meets the goals (setup " setup_goal " ps, hold " hold_goal " ps)" \
+    }'
+
+$(ECO_BUILD)/2_route_parasitics/nle.spef: $(ECO_BUILD)/2_route.def flow/handoff_parasitics.tcl
+	@echo "eco: extraction of 2_route"
+	@mkdir -p $(ECO_BUILD)/2_route_parasitics $(ECO_BUILD)/logs
+	@HANDOFF_LEFS="$(SLACK_LEFS)" HANDOFF_DEF=$(ECO_BUILD)/2_route.def HANDOFF_LIBS="$(PNR_LIBS)" \
+	    HANDOFF_RC=$(KIT_DIR)/setRC.tcl HANDOFF_RC_RULES=$(KIT_DIR)/rcx_patterns.rules \
+	    HANDOFF_DIR=$(ECO_BUILD)/2_route_parasitics $(SLACK_TOOL) flow/handoff_parasitics.tcl \
+	    > $(ECO_BUILD)/logs/parasitics_2_route.log 2>&1 || { tail -20 $(ECO_BUILD)/logs/parasitics_2_route.log; exit 1; }
+
+$(ECO_SLACK_REPORT): $(ECO_BUILD)/2_route_parasitics/nle.spef flow/slack.tcl $(FUNC_SDC) $(SHIFT_SDC) \
+        $(TYPICAL_LIBERTY_LIST) $(FAST_LIBERTY_LIST)
+	@echo "eco: timing of 2_route, both modes at SS, TT and FF"
+	@mkdir -p $(ECO_BUILD)/reports
+	@rm -f $(ECO_BUILD)/reports/2_route_slack_*.rpt
+	@for mode in func shift; do for corner in SS TT FF; do \
+	    libs="$(PNR_LIBS)"; [ $$corner = TT ] && libs="$(PNR_TYPICAL_LIBS)"; [ $$corner = FF ] && libs="$(PNR_FAST_LIBS)"; \
+	    sdc="$(FUNC_SDC)"; [ $$mode = shift ] && sdc=$(SHIFT_SDC); \
+	    SLACK_LEFS="$(SLACK_LEFS)" SLACK_DEF=$(ECO_BUILD)/2_route.def SLACK_LIBS="$$libs" \
+	        SLACK_PARASITICS=$(ECO_BUILD)/2_route_parasitics/nle.spef SLACK_SDC="$$sdc" SLACK_MODE=$$mode \
+	        SLACK_CORNER=$$corner SLACK_REPORT=$(ECO_BUILD)/reports/2_route_slack_$${mode}_$$corner.rpt \
+	        $(SLACK_TOOL) flow/slack.tcl > $(ECO_BUILD)/logs/slack_2_route_$${mode}_$$corner.log 2>&1 & \
+	done; done; wait
+	@rm -f $@.part
+	@for mode in func shift; do for corner in SS TT FF; do \
+	    line=$$(head -1 $(ECO_BUILD)/reports/2_route_slack_$${mode}_$$corner.rpt 2>/dev/null); \
+	    echo "$$line" | grep -qE "setup +-?[0-9.]+ ps +hold +-?[0-9.]+ ps" \
+	        || { echo "eco timing: no slack for $$mode $$corner, see $(ECO_BUILD)/logs/slack_2_route_$${mode}_$$corner.log"; \
+	             exit 1; }; \
+	    echo "$$line" >> $@.part; \
+	done; done
+	@$(ECO_SLACK_TABLE) $(PNR_DIR)/reports/10_repair_slack.rpt $@.part > $@ || { rm -f $@; exit 1; }
+	@rm $@.part
+	@cat $@
+
+# The goals are checked apart from the report, so that a miss leaves its figures behind.
+.PHONY: eco-timing
+eco-timing: $(ECO_SLACK_REPORT)
+	@! grep -q "MISS" $(ECO_SLACK_REPORT) || { echo "eco timing: the routed ECO misses its goals"; exit 1; }
+
+# FINAL
+# No fill is added, since every base layer stays. The scan chains are 2.0's.
+$(ECO_BUILD)/final.odb $(ECO_BUILD)/final.def $(ECO_BUILD)/final.spef $(ECO_BUILD)/nle.final.v &: \
+        $(ECO_BUILD)/reports/2_route_wiring.rpt flow/eco_final.tcl
+	$(call eco_stage,eco_final)
+
+$(ECO_BUILD)/scan_chains.csv: $(PNR_DIR)/scan_chains.csv
+	cp $< $@
+
+# GDS
+$(ECO_BUILD)/final.gds: $(ECO_BUILD)/final.odb flow/gds.py
+	@echo "eco: GDS"
+	@$(GDS_PYTHON) flow/gds.py --def $(ECO_BUILD)/final.def --tech $(KIT_DIR)/KLayout/asap7.lyt \
+	    --lef $(PNR_LEFS) $(MACRO_LEF) --cells $(CELL_GDS) \
+	    --black-box $(MACRO) --top nle --out $@ > $(ECO_BUILD)/logs/gds.log 2>&1 \
+	    || { tail -30 $(ECO_BUILD)/logs/gds.log; exit 1; }
+
+.PHONY: eco eco-final
+eco-final: $(ECO_BUILD)/final.odb $(ECO_BUILD)/scan_chains.csv
+eco: eco-final $(ECO_BUILD)/final.gds eco-timing

@@ -1,34 +1,25 @@
-source flow/corners.tcl
-source flow/reports.tcl
+set eco_build $::env(ECO_BUILD)
+
+# LAYOUT
 read_lef $::env(PNR_TECH_LEF)
 foreach lef [concat $::env(PNR_CELL_LEFS) $::env(PNR_MACRO_LEFS)] {
     read_lef $lef
 }
-read_def $::env(ECO_FINAL_INPUT)
-
-# CONSTRAINTS
-set ::clock_tree_built 1
-read_sdc $::env(PNR_SDC)
+read_def $eco_build/2_route.def
+foreach lib $::env(PNR_LIBS) {
+    read_liberty $lib
+}
 source $::env(PNR_RC)
 
-# FILL
-# Only the gaps that the ECO opened are empty, so only they take new fill, named apart from the start's.
-set fill_cells {}
-foreach size {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
-    foreach threshold {L R SL} {
-        lappend fill_cells ${size}_ASAP7_75t_$threshold
-    }
-}
-filler_placement -prefix ECO_FILL_ $fill_cells
-
 # SUPPLY PINS
-# A session read from a DEF has no connection rules, so the grid's rules are given again for every cell.
+# The base layers stay, so no fill is placed. A session read from a DEF has no connection rules, so the
+# grid's rules are given again for every cell.
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 
 # CHECKS
-set reports $::env(ECO_BUILD)/reports
+set reports $eco_build/reports
 file mkdir $reports
 check_placement -verbose -report_file_name $reports/final_placement.rpt
 drt::check_drc -output_file $reports/final_drc.rpt
@@ -43,10 +34,12 @@ close $drc_file
 if {$markers > 0} {
     error "eco final: $markers design rule markers, see $reports/final_drc.rpt"
 }
+puts "eco final: placement legal, 0 design rule markers"
 
-write_db $::env(ECO_BUILD)/final.odb
-write_def $::env(ECO_BUILD)/final.def
+write_db $eco_build/final.odb
+write_def $eco_build/final.def
 
+# The netlist leaves out taps, decap and fill, which have no function.
 set physical {}
 foreach lib [[ord::get_db] getLibs] {
     foreach master [$lib getMasters] {
@@ -55,11 +48,8 @@ foreach lib [[ord::get_db] getLibs] {
         }
     }
 }
-write_verilog -remove_cells $physical $::env(ECO_BUILD)/nle.final.v
+write_verilog -remove_cells $physical $eco_build/nle.final.v
 
-# TIMING ON EXTRACTED WIRES
-set ::env(PNR_BUILD) $::env(ECO_BUILD)
+# PARASITICS
 extract_parasitics -ext_model_file $::env(PNR_RC_RULES)
-write_spef $::env(ECO_BUILD)/final.spef
-read_spef $::env(ECO_BUILD)/final.spef
-stage_report final
+write_spef $eco_build/final.spef

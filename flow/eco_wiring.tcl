@@ -47,9 +47,10 @@ proc eco_restore_wiring {held} {
     }
 }
 
-# NETS TO ROUTE
-# A net is routed when it is listed, or when it has pins to join and no wire.
-proc eco_route_list {file_name} {
+# BOUND
+# The nets that the route may change, one a line. A net outside the bound that has pins to join and no
+# wire stops the route, since the router would route it too.
+proc eco_read_bound {file_name} {
     set block [ord::get_db_block]
     set route_nets {}
     set channel [open $file_name]
@@ -60,25 +61,97 @@ proc eco_route_list {file_name} {
         }
         set net [$block findNet $name]
         if {$net eq "NULL"} {
-            error "eco: listed net $name is not in the design"
+            set net [$block findNet [string map {[ \\[ ] \\]} $name]]
+        }
+        if {$net eq "NULL"} {
+            error "eco: net $name of the bound is not in the design"
         }
         if {[$net isSpecial]} {
-            puts "eco: listed net $name is a supply net and keeps its wiring"
-            continue
+            error "eco: net $name of the bound is a supply net"
         }
-        dict set route_nets [$net getName] listed
+        dict set route_nets [$net getName] bound
     }
     close $channel
+    set unrouted {}
     foreach net [$block getNets] {
         if {[$net isSpecial] || [$net getWire] ne "NULL" || [dict exists $route_nets [$net getName]]} {
             continue
         }
         if {[$net getITermCount] + [$net getBTermCount] > 1} {
-            dict set route_nets [$net getName] unrouted
-            puts "eco: net [$net getName] has no wire and is routed too"
+            lappend unrouted [$net getName]
         }
     }
+    if {[llength $unrouted]} {
+        error "eco: nets outside the bound have pins to join and no wire: [join $unrouted {, }]"
+    }
     return $route_nets
+}
+
+# COVERED PINS
+# Held nets with M1, V1 or M2 shapes over the M1 shapes of the given pins. A pin that the patch connects
+# anew can't be reached without moving such a net, so each must be in the bound before the route.
+proc eco_covering_nets {route_nets pins} {
+    set block [ord::get_db_block]
+    set bucket [expr {2 * [$block getDbUnitsPerMicron]}]
+    set cover_layers {M1 V1 M2}
+    foreach pin $pins {
+        set name "[[$pin getInst] getName]/[[$pin getMTerm] getName]"
+        foreach geometry [$pin getGeometries] {
+            lassign $geometry layer rect
+            if {[$layer getName] ne "M1"} {
+                continue
+            }
+            set box [list [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax] $name]
+            for {set bx [expr {[$rect xMin] / $bucket}]} {$bx <= [$rect xMax] / $bucket} {incr bx} {
+                for {set by [expr {[$rect yMin] / $bucket}]} {$by <= [$rect yMax] / $bucket} {incr by} {
+                    lappend pin_boxes($bx,$by) $box
+                }
+            }
+        }
+    }
+    set iterator [odb::dbWireShapeItr]
+    set shape [odb::dbShape]
+    set covering {}
+    foreach net [$block getNets] {
+        set wire [$net getWire]
+        if {$wire eq "NULL" || [$net isSpecial] || [dict exists $route_nets [$net getName]]} {
+            continue
+        }
+        $iterator begin $wire
+        while {[$iterator next $shape]} {
+            set boxes {}
+            if {[$shape isVia]} {
+                set via [$shape getTechVia]
+                set origin_x [expr {[$shape xMin] - [[$via getBBox] xMin]}]
+                set origin_y [expr {[$shape yMin] - [[$via getBBox] yMin]}]
+                foreach via_box [$via getBoxes] {
+                    if {[[$via_box getTechLayer] getName] in $cover_layers} {
+                        lappend boxes [list [expr {$origin_x + [$via_box xMin]}] [expr {$origin_y + [$via_box yMin]}] \
+                            [expr {$origin_x + [$via_box xMax]}] [expr {$origin_y + [$via_box yMax]}]]
+                    }
+                }
+            } elseif {[[$shape getTechLayer] getName] in $cover_layers} {
+                lappend boxes [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+            }
+            foreach box $boxes {
+                lassign $box sx1 sy1 sx2 sy2
+                for {set bx [expr {$sx1 / $bucket}]} {$bx <= $sx2 / $bucket} {incr bx} {
+                    for {set by [expr {$sy1 / $bucket}]} {$by <= $sy2 / $bucket} {incr by} {
+                        if {![info exists pin_boxes($bx,$by)]} {
+                            continue
+                        }
+                        foreach entry $pin_boxes($bx,$by) {
+                            lassign $entry x1 y1 x2 y2 pin_name
+                            if {$sx1 < $x2 && $sx2 > $x1 && $sy1 < $y2 && $sy2 > $y1} {
+                                dict lappend covering [$net getName] $pin_name
+                            }
+                        }
+                    }
+                }
+            }
+        }
+    }
+    return $covering
 }
 
 # DRC MARKERS
@@ -166,146 +239,36 @@ proc eco_marker_count {report} {
 }
 
 # ROUTE
-# The nets to route lose their old wire and are routed among the held ones. Held nets that meet a
-# design rule marker afterwards are named, lose their wire and are routed too, for at most three rounds.
-# Returns the nets routed, each marked listed, unrouted or released.
-proc eco_route {route_nets report_prefix} {
+# The bound's nets lose their wire and are routed once among the held ones, on the given layers. A held
+# net is never released here: the bound is written before the route, so a held net that stands in the
+# way stops the stage, named, and goes into the bound through the patch's lists.
+proc eco_route {route_nets layers report_prefix} {
     set block [ord::get_db_block]
-    lassign [split $::signal_layers -] bottom_layer top_layer
+    lassign [split $layers -] bottom_layer top_layer
     foreach name [dict keys $route_nets] {
         set wire [[$block findNet $name] getWire]
         if {$wire ne "NULL"} {
             odb::dbWire_destroy $wire
         }
     }
-    # Held wires on M1 and M2 over the pins of new cells, which stand where fill stood, are released
-    # first, since a pin that they shut in stops the router before it starts.
-    set dbu [$block getDbUnitsPerMicron]
-    set reach [expr {$dbu / 20}]
-    set bucket [expr {2 * $dbu}]
-    set pin_layers [list M1 M2]
-    set seen {}
-    foreach name [dict keys $route_nets] {
-        foreach pin [[$block findNet $name] getITerms] {
-            set inst [$pin getInst]
-            if {[dict exists $seen [$inst getName]] || [dict exists $::eco_start_cells [string map {\\ {}} [$inst getName]]]} {
-                continue
-            }
-            dict set seen [$inst getName] 1
-            foreach other [$inst getITerms] {
-                if {[[$other getMTerm] getSigType] in {POWER GROUND}} {
-                    continue
-                }
-                set box [$other getBBox]
-                set x1 [expr {[$box xMin] - $reach}]
-                set y1 [expr {[$box yMin] - $reach}]
-                set x2 [expr {[$box xMax] + $reach}]
-                set y2 [expr {[$box yMax] + $reach}]
-                for {set bx [expr {$x1 / $bucket}]} {$bx <= $x2 / $bucket} {incr bx} {
-                    for {set by [expr {$y1 / $bucket}]} {$by <= $y2 / $bucket} {incr by} {
-                        lappend pin_boxes($bx,$by) [list $x1 $y1 $x2 $y2 "[$inst getName]/[[$other getMTerm] getName]"]
-                    }
-                }
-            }
-        }
-    }
-    set iterator [odb::dbWireShapeItr]
-    set shape [odb::dbShape]
-    foreach net [$block getNets] {
-        set wire [$net getWire]
-        if {$wire eq "NULL" || [$net isSpecial] || [dict exists $route_nets [$net getName]]} {
-            continue
-        }
-        $iterator begin $wire
-        set blocking ""
-        while {$blocking eq "" && [$iterator next $shape]} {
-            if {[$shape isVia]} {
-                set via [$shape getTechVia]
-                set low [[$via getBottomLayer] getName]
-                if {$low ni $pin_layers} {
-                    continue
-                }
-            } elseif {[[$shape getTechLayer] getName] ni $pin_layers} {
-                continue
-            }
-            set sx1 [$shape xMin]
-            set sy1 [$shape yMin]
-            set sx2 [$shape xMax]
-            set sy2 [$shape yMax]
-            for {set bx [expr {$sx1 / $bucket}]} {$blocking eq "" && $bx <= $sx2 / $bucket} {incr bx} {
-                for {set by [expr {$sy1 / $bucket}]} {$blocking eq "" && $by <= $sy2 / $bucket} {incr by} {
-                    if {![info exists pin_boxes($bx,$by)]} {
-                        continue
-                    }
-                    foreach entry $pin_boxes($bx,$by) {
-                        lassign $entry x1 y1 x2 y2 pin_name
-                        if {$sx1 < $x2 && $sx2 > $x1 && $sy1 < $y2 && $sy2 > $y1} {
-                            set blocking $pin_name
-                            break
-                        }
-                    }
-                }
-            }
-        }
-        if {$blocking ne ""} {
-            puts "eco: held net [$net getName] passes over pin $blocking and is routed again"
-            dict set route_nets [$net getName] released
-            odb::dbWire_destroy $wire
-        }
-    }
 
-    for {set round 1} {$round <= 3} {incr round} {
-        if {[dict size $route_nets]} {
-            set held [eco_hold_wiring $route_nets]
-            puts "eco: round $round holds [expr {[llength $held] / 2}] nets and routes [dict size $route_nets]"
-            global_route -verbose
-            detailed_route -output_drc ${report_prefix}_route_drc.rpt -bottom_routing_layer $bottom_layer \
-                -top_routing_layer $top_layer
-            eco_restore_wiring $held
-        }
+    set held [eco_hold_wiring $route_nets]
+    puts "eco: the route holds [expr {[llength $held] / 2}] nets and routes [dict size $route_nets] on $layers"
+    global_route -verbose
+    detailed_route -output_drc ${report_prefix}_route_drc.rpt -bottom_routing_layer $bottom_layer \
+        -top_routing_layer $top_layer
+    eco_restore_wiring $held
 
-        drt::check_drc -output_file ${report_prefix}_drc.rpt -marker_name eco_drc
-        set markers [eco_marker_count ${report_prefix}_drc.rpt]
-        puts "eco: round $round leaves $markers design rule markers"
-        if {$markers == 0} {
-            return $route_nets
-        }
-        set blocking [eco_blocking_nets eco_drc $route_nets [expr {[$block getDbUnitsPerMicron] / 5}]]
-        if {![llength $blocking]} {
-            error "eco: $markers markers with no held wire near them, see ${report_prefix}_drc.rpt"
-        }
-        foreach name $blocking {
-            puts "eco: held net $name meets a marker and is routed again"
-            dict set route_nets $name released
-            set wire [[$block findNet $name] getWire]
-            if {$wire ne "NULL"} {
-                odb::dbWire_destroy $wire
-            }
-        }
+    drt::check_drc -output_file ${report_prefix}_drc.rpt -marker_name eco_drc
+    set markers [eco_marker_count ${report_prefix}_drc.rpt]
+    puts "eco: the route leaves $markers design rule markers"
+    if {$markers == 0} {
+        return
     }
-    error "eco: markers are left after three rounds, see ${report_prefix}_drc.rpt"
+    set blocking [eco_blocking_nets eco_drc $route_nets [expr {[$block getDbUnitsPerMicron] / 5}]]
+    if {[llength $blocking]} {
+        error "eco: $markers markers meet held nets outside the bound: [join $blocking {, }];\
+            see ${report_prefix}_drc.rpt"
+    }
+    error "eco: $markers markers among the routed nets, see ${report_prefix}_drc.rpt"
 }
-
-# START CELLS
-# The names of the start layout's cells, from its DEF.
-proc eco_read_start_cells {path} {
-    set cells {}
-    set channel [open $path]
-    set inside 0
-    while {[gets $channel line] >= 0} {
-        if {[string match "COMPONENTS *" $line]} {
-            set inside 1
-        } elseif {[string match "END COMPONENTS*" $line]} {
-            break
-        } elseif {$inside && [regexp {^\s*- (\S+) } $line -> name]} {
-            dict set cells [string map {\\ {}} $name] 1
-        }
-    }
-    close $channel
-    if {![dict size $cells]} {
-        error "eco: no cells read from $path"
-    }
-    return $cells
-}
-set ::eco_start_cells [eco_read_start_cells [expr {[info exists ::env(ECO_START_DEF)] ? $::env(ECO_START_DEF) : \
-    "$::env(PNR_BUILD)/final.def"}]]
