@@ -275,3 +275,47 @@ $(ECO_BUILD)/final.gds: $(ECO_BUILD)/final.odb flow/gds.py
 .PHONY: eco eco-final
 eco-final: $(ECO_BUILD)/final.odb $(ECO_BUILD)/scan_chains.csv
 eco: eco-final $(ECO_BUILD)/final.gds eco-timing
+
+# COMPARISON
+# Every cell, net, layer and clock sink's arrival at SS and FF against 2.0; cells added, removed, moved or
+# resized must all be 0, which the sign-off's frozen table judges.
+ARRIVALS_TOOL ?= openroad -no_init -no_splash -exit -threads 4
+ECO_COMPARE_DIR = $(ECO_BUILD)/compare
+
+# $(1) output, $(2) layout, $(3) parasitics, $(4) libraries, $(5) corner
+define arrivals_run
+@mkdir -p $(dir $(1))
+@$(PNR_ENV) ARRIVALS_LAYOUT=$(2) ARRIVALS_PARASITICS=$(3) ARRIVALS_LIBS="$(4)" ARRIVALS_SDC="$(FUNC_SDC)" \
+    ARRIVALS_CORNER=$(5) ARRIVALS_OUT=$(1) $(ARRIVALS_TOOL) flow/eco_clock_arrivals.tcl > $(1).log 2>&1 \
+    || { tail -20 $(1).log; exit 1; }
+endef
+
+$(ECO_COMPARE_DIR)/start_ss.tsv: $(PNR_DIR)/final.spef flow/eco_clock_arrivals.tcl
+	$(call arrivals_run,$@,$(PNR_DIR)/final.def,$(PNR_DIR)/final.spef,$(PNR_LIBS),ss)
+$(ECO_COMPARE_DIR)/start_ff.tsv: $(PNR_DIR)/final.spef flow/eco_clock_arrivals.tcl
+	$(call arrivals_run,$@,$(PNR_DIR)/final.def,$(PNR_DIR)/final.spef,$(PNR_FAST_LIBS),ff)
+$(ECO_COMPARE_DIR)/eco_ss.tsv: $(ECO_BUILD)/final.spef flow/eco_clock_arrivals.tcl
+	$(call arrivals_run,$@,$(ECO_BUILD)/final.def,$(ECO_BUILD)/final.spef,$(PNR_LIBS),ss)
+$(ECO_COMPARE_DIR)/eco_ff.tsv: $(ECO_BUILD)/final.spef flow/eco_clock_arrivals.tcl
+	$(call arrivals_run,$@,$(ECO_BUILD)/final.def,$(ECO_BUILD)/final.spef,$(PNR_FAST_LIBS),ff)
+
+$(ECO_COMPARE_DIR)/compare_%.rpt $(ECO_COMPARE_DIR)/compare_%.csv &: $(ECO_BUILD)/final.def \
+        $(ECO_COMPARE_DIR)/start_%.tsv $(ECO_COMPARE_DIR)/eco_%.tsv scripts/eco_compare.py
+	$(PYTHON) scripts/eco_compare.py --before $(PNR_DIR)/final.def --after $(ECO_BUILD)/final.def \
+	    --lef $(PNR_LEFS) $(MACRO_LEF) \
+	    --arrivals-before $(ECO_COMPARE_DIR)/start_$*.tsv --arrivals-after $(ECO_COMPARE_DIR)/eco_$*.tsv \
+	    --report $(ECO_COMPARE_DIR)/compare_$*.rpt --csv $(ECO_COMPARE_DIR)/compare_$*.csv
+
+.PHONY: eco-compare
+eco-compare: $(ECO_COMPARE_DIR)/compare_ss.rpt $(ECO_COMPARE_DIR)/compare_ff.rpt
+
+# PICTURE
+# The ECO's rerouted nets and rewired cells over the 2.0 layout; doc/eco.png stays release 1.1's.
+$(ECO_COMPARE_DIR)/eco.png: $(ECO_COMPARE_DIR)/compare_ss.csv scripts/eco_picture.py
+	QT_QPA_PLATFORM=offscreen $(GDS_PYTHON) scripts/eco_picture.py --before $(PNR_DIR)/final.def \
+	    --after $(ECO_BUILD)/final.def --lef $(PNR_LEFS) $(MACRO_LEF) --csv $(ECO_COMPARE_DIR)/compare_ss.csv \
+	    --start-name "release 2.0" --png $@
+
+.PHONY: eco-picture
+eco-picture: $(ECO_COMPARE_DIR)/eco.png
+	convert $(ECO_COMPARE_DIR)/eco.png -colors 64 -strip PNG8:doc/eco_2_1.png

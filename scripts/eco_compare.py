@@ -53,6 +53,37 @@ def read_lefs(paths):
     return masters
 
 
+def read_technology(paths):
+    # Routing and cut layers in their LEF order, and the layers of each LEF via.
+    layers = {}
+    vias = {}
+    for path in paths:
+        try:
+            lines = Path(path).read_text().splitlines()
+        except OSError as error:
+            raise Unreadable(f"{path}: {error.strerror}")
+        layer = None
+        via = None
+        for line in lines:
+            words = line.split()
+            if words[:1] == ["LAYER"] and len(words) == 2 and via is None:
+                layer = words[1]
+            elif layer and words[:1] == ["TYPE"] and len(words) >= 2:
+                if words[1] in ("ROUTING", "CUT"):
+                    layers[layer] = words[1]
+                layer = None
+            elif words[:1] == ["VIA"] and len(words) >= 2:
+                via = words[1]
+                vias[via] = set()
+            elif via and words[:1] == ["LAYER"] and len(words) >= 2:
+                vias[via].add(words[1].rstrip(";"))
+            elif via and words == ["END", via]:
+                via = None
+    if not any(kind == "CUT" for kind in layers.values()):
+        raise Unreadable("the LEF files define no cut layer")
+    return layers, vias
+
+
 def physical_kind(master, masters):
     for prefix, kind in PHYSICAL_KINDS:
         if master.startswith(prefix):
@@ -104,9 +135,25 @@ class Layout:
             raise Unreadable(f"{path}: no UNITS or DIEAREA line")
         self.scale = int(units.group(1))
         self.die = tuple(int(value) / self.scale for value in die.groups())
+        self.vias = self.read_vias(text)
         self.cells = self.read_components(text)
         self.nets = self.read_nets(text, "NETS")
         self.special = self.read_nets(text, "SPECIALNETS")
+
+    def read_vias(self, text):
+        _count, body = section(text, "VIAS", self.path)
+        vias = {}
+        for statement in statements(body):
+            words = statement.split()
+            if words[0] != "-" or len(words) < 2:
+                raise Unreadable(f"{self.path}: via '{statement[:80]}'")
+            listed = re.search(r"\+\s+LAYERS\s+(\S+)\s+(\S+)\s+(\S+)", statement)
+            found = set(listed.groups()) if listed else set()
+            found |= set(re.findall(r"\+\s+(?:RECT|POLYGON)\s+(\S+)", statement))
+            if not found:
+                raise Unreadable(f"{self.path}: via {words[1]} names no layer")
+            vias[words[1]] = found
+        return vias
 
     def read_components(self, text):
         count, body = section(text, "COMPONENTS", self.path)
@@ -238,6 +285,31 @@ def primitives(text):
         shapes[("via", word, last, last)] += 1
         index += 1
     return shapes
+
+
+class Layers:
+    # The layer of each wiring shape: metal for wires and patches, the cut layer for vias.
+    def __init__(self, technology, layouts):
+        self.kinds, lef_vias = technology
+        self.vias = dict(lef_vias)
+        for layout in layouts:
+            self.vias.update(layout.vias)
+        self.order = list(self.kinds)
+
+    def of_shape(self, key):
+        kind, name = key[0], key[1]
+        if kind != "via":
+            layer = name.split()[0]
+            if layer not in self.kinds:
+                raise Unreadable(f"wire on layer {layer}, which the technology LEF does not define")
+            return layer
+        cuts = [layer for layer in self.vias.get(name, ()) if self.kinds.get(layer) == "CUT"]
+        if len(cuts) != 1:
+            raise Unreadable(f"via {name} has {len(cuts)} known cut layers")
+        return cuts[0]
+
+    def sort(self, names):
+        return sorted(names, key=lambda name: self.order.index(name) if name in self.order else len(self.order))
 
 
 def wire_length(shapes, scale):
@@ -394,6 +466,37 @@ def compare_cells(before, after, masters, units):
     return rows
 
 
+# PINS
+
+def pin_nets(layout):
+    nets = {}
+    for name, net in layout.nets.items():
+        for inst, pin in net["pins"]:
+            if inst != "PIN":
+                nets[(inst, pin)] = name
+    return nets
+
+
+def compare_pins(before, after, masters):
+    # Cells that keep their place and master but whose pins change their nets: used spares, and the
+    # cells whose inputs or outputs a patch moves.
+    old, new = pin_nets(before), pin_nets(after)
+    changed = defaultdict(list)
+    for inst, pin in sorted(set(old) | set(new)):
+        if inst in before.cells and inst in after.cells and old.get((inst, pin)) != new.get((inst, pin)):
+            changed[inst].append((pin, old.get((inst, pin), "-"), new.get((inst, pin), "-")))
+    rows = []
+    for name, pins in sorted(changed.items()):
+        rows.append({
+            "item": "cell", "change": "rewired", "name": name, "unit": "",
+            "kind": physical_kind(after.cells[name][0], masters),
+            "before": " ".join(f"{pin}:{net}" for pin, net, _ in pins),
+            "after": " ".join(f"{pin}:{net}" for pin, _, net in pins),
+            "difference": "", "boxes": [cell_box(after, masters, name)],
+        })
+    return rows
+
+
 # NETS
 
 def net_boxes(shapes, scale):
@@ -403,9 +506,10 @@ def net_boxes(shapes, scale):
     return boxes
 
 
-def compare_nets(before, after, special):
+def compare_nets(before, after, special, layers):
     rows = []
     tally = Counter()
+    by_layer = {"added": Counter(), "removed": Counter()}
     old_nets = before.special if special else before.nets
     new_nets = after.special if special else after.nets
     scale = after.scale
@@ -443,6 +547,12 @@ def compare_nets(before, after, special):
             changed = (old_shapes - new_shapes) + (new_shapes - old_shapes)
         tally[change] += 1
         row = net_row(change, name, kind, old, new, scale, changed)
+        added, removed = new_shapes - old_shapes, old_shapes - new_shapes
+        for side, shapes in (("added", added), ("removed", removed)):
+            for key, count in shapes.items():
+                by_layer[side][layers.of_shape(key)] += count
+        row["layers"] = " ".join(layers.sort({layers.of_shape(key) for key in new_shapes}))
+        row["layers changed"] = " ".join(layers.sort({layers.of_shape(key) for key in added + removed}))
         row["length"] = (wire_length(old_shapes, scale) if old else None,
                          wire_length(new_shapes, scale) if new else None)
         row["before"] = "" if old is None else f"{row['length'][0]:.3f}"
@@ -450,7 +560,7 @@ def compare_nets(before, after, special):
         if old and new:
             row["difference"] = f"{row['length'][1] - row['length'][0]:+.3f}"
         rows.append(row)
-    return rows, tally
+    return rows, tally, by_layer
 
 
 def net_row(change, name, kind, old, new, scale, changed):
@@ -525,7 +635,8 @@ def table(header, rows):
     return lines
 
 
-def write_report(path, args, before, after, cells, nets, tally, special_tally, sinks, corners, touched, grid):
+def write_report(path, args, before, after, cells, rewired, nets, tally, by_layer, layers, special_tally, sinks,
+                 corners, touched, grid):
     out = []
     out.append("ECO comparison")
     out.append(f"start   {args.before}: {len(before.cells)} cells, {len(before.nets)} nets")
@@ -551,6 +662,12 @@ def write_report(path, args, before, after, cells, nets, tally, special_tally, s
     rows = [[kind] + [physical[kind][change] for change in changes] for kind in ("fill", "decap", "tap")]
     out += table(["kind"] + list(changes), rows)
     out.append("")
+
+    if rewired:
+        out.append("CELLS REWIRED (same master and place, pins on other nets)")
+        out += table(["cell", "master", "start pins", "result pins"],
+                     [[row["name"], after.cells[row["name"]][0], row["before"], row["after"]] for row in rewired])
+        out.append("")
 
     listed = [row for row in cells if row["kind"] == "logic"]
     if listed:
@@ -584,10 +701,24 @@ def write_report(path, args, before, after, cells, nets, tally, special_tally, s
     changed = [row for row in nets if row["change"] in ("rerouted", "unrouted", "new", "removed")]
     if changed:
         out.append("NETS CHANGED")
-        out += table(["change", "net", "use", "start um", "result um", "difference", "pins"],
+        out += table(["change", "net", "use", "start um", "result um", "difference", "pins", "layers", "layers changed"],
                      [[row["change"], row["name"], row["kind"], row["before"] or "-", row["after"] or "-",
-                       row["difference"] or "-", row["pins"] or "-"] for row in changed])
+                       row["difference"] or "-", row["pins"] or "-", row.get("layers") or "-",
+                       row.get("layers changed") or "-"] for row in changed])
         out.append("")
+
+    special_by_layer = special_tally[2]
+    out.append("SHAPES BY LAYER (wire segments and patches on metal, vias on their cut layer)")
+    rows = []
+    for layer in layers.order:
+        counts = [by_layer["added"][layer], by_layer["removed"][layer],
+                  special_by_layer["added"][layer], special_by_layer["removed"][layer]]
+        rows.append([layer] + counts)
+    out += table(["layer", "signal added", "signal removed", "supply added", "supply removed"], rows)
+    changed_layers = [row[0] for row in rows if any(row[1:])]
+    out.append(f"layers changed: {' '.join(changed_layers) or 'none'}")
+    out.append(f"layers unchanged: {' '.join(row[0] for row in rows if not any(row[1:])) or 'none'}")
+    out.append("")
     reordered = [row for row in nets if row["change"] == "reordered"]
     if reordered:
         out.append(f"NETS WITH THE SAME WIRING IN ANOTHER ORDER (not byte-identical), at most {LISTED_SINKS}")
@@ -640,7 +771,7 @@ def write_csv(path, rows, grid):
     with open(path, "w", newline="") as handle:
         writer = csv.writer(handle)
         writer.writerow(["item", "change", "name", "unit", "kind", "before", "after", "difference",
-                         "x1", "y1", "x2", "y2", "windows"])
+                         "x1", "y1", "x2", "y2", "windows", "layers"])
         for row in rows:
             box = union(row.get("boxes") or [])
             if row["item"] == "window":
@@ -650,7 +781,7 @@ def write_csv(path, rows, grid):
             writer.writerow([row["item"], row["change"], row["name"], row["unit"], row["kind"], row["before"],
                              row["after"], row["difference"]]
                             + ([f"{value:.3f}" for value in box] if box else ["", "", "", ""])
-                            + [" ".join(windows)])
+                            + [" ".join(windows), row.get("layers", "")])
 
 
 def main():
@@ -679,8 +810,10 @@ def main():
         grid = WindowGrid(after.die, args.window)
         cells = compare_cells(before, after, masters, units)
         args.units_source = units.source
-        nets, tally = compare_nets(before, after, special=False)
-        special = compare_nets(before, after, special=True)
+        layers = Layers(read_technology(args.lef), (before, after))
+        nets, tally, by_layer = compare_nets(before, after, False, layers)
+        special = compare_nets(before, after, True, layers)
+        rewired = compare_pins(before, after, masters)
         sinks, corners = (compare_arrivals(args.arrivals_before, args.arrivals_after)
                           if args.arrivals_before else (None, None))
     except Unreadable as error:
@@ -701,12 +834,14 @@ def main():
                     "before": "", "after": "", "difference": "", "boxes": [grid.box(window)]}
                    for window in sorted(touched, key=grid.order)]
 
-    write_report(args.report, args, before, after, cells, nets, tally, special, sinks, corners, touched, grid)
-    write_csv(args.csv, cells + nets + special[0] + (sinks or []) + window_rows, grid)
+    write_report(args.report, args, before, after, cells, rewired, nets, tally, by_layer, layers, special, sinks,
+                 corners, touched, grid)
+    write_csv(args.csv, cells + rewired + nets + special[0] + (sinks or []) + window_rows, grid)
     logic = Counter(row["change"] for row in cells if row["kind"] == "logic")
     print(f"eco_compare: logic cells {logic['added']} added, {logic['removed']} removed, {logic['resized']} resized, "
           f"{logic['moved']} moved; nets {tally['rerouted'] + tally['unrouted']} rerouted, {tally['new']} new, "
-          f"{tally['removed']} removed; "
+          f"{tally['removed']} removed; {len(rewired)} cells rewired; "
+          f"layers changed {' '.join(layers.sort(set(by_layer['added']) | set(by_layer['removed']))) or 'none'}; "
           f"{len(touched)} windows touched")
     return 0
 

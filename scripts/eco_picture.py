@@ -7,16 +7,16 @@ from collections import Counter, defaultdict
 from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
-from eco_compare import Layout, Unreadable, cell_box, physical_kind, primitives, read_lefs, section
+from eco_compare import Layout, Unreadable, cell_box, physical_kind, pin_nets, primitives, read_lefs, section
 
 PICTURE_WIDTH = 1400
 MARGIN_UM = 2.0
 WIRE_PIXELS = 1.5
 VIA_PIXELS = 2.5
 CSV_COLUMNS = ["item", "change", "name", "unit", "kind", "before", "after", "difference",
-               "x1", "y1", "x2", "y2", "windows"]
+               "x1", "y1", "x2", "y2", "windows", "layers"]
 CHANGES = {
-    "cell": {"added", "removed", "resized", "moved"},
+    "cell": {"added", "removed", "resized", "moved", "rewired"},
     "net": {"rerouted", "unrouted", "new", "removed", "reordered", "pins"},
     "sink": {"same", "shifted", "new", "removed"},
     "window": {"touched"},
@@ -25,7 +25,7 @@ CHANGES = {
 # COLOURS
 LAYERS = [
     # key, title, fill, frame, frame width in pixels
-    ("start", "release 1.0 cells", 0xDDDDDD, 0xDDDDDD, 0),
+    ("start", "start cells", 0xDDDDDD, 0xDDDDDD, 0),
     ("macro", "macros", 0x9A9A9A, 0x6E6E6E, 1),
     ("fill", "new fill and decap", 0xF3E3A6, 0xF3E3A6, 0),
     ("net", "rerouted and new nets", 0x1A9850, 0x1A9850, 0),
@@ -33,8 +33,10 @@ LAYERS = [
     ("removed", "removed cells", 0xFF7F00, 0xFF7F00, 2),
     ("moved", "moved cells, new place", 0x762A83, 0x762A83, 2),
     ("added", "added cells", 0xD7191C, 0xD7191C, 2),
+    ("rewired", "cells on other nets, marked", 0xD7191C, 0xD7191C, 2),
 ]
-LEGEND_ORDER = ["added", "resized", "removed", "moved", "net", "fill", "start", "macro", "outline"]
+LEGEND_ORDER = ["added", "resized", "removed", "moved", "rewired", "net", "fill", "start", "macro", "outline"]
+MARK_PIXELS = 9
 
 
 class Mismatch(Exception):
@@ -102,11 +104,15 @@ def check_agreement(rows, before, after):
 
     common = set(before.cells) & set(after.cells)
     both = set(before.nets) & set(after.nets)
+    old_pins = pin_nets(before)
+    new_pins = pin_nets(after)
     found = {
         "cells added": set(after.cells) - set(before.cells),
         "cells removed": set(before.cells) - set(after.cells),
         "cells resized": {name for name in common if before.cells[name][0] != after.cells[name][0]},
         "cells moved": {name for name in common if before.cells[name][1:] != after.cells[name][1:]},
+        "cells rewired": {pin[0] for pin, _net in set(old_pins.items()) ^ set(new_pins.items())
+                          if pin[0] in before.cells and pin[0] in after.cells},
         "nets new": set(after.nets) - set(before.nets),
         "nets removed": set(before.nets) - set(after.nets),
         "nets rewired": {name for name in both if before.nets[name]["wiring"] != after.nets[name]["wiring"]
@@ -173,7 +179,7 @@ def collect(rows, before, after, masters):
 
 # PICTURE
 
-def draw(die, blockages, shapes, wires, counts, png):
+def draw(die, blockages, shapes, wires, counts, png, start_name):
     import klayout.db as db
     import klayout.lay as lay
 
@@ -199,6 +205,11 @@ def draw(die, blockages, shapes, wires, counts, png):
         box(outline_layer, x1, y1, x2, y2)
     for key, boxes in shapes.items():
         for x1, y1, x2, y2 in boxes:
+            if key == "rewired":
+                # A cell is a pixel or two wide here, so it is marked by a frame of fixed size on screen.
+                mark = MARK_PIXELS * pixel / 2
+                x, y = (x1 + x2) / 2, (y1 + y2) / 2
+                x1, y1, x2, y2 = min(x1, x - mark), min(y1, y - mark), max(x2, x + mark), max(y2, y + mark)
             box(layers[key], x1, y1, x2, y2)
 
     # Wires are far below a pixel wide at this scale, so each is drawn at a fixed width on screen.
@@ -215,9 +226,10 @@ def draw(die, blockages, shapes, wires, counts, png):
     columns = 4
     legend_top = die_y1 - 6 * pixel
     titles = {key: title for key, title, *_rest in LAYERS}
+    titles["start"] = f"{start_name} cells"
     titles["outline"] = "die and keep-out"
-    entries = [key for key in LEGEND_ORDER if key != "moved" or counts["moved"]]
-    numbered = {"added", "resized", "removed", "moved", "fill", "net"}
+    entries = [key for key in LEGEND_ORDER if key not in ("moved", "rewired") or counts[key]]
+    numbered = {"added", "resized", "removed", "moved", "rewired", "fill", "net"}
     for index, key in enumerate(entries):
         column, row = index % columns, index // columns
         x = die_x1 + column * (die_x2 - die_x1) / columns
@@ -247,7 +259,7 @@ def draw(die, blockages, shapes, wires, counts, png):
         view.insert_layer(view.end_layers(), node)
 
     for key, _title, fill, frame, width in LAYERS:
-        show(layers[key], fill, frame, width)
+        show(layers[key], fill, frame, width, 1 if key == "rewired" else 0)
     show(outline_layer, 0xFFFFFF, 0x000000, 1, 1)
     show(text_layer, 0x000000, 0x000000, 0)
 
@@ -265,6 +277,7 @@ def main():
     parser.add_argument("--lef", nargs="+", required=True, help="technology, cell and macro LEF files")
     parser.add_argument("--csv", required=True, help="the comparison of the two layouts (eco_compare.py)")
     parser.add_argument("--png", required=True)
+    parser.add_argument("--start-name", default="start", help="name of the start layout in the legend")
     args = parser.parse_args()
 
     try:
@@ -277,7 +290,7 @@ def main():
         check_agreement(rows, before, after)
         blockages = keepouts(args.before, before.scale)
         shapes, wires, counts = collect(rows, before, after, masters)
-        height = draw(before.die, blockages, shapes, wires, counts, args.png)
+        height = draw(before.die, blockages, shapes, wires, counts, args.png, args.start_name)
     except Unreadable as error:
         print(f"eco_picture: unreadable input: {error}", file=sys.stderr)
         return 2
@@ -289,7 +302,8 @@ def main():
         return 1
 
     print(f"eco_picture: {args.png} {PICTURE_WIDTH} x {height} px; cells {counts['added']} added, "
-          f"{counts['resized']} resized, {counts['removed']} removed, {counts['moved']} moved; "
+          f"{counts['resized']} resized, {counts['removed']} removed, {counts['moved']} moved, "
+          f"{counts['rewired']} on other nets; "
           f"fill and decap {counts['fill']} added, {counts['fill removed']} removed; nets {counts['net']} drawn, "
           f"{counts['unrouted']} left without wiring")
     return 0
