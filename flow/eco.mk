@@ -217,6 +217,27 @@ ECO_SLACK_TABLE = awk -v setup_goal=$(SETUP_GOAL) -v hold_goal=$(HOLD_GOAL) ' \
         else print "every mode and corner meets the goals (setup " setup_goal " ps, hold " hold_goal " ps)" \
     }'
 
+# The worst setup and hold through each net of the bound over both modes and the three corners. It reads
+# the bound, then each session's table, whose file name ends in its mode and corner.
+ECO_NET_SLACK_TABLE = awk -F'\t' ' \
+    FNR == NR { bound[$$1] = 1; order[++count] = $$1; next } \
+    FNR == 1 { match(FILENAME, /[a-z]+_[A-Z]+\.tsv$$/); run = substr(FILENAME, RSTART, RLENGTH - 4); runs++; next } \
+    { if (!($$1 in bound)) { print "eco timing: " FILENAME " times net " $$1 " outside the bound" > "/dev/stderr"; bad = 1 } \
+      seen[$$1]++; \
+      if ($$2 != "-" && (!($$1 in setup) || $$2 + 0 < setup[$$1] + 0)) { setup[$$1] = $$2; setup_at[$$1] = run " " $$3 } \
+      if ($$4 != "-" && (!($$1 in hold) || $$4 + 0 < hold[$$1] + 0)) { hold[$$1] = $$4; hold_at[$$1] = run " " $$5 } } \
+    END { \
+        if (bad || runs != 6) { print "eco timing: " runs " net tables read, 6 expected" > "/dev/stderr"; exit 1 } \
+        print ""; print "WORST PATH THROUGH EACH NET OF THE BOUND (both modes, SS, TT and FF)"; \
+        printf "%-40s %9s  %-50s %9s  %s\n", "net", "setup ps", "mode_corner endpoint", "hold ps", "mode_corner endpoint"; \
+        for (row = 1; row <= count; row++) { \
+            net = order[row]; \
+            if (seen[net] != 6) { print "eco timing: net " net " missing from a net table" > "/dev/stderr"; exit 1 } \
+            printf "%-40s %9s  %-50s %9s  %s\n", net, (net in setup) ? setup[net] : "-", (net in setup) ? setup_at[net] : "no path", \
+                (net in hold) ? hold[net] : "-", (net in hold) ? hold_at[net] : "no path" \
+        } \
+    }'
+
 $(ECO_BUILD)/2_route_parasitics/nle.spef: $(ECO_BUILD)/2_route.def flow/handoff_parasitics.tcl
 	@echo "eco: extraction of 2_route"
 	@mkdir -p $(ECO_BUILD)/2_route_parasitics $(ECO_BUILD)/logs
@@ -225,18 +246,19 @@ $(ECO_BUILD)/2_route_parasitics/nle.spef: $(ECO_BUILD)/2_route.def flow/handoff_
 	    HANDOFF_DIR=$(ECO_BUILD)/2_route_parasitics $(SLACK_TOOL) flow/handoff_parasitics.tcl \
 	    > $(ECO_BUILD)/logs/parasitics_2_route.log 2>&1 || { tail -20 $(ECO_BUILD)/logs/parasitics_2_route.log; exit 1; }
 
-$(ECO_SLACK_REPORT): $(ECO_BUILD)/2_route_parasitics/nle.spef flow/slack.tcl $(FUNC_SDC) $(SHIFT_SDC) \
-        $(TYPICAL_LIBERTY_LIST) $(FAST_LIBERTY_LIST)
+$(ECO_SLACK_REPORT): $(ECO_BUILD)/2_route_parasitics/nle.spef flow/slack.tcl flow/eco_slack.tcl $(FUNC_SDC) \
+        $(SHIFT_SDC) $(TYPICAL_LIBERTY_LIST) $(FAST_LIBERTY_LIST)
 	@echo "eco: timing of 2_route, both modes at SS, TT and FF"
 	@mkdir -p $(ECO_BUILD)/reports
-	@rm -f $(ECO_BUILD)/reports/2_route_slack_*.rpt
+	@rm -f $(ECO_BUILD)/reports/2_route_slack_*.rpt $(ECO_BUILD)/reports/2_route_nets_*.tsv
 	@for mode in func shift; do for corner in SS TT FF; do \
 	    libs="$(PNR_LIBS)"; [ $$corner = TT ] && libs="$(PNR_TYPICAL_LIBS)"; [ $$corner = FF ] && libs="$(PNR_FAST_LIBS)"; \
 	    sdc="$(FUNC_SDC)"; [ $$mode = shift ] && sdc=$(SHIFT_SDC); \
 	    SLACK_LEFS="$(SLACK_LEFS)" SLACK_DEF=$(ECO_BUILD)/2_route.def SLACK_LIBS="$$libs" \
 	        SLACK_PARASITICS=$(ECO_BUILD)/2_route_parasitics/nle.spef SLACK_SDC="$$sdc" SLACK_MODE=$$mode \
 	        SLACK_CORNER=$$corner SLACK_REPORT=$(ECO_BUILD)/reports/2_route_slack_$${mode}_$$corner.rpt \
-	        $(SLACK_TOOL) flow/slack.tcl > $(ECO_BUILD)/logs/slack_2_route_$${mode}_$$corner.log 2>&1 & \
+	        SLACK_NETS=$(ECO_BUILD)/bound.txt SLACK_NET_REPORT=$(ECO_BUILD)/reports/2_route_nets_$${mode}_$$corner.tsv \
+	        $(SLACK_TOOL) flow/eco_slack.tcl > $(ECO_BUILD)/logs/slack_2_route_$${mode}_$$corner.log 2>&1 & \
 	done; done; wait
 	@rm -f $@.part
 	@for mode in func shift; do for corner in SS TT FF; do \
@@ -248,6 +270,8 @@ $(ECO_SLACK_REPORT): $(ECO_BUILD)/2_route_parasitics/nle.spef flow/slack.tcl $(F
 	done; done
 	@$(ECO_SLACK_TABLE) $(PNR_DIR)/reports/10_repair_slack.rpt $@.part > $@ || { rm -f $@; exit 1; }
 	@rm $@.part
+	@$(ECO_NET_SLACK_TABLE) $(ECO_BUILD)/bound.txt $(foreach mode,func shift,$(foreach corner,SS TT FF,\
+	    $(ECO_BUILD)/reports/2_route_nets_$(mode)_$(corner).tsv)) >> $@ || { rm -f $@; exit 1; }
 	@cat $@
 
 # The goals are checked apart from the report, so that a miss leaves its figures behind.
