@@ -9,8 +9,9 @@ systems" (section 2), with a rank-one kernel that a decision-directed LMS engine
 snapshot of the input.
 
 We build it in ASAP7 on the yield-approved cell list at 1.0625 GHz (941 ps) as one flat level ``nle``.
-This document is the specification. The ports, the register map and what is seen at them are in the
-interface notes, and the design review with its coverage in the design review notes.
+This document is the specification of release 2.1, and section Release 2.1 gives where release 2.0
+differs. The ports, the register map and what is seen at them are in the interface notes, and the
+design review with its coverage in the design review notes.
 
 Function
 --------
@@ -288,11 +289,11 @@ A register read returns the value held in the core cycle that ends at its ``rval
 notes, section Register map). With that edge at core edge ``V`` during a sweep that started at
 ``S``, a read returns the figures of the updating symbols ``m <= V-S-10``.
 
-Only the start of a sweep clears the figures. A sweep command that is ignored because a sweep is
-busy or pending and a capture command refused with SLVERR leave them as they are, and a sweep that
-waits for a capture finds the last sweep's figures in place until it starts at ``L+4``. What the
-resets leave is given in section Resets. Release 1.0 has no error monitor (interface notes, section
-Register map).
+Only the start of a sweep clears the figures. A sweep or capture command refused with SLVERR because
+a sweep is busy or pending leaves them as they are (release 2.0 ignores such a sweep command with
+OKAY). A sweep that waits for a capture finds the last sweep's figures in place until it starts at
+``L+4``. What the resets leave is given in section Resets. Release 1.0 has no error monitor
+(interface notes, section Register map).
 
 Clocks, resets and modes
 ------------------------
@@ -633,6 +634,221 @@ Spare table
    :file: spare_cells.csv
    :header-rows: 2
 
+Release 2.1
+-----------
+
+Release 2.1 mends three faults of release 2.0 in the metal and via layers alone, with the spare cells
+that 2.0 placed. Release 2.0 answers OKAY to a sweep command that it drops, gives firmware no way to
+tell it from earlier releases, and its hand-off abstract fails the drop-in check against 1.1 beside
+the keep-out. Every base layer stays as 2.0 drew it, so the fix costs metal masks and no new layout.
+
+Function
+~~~~~~~~
+
+===============================================  ======================  ===========================
+case                                             release 2.0             release 2.1
+===============================================  ======================  ===========================
+CTRL.SWEEP while a sweep is busy or pending      OKAY, command dropped   SLVERR, nothing changes
+read of 0x0FC (REVISION)                         SLVERR, zero data       OKAY, ``0x0000_0201``
+write of 0x0FC                                   SLVERR                  OKAY, ignored
+===============================================  ======================  ===========================
+
+In 2.0, firmware that writes CTRL.SWEEP and then waits for SWEEP_DONE has no sign that its command
+was dropped, so it reads the figures of the sweep that was already running as its own. In 2.1 the
+command is refused in the same way as a capture command that meets a sweep. A sweep command that
+meets only a busy capture is still made pending with OKAY, and a CTRL write with ``wstrb[0]`` low still gives no command
+and no error. Every other row of the requests table stays (interface notes, section Requests that
+meet).
+
+REVISION is read-only and holds the release number, the major number in ``[15:8]`` and the minor
+number in ``[7:0]``, with the other bits zero. In 2.1 only bits 0 and 9 read one. A later release
+changes the number by a metal patch of its own. The interface notes (section Register map) say how
+firmware tells the releases apart.
+
+No port, datapath stage, engine stage, latency or other register changes. Both changes lie in the
+configuration domain's write and read decisions.
+
+What stays
+~~~~~~~~~~
+
+- The base layers of 2.0: every cell with its place and orientation, fill, taps, spare cells and tie
+  cells.
+- Ports, pins, pin order, outline, keep-out, the clock tree with its sinks and wires, the scan chains
+  and their table, and the power grid (M8, M9, their vias and every drawn stack). The insertion
+  delays are 2.0's.
+- rtl/ and tb/ stay release 2.0's, so that this tree still rebuilds the 2.0 layout. The 2.1 RTL change
+  is eco/rtl.patch and the bench's is eco/tb.patch, which make applies to a copy of the sources. This
+  specification, the interface notes and the reference model describe 2.1.
+
+Start layout
+~~~~~~~~~~~~
+
+Release 2.0 is commit 9db7abd. Its final DEF differs from that of the release run's commit in the VSS
+strap ends and pin shapes, so the ECO starts from 9db7abd's own final DEF as a clean clone rebuilds it.
+``make eco-reference`` makes that rebuild and writes the DEF's SHA-256 to eco/release_2_0.sha256,
+which is committed. Every 2.1 build rebuilds the 2.0 layout from this tree, and ``make eco-start``
+holds its final DEF to the recorded hash and stops on any difference. ``make eco-start-fault`` moves
+one via of the DEF by a track and must see the check refuse it.
+
+Patch at the four registers
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Only four registers change their next state, all in the AXI slave: the write response's error bit
+``s_axi_bresp[1]`` (``write_response_error``), the decided read error (``read_decided_error``) and
+read data bits ``s_axi_rdata[0]`` and ``s_axi_rdata[9]``. A fresh synthesis of the 2.1 RTL shares no
+gate names with the routed 2.0 netlist, so its cones cannot be copied as release 1.1's were. The patch
+is written by hand at the D inputs of these four registers, from nets that the 2.0 netlist already
+has, in the spare kinds only (inverters, buffers, NAND2, NOR2, AND2, OR2, AOI21, OAI21, AOI22, OAI22,
+XOR2 and XNOR2).
+
+With ``D`` the next state that 2.0 gives each register, and the signal names of the slave and the
+register file, the patched next states are::
+
+    write_revision = write_address == 0x0FC
+    read_revision  = read_address == 0x0FC
+    refused_sweep  = write_decide & (write_address == 0x004) & write_strobe[0] & write_data[1]
+                     & (sweep_busy | sweep_pending)
+
+    write_response_error  <- (D & ~(write_decide & write_revision)) | refused_sweep
+    read_decided_error    <- D & ~(read_issued & read_revision)
+    s_axi_rdata[0]        <- D | (read_data_load & read_revision)
+    s_axi_rdata[9]        <- D | (read_data_load & read_revision)
+
+One decode of the read address serves the read error and both data bits. The 2.0 read data at 0x0FC
+is zero, so the two ORs give exactly ``0x0000_0201``.
+
+``write_error``, ``write_accept`` and the window write stay as drawn, because they also feed every
+configuration register and the macros' write enables. In the patched netlist ``write_accept`` is
+therefore still high for a refused sweep command and low for a REVISION write, the opposite of the
+2.1 RTL. Neither loads a register. A CTRL write that meets an active sweep toggles no command, and
+nothing is stored at 0x0FC.
+
+The islands hold tie-low cells only, so a constant one comes from a spare inverter on its island's
+tie-low net. A 2.0 gate that loses its load stays in place, and the run record says whether its
+inputs stay connected or are tied.
+
+The patch's gates are listed by kind and island before any is bound: (figure from the 2.1 run) gates
+in (figure from the 2.1 run) islands. The run record "Release 2.1" gives each gate with its kind,
+island and spare.
+
+Binding
+~~~~~~~
+
+scripts/eco_bind.py binds each gate of the list to the nearest free spare of its kind within reach
+(20 um, section Spare cells) of the registers that it feeds. Island i03 lies beside the read data
+registers, near x 58 to 64 um on the south edge, and holds one gate of each kind. Spares are bound by
+kind and distance alone. 477 of the 518 unused spare outputs lie under other nets' M2 wires, but none
+is closed, and skipping covered spares would leave about 41 outputs and hops far beyond reach.
+
+A bound spare's data inputs leave their tie-low net for the patch's nets, and its output drives its
+load. The binding check fails on a gate bound to an instance that is not a spare, to a spare of
+another kind, or to a spare that is already used. ``make eco-binding-fault`` must see it fail.
+
+Rerouted nets and their bound
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Only these nets are routed, and every other net keeps its wires (the held-wire route of release 1.1,
+section Rebuilding earlier releases):
+
+- the patched nets: the patch's own nets, the four D nets, every 2.0 net that the patch taps (each
+  rerouted whole, to every load) and the tie-low nets that lose a bound spare's inputs;
+- the held nets whose wires lie over a bound spare's pins, named before the route and released as for
+  a new cell;
+- the drop-in's nets, whose wires lie inside the routing blockage of section Drop-in mend.
+
+Before the route, these nets are written from the binding to build/eco/bound.txt. Their count is the
+bound on rerouted nets, (figure from the 2.1 run), and the sign-off's ``nets_rerouted`` goal holds the
+route to it. The held nets over bound spares are found from the binding and not from router markers
+over several rounds, so the bound stands before the route. Signal changes use the lowest layers that
+route them, M1 to M5 as the aim, and never M8 or M9. The run record lists the layers that changed and
+why.
+
+Drop-in mend
+~~~~~~~~~~~~
+
+Routed wires of 2.0 on M2 to M5 put the hand-off abstract's obstructions up to 83.399 um north beside
+the keep-out's south-west corner, where 1.1's stopped at 83.291 um. The drop-in check holds the
+abstract to the corner that 1.1's abstract leaves clear, from (148.446, 83.291) to (173.502, 108.54)
+um, keep-out included. flow/eco_dropin.tcl puts a routing blockage over that corner on every signal
+layer, so the wires that entered it are rerouted outside. ``make dropin-final`` must then pass on the
+placed and the hand-off abstracts, and the ``dropin`` row leaves signoff/pending.
+
+The blockage joins the floorplan of the next base layout, so that its first route keeps 1.1's
+clearance.
+
+Timing
+~~~~~~
+
+The new error bit reads SWEEP_BUSY and SWEEP_PENDING, which are core registers, and the REVISION
+merge lies on the core-to-configuration reads of bits 0 and 9 (CAPTURE_BUSY, PARITY, coefficients,
+SWEEP_ERROR). All of these paths have one core period. Each spare hop adds a gate and a wire, and a
+tapped net is rerouted whole, to every load. No cell may be added or resized, so a miss can only be
+mended by another binding.
+
+Before binding, ``make eco-endpoints`` therefore lists the 2.0 slack at SS of every endpoint fed by a
+net that the patch drives or reroutes, against the +20 ps goal. Its worst endpoint has (figure from
+the 2.1 run).
+
+After the route, the layout is extracted as the sign-off extracts it and timed in both modes at SS, TT
+and FF, as after each repair round of 2.0 (section Timing goals and repair). The release goals stay
+those of 2.0, setup at least +20 ps and hold at least +8 ps. A hold fix uses a spare buffer, because
+no cell may be added.
+
+Equivalence
+~~~~~~~~~~~
+
+``make eco-equiv`` proves the patched 2.0 netlist against a synthesis of the 2.1 RTL made with the
+2.0 script and settings, before any routing, where a mapping error costs least. The reads past small
+arrays in ``nle_regs`` (synthesis warning SV-276) may take other values in a fresh synthesis, so any
+difference outside the four registers is named in the run record. The sign-off's netlist is the
+patched 2.0 netlist, and the sign-off's RTL comparison ties it to the 2.1 RTL.
+
+Sign-off
+~~~~~~~~
+
+The 2.1 sign-off configuration (signoff/nle.toml) takes the locked limits and the 2.0 margin goals,
+and compares the final layout with the rebuilt 2.0 DEF:
+
+=============================  =================================================================
+item                           value
+=============================  =================================================================
+``[frozen]`` start             the rebuilt 2.0 final DEF, held to eco/release_2_0.sha256
+``[frozen]`` keep              base_layers, placement, clock_tree, ports, pins, pin_order, outline
+``[frozen]`` layers            every metal and via layer that the ECO leaves unchanged: M8, M9, V7
+                               and V8 at least, and (figure from the 2.1 run)
+cells_added, cells_removed     0
+cells_moved, cells_resized     0
+nets_rerouted                  at most the bound of section Rerouted nets and their bound
+setup slack                    at least +20 ps, both modes, SS, TT and FF
+hold slack                     at least +8 ps, both modes, SS, TT and FF
+=============================  =================================================================
+
+The whole sign-off runs with ``--record`` and with ``--release``, and each must end in SIGNOFF PASS.
+The project's own checks run on the final layout as well: cells, floorplan, the spare check with the
+used and free spares of each island, the four-state simulation, scan shift through all 16 chains,
+placed equivalence and the clock report, whose insertion delays must equal 2.0's.
+
+The DRC deck checks a fifth of the die's 198 windows in a draw. Further seeds are drawn until every
+window that the ECO touched (a bound spare, a rerouted net or the blockage) has been checked or 24
+draws have run, and the run record lists the windows touched, checked and left unchecked. The
+``grid_markers`` row stays in signoff/pending for the next base layout, because a grid change would
+change the M6, M8, V5 and V7 masks.
+
+Verification of 2.1
+~~~~~~~~~~~~~~~~~~~
+
+The bench on the patched copy adds directed cases from the interface notes: CTRL.SWEEP refused while
+a sweep is busy, while one is pending and when decided at ``S+3208``, and accepted at ``S+3209``; a
+sweep made pending with OKAY while only a capture is busy; a CTRL write with ``wstrb[0]`` low; CAPTURE
+and SWEEP together while a sweep is busy; a REVISION read, a write then a read, and a read and a write
+of the unaligned 0x0FD. Each case also runs after a core reset and after a configuration reset.
+
+The sign-off's faults check plants each part of the change back to 2.0 (the refused sweep answered
+OKAY, REVISION answered SLVERR) and a wrong REVISION bit, and needs a named bench run to fail on each.
+The fault patches that touch the write error's lines (R16 and the error monitor's write answer) are
+rebased onto the patched copy. Coverage and mutants on the 2.1 RTL must reach at least 2.0's figures
+(100% of lines, 99.5% of branches, 29 of 30 and 20 of 20 mutants caught).
+
 Cell list
 ---------
 
@@ -647,8 +863,10 @@ Verification
 ------------
 
 The reference model (model/nle_model.py) is written from this specification and is bit-exact and
-cycle-exact at the ports. The self-checking top-level bench (tb/) is written from this specification
-by an engineer who did not write the RTL. It runs in the simulator that sign-off uses and in ours.
+cycle-exact at the ports. It follows release 2.1, with the decision of every row of the interface
+notes' requests table and the REVISION word. The self-checking top-level bench is written from this
+specification by an engineer who did not write the RTL. It runs in the simulator that sign-off uses
+and in ours. tb/ holds the 2.0 bench, and the 2.1 bench is that bench with eco/tb.patch applied.
 Every run that carries data prints ``FIGURE latency_cycles``, the workload run prints
 ``FIGURE symbols_per_cycle``, and the adaptation runs print ``FIGURE update_latency_cycles``, all
 measured at the ports.
