@@ -4,7 +4,8 @@ Lane nonlinear equalizer: interface
 The block has one core clock, one configuration clock made inside from it, a symbol interface on each
 side and an AXI4-Lite slave for configuration. Cycle numbers below count rising edges of ``clk``:
 cycle ``c`` runs from edge ``c`` to edge ``c+1``. The function, the pipeline and the engine schedule
-are in the specification.
+are in the specification. These notes describe release 2.1, and give release 2.0's answers where they
+differ.
 
 Ports
 -----
@@ -77,10 +78,9 @@ register in one cycle complete write first. The engine's own reads of the snapsh
 the macros' read port; a window read then waits one core cycle inside, which does not move ``rvalid``.
 
 Responses are OKAY (0) or SLVERR (2). An SLVERR read returns zero data. An address whose two low
-bits are not zero answers SLVERR. A CTRL write with ``wstrb[0]`` low gives no command. The outcome of
-each access is decided by the state held in the core cycle that ends at its decision edge, so a status
-bit that changes at that edge is seen with its old value. A configuration reset drops any access in
-flight with no response.
+bits are not zero answers SLVERR. The outcome of each access is decided by the state held in the
+core cycle that ends at its decision edge, so a status bit that changes at that edge is seen with its
+old value. A configuration reset drops any access in flight with no response.
 
 Register map
 ------------
@@ -111,15 +111,17 @@ address     name                 access  reset value               fields
 0x080-088   TABLEn               RW      0x30000, 0x3AB00,         ``[17:0]`` accumulator ``A[n]``
                                          0x05500
 0x08C       TABLE3               RO      0x10000                   ``[17:0]`` ``L[3]`` as an accumulator, 1.0
+0x0FC       REVISION             RO      ``0x0000_0201``           ``[15:8]`` major (2), ``[7:0]`` minor (1)
 0x100-...   WEIGHTk              RW      0                         ``[19:0]`` accumulator ``W[k]``,
                                                                    ``k = 0 .. NUM_TAPS-1``
 0x200-23C   WINDOWi              RW      -                         row ``ROW_SELECT``, bits ``32i+31 : 32i``
 ==========  ===================  ======  ========================  ===========================================
 
-INFO, STATUS, PARITY, TABLE3, SWEEP_ERROR and SWEEP_UPDATES ignore writes and answer OKAY. Every
-address not in the table, including WEIGHTk for ``k >= NUM_TAPS``, answers SLVERR and changes
-nothing. ROW_SELECT, STEP and the thresholds and levels are reset by a configuration reset; TABLEn,
-WEIGHTk, STATUS, PARITY, SWEEP_ERROR and SWEEP_UPDATES by a core reset. The snapshot is not reset.
+INFO, STATUS, PARITY, TABLE3, SWEEP_ERROR, SWEEP_UPDATES and REVISION ignore writes and answer
+OKAY. Every address not in the table, including WEIGHTk for ``k >= NUM_TAPS``, answers SLVERR and
+changes nothing. ROW_SELECT, STEP and the thresholds and levels are reset by a configuration reset;
+TABLEn, WEIGHTk, STATUS, PARITY, SWEEP_ERROR and SWEEP_UPDATES by a core reset. The snapshot is not
+reset.
 
 STATUS. CAPTURE_BUSY is set at the edge at which a capture command is applied and clears at core edge
 ``L+3``, where ``L`` is the core cycle in which the input of row 127 was presented. A request decided
@@ -136,8 +138,22 @@ coefficients at the edge that writes its update. They are final at edge ``S+3208
 sets, and hold until the next sweep starts. A read during a sweep returns the figures so far. The
 exact edges, and what a stopped sweep, a refused command and each reset leave, are in the
 specification, section Error monitor. Release 1.0 has no error monitor, and both addresses answer
-SLVERR with zero data there. Firmware tells the releases apart by a read of SWEEP_UPDATES, which
-answers OKAY from release 1.1 on.
+SLVERR with zero data there.
+
+REVISION. It holds the release number as a constant that no reset and no write changes. A later
+release changes it by a metal patch of its own. Releases 2.0 and earlier have no REVISION register.
+
+Firmware tells the releases apart by a read of REVISION and, where that answers SLVERR, a read of
+SWEEP_UPDATES. Releases 1.1 and 2.0 have the same registers and the same function, so firmware need
+not tell them apart.
+
+=========  ========================  ==================
+release    read of 0x0FC             read of 0x01C
+=========  ========================  ==================
+1.0        SLVERR, zero data         SLVERR, zero data
+1.1, 2.0   SLVERR, zero data         OKAY
+2.1        OKAY, ``0x0000_0201``     OKAY
+=========  ========================  ==================
 
 Commands and coefficient writes reach the core at the core edge that follows the decision edge
 ``X+1``. If ``X+1`` is core edge ``N``, a capture command is applied at core edge ``C = N+1``, a sweep
@@ -170,13 +186,38 @@ WINDOWi read during a sweep                      OKAY       the row's data; the 
 CTRL.CAPTURE while a sweep is busy or pending    SLVERR     nothing changes (SWEEP in the same write
                                                             is dropped too)
 CTRL.CAPTURE while a capture is busy             OKAY       the running capture goes on
-CTRL.SWEEP while a capture is busy               OKAY       the sweep is pending and starts at core
+CTRL.SWEEP while only a capture is busy          OKAY       the sweep is pending and starts at core
                                                             edge ``L+4``, one after CAPTURE_BUSY clears
-CTRL.SWEEP while a sweep is busy or pending      OKAY       ignored
+CTRL.SWEEP while a sweep is busy or pending      SLVERR     nothing changes
+CTRL with ``wstrb[0]`` low                       OKAY       no command, whatever is busy
 CTRL with CAPTURE and SWEEP, nothing busy        OKAY       capture starts, the sweep is pending
 read and write of one register in one cycle      OKAY       the read returns the written value
+REVISION (0x0FC) read                            OKAY       ``0x0000_0201``, at any time
+REVISION write                                   OKAY       nothing changes
+unaligned address (0x0FD, say)                   SLVERR     nothing changes, reads zero
 unmapped address                                 SLVERR     nothing changes, reads zero
 ===============================================  =========  =========================================
+
+A sweep applied at core edge ``S`` holds SWEEP_BUSY in core cycles ``S`` to ``S+3207``. A sweep
+command applied at edge ``A`` while a capture is busy holds SWEEP_PENDING in cycles ``A`` to ``L+3``
+and starts at ``S = L+4``. CTRL.SWEEP is therefore refused at every decision edge from the one after
+the first command's own edge (``S+1``, or ``A+1`` for a pending sweep) to ``S+3208``, and one decided
+at ``S+3209`` or later is taken as a new command. Decision edges are cfg_clk edges, so a given sweep
+has only one of ``S+3208`` and ``S+3209`` as a decision edge.
+
+Release 2.0 differs in three rows. Every other row, the unaligned 0x0FD among them, is the same in
+both releases.
+
+===============================================  ==========================  ==========================
+case                                             release 2.0                 release 2.1
+===============================================  ==========================  ==========================
+CTRL.SWEEP while a sweep is busy or pending      OKAY, ignored               SLVERR, nothing changes
+REVISION (0x0FC) read                            SLVERR, zero data           OKAY, ``0x0000_0201``
+REVISION write                                   SLVERR, nothing changes     OKAY, nothing changes
+===============================================  ==========================  ==========================
+
+In both releases a CTRL write with CAPTURE and SWEEP while a sweep is busy or pending answers SLVERR,
+because its capture command is refused.
 
 Resets
 ------
