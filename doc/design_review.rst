@@ -332,3 +332,92 @@ release 1.1's commit.
      - The spare check's reach in CI (worst standard cell 17.6 um from its island, against 20 um). Its
        fault case out_of_reach.def takes the first channel's island away and fails it
        (``make spares-fault``).
+
+Release 2.1
+-----------
+
+The plan's section on release 2.1 was read against the 2.0 interface notes, specification, register
+RTL, spare table, ECO route scripts, run records and sign-off configuration, in three passes: ordinary
+operation, limits and mode changes, and budgets. The new behaviour held against every row of the
+requests table, the sweep's end edge, both resets, ``wstrb[0]`` low and scan shift. Two smaller points
+were folded into the plan's text: the fault patches on the write error's lines (R16 and the error
+monitor's write answer) are rebased onto the patched copy, and the drop-in's wires lie in a window
+that 2.0's draws checked. The rows name the runs of release 2.1, whose run record is "Release 2.1".
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 7 30 29
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R28
+     - Only four registers change their next state (``bresp[1]``, the read error, read data bits 0
+       and 9), but a fresh synthesis shares no gate names with the routed 2.0 netlist, so its
+       difference from 2.0 is those registers' whole fan-in cones: the write and read decodes and two
+       read multiplexer bits of about 30 sources each, far beyond one gate of each kind in an
+       island.
+     - serious
+     - The patch is written by hand at those four D inputs, from nets that 2.0 already has and in
+       the spare kinds only, and listed by kind and island before binding. The patched 2.0 netlist
+       is proved against the 2.1 synthesis before routing, any difference from the SV-276 reads is
+       named, and the sign-off's netlist is the patched 2.0 netlist.
+     - ``make eco-equiv`` before routing: (figure from the 2.1 run). equiv and rtl in the whole
+       sign-off of release 2.1. The directed cases of eco/tb.patch: CTRL.SWEEP refused while a
+       sweep is busy, while one is pending and when decided at ``S+3208``, and accepted at
+       ``S+3209``; pending with OKAY while only a capture is busy; ``wstrb[0]`` low; CAPTURE and
+       SWEEP together while a sweep is busy; each after a core reset and after a configuration
+       reset. The sign-off's faults check plants the refused sweep answered OKAY again and needs its
+       named bench run to fail.
+   * - R29
+     - The ``s_axi_rdata`` registers lie near x 58 to 64 um on the south edge, where only island
+       i03 is within reach, with one gate of each kind. Eight gates for the minor field and their
+       merges need 17 or more, and every island has a single TIELOx1, so a constant one needs an
+       inverter.
+     - moderate
+     - Only bits 0 and 9 read one (``0x0000_0201``), merged from one shared decode of 0x0FC in
+       about five gates. A constant one comes from a spare inverter on a tie-low net, and a later
+       number is a metal patch of its own.
+     - The patch's gate list by kind and island, bound by scripts/eco_bind.py, whose binding check
+       fails on a gate bound to a non-spare instance, a wrong kind or a spare already used
+       (``make eco-binding-fault``): (figure from the 2.1 run) gates in (figure from the 2.1 run)
+       islands. The bench's REVISION read, write then read and unaligned 0x0FD (eco/tb.patch),
+       after each reset. The faults check plants REVISION answering SLVERR and a wrong REVISION
+       bit, each failing its named bench run.
+   * - R30
+     - 477 of the 518 unused spare outputs lie under other nets' M2 wires. Skipping covered pins
+       leaves about 41 outputs and hops far beyond reach, while using them moves held nets that the
+       held-wire route finds only as router markers over several rounds, so a bound written before
+       the route fails.
+     - serious
+     - Spares are bound by kind and distance, since none is closed. The held nets over each bound
+       spare's pins are named before the route, released as for a new cell and written into the
+       bound (build/eco/bound.txt), with the patched nets and the drop-in's nets.
+     - The ``nets_rerouted`` goal of the 2.1 sign-off against the bound, (figure from the 2.1 run)
+       nets, and the wiring comparison of every held net with 2.0 (scripts/eco_wiring.py) in the
+       run record "Release 2.1".
+   * - R31
+     - The plan read one path's slack, but the patch reaches others. ``write_error`` also feeds
+       ``write_accept``, which loads every configuration register, and the window write that reaches
+       every macro's write enable. The REVISION merge lies on core-to-configuration reads of one core
+       period, and a tapped net is rerouted whole, to every load. With no cell added or resized, a
+       miss can only be mended by another binding.
+     - serious
+     - ``write_error``, ``write_accept`` and the window write stay as drawn, since the refused sweep
+       loads nothing that ``write_accept`` gates. Before binding, the 2.0 slack at SS of every
+       endpoint fed by a net that the patch drives or reroutes is read against the +20 ps goal.
+     - ``make eco-endpoints``, the pre-binding slack list in the run record: worst endpoint
+       (figure from the 2.1 run). The whole sign-off's slack at SS, TT and FF in both modes, with the
+       goals of setup at least +20 ps and hold at least +8 ps: (figure from the 2.1 run).
+   * - R32
+     - The 2.0 release run was a clean clone of b8067a4, but release 2.0 is 9db7abd, whose final DEF
+       differs in the VSS strap ends and pin shapes. The 2.1 tree cannot match that run's checksum,
+       and matching it would bring back the drop-in miss.
+     - serious
+     - 9db7abd's final DEF is rebuilt from a clean clone (``make eco-reference``), its SHA-256 is
+       recorded in eco/release_2_0.sha256, and every 2.1 build holds its rebuilt start to it.
+     - ``make eco-start`` in every 2.1 build, and ``make eco-start-fault``, which must see the check
+       refuse a start DEF with one via moved by a track. The recorded hash: (figure from the 2.1
+       run).
