@@ -488,3 +488,140 @@ def run_lane(valid, samples, estimates, settings, start=None, writes=(),
     timeline = CoefficientTimeline(start, writes, sweep_edge, result, sweep_stop)
     outputs = datapath(valid, samples, estimates, timeline.products_in_use, settings)
     return LaneRun(outputs, rows, row_cycles, result, timeline)
+
+
+# CONFIGURATION ACCESS
+# These are release 2.1's decisions. Release 2.0 answers OKAY to CTRL.SWEEP while a sweep is busy or
+# pending, and SLVERR at REVISION.
+
+OKAY = 0
+SLVERR = 2
+REVISION = 0x0000_0201      # [15:8] major, [7:0] minor
+INFO_TAG = 0x4E4C45
+TABLE3_WORD = 0x10000
+
+FIXED_ADDRESSES = {
+    0x000: "INFO",
+    0x004: "CTRL",
+    0x008: "STATUS",
+    0x00C: "PARITY",
+    0x010: "ROW_SELECT",
+    0x014: "STEP",
+    0x018: "SWEEP_ERROR",
+    0x01C: "SWEEP_UPDATES",
+    0x08C: "TABLE3",
+    0x0FC: "REVISION",
+}
+READ_ONLY = {"INFO", "STATUS", "PARITY", "SWEEP_ERROR", "SWEEP_UPDATES", "TABLE3", "REVISION"}
+
+
+def register_name(address, num_taps):
+    """Register at a byte address, or None where the access answers SLVERR."""
+    if address % 4:
+        return None
+    if address in FIXED_ADDRESSES:
+        return FIXED_ADDRESSES[address]
+    if 0x020 <= address <= 0x028:
+        return "SAMPLE_THRESHOLD"
+    if 0x030 <= address <= 0x038:
+        return "DECISION_THRESHOLD"
+    if 0x040 <= address <= 0x04C:
+        return "LEVEL"
+    if 0x080 <= address <= 0x088:
+        return "TABLE"
+    if 0x100 <= address < 0x100 + 4 * num_taps:
+        return "WEIGHT"
+    if 0x200 <= address <= 0x23C:
+        return "WINDOW"
+    return None
+
+
+@dataclass(frozen=True)
+class Activity:
+    """Capture and sweep state held in the core cycle that ends at a decision edge."""
+    capture_busy: bool = False
+    sweep_pending: bool = False
+    sweep_busy: bool = False
+
+    @property
+    def sweep_active(self):
+        return self.sweep_pending or self.sweep_busy
+
+
+def activity_at(decision_edge, capture_edge=None, row_cycles=(), pending_edge=None, sweep_edge=None,
+                sweep_stop=None):
+    """What a request decided at a core edge sees.
+
+    A capture applied at capture_edge is busy until L + 3, L the input cycle of its last row. A sweep
+    command applied at pending_edge while that capture is busy is pending until the sweep starts at
+    L + 4. A sweep applied at sweep_edge is busy until S + 3208. A configuration reset that stops the
+    engine at sweep_stop clears both sweep bits there.
+    """
+    held = decision_edge - 1
+    stop = float("inf") if sweep_stop is None else sweep_stop
+    capture_busy = False
+    sweep_pending = False
+    sweep_busy = False
+    if capture_edge is not None:
+        capture_busy = capture_edge <= held < row_cycles[-1] + CAPTURE_END
+    if pending_edge is not None:
+        sweep_pending = pending_edge <= held < min(pending_sweep_edge(row_cycles), stop)
+    if sweep_edge is not None:
+        sweep_busy = sweep_edge <= held < min(sweep_edge + SWEEP_CYCLES, stop)
+    return Activity(capture_busy, sweep_pending, sweep_busy)
+
+
+@dataclass(frozen=True)
+class WriteOutcome:
+    response: int
+    performed: bool = False     # a register, coefficient or window word takes the strobed bytes
+    capture: bool = False       # a capture starts at the command edge
+    sweep: str = None           # "start" at the command edge, or "pending" behind a capture
+
+
+@dataclass(frozen=True)
+class ReadOutcome:
+    response: int
+    data: int = None            # None where the read returns a register's present value
+
+
+def write_outcome(address, data, strobe, activity, num_taps=9):
+    """Response and effect of a write, from the state that its decision edge sees."""
+    name = register_name(address, num_taps)
+    if name is None:
+        return WriteOutcome(SLVERR)
+    if name in READ_ONLY:
+        return WriteOutcome(OKAY)
+
+    if name == "CTRL":
+        capture_request = bool(strobe & 1 and data & 1)
+        sweep_request = bool(strobe & 1 and data & 2)
+        if (capture_request or sweep_request) and activity.sweep_active:
+            return WriteOutcome(SLVERR)
+        capture = capture_request and not activity.capture_busy
+        sweep = None
+        if sweep_request:
+            sweep = "pending" if capture or activity.capture_busy else "start"
+        return WriteOutcome(OKAY, capture=capture, sweep=sweep)
+
+    if name in ("TABLE", "WEIGHT") and activity.sweep_active:
+        return WriteOutcome(SLVERR)
+    if name == "WINDOW" and (activity.capture_busy or activity.sweep_active):
+        return WriteOutcome(SLVERR)
+    return WriteOutcome(OKAY, performed=True)
+
+
+def read_outcome(address, activity, num_taps=9):
+    """Response of a read, with the data of the fixed words."""
+    name = register_name(address, num_taps)
+    if name is None:
+        return ReadOutcome(SLVERR, 0)
+    if name == "WINDOW" and activity.capture_busy:
+        return ReadOutcome(SLVERR, 0)
+    fixed = {
+        "INFO": INFO_TAG << 8 | num_taps,
+        "CTRL": 0,
+        "TABLE3": TABLE3_WORD,
+        "REVISION": REVISION,
+    }
+    return ReadOutcome(OKAY, fixed.get(name))

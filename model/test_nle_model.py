@@ -440,3 +440,119 @@ def test_case_config_words():
     line = make_cases.trajectory_line(nle.reset_accumulators(9))
     assert line == "05500" + "fab00" + "f0000" + "00000" * 11
     assert make_cases.monitor_line(nle.Figures(774130, 3184)) == "c70000bcff2"
+
+
+# CONFIGURATION ACCESS
+
+QUIET = nle.Activity()
+CAPTURING = nle.Activity(capture_busy=True)
+PENDING = nle.Activity(capture_busy=True, sweep_pending=True)
+SWEEPING = nle.Activity(sweep_busy=True)
+
+
+@pytest.mark.parametrize("activity", [PENDING, SWEEPING, nle.Activity(sweep_pending=True)])
+def test_sweep_command_refused_while_a_sweep_is_busy_or_pending(activity):
+    assert nle.write_outcome(0x004, 0x2, 0xF, activity) == nle.WriteOutcome(nle.SLVERR)
+    assert nle.write_outcome(0x004, 0x3, 0xF, activity) == nle.WriteOutcome(nle.SLVERR)
+    assert nle.write_outcome(0x004, 0x1, 0x1, activity) == nle.WriteOutcome(nle.SLVERR)
+
+
+def test_sweep_command_behind_a_capture_is_pending():
+    assert nle.write_outcome(0x004, 0x2, 0xF, CAPTURING) == nle.WriteOutcome(nle.OKAY, sweep="pending")
+    assert nle.write_outcome(0x004, 0x3, 0xF, CAPTURING) == nle.WriteOutcome(nle.OKAY, sweep="pending")
+    assert nle.write_outcome(0x004, 0x1, 0xF, CAPTURING) == nle.WriteOutcome(nle.OKAY)
+    assert nle.write_outcome(0x004, 0x3, 0xF, QUIET) == nle.WriteOutcome(nle.OKAY, capture=True, sweep="pending")
+    assert nle.write_outcome(0x004, 0x2, 0xF, QUIET) == nle.WriteOutcome(nle.OKAY, sweep="start")
+
+
+@pytest.mark.parametrize("activity", [QUIET, CAPTURING, PENDING, SWEEPING])
+def test_control_without_its_low_strobe_gives_no_command(activity):
+    assert nle.write_outcome(0x004, 0x3, 0xE, activity) == nle.WriteOutcome(nle.OKAY)
+
+
+def test_sweep_command_refused_through_the_last_edge_of_a_sweep():
+    sweep_edge = 100
+
+    def outcome(offset):
+        activity = nle.activity_at(sweep_edge + offset, sweep_edge=sweep_edge)
+        return nle.write_outcome(0x004, 0x2, 0x1, activity)
+
+    # SWEEP_BUSY clears at S+3208, which a decision at that edge does not yet see
+    assert nle.SWEEP_CYCLES == 3208
+    for offset in (1, 2, 1000, 3207, 3208):
+        assert outcome(offset).response == nle.SLVERR
+    assert outcome(3209) == nle.WriteOutcome(nle.OKAY, sweep="start")
+
+
+def capture_rows(cycles):
+    stream = make_cases.channel(5, [1] * cycles)
+    return nle.capture(stream.valid, stream.samples, stream.estimates, capture_edge=2)[1]
+
+
+def test_sweep_command_refused_while_one_waits_for_a_capture():
+    row_cycles = capture_rows(140)
+    start = nle.pending_sweep_edge(row_cycles)
+
+    def activity(edge):
+        return nle.activity_at(edge, capture_edge=2, row_cycles=row_cycles, pending_edge=20, sweep_edge=start)
+
+    assert nle.write_outcome(0x004, 0x2, 0x1, activity(20)) == nle.WriteOutcome(nle.OKAY, sweep="pending")
+    for edge in (21, start - 1, start, start + 1, start + 3208):
+        assert nle.write_outcome(0x004, 0x2, 0x1, activity(edge)).response == nle.SLVERR, edge
+    assert activity(start - 1) == nle.Activity(capture_busy=True, sweep_pending=True)
+    assert activity(start) == nle.Activity(capture_busy=False, sweep_pending=True)
+    assert nle.write_outcome(0x004, 0x2, 0x1, activity(start + 3209)).response == nle.OKAY
+
+
+def test_configuration_reset_ends_the_refusal_at_the_stop_edge():
+    stop = 900
+    before = nle.activity_at(stop, sweep_edge=100, sweep_stop=stop)
+    after = nle.activity_at(stop + 1, sweep_edge=100, sweep_stop=stop)
+    assert before == SWEEPING and after == QUIET
+    assert nle.write_outcome(0x004, 0x2, 0x1, after) == nle.WriteOutcome(nle.OKAY, sweep="start")
+
+    # a pending sweep is dropped at the stop while its capture goes on
+    stop = 60
+    row_cycles = capture_rows(140)
+    after = nle.activity_at(stop + 1, capture_edge=2, row_cycles=row_cycles, pending_edge=20, sweep_stop=stop)
+    assert after == CAPTURING
+    assert nle.write_outcome(0x004, 0x2, 0x1, after) == nle.WriteOutcome(nle.OKAY, sweep="pending")
+
+
+@pytest.mark.parametrize("activity", [QUIET, CAPTURING, PENDING, SWEEPING])
+def test_revision_reads_its_number_and_ignores_writes(activity):
+    assert nle.read_outcome(0x0FC, activity) == nle.ReadOutcome(nle.OKAY, 0x0000_0201)
+    assert (nle.REVISION >> 8 & 0xFF, nle.REVISION & 0xFF, nle.REVISION >> 16) == (2, 1, 0)
+    assert nle.write_outcome(0x0FC, 0xFFFF_FFFF, 0xF, activity) == nle.WriteOutcome(nle.OKAY)
+
+
+@pytest.mark.parametrize("address", [0x0FD, 0x0FE, 0x0FF, 0x0F8, 0x005])
+def test_unaligned_and_unmapped_addresses_answer_slverr(address):
+    assert nle.read_outcome(address, QUIET) == nle.ReadOutcome(nle.SLVERR, 0)
+    assert nle.write_outcome(address, 0xFFFF_FFFF, 0xF, QUIET) == nle.WriteOutcome(nle.SLVERR)
+
+
+def test_register_map_edges():
+    names = {address: nle.register_name(address, 9) for address in range(0, 0x400, 4)}
+    assert names[0x028] == "SAMPLE_THRESHOLD" and names[0x02C] is None
+    assert names[0x038] == "DECISION_THRESHOLD" and names[0x03C] is None
+    assert names[0x04C] == "LEVEL" and names[0x050] is None
+    assert names[0x088] == "TABLE" and names[0x08C] == "TABLE3"
+    assert names[0x120] == "WEIGHT" and names[0x124] is None
+    assert nle.register_name(0x124, 11) == "WEIGHT"
+    assert names[0x23C] == "WINDOW" and names[0x240] is None
+    assert sum(name is not None for name in names.values()) == 8 + 3 + 3 + 4 + 4 + 1 + 9 + 16
+    assert nle.read_outcome(0x000, QUIET) == nle.ReadOutcome(nle.OKAY, 0x4E4C4509)
+
+
+def test_other_requests_that_meet():
+    for address in (0x080, 0x100):
+        assert nle.write_outcome(address, 5, 0xF, PENDING) == nle.WriteOutcome(nle.SLVERR)
+        assert nle.write_outcome(address, 5, 0xF, SWEEPING) == nle.WriteOutcome(nle.SLVERR)
+        assert nle.write_outcome(address, 5, 0xF, CAPTURING) == nle.WriteOutcome(nle.OKAY, performed=True)
+    for activity in (CAPTURING, SWEEPING):
+        assert nle.write_outcome(0x200, 5, 0xF, activity) == nle.WriteOutcome(nle.SLVERR)
+    assert nle.write_outcome(0x200, 5, 0xF, QUIET) == nle.WriteOutcome(nle.OKAY, performed=True)
+    assert nle.read_outcome(0x204, CAPTURING) == nle.ReadOutcome(nle.SLVERR, 0)
+    assert nle.read_outcome(0x204, SWEEPING) == nle.ReadOutcome(nle.OKAY)
+    assert nle.write_outcome(0x018, 5, 0xF, SWEEPING) == nle.WriteOutcome(nle.OKAY)
