@@ -44,8 +44,9 @@ Clocks and phase
 ----------------
 
 - ``clk`` is the lane's core clock, 941 ps, a 25th of the symbol rate. It enters at the centre of the
-  south edge and feeds one balanced tree inside. In release 2.0 the mean insertion delay to the
-  registers is 213 ps at SS, 155 ps at TT and 123 ps at FF (section Releases compares 1.1).
+  south edge and feeds one balanced tree inside. In releases 2.0 and 2.1 the mean insertion delay to
+  the registers is 213 ps at SS, 155 ps at TT and 123 ps at FF (section Releases compares 1.1).
+  Release 2.1 keeps 2.0's tree with its cells, places and wires.
 - ``cfg_clk_en`` must be high in every second core cycle, one cycle ahead of the configuration
   fabric's clock edge. The block registers it at the south edge, and its configuration clock rises at
   the end of the cycle after each high cycle. The AXI port is timed on that clock, so the fabric's
@@ -131,8 +132,9 @@ Scan
 Sixteen chains run from ``scan_in[15:0]`` to ``scan_out[15:0]`` with ``scan_en`` high, at 100 MHz in
 the shift mode (``nle_shift_*.sdc``), where the scan ports have budgets of 4.0 ns each way. ASAP7's
 scan flops have only an inverting output, so a chain may invert: the chain table (scan_chains.csv)
-gives each chain's registers in shift order. In release 2.0 every chain holds 518 flops, among them
-the spare flops of the islands near it (74 in all, named ``spare_*``), which shift like any other.
+gives each chain's registers in shift order. In releases 2.0 and 2.1 every chain holds 518 flops,
+among them the spare flops of the islands near it (74 in all, named ``spare_*``), which shift like
+any other. Release 2.1 uses no spare flop, so its chain table is 2.0's.
 ``scan_en`` must be low in functional operation, and the functional timing models assume it.
 
 Releases
@@ -178,12 +180,43 @@ and 2.0. What changes for the lane:
 - The block holds 629 spare cells in 37 islands (specification, section Release 2.0) for metal-only
   fixes.
 
+Release 2.1 is a metal-only fix of 2.0 on its spare cells (specification, section Release 2.1).
+Every base layer, the clock tree, the scan chains, the power grid, the pins and the outline are 2.0's.
+Firmware sees two changes:
+
+- CTRL.SWEEP while a sweep is busy or pending answers SLVERR and changes nothing. Release 2.0 answered
+  OKAY and dropped the command, so firmware that waited for SWEEP_DONE could take the running sweep's
+  SWEEP_ERROR and SWEEP_UPDATES for its own. Firmware that treats every SLVERR as a fault will now see
+  one here, and a command refused this way can be written again once SWEEP_BUSY and SWEEP_PENDING
+  are clear.
+- REVISION (0x0FC) reads ``0x0000_0201``, major 2 and minor 1, and ignores writes with OKAY. Earlier
+  releases answer SLVERR there. The interface notes (section Register map) give the reads that tell
+  every release apart.
+
+For the lane, nothing else changes. The insertion delays are 2.0's at every corner (table above), and
+the 2.1 clock report must give the same figures: (figure from the 2.1 run). A routing blockage moves 2.0's wires out of the corner that 1.1's abstract leaves clear beside the
+keep-out, from (148.446, 83.291) um, so that the 2.1 hand-off abstract matches release 1.1's pin
+table and a module floorplan built for 1.1 takes 2.1 unchanged. The drop-in check on the 2.1 abstracts:
+(figure from the 2.1 run).
+
+Spare cells
+-----------
+
+Release 2.0 placed 629 spare cells in 37 islands of 17. Release 2.1 uses some of them for its patch
+and leaves the rest for later fixes. The spare table of 2.1, written from its final layout by the
+spare table script (scripts/spare_table.py), gives every spare with its kind, clock, island and place
+and marks it used or free. A later metal-only fix starts from the free spares of the islands within
+reach of the logic that it changes.
+
+The used and free spares of each island, from that table: (figure from the 2.1 run).
+
 Hand-off views
 --------------
 
-``make handoff`` writes these into build/handoff/ from the final database, and ``make check-handoff``
-reads them back: the pins against the RTL's ports, their edges and the FFE pin order, the keep-out in
-the abstract, the SDC against the sign-off's slack and the models against flat timing.
+``make handoff`` writes these into build/handoff/ from the final database (for release 2.1, the
+ECO's final layout), and ``make check-handoff`` reads them back: the pins against the RTL's ports,
+their edges and the FFE pin order, the keep-out in the abstract, the SDC against the sign-off's slack
+and the models against flat timing.
 
 ==========================  ===============================================================
 file                        contents
