@@ -656,9 +656,9 @@ write of 0x0FC                                   SLVERR                  OKAY, i
 In 2.0, firmware that writes CTRL.SWEEP and then waits for SWEEP_DONE has no sign that its command
 was dropped, so it reads the figures of the sweep that was already running as its own. In 2.1 the
 command is refused in the same way as a capture command that meets a sweep. A sweep command that
-meets only a busy capture is still made pending with OKAY, and a CTRL write with ``wstrb[0]`` low still gives no command
-and no error. Every other row of the requests table stays (interface notes, section Requests that
-meet).
+meets only a busy capture is still made pending with OKAY, and a CTRL write with ``wstrb[0]`` low
+still gives no command and no error. Every other row of the requests table stays (interface notes,
+section Requests that meet).
 
 REVISION is read-only and holds the release number, the major number in ``[15:8]`` and the minor
 number in ``[7:0]``, with the other bits zero. In 2.1 only bits 0 and 9 read one. A later release
@@ -837,11 +837,16 @@ change the M6, M8, V5 and V7 masks.
 Verification of 2.1
 ~~~~~~~~~~~~~~~~~~~
 
-The bench on the patched copy adds directed cases from the interface notes: CTRL.SWEEP refused while
-a sweep is busy, while one is pending and when decided at ``S+3208``, and accepted at ``S+3209``; a
-sweep made pending with OKAY while only a capture is busy; a CTRL write with ``wstrb[0]`` low; CAPTURE
-and SWEEP together while a sweep is busy; a REVISION read, a write then a read, and a read and a write
-of the unaligned 0x0FD. Each case also runs after a core reset and after a configuration reset.
+The bench on the patched copy adds directed cases from the interface notes, each also run after a
+core reset and after a configuration reset:
+
+- CTRL.SWEEP refused while a sweep is busy, while one is pending and when decided at ``S+3208``, and
+  accepted at ``S+3209``;
+- a sweep made pending with OKAY while only a capture is busy;
+- a CTRL write with ``wstrb[0]`` low;
+- CAPTURE and SWEEP together while a sweep is busy;
+- a REVISION read, a REVISION write followed by a read, and a read and a write of the unaligned
+  0x0FD.
 
 The sign-off's faults check plants each part of the change back to 2.0 (the refused sweep answered
 OKAY, REVISION answered SLVERR) and a wrong REVISION bit, and needs a named bench run to fail on each.
