@@ -194,10 +194,10 @@ Firmware sees two changes:
   every release apart.
 
 For the lane, nothing else changes. The insertion delays are 2.0's at every corner (table above), and
-the 2.1 clock report must give the same figures: (figure from the 2.1 run). A routing blockage moves 2.0's wires out of the corner that 1.1's abstract leaves clear beside the
-keep-out, from (148.446, 83.291) um, so that the 2.1 hand-off abstract matches release 1.1's pin
-table and a module floorplan built for 1.1 takes 2.1 unchanged. The drop-in check on the 2.1 abstracts:
-(figure from the 2.1 run).
+the 2.1 clock report must give the same figures: (figure from the 2.1 run). A routing blockage moves
+2.0's wires out of the corner that 1.1's abstract leaves clear beside the keep-out, from (148.446,
+83.291) um, so that the 2.1 hand-off abstract matches release 1.1's pin table and a module floorplan
+built for 1.1 takes 2.1 unchanged. The drop-in check on the 2.1 abstracts: (figure from the 2.1 run).
 
 Spare cells
 -----------
