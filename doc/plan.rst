@@ -754,7 +754,7 @@ section Rebuilding earlier releases):
   rerouted whole, to every load) and the tie-low nets that lose a bound spare's inputs;
 - the held nets whose wires lie over a bound spare's pins, named before the route and released as for
   a new cell;
-- the drop-in's nets, whose wires lie inside the routing blockage of section Drop-in mend.
+- the drop-in's nets, whose wires or vias lie in the corner that section Drop-in mend keeps clear.
 
 Before the route, these nets are written from the binding to build/eco/bound.txt. Their count is the
 bound on rerouted nets, (figure from the 2.1 run), and the sign-off's ``nets_rerouted`` goal holds the
@@ -769,12 +769,33 @@ Drop-in mend
 Routed wires of 2.0 on M2 to M5 put the hand-off abstract's obstructions up to 83.399 um north beside
 the keep-out's south-west corner, where 1.1's stopped at 83.291 um. The drop-in check holds the
 abstract to the corner that 1.1's abstract leaves clear, from (148.446, 83.291) to (173.502, 108.54)
-um, keep-out included. flow/eco_dropin.tcl puts a routing blockage over that corner on every signal
-layer, so the wires that entered it are rerouted outside. ``make dropin-final`` must then pass on the
-placed and the hand-off abstracts, and the ``dropin`` row leaves signoff/pending.
+um, keep-out included. The abstract writer grows every shape, merges the shapes and shrinks them back
+by the same amount, so an obstruction ends where a drawn wire or via ends, and the corner stays clear
+when no shape below M8 reaches into it.
 
-The blockage joins the floorplan of the next base layout, so that its first route keeps 1.1's
-clearance.
+Before the route, flow/eco_dropin.tcl reads the corner from the pin table, writes the nets with a wire
+or via below M8 in it to build/eco/dropin_nets.txt, and puts a routing blockage on M1 to M7 over the
+corner. On each layer the blockage starts one minimum spacing inside the corner's west and south edges
+and runs to the die's north-east corner:
+
+========  ====================  =======
+layers    south-west corner     spacing
+========  ====================  =======
+M1 to M3  (148.464, 83.309) um  18 nm
+M4, M5    (148.470, 83.315) um  24 nm
+M6, M7    (148.478, 83.323) um  32 nm
+========  ====================  =======
+
+The router keeps that spacing from the blockage, so a new wire ends on the corner's edge at the most,
+and the supply rails that end at x 148.446 um don't touch it, which the router's check would count as
+a short. The route session removes the blockage before it writes the layout, since the abstract would
+show it as an obstruction. ``make dropin-final`` must then pass on the placed and the hand-off
+abstracts, and the ``dropin`` row leaves signoff/pending.
+
+The blockage joins the floorplan of the next base layout: the keep-out's obstructions on M1 to M7 take
+the boxes of the table above in place of (148.5, 83.43) um, and the abstract leaves out the
+obstructions inside 1.1's corner rather than inside the keep-out, so that the first route of that
+layout keeps 1.1's clearance.
 
 Timing
 ~~~~~~
