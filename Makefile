@@ -124,7 +124,8 @@ dropin-final: $(HANDOFF_DIR)/nle.lef
 	$(DROPIN_CHECK) $<
 
 # The check must fail on a copy of the placed abstract with fec_decision[0] one M6 track (0.064 um)
-# further north, and name that pin.
+# further north, and name that pin. It must also fail on a copy with an M3 wire in the strip between
+# 1.1's clear corner and this layout's keep-out, as 2.0's hand-off abstract had, and name the shape.
 DROPIN_FAULT = $(PNR_DIR)/dropin_fault
 
 dropin-fault: $(PNR_DIR)/7_place.lef
@@ -138,7 +139,15 @@ dropin-fault: $(PNR_DIR)/7_place.lef
 	    echo "dropin-fault: the check passed a moved pin"; exit 1; fi
 	@grep "^DIFF pin fec_decision\[0\]: shapes" $(DROPIN_FAULT)/check.log \
 	    || { echo "dropin-fault: the check did not name the moved pin"; cat $(DROPIN_FAULT)/check.log; exit 1; }
-	@echo "dropin-fault: the check failed on the moved pin, as it must"
+	$(PYTHON) -c "import csv; corner = next(row for row in csv.reader(open('$(PIN_TABLE)')) if row[0] == 'keepout'); \
+	    x, y = float(corner[5]), float(corner[6]); text = open('$<').read(); \
+	    shape = '  OBS\n    LAYER M3 ;\n      RECT %.3f %.3f %.3f %.3f ;\n' % (x + 0.9, y - 0.2, x + 0.918, y + 0.018); \
+	    open('$(DROPIN_FAULT)/strip.lef', 'w').write(text.replace('  OBS\n', shape, 1))"
+	@if $(DROPIN_CHECK) $(DROPIN_FAULT)/strip.lef > $(DROPIN_FAULT)/strip.log 2>&1; then \
+	    echo "dropin-fault: the check passed a wire in 1.1's clear corner"; exit 1; fi
+	@grep "^DIFF keep-out: OBS M3 " $(DROPIN_FAULT)/strip.log \
+	    || { echo "dropin-fault: the check did not name the wire"; cat $(DROPIN_FAULT)/strip.log; exit 1; }
+	@echo "dropin-fault: the check failed on the moved pin and on the wire in the corner, as it must"
 
 # PICTURE
 # The README's picture is the final layout, scaled down.
