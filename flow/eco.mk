@@ -131,13 +131,13 @@ eco-patch-fault: $(ECO_BUILD)/start.ok $(ECO_PATCH)/patch.tcl $(ECO_PATCH)/chang
 # ROUTE
 # The bound (the patch's changed and released nets and the drop-in's nets) is written by the route stage
 # before it routes. Every other net is held as 2.0 drew it, and the wiring check fails on any held net
-# whose wiring differs from the start or any change outside the nets and the drop-in's blockage.
+# whose wiring differs from the start or any change outside the NETS section.
 ECO_ROUTING_LAYERS ?= M2-M5
 ECO_DROPIN ?= flow/eco_dropin.tcl
 ECO_WIRING_CHECK = $(PYTHON) scripts/eco_wiring.py --start $(PNR_DIR)/final.def --base $(ECO_BUILD)/1_patch.def
 
 $(ECO_BUILD)/2_route.odb $(ECO_BUILD)/2_route.def $(ECO_BUILD)/bound.txt &: $(ECO_BUILD)/1_patch.odb \
-        $(ECO_PATCH)/released_nets.txt flow/eco_route.tcl flow/eco_wiring.tcl $(wildcard $(ECO_DROPIN))
+        $(ECO_PATCH)/released_nets.txt flow/eco_route.tcl flow/eco_wiring.tcl $(ECO_DROPIN)
 	$(call eco_stage,eco_route,ECO_ROUTING_LAYERS=$(ECO_ROUTING_LAYERS) ECO_DROPIN=$(ECO_DROPIN))
 
 $(ECO_BUILD)/reports/2_route_wiring.rpt: $(ECO_BUILD)/2_route.def scripts/eco_wiring.py

@@ -10,17 +10,12 @@ read_def $eco_build/1_patch.def
 set block [ord::get_db_block]
 
 # DROP-IN BLOCKAGE
-# The drop-in step puts its routing blockage in place for the route and lists the nets with wires
-# inside it.
+# The drop-in step puts its routing blockage in place for the route, lists the nets with wires inside
+# it, and gives the proc that takes the blockage away again.
 file delete $eco_build/dropin_nets.txt
-if {[file exists $::env(ECO_DROPIN)]} {
-    source $::env(ECO_DROPIN)
-    if {![file exists $eco_build/dropin_nets.txt]} {
-        error "eco route: $::env(ECO_DROPIN) wrote no $eco_build/dropin_nets.txt"
-    }
-} else {
-    puts "eco route: no drop-in step in this tree ($::env(ECO_DROPIN)), so no drop-in nets"
-    close [open $eco_build/dropin_nets.txt w]
+source $::env(ECO_DROPIN)
+if {![file exists $eco_build/dropin_nets.txt] || ![llength [info procs eco_remove_dropin_blockage]]} {
+    error "eco route: $::env(ECO_DROPIN) gave no $eco_build/dropin_nets.txt or no eco_remove_dropin_blockage"
 }
 
 # BOUND
@@ -75,6 +70,9 @@ set_routing_layers -signal $::env(ECO_ROUTING_LAYERS) -clock $::env(ECO_ROUTING_
 set reports $eco_build/reports
 file mkdir $reports
 eco_route $route_nets $::env(ECO_ROUTING_LAYERS) $reports/2_route
+
+# The blockage serves the route only; written with the layout, the abstract would show it.
+eco_remove_dropin_blockage
 
 write_db $eco_build/2_route.odb
 write_def $eco_build/2_route.def

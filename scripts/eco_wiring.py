@@ -33,16 +33,6 @@ def read_def(path):
     return "\n".join(lines[:first + 1]), order, nets, "\n".join(lines[last:])
 
 
-# The text without its BLOCKAGES section, and that section's statements. The drop-in's routing blockage
-# is added by the route, so blockages are compared one by one.
-def split_blockages(text):
-    match = re.search(r"^BLOCKAGES \d+ ;\n(.*?)^END BLOCKAGES\n", text, re.M | re.S)
-    if not match:
-        return text, []
-    statements = re.findall(r"^\s*-[^;]*;", match.group(1), re.M | re.S)
-    return text[:match.start()] + text[match.end():], statements
-
-
 def wiring(text):
     at = text.find("+ ROUTED")
     return text[at:] if at >= 0 else ""
@@ -70,17 +60,10 @@ def main():
     # SPLICE
     # The routed DEF must equal the one the route began from, with the routed nets' text taken from the
     # route.
-    added_blockages = []
     if args.base:
         base_head, base_order, base_nets, base_tail = read_def(args.base)
-        head_rest, blockages = split_blockages(head)
-        base_rest, base_blockages = split_blockages(base_head)
-        if head_rest != base_rest or tail != base_tail:
-            faults.append(f"the routed DEF differs from {args.base} outside its NETS and BLOCKAGES sections")
-        lost = [line for line in base_blockages if line not in blockages]
-        if lost:
-            faults.append(f"{len(lost)} blockages of {args.base} are missing, first {lost[0].strip()}")
-        added_blockages = [line.strip() for line in blockages if line not in base_blockages]
+        if head != base_head or tail != base_tail:
+            faults.append(f"the routed DEF differs from {args.base} outside its NETS section")
         if order != base_order:
             faults.append(f"the routed DEF lists other nets, or in another order, than {args.base}")
         moved = sorted(name for name in base_order if name not in allowed and nets.get(name) != base_nets[name])
@@ -113,7 +96,6 @@ def main():
         f"nets added: {len(added)}",
         f"nets removed: {len(removed)}",
         f"held nets that differ from the start: {len(held_changed)}",
-        f"blockages added by the route: {len(added_blockages)}",
         "",
         "net\tchange\twiring",
     ]
@@ -121,11 +103,10 @@ def main():
         lines.append(f"{name}\tchanged\t{'same' if wiring(nets[name]) == wiring(start_nets[name]) else 'new'}")
     lines += [f"{name}\tadded\tnew" for name in added]
     lines += [f"{name}\tremoved\t-" for name in removed]
-    lines += [f"blockage\tadded\t{' '.join(line.split())}" for line in added_blockages]
     lines += [f"FAIL {fault}" for fault in faults]
     with open(args.report, "w") as channel:
         channel.write("\n".join(lines) + "\n")
-    for line in lines[2:8] + [f"FAIL {fault}" for fault in faults]:
+    for line in lines[2:7] + [f"FAIL {fault}" for fault in faults]:
         print(f"eco wiring: {line}")
     return 1 if faults else 0
 
