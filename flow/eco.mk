@@ -48,8 +48,9 @@ eco-reference:
 	git -C $(ECO_REFERENCE_DIR) checkout --quiet $(RELEASE_2_0_COMMIT)
 	$(MAKE) -C $(ECO_REFERENCE_DIR) build/pnr/final.def
 	@mkdir -p eco
-	echo "$$(sha256sum < $(ECO_REFERENCE_DIR)/build/pnr/final.def | cut -d' ' -f1)  final.def of release 2.0 \
-	    (commit $$(git -C $(ECO_REFERENCE_DIR) rev-parse --short=7 HEAD)), rebuilt by make eco-reference" > $(RELEASE_2_0)
+	hash=$$(sha256sum < $(ECO_REFERENCE_DIR)/build/pnr/final.def | cut -d' ' -f1) \
+	    && commit=$$(git -C $(ECO_REFERENCE_DIR) rev-parse --short=7 HEAD) \
+	    && echo "$$hash  final.def of release 2.0 (commit $$commit), rebuilt by make eco-reference" > $(RELEASE_2_0)
 	cat $(RELEASE_2_0)
 
 # SOURCES
