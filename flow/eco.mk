@@ -234,8 +234,8 @@ ECO_NET_SLACK_TABLE = awk -F'\t' ' \
         for (row = 1; row <= count; row++) { \
             net = order[row]; \
             if (seen[net] != 6) { print "eco timing: net " net " missing from a net table" > "/dev/stderr"; exit 1 } \
-            printf "%-40s %9s  %-50s %9s  %s\n", net, (net in setup) ? setup[net] : "-", (net in setup) ? setup_at[net] : "no path", \
-                (net in hold) ? hold[net] : "-", (net in hold) ? hold_at[net] : "no path" \
+            printf "%-40s %9s  %-50s %9s  %s\n", net, (net in setup) ? setup[net] : "-", (net in setup) ? setup_at[net] : "no timed path", \
+                (net in hold) ? hold[net] : "-", (net in hold) ? hold_at[net] : "no timed path" \
         } \
     }'
 
@@ -344,3 +344,7 @@ $(ECO_COMPARE_DIR)/eco.png: $(ECO_COMPARE_DIR)/compare_ss.csv scripts/eco_pictur
 .PHONY: eco-picture
 eco-picture: $(ECO_COMPARE_DIR)/eco.png
 	convert $(ECO_COMPARE_DIR)/eco.png -colors 64 -strip PNG8:doc/eco_2_1.png
+
+# FAULTS OF THE LAYOUT STAGES
+.PHONY: eco-layout-faults
+eco-layout-faults: eco-patch-fault eco-route-fault eco-wiring-fault

@@ -2,7 +2,7 @@ source flow/slack.tcl
 
 # ECO NETS
 # The worst setup and hold path through each net of the bound, over every path group. A net without a
-# timed path (a tie net) reads as a dash.
+# timed path (a tie net, or scan enable held by a mode) reads as a dash.
 set channel [open $::env(SLACK_NETS)]
 set names [lsearch -all -inline -not [lmap line [split [read $channel] \n] { string trim $line }] {}]
 close $channel
