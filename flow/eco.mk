@@ -133,7 +133,11 @@ eco-patch-fault: $(ECO_BUILD)/start.ok $(ECO_PATCH)/patch.tcl $(ECO_PATCH)/chang
 # The bound (the patch's changed and released nets and the drop-in's nets) is written by the route stage
 # before it routes. Every other net is held as 2.0 drew it, and the wiring check fails on any held net
 # whose wiring differs from the start or any change outside the NETS section.
-ECO_ROUTING_LAYERS ?= M2-M5
+# The aim is M1 to M5. Routed on M2 to M5, the 2.1 patch's long wires ran beside clock wires on M4 and
+# M5 (the tree uses M4 to M7) and moved about 450 clock sinks by up to +1.65 ps at SS in make
+# eco-compare, and the worst setup lost 1.3 ps. Routed on M2 and M3, no sink moved by more than 0.24 ps
+# and the worst setup stayed 2.0's.
+ECO_ROUTING_LAYERS ?= M2-M3
 ECO_DROPIN ?= flow/eco_dropin.tcl
 ECO_WIRING_CHECK = $(PYTHON) scripts/eco_wiring.py --start $(PNR_DIR)/final.def --base $(ECO_BUILD)/1_patch.def
 

@@ -63,6 +63,22 @@ if {[dict size $covering]} {
 }
 puts "eco route: no held net outside the bound lies over the [llength $new_pins] pins connected anew"
 
+# GCELL GRID
+# The global router sets a grid of its own for the layers that it is given. The start's grid is put back
+# before the layout is written, so that the DEF differs from the start in its nets alone.
+proc gcell_patterns {block} {
+    set grid [$block getGCellGrid]
+    set patterns {}
+    for {set index 0} {$index < [$grid getNumGridPatternsX]} {incr index} {
+        lappend patterns [list X {*}[$grid getGridPatternX $index]]
+    }
+    for {set index 0} {$index < [$grid getNumGridPatternsY]} {incr index} {
+        lappend patterns [list Y {*}[$grid getGridPatternY $index]]
+    }
+    return $patterns
+}
+set start_gcells [gcell_patterns $block]
+
 # ROUTE
 # Signal changes stay on the lowest layers that route them. M1 holds the cells' pins and is reached by
 # the router's pin access only.
@@ -73,6 +89,16 @@ eco_route $route_nets $::env(ECO_ROUTING_LAYERS) $reports/2_route
 
 # The blockage serves the route only; written with the layout, the abstract would show it.
 eco_remove_dropin_blockage
+
+if {[gcell_patterns $block] ne $start_gcells} {
+    set grid [$block getGCellGrid]
+    $grid resetGrid
+    foreach pattern $start_gcells {
+        lassign $pattern axis origin count step
+        $grid addGridPattern$axis $origin $count $step
+    }
+    puts "eco route: the start's gcell grid put back"
+}
 
 write_db $eco_build/2_route.odb
 write_def $eco_build/2_route.def

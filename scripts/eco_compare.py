@@ -734,6 +734,17 @@ def write_report(path, args, before, after, cells, rewired, nets, tally, by_laye
         out.append(f"CLOCK SINKS (latest rise arrival in ps, corner {corners[0]})")
         tally_sinks = Counter(row["change"] for row in sinks)
         out += table(["sinks", "count"], [[change, tally_sinks[change]] for change in ("same", "shifted", "new", "removed")])
+        out.append("")
+        by_clock = defaultdict(lambda: ([], []))
+        for row in sinks:
+            if row["before"] and row["after"]:
+                by_clock[row["kind"]][0].append(float(row["before"]))
+                by_clock[row["kind"]][1].append(float(row["after"]))
+        out += table(["clocks", "sinks", "mean start", "mean result", "difference", "latest start", "latest result",
+                      "difference"],
+                     [[clocks, len(old), f"{sum(old) / len(old):.2f}", f"{sum(new) / len(new):.2f}",
+                       f"{(sum(new) - sum(old)) / len(old):+.2f}", f"{max(old):.2f}", f"{max(new):.2f}",
+                       f"{max(new) - max(old):+.2f}"] for clocks, (old, new) in sorted(by_clock.items())])
         compared = [row for row in sinks if "shift" in row]
         if compared:
             worst = max(compared, key=lambda row: abs(row["shift"]))
