@@ -8,6 +8,8 @@ PLANNED_CELLS ?= 50000
 include tools/tools.mk
 include flow/flow.mk
 include flow/eco.mk
+include flow/eco_patch.mk
+include tools/eco.mk
 include tools/checks.mk
 include flow/handoff.mk
 include flow/drc.mk

@@ -1,0 +1,2 @@
+# FAIL gates bound once
+/^read_revision_load,/d
