@@ -70,10 +70,10 @@ $(ECO_PATCH)/endpoints.rpt: $(ECO_ENDPOINT_LISTS) flow/eco_endpoints.tcl $(PNR_D
 	@$(call eco_endpoints,$@.new,$(ECO_PATCH)/endpoints.log,$(SETUP_GOAL)) \
 	    || { tail -8 $(ECO_PATCH)/endpoints.log; mv -f $@.new $(ECO_PATCH)/endpoints_missed.rpt 2>/dev/null; exit 1; }
 	@mv $@.new $@
-	@sed -n '1,/^$$/p' $@
+	@head -15 $@
+	@echo "eco endpoints: the whole list is $@"
 
 eco-endpoints: $(ECO_PATCH)/endpoints.rpt
-	@cat $<
 
 # The read must fail when the goal lies above the 2.0 layout's slack, here 1,000 ps.
 eco-endpoints-fault: $(ECO_ENDPOINT_LISTS) flow/eco_endpoints.tcl $(PNR_DIR)/final.def $(PNR_DIR)/final.spef

@@ -175,7 +175,8 @@ def spare_gates(design, masters, pin_net):
 
 def bind(order, gates, loads, places, spares):
     # Gates are bound from the registers back. Each takes the nearest free spare of its kind within reach of
-    # everything it drives; where that leaves a gate further back without one, the next nearest is tried.
+    # everything it drives, cell centre to cell centre; where that leaves a gate further back without one,
+    # the next nearest is tried.
     sequence = list(reversed(order))
     binding = {}
     taken = set()
