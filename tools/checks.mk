@@ -7,6 +7,7 @@ MACRO_MODEL ?= model/$(MACRO).v
 XCHECK_NETLIST ?= $(SYNTH_NETLIST)
 SCAN_NETLIST ?= $(PLACED_NETLIST)
 SCAN_CHAINS ?= $(PNR_DIR)/scan_chains.csv
+XCHECK_BENCH ?= tb/nle_xcheck_tb.sv
 
 CHECKS_SIM = $(SIM) sim --seed $(CHECKS_SEED) --threads $(TOOL_THREADS) --build-threads $(TOOL_THREADS)
 CELL_PRIMITIVES = $(CELL_MODEL_DIR)/asap7sc7p5t_INVBUF_RVT_TT_201020.v
@@ -40,12 +41,12 @@ endef
 xcheck:
 	@mkdir -p $(CHECKS_DIR)
 	@printf '%s\n' "-v $(CELL_PRIMITIVES)" "-v $(CELL_SEQUENTIAL)" $(MACRO_MODEL) $(RTL_FILES) \
-	    tb/nle_xcheck_tb.sv > $(CHECKS_DIR)/xcheck_rtl.f
+	    $(XCHECK_BENCH) > $(CHECKS_DIR)/xcheck_rtl.f
 	@$(call checks_run,$(CHECKS_DIR)/xcheck_rtl.f,nle_xcheck_tb,$(CHECKS_DIR)/xcheck_rtl.log)
 
 xcheck-netlist: $(XCHECK_NETLIST) $(THRESHOLD_MODELS)
 	@printf '%s\n' $(CELL_MODELS) $(THRESHOLD_MODELS) $(MACRO_MODEL) $(XCHECK_NETLIST) \
-	    tb/nle_xcheck_tb.sv > $(CHECKS_DIR)/xcheck_netlist.f
+	    $(XCHECK_BENCH) > $(CHECKS_DIR)/xcheck_netlist.f
 	@$(call checks_run,$(CHECKS_DIR)/xcheck_netlist.f,nle_xcheck_tb,$(CHECKS_DIR)/xcheck_netlist.log,-nospecify)
 
 # The check must fail on a copy of the RTL with one reset removed.
@@ -56,7 +57,7 @@ xcheck-fault:
 	@cp --parents $(RTL_FILES) $(CHECKS_DIR)/fault/
 	patch -p1 -d $(CHECKS_DIR)/fault < $(XCHECK_FAULT)
 	@printf '%s\n' "-v $(CELL_PRIMITIVES)" "-v $(CELL_SEQUENTIAL)" $(MACRO_MODEL) \
-	    $(addprefix $(CHECKS_DIR)/fault/,$(RTL_FILES)) tb/nle_xcheck_tb.sv > $(CHECKS_DIR)/xcheck_fault.f
+	    $(addprefix $(CHECKS_DIR)/fault/,$(RTL_FILES)) $(XCHECK_BENCH) > $(CHECKS_DIR)/xcheck_fault.f
 	@if ( $(call checks_run,$(CHECKS_DIR)/xcheck_fault.f,nle_xcheck_tb,$(CHECKS_DIR)/xcheck_fault.log) ); then \
 	    echo "xcheck-fault: the check passed the faulty RTL"; exit 1; \
 	fi

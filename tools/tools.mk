@@ -60,10 +60,15 @@ synth: $(SYNTH_NETLIST)
 PLACED_NETLIST ?= $(BUILD)/pnr/nle.placed.v
 SCAN_OUTPUTS ?= scan_out
 
+# A metal-only ECO proves its routed netlist against its own RTL, in a folder of its own. The hints stay
+# those of the synthesis that its start layout came from.
+PLACED_RTL_FILES ?= $(RTL_FILES)
+PLACED_EQUIV_DIR ?= $(SYNTH_DIR)/equiv_placed
+
 define equiv_job
 sed -e "s|@LIBERTY@|$$(sed -e "s/.*/'&'/" $(SLOW_LIBERTY_LIST) | paste -sd, -), '$(MACRO_LIBERTY)'|" \
     -e "s|@IGNORED@|$$(awk -F'\t' '$$3 == "physical" { printf "%s'\''%s'\''", separator, $$1; separator = ", " }' $(CELL_CLASSES))|" \
-    $(1) > $(2)
+    -e "s|^threads: .*|threads: $(TOOL_THREADS)|" $(1) > $(2)
 endef
 
 .PHONY: equiv equiv-placed
@@ -75,13 +80,27 @@ equiv: $(SYNTH_NETLIST)
 	tail -1 $$folder/equiv.out; exit $$status
 
 equiv-placed: $(PLACED_NETLIST) $(SYNTH_NETLIST)
-	folder=$$(realpath -m $(SYNTH_DIR))/equiv_placed && rm -rf $$folder && mkdir -p $$folder/in \
+	folder=$$(realpath -m $(PLACED_EQUIV_DIR)) && rm -rf $$folder && mkdir -p $$folder/in \
 	&& $(SYNTH) ref --top $(RTL_TOP) $(addprefix -I ,$(RTL_INCLUDES)) $$(sed 's/^/--lib /' $(SLOW_LIBERTY_LIST)) \
-	    --lib $(MACRO_LIBERTY) $$(grep -lqE "^\s*module\s+$(MACRO)\b" $(RTL_FILES) && echo --blackbox $(MACRO)) \
-	    $(addprefix --remove-port ,$(SCAN_OUTPUTS)) -o $$folder/in/reference.v $(RTL_FILES) > $$folder/reference.log 2>&1 \
+	    --lib $(MACRO_LIBERTY) $$(grep -lqE "^\s*module\s+$(MACRO)\b" $(PLACED_RTL_FILES) && echo --blackbox $(MACRO)) \
+	    $(addprefix --remove-port ,$(SCAN_OUTPUTS)) -o $$folder/in/reference.v $(PLACED_RTL_FILES) \
+	    > $$folder/reference.log 2>&1 \
 	&& $(PYTHON) tools/eqcheck/remove_ports.py $(PLACED_NETLIST) $$folder/in/nle.placed.v --top $(RTL_TOP) \
 	    $(addprefix --port ,$(SCAN_OUTPUTS)) \
 	&& cp -r $(SYNTH_DIR)/stages $$folder/in/ \
 	&& $(call equiv_job,tools/eqcheck/placed.yaml,$$folder/job.yaml) \
 	&& cd $$folder && $(EQUIV) --config job.yaml > equiv.out 2>&1; status=$$?; \
 	tail -1 $$folder/equiv.out; exit $$status
+
+# The proof must fail with the checker's answer, not for want of one, where PLACED_NETLIST lacks a change
+# that PLACED_RTL_FILES has.
+.PHONY: equiv-placed-fault
+equiv-placed-fault:
+	@mkdir -p $(dir $(PLACED_EQUIV_DIR))
+	@if $(MAKE) --no-print-directory equiv-placed > $(PLACED_EQUIV_DIR).log 2>&1; then \
+	    echo "equiv-placed-fault: $(PLACED_NETLIST) was proved equal to the RTL"; exit 1; fi
+	@grep -q "Verdict: NOT-EQUIVALENT (exit 1)" $(PLACED_EQUIV_DIR)/equiv.out \
+	    || { echo "equiv-placed-fault: the proof ended without an answer"; tail -3 $(PLACED_EQUIV_DIR).log; exit 1; }
+	@grep -o "Found difference for .*" $(PLACED_EQUIV_DIR)/equiv.out
+	@echo "equiv-placed-fault: the proof failed on $(PLACED_NETLIST), as it must"
+
