@@ -46,7 +46,7 @@ floorplan-fault: $(LEF_LIST)
 
 # SPARE CELLS
 SPARE_CHECK = $(PYTHON) scripts/check_spares.py --lef $(PNR_LEFS) $(MACRO_LEF)
-SPARE_FAULTS = $(wildcard tests/cases/check_spares/*.sed)
+SPARE_FAULTS = $(wildcard tests/cases/check_spares/*.sed tests/cases/check_spares/*.binding.csv)
 SPARE_FAULT_DIR = $(CHECKS_DIR)/spares_fault
 
 spares: $(PNR_DIR)/7_place.odb
@@ -57,22 +57,26 @@ spares-final: $(PNR_DIR)/final.def
 	$(SPARE_CHECK) --def $(PNR_DIR)/final.def --chains $(PNR_DIR)/scan_chains.csv --covered
 
 # Each case plants one fault in a copy of the placed DEF (NAME.def.sed) or of the chain table
-# (NAME.chains.sed). The check must fail on it, naming the item given in the case's first line.
+# (NAME.chains.sed), or binds a patch's gate wrongly (NAME.binding.csv). The check must fail on it,
+# naming the item given in the case's first line.
 spares-fault: $(PNR_DIR)/7_place.odb
 	@test -n "$(SPARE_FAULTS)" || { echo "spares-fault: no fault cases"; exit 1; }
 	@rm -rf $(SPARE_FAULT_DIR) && mkdir -p $(SPARE_FAULT_DIR)
 	@failed=0; for file in $(SPARE_FAULTS); do \
-	    name=$$(basename $$file .sed); def=$(PNR_DIR)/7_place.def; chains=$(PNR_DIR)/scan_chains.csv; \
+	    name=$$(basename $$file .sed); def=$(PNR_DIR)/7_place.def; chains=$(PNR_DIR)/scan_chains.csv; binding=; \
 	    case $$name in \
 	        *.def) original=$$def; def=$(SPARE_FAULT_DIR)/$$name;; \
 	        *.chains) original=$$chains; chains=$(SPARE_FAULT_DIR)/$$name;; \
-	        *) echo "spares-fault: $$file names neither a DEF nor a chain table"; failed=1; continue;; \
+	        *.binding.csv) binding="--binding $$file";; \
+	        *) echo "spares-fault: $$file names neither a DEF, a chain table nor a binding"; failed=1; continue;; \
 	    esac; \
-	    sed -f $$file $$original > $(SPARE_FAULT_DIR)/$$name; \
-	    if cmp -s $$original $(SPARE_FAULT_DIR)/$$name; then \
-	        echo "spares-fault, $$name: the case changed nothing"; failed=1; continue; fi; \
+	    if [ -z "$$binding" ]; then \
+	        sed -f $$file $$original > $(SPARE_FAULT_DIR)/$$name; \
+	        if cmp -s $$original $(SPARE_FAULT_DIR)/$$name; then \
+	            echo "spares-fault, $$name: the case changed nothing"; failed=1; continue; fi; \
+	    fi; \
 	    expected=$$(sed -n '1s/^# //p' $$file); \
-	    $(SPARE_CHECK) --def $$def --chains $$chains > $(SPARE_FAULT_DIR)/$$name.log 2>&1; status=$$?; \
+	    $(SPARE_CHECK) --def $$def --chains $$chains $$binding > $(SPARE_FAULT_DIR)/$$name.log 2>&1; status=$$?; \
 	    if [ $$status -eq 1 ] && [ -n "$$expected" ] && grep -q "^$$expected:" $(SPARE_FAULT_DIR)/$$name.log; then \
 	        echo "spares-fault, $$name: $$expected, as it must"; \
 	    else \

@@ -381,6 +381,10 @@ class Netlist:
                 return None, inversions
         return None, inversions
 
+    def loads(self, net):
+        return [(owner, pin) for owner, pin in self.design["nets"].get(net, [])
+                if self.direction(owner, pin) == "INPUT"]
+
     def reached(self, net):
         # The loads at the end of every buffer and inverter chain that the net feeds.
         found = []
@@ -435,6 +439,16 @@ def read_chains(path):
     return members
 
 
+def read_binding(path):
+    # The patch's gates bound to spares, one row each; the check reads the instance, kind and island.
+    lines = [line for line in Path(path).read_text().splitlines() if line.strip() and not line.startswith("#")]
+    rows = list(csv.DictReader(lines))
+    needed = {"gate", "kind", "island", "instance"}
+    if not rows or not needed <= set(rows[0]):
+        raise Unparsed(f"{path}: no rows with the columns {' '.join(sorted(needed))}")
+    return rows
+
+
 def islands_of(design):
     islands = defaultdict(dict)
     for name, component in design["components"].items():
@@ -450,7 +464,7 @@ def islands_of(design):
     return islands
 
 
-def check(design, masters, chains, report):
+def check(design, masters, chains, binding, report):
     units = design["units"]
     netlist = Netlist(design, masters)
     islands = islands_of(design)
@@ -485,10 +499,33 @@ def check(design, masters, chains, report):
     report.check("island clocks", clocks_missing, f"a flop on {' and a flop on '.join(CLOCKS)} in every island")
     report.check("spares fixed", held, f"{count - len(held)} of {count} spare cells FIXED")
 
+    # BINDING
+    # A bound spare gate serves the patch: its inputs may leave the tie, and its output must drive a load.
+    bound = {}
+    if binding is not None:
+        wrong = []
+        gate_kinds = {kind.rsplit("_", 1)[0] for kind in GATES}
+        for row in binding:
+            name = row["instance"]
+            match = SPARE.match(name)
+            if name not in spares or not match:
+                wrong.append(f"{row['gate']} on {name}, no spare cell")
+            elif match.group(2) not in gate_kinds or match.group(2) != row["kind"]:
+                wrong.append(f"{row['gate']} of kind {row['kind']} on {name}")
+            elif match.group(1) != row["island"]:
+                wrong.append(f"{row['gate']} in island {row['island']} on {name}")
+            elif name in bound:
+                wrong.append(f"{row['gate']} on {name}, already bound to {bound[name]}")
+            else:
+                bound[name] = row["gate"]
+        report.check("binding", wrong, f"{len(binding)} patch gates, each on a spare gate of its kind and island")
+
     # TIED INPUTS
     untied = []
     for island, cells in islands.items():
         for name in cells.values():
+            if name in bound:
+                continue
             for pin, info in masters[netlist.master(name)]["pins"].items():
                 if info["direction"] != "INPUT" or info["use"] not in ("SIGNAL",) or pin in SCAN_PINS:
                     continue
@@ -501,6 +538,7 @@ def check(design, masters, chains, report):
 
     # OUTPUTS
     loaded = []
+    idle = []
     for island, cells in islands.items():
         for kind, name in cells.items():
             for pin, info in masters[netlist.master(name)]["pins"].items():
@@ -508,10 +546,14 @@ def check(design, masters, chains, report):
                     continue
                 net = netlist.pin_net[name].get(pin)
                 if net is None:
+                    if name in bound:
+                        idle.append(f"{name}/{pin} ({bound[name]}) unconnected")
                     continue
                 others = [driver for driver in netlist.drivers(net) if driver != (name, pin)]
                 sinks = netlist.reached(net)
                 if kind.startswith("tie_"):
+                    # a bound inverter on the tie gives the patch a constant one, and ends the tie's reach
+                    sinks = netlist.loads(net)
                     strays = [f"{owner}/{load}" for owner, load in sinks
                               if owner == "PIN" or not owner.startswith(f"spare_{island}_")]
                 elif kind.startswith("flop_"):
@@ -520,12 +562,20 @@ def check(design, masters, chains, report):
                     strays = [f"{owner}/{load}" for owner, load in sinks if (owner, load) not in scan[:1]]
                     if len(scan) != 1:
                         strays.append(f"{len(scan)} scan loads")
+                elif name in bound:
+                    strays = []
+                    if not sinks or others:
+                        idle.append(f"{name}/{pin} ({bound[name]}) drives {len(sinks)} loads"
+                                    + (f", shares its net with {others[:2]}" if others else ""))
                 else:
                     strays = [f"{owner}/{load}" for owner, load in sinks]
-                if strays or others:
+                if strays or (others and name not in bound):
                     loaded.append(f"{name}/{pin} drives {(strays + [f'{o}/{p}' for o, p in others])[:3]}")
     report.check("unloaded outputs", loaded, "gate outputs drive nothing, ties only their island's inputs, "
-                 "flop outputs only the next scan input")
+                 "flop outputs only the next scan input" + (", bound gates aside" if binding is not None else ""))
+    if binding is not None:
+        report.check("bound spares", idle, f"{len(bound)} bound spare gates, each the only driver of a net "
+                     f"with loads")
 
     # FLOPS ON TREE AND CHAINS
     off_tree = [f"{name} ({clock or 'no clock'})" for name, clock in flop_clocks.items() if clock not in CLOCKS]
@@ -567,7 +617,23 @@ def check(design, masters, chains, report):
                  f"reach {REACH:.0f} um")
     print(f"spare islands {len(islands)}, spare cells {count}, worst cell distance {worst[0]:.1f} um; "
           f"standard cells {cells} with spares, {cells - count} without")
+    if binding is not None:
+        report_use(islands, bound)
     return netlist, islands
+
+
+def report_use(islands, bound):
+    # Spare gates used by the patch and left free, island by island; flops and ties are not counted.
+    print("spare use by island: gates used by the patch, gates free")
+    used_total = free_total = 0
+    for island, cells in sorted(islands.items()):
+        gates = {kind: name for kind, name in cells.items() if not kind.startswith(("flop_", "tie_"))}
+        used = sorted(kind for kind, name in gates.items() if name in bound)
+        used_total += len(used)
+        free_total += len(gates) - len(used)
+        print(f"  {island}: {len(used):2d} used, {len(gates) - len(used):2d} free"
+              + (f"; used {' '.join(used)}" if used else ""))
+    print(f"spare gates used {used_total}, free {free_total}")
 
 
 def covered_pins(design, masters, widths, vias, netlist, islands):
@@ -643,6 +709,7 @@ def main():
     parser.add_argument("--lef", nargs="+", required=True, help="technology LEF first, then the cell and macro LEFs")
     parser.add_argument("--chains", required=True, help="chain table written by the scan stitching")
     parser.add_argument("--covered", action="store_true", help="also count spare pins under other nets' wires")
+    parser.add_argument("--binding", help="binding of the patch's gates to spares (CSV), for a layout with a patch")
     args = parser.parse_args()
 
     report = Report()
@@ -653,7 +720,8 @@ def main():
         if unknown:
             raise Unparsed(f"masters without LEF: {' '.join(unknown[:5])}")
         chains = read_chains(args.chains)
-        netlist, islands = check(design, masters, chains, report)
+        binding = read_binding(args.binding) if args.binding else None
+        netlist, islands = check(design, masters, chains, binding, report)
         if args.covered:
             covered_pins(design, masters, widths, vias, netlist, islands)
     except (Unparsed, OSError, KeyError, ValueError, IndexError, TypeError) as error:
