@@ -1,10 +1,20 @@
 include = "signoff/nle.limits.toml"
-design = "design.json"
+design = "build/eco/design.json"
 
+# Release 2.1 is a metal-only ECO on the routed 2.0 layout, which the flow rebuilds from this tree's 2.0
+# sources and holds to the hash in eco/. The netlist of record is the routed 2.0 netlist with the patch.
 [files]
-synth = "build/synth/nle.synth.v"
-def = "build/pnr/final.def"
-gds = "build/pnr/final.gds"
+synth = "build/eco/patch/nle.patched.v"
+def = "build/eco/final.def"
+gds = "build/eco/final.gds"
+
+# The nets that the ECO reroutes lose the M6 and M7 wires that some of them had in 2.0, so only the
+# layers from V7 up and the cells' own V0 stay as 2.0 drew them.
+[frozen]
+start = "build/pnr/final.def"
+keep = ["base_layers", "placement", "clock_tree", "ports", "pins", "pin_order", "outline"]
+layers = ["V0", "V7", "M8", "V8", "M9", "V9", "Pad"]
+reason = "a metal-only fix on the spare cells that release 2.0 placed"
 
 # The release's own margins, above the specification's zero.
 [[goal]]
@@ -14,6 +24,29 @@ min = 0.020
 [[goal]]
 figure = "hold_slack_ns"
 min = 0.008
+
+# ECO TARGETS
+# No cell is added, removed, moved or resized. The bound on rerouted nets is the count of bound.txt,
+# written from the binding and the drop-in before the route; make eco-bound holds this figure to it.
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 62
 
 [[macro]]
 name = "fakeregfile_128x64"
