@@ -11,6 +11,7 @@ include flow/eco.mk
 include tools/checks.mk
 include flow/handoff.mk
 include flow/drc.mk
+include flow/eco_checks.mk
 
 .PHONY: all ci model-test cases cells cells-fault floorplan-fault check-faults bench early signoff release picture clean \
     cells-final floorplan-final own-checks ci-steps spares spares-fault spares-final spare-table pin-table dropin \
@@ -150,28 +151,38 @@ picture: $(PNR_DIR)/final.png
 	convert $< -resize 640x -colors 64 -strip PNG8:doc/layout.png
 
 # SIGN-OFF
-bench:
+# The configuration is release 2.1's, which reads the patched copy of the sources.
+bench: eco-source
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/bench
 
-early: $(PNR_DIR)/7_place.odb
+early: $(PNR_DIR)/7_place.odb eco-source
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --early $(PNR_DIR)/7_place.def --out $(BUILD)/signoff/early
 
-# The whole sign-off runs on the GDS, the final DEF and the synthesized netlist, then the project's
+# The whole sign-off runs on the ECO layout of release 2.1 (its GDS and final DEF, the patched 2.0
+# netlist and the patched sources), with the rebuilt 2.0 layout as the frozen start, then the project's
 # own checks on the same layout.
-signoff: $(PNR_DIR)/final.gds $(PNR_DIR)/final.def $(SYNTH_NETLIST)
+signoff: eco-start eco-source eco-bound $(ECO_BUILD)/final.gds $(ECO_FINAL_DEF) $(ECO_PATCHED_NETLIST)
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
-	$(MAKE) own-checks
+	$(MAKE) eco-checks eco-check-faults
 
 # RELEASE
-# From a clean clone: the whole sign-off with its figures recorded, the release bars on the same
-# layout, then the hand-off views and their checks. It runs outside CI, which can't record.
+# From a clean clone: the 2.0 layout rebuilt and held to its recorded hash, the ECO, the whole sign-off
+# with its figures recorded, the release bars on the same layout, then the hand-off views of the 2.1
+# layout with their checks, the drop-in check on the placed and the hand-off abstracts, and the spare
+# use of the integration notes written again, which must leave the committed table as it is. It runs
+# outside CI, which can't record.
 release:
+	$(MAKE) eco-start
+	$(MAKE) eco
 	$(MAKE) signoff SIGNOFF_FLAGS=--record
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --release --out $(BUILD)/signoff/release
 	$(MAKE) handoff
-	$(MAKE) dropin-final
+	$(MAKE) dropin dropin-final
+	$(MAKE) spare-use
+	git ls-files --error-unmatch doc/spare_use.csv > /dev/null
+	git diff --exit-code HEAD -- doc/spare_use.csv
 
-# OWN CHECKS OF THE FINAL LAYOUT
+# OWN CHECKS OF THE 2.0 LAYOUT
 cells-final: $(PNR_DIR)/final.def $(FINAL_NETLIST) $(SYNTH_NETLIST) $(PNR_DIR)/7_place.def
 	$(PYTHON) scripts/check_cells.py --list $(CELL_CLASSES) $(SYNTH_NETLIST)
 	$(PYTHON) scripts/check_cells.py --list $(CELL_CLASSES) $(PNR_DIR)/7_place.def
