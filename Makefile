@@ -5,6 +5,10 @@ SIGNOFF_CONFIG ?= signoff/nle.toml
 SIGNOFF_CORES ?= 8
 PLANNED_CELLS ?= 50000
 
+# Release 2.1 is the ECO layout: the hand-off views and the DRC draws are taken from it.
+HANDOFF_LAYOUT = $(ECO_BUILD)
+DRC_LAYOUT = $(ECO_BUILD)/final.def
+
 include tools/tools.mk
 include flow/flow.mk
 include flow/eco.mk

@@ -1,16 +1,19 @@
 # HAND-OFF VIEWS
 # Included after tools/tools.mk and flow/flow.mk, whose variables name the tools, libraries and layout.
 HANDOFF_DIR ?= $(BUILD)/handoff
-HANDOFF_DATABASE ?= $(PNR_DIR)/final.odb
-HANDOFF_GDS ?= $(PNR_DIR)/final.gds
-HANDOFF_CHAINS ?= $(PNR_DIR)/scan_chains.csv
+
+# The folder of the released layout: the flow's, or that of an ECO which keeps the flow's plan.
+HANDOFF_LAYOUT ?= $(PNR_DIR)
+HANDOFF_DATABASE ?= $(HANDOFF_LAYOUT)/final.odb
+HANDOFF_GDS ?= $(HANDOFF_LAYOUT)/final.gds
+HANDOFF_CHAINS ?= $(HANDOFF_LAYOUT)/scan_chains.csv
 FAST_LIBERTY_LIST ?= $(LIB_DIR)/liberty_FF.txt
 SHIFT_SDC ?= constraints/nle_shift.sdc
 RC_RULES ?= $(KIT_DIR)/rcx_patterns.rules
 STA ?= sta -no_init -no_splash -exit
 OPENROAD ?= openroad -no_init -no_splash -exit -threads 1
 SIGNOFF_REPORT ?= build/signoff/nle/report.json
-SIGNOFF_LAYOUT ?= $(PNR_DIR)/final.def
+SIGNOFF_LAYOUT ?= $(HANDOFF_LAYOUT)/final.def
 HANDOFF_JOBS ?= 3
 HANDOFF_MODEL_MODE ?= func
 
