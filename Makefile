@@ -202,7 +202,11 @@ own-checks: cells-final floorplan-final spares-final xcheck xcheck-netlist clock
 	$(MAKE) equiv-placed PLACED_NETLIST=$(FINAL_NETLIST)
 
 # CONTINUOUS INTEGRATION
-CI_STEPS = model-test bench macro-clocks xcheck place cells spares dropin scan-shift equiv-placed early check-faults
+# The bench, its macro clock runs and the four-state check run on the 2.1 sources. The 2.0 layout is
+# placed and checked as before, then routed to its final DEF for the start check, so that the patch can
+# be bound and proved on it.
+CI_STEPS = model-test bench eco-macro-clocks xcheck eco-xcheck-rtl place cells spares dropin scan-shift equiv-placed \
+    early eco-start eco-start-fault eco-patch eco-binding eco-binding-fault eco-equiv check-faults
 
 ci: $(CI_STEPS)
 
