@@ -125,13 +125,17 @@ RTL freeze: commit `528d667`, with the outline that the locked limits now hold. 
 
 ## Build and check
 
-    make ci          # the test command: model tests, bench with mutants and coverage, macro clocks, flow through
-                     # placement with the spare islands, the floorplan, spare and drop-in checks, every check's fault
+    make ci          # the test command: model tests; bench with mutants and coverage, macro clocks and the
+                     # four-state check on the 2.1 sources; the 2.0 flow through placement with the floorplan,
+                     # spare and drop-in checks, then to its final DEF for the start check; the 2.1 patch's
+                     # binding and proof; every check's fault
     make place       # synthesis, floorplan, power grid, spare islands, scan and placement into build/pnr/
-    make final gds   # clock tree, routing, repair on the sign-off's extraction, fill, final DEF and GDS
-    make signoff     # the whole sign-off of the final layout and the project's own checks
-    make handoff     # hand-off views into build/handoff/ and their checks
-    make release     # from a clean clone: recorded sign-off, release bars, hand-off, drop-in (outside CI)
+    make final gds   # clock tree, routing, repair on the sign-off's extraction, fill, final DEF and GDS of 2.0
+    make eco         # release 2.1 on the rebuilt 2.0 layout: patch, route, timing, final DEF and GDS in build/eco/
+    make signoff     # the whole sign-off of the 2.1 layout, then the project's own checks of it and their faults
+    make handoff     # hand-off views of the 2.1 layout into build/handoff/ and their checks
+    make release     # from a clean clone: start check, ECO, recorded sign-off, release bars, hand-off, drop-in
+                     # on both abstracts, the spare use table (outside CI)
     make -j 3 drc-draws DRC_SEEDS="1 2 3"   # further draws of the sign-off's DRC deck, then make drc-report
 
 The project needs the installed `signoff` command, which is its sign-off (only SIGNOFF PASS is signed
