@@ -124,9 +124,12 @@ eco-macro-clocks: $(ECO_SOURCE)/patched $(ECO_BUILD)/design.json
 	    DESIGN_JSON=$(ECO_BUILD)/design.json CHECKS_DIR=$(ECO_CHECKS_DIR)
 
 # PLACED EQUIVALENCE
-# The ECO's routed netlist against the 2.1 RTL. The routed 2.0 netlist must fail the same proof.
+# The ECO's routed netlist against the 2.1 RTL. The routed 2.0 netlist must fail the same proof. Each
+# netlist goes by a copy, since the rule for the placed netlist would take over a layout's own name.
 eco-equiv-placed: $(ECO_SOURCE)/patched $(ECO_FINAL_NETLIST)
-	$(MAKE) --no-print-directory equiv-placed PLACED_NETLIST=$(ECO_FINAL_NETLIST) \
+	@mkdir -p $(ECO_CHECKS_DIR)
+	cp $(ECO_FINAL_NETLIST) $(ECO_CHECKS_DIR)/nle.release_2_1.v
+	$(MAKE) --no-print-directory equiv-placed PLACED_NETLIST=$(ECO_CHECKS_DIR)/nle.release_2_1.v \
 	    PLACED_RTL_FILES="$(ECO_RTL_FILES)" PLACED_EQUIV_DIR=$(ECO_CHECKS_DIR)/equiv_placed
 
 eco-equiv-placed-fault: $(ECO_SOURCE)/patched $(FINAL_NETLIST)
