@@ -97,7 +97,7 @@ diff -ruN a/tb/nle_tb_pkg.sv b/tb/nle_tb_pkg.sv
    // BENCH OPERATIONS
 diff -ruN a/tb/nle_tb_runs_axi.svh b/tb/nle_tb_runs_axi.svh
 --- a/tb/nle_tb_runs_axi.svh	2026-12-21 00:38:20.677943696 +0000
-+++ b/tb/nle_tb_runs_axi.svh	2026-12-21 00:38:29.553048720 +0000
++++ b/tb/nle_tb_runs_axi.svh	2026-12-21 01:07:26.730689339 +0000
 @@ -9,6 +9,7 @@
      exec_read(ADDR_STEP, data);
      exec_read(ADDR_SWEEP_ERROR, data);
@@ -115,7 +115,7 @@ diff -ruN a/tb/nle_tb_runs_axi.svh b/tb/nle_tb_runs_axi.svh
                                   12'h1FC, 12'h204 + 12'h3C, 12'h300, 12'h800, 12'hFFC, 12'h022, 12'h101, 12'h100};
  
      // defaults
-@@ -145,12 +146,14 @@
+@@ -145,14 +146,18 @@
      write_reg(ADDR_TABLE3, random_word());
      write_reg(ADDR_SWEEP_ERROR, random_word());
      write_reg(ADDR_SWEEP_UPDATES, random_word());
@@ -129,7 +129,11 @@ diff -ruN a/tb/nle_tb_runs_axi.svh b/tb/nle_tb_runs_axi.svh
 +    read_reg(ADDR_REVISION, data);
  
      // byte strobes
++    write_reg(ADDR_ROW_SELECT, 32'h0000_007F, 4'b1110);
++    read_reg(ADDR_ROW_SELECT, data);
      write_reg(ADDR_STEP, 32'hFFFF_FFFF, 4'b0001);
+     read_reg(ADDR_STEP, data);
+     write_reg(ADDR_STEP, 32'h0000_0000, 4'b0010);
 diff -ruN a/tb/nle_tb_runs_requests.svh b/tb/nle_tb_runs_requests.svh
 --- a/tb/nle_tb_runs_requests.svh	1970-01-01 00:00:00.000000000 +0000
 +++ b/tb/nle_tb_runs_requests.svh	2026-12-21 00:54:51.067410638 +0000
