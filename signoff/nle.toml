@@ -52,51 +52,69 @@ names = ["s_axi_bresp[0]", "s_axi_rresp[0]"]
 reason = "the slave answers only OKAY (0) and SLVERR (2), so the low bit of each response is always 0"
 
 # DESIGN REVIEW FAULTS
+# Every fault is planted in the patched sources of release 2.1 (build/eco/src), on which the bench runs.
 [[fault]]
-patch = "tests/faults/r1_gradient_region_early.patch"
+patch = "tests/faults/release_2_1/r1_gradient_region_early.patch"
 fails = "bench:run/test=adapt"
 
 [[fault]]
-patch = "tests/faults/r3_early_core_reset.patch"
+patch = "tests/faults/release_2_1/r3_early_core_reset.patch"
 fails = "bench:run/test=core_reset"
 
 [[fault]]
-patch = "tests/faults/r15_window_read_reset.patch"
+patch = "tests/faults/release_2_1/r15_window_read_reset.patch"
 fails = "bench:run/test=core_reset"
 
 [[fault]]
-patch = "tests/faults/r16_capture_during_sweep.patch"
+patch = "tests/faults/release_2_1/r16_capture_during_sweep.patch"
 fails = "bench:run/test=axi"
 
 [[fault]]
-patch = "tests/faults/r17_engine_ignores_stop.patch"
+patch = "tests/faults/release_2_1/r17_engine_ignores_stop.patch"
 fails = "bench:run/test=cfg_reset"
 
 # ERROR MONITOR FAULTS
 [[fault]]
-patch = "tests/faults/monitor_clear_at_start.patch"
+patch = "tests/faults/release_2_1/monitor_clear_at_start.patch"
 fails = "bench:run/test=cfg_reset"
 
 [[fault]]
-patch = "tests/faults/monitor_core_reset_clear.patch"
+patch = "tests/faults/release_2_1/monitor_core_reset_clear.patch"
 fails = "bench:run/test=core_reset"
 
 [[fault]]
-patch = "tests/faults/monitor_count_early.patch"
+patch = "tests/faults/release_2_1/monitor_count_early.patch"
 fails = "bench:run/test=adapt"
 
 [[fault]]
-patch = "tests/faults/monitor_copy_late.patch"
+patch = "tests/faults/release_2_1/monitor_copy_late.patch"
 fails = "bench:run/test=adapt"
 
 [[fault]]
-patch = "tests/faults/monitor_square_unsigned.patch"
+patch = "tests/faults/release_2_1/monitor_square_unsigned.patch"
 fails = "bench:run/test=adapt"
 
 [[fault]]
-patch = "tests/faults/monitor_read_swapped.patch"
+patch = "tests/faults/release_2_1/monitor_read_swapped.patch"
 fails = "bench:run/test=adapt"
 
 [[fault]]
-patch = "tests/faults/monitor_write_slverr.patch"
+patch = "tests/faults/release_2_1/monitor_write_slverr.patch"
 fails = "bench:run/test=axi"
+
+# RELEASE 2.1 FAULTS
+[[fault]]
+patch = "tests/faults/release_2_1/sweep_refusal_okay.patch"
+fails = "bench:run/test=sweep_refusal"
+
+[[fault]]
+patch = "tests/faults/release_2_1/sweep_refusal_pending.patch"
+fails = "bench:run/test=sweep_refusal"
+
+[[fault]]
+patch = "tests/faults/release_2_1/revision_slverr.patch"
+fails = "bench:run/test=revision"
+
+[[fault]]
+patch = "tests/faults/release_2_1/revision_wrong_bit.patch"
+fails = "bench:run/test=revision"
