@@ -136,8 +136,8 @@ diff -ruN a/tb/nle_tb_runs_axi.svh b/tb/nle_tb_runs_axi.svh
      write_reg(ADDR_STEP, 32'h0000_0000, 4'b0010);
 diff -ruN a/tb/nle_tb_runs_requests.svh b/tb/nle_tb_runs_requests.svh
 --- a/tb/nle_tb_runs_requests.svh	1970-01-01 00:00:00.000000000 +0000
-+++ b/tb/nle_tb_runs_requests.svh	2026-12-21 00:54:51.067410638 +0000
-@@ -0,0 +1,326 @@
++++ b/tb/nle_tb_runs_requests.svh	2026-12-21 01:09:24.206294125 +0000
+@@ -0,0 +1,328 @@
 +  // CTRL REQUESTS
 +  task automatic write_ctrl(bit [31:0] command, bit [3:0] strobe, output bit [1:0] resp);
 +    perform(OP_WRITE, 32'(ADDR_CTRL), command, 32'(strobe));
@@ -265,6 +265,7 @@ diff -ruN a/tb/nle_tb_runs_requests.svh b/tb/nle_tb_runs_requests.svh
 +    read_reg(ADDR_PARITY, parity_before);
 +    read_monitor(error_before, updates_before);
 +    commands_refused(when);
++    read_reg(ADDR_REVISION, data);
 +    read_reg(ADDR_PARITY, parity_after);
 +    read_monitor(error_after, updates_after);
 +    check(parity_after == parity_before && error_after == error_before && updates_after == updates_before,
@@ -302,6 +303,7 @@ diff -ruN a/tb/nle_tb_runs_requests.svh b/tb/nle_tb_runs_requests.svh
 +    sweep_rows = snapshot_rows;
 +    when = {"a sweep is busy ", reset_name};
 +    commands_refused(when);
++    read_reg(ADDR_REVISION, data);
 +    read_monitor(error_after, updates_after);
 +    read_reg(ADDR_PARITY, data);
 +    read_coefficients();
