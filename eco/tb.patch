@@ -97,7 +97,7 @@ diff -ruN a/tb/nle_tb_pkg.sv b/tb/nle_tb_pkg.sv
    // BENCH OPERATIONS
 diff -ruN a/tb/nle_tb_runs_axi.svh b/tb/nle_tb_runs_axi.svh
 --- a/tb/nle_tb_runs_axi.svh	2026-12-21 00:38:20.677943696 +0000
-+++ b/tb/nle_tb_runs_axi.svh	2026-12-21 01:07:26.730689339 +0000
++++ b/tb/nle_tb_runs_axi.svh	2026-12-21 01:40:31.537012933 +0000
 @@ -9,6 +9,7 @@
      exec_read(ADDR_STEP, data);
      exec_read(ADDR_SWEEP_ERROR, data);
@@ -115,7 +115,7 @@ diff -ruN a/tb/nle_tb_runs_axi.svh b/tb/nle_tb_runs_axi.svh
                                   12'h1FC, 12'h204 + 12'h3C, 12'h300, 12'h800, 12'hFFC, 12'h022, 12'h101, 12'h100};
  
      // defaults
-@@ -145,14 +146,18 @@
+@@ -145,14 +146,20 @@
      write_reg(ADDR_TABLE3, random_word());
      write_reg(ADDR_SWEEP_ERROR, random_word());
      write_reg(ADDR_SWEEP_UPDATES, random_word());
@@ -131,13 +131,15 @@ diff -ruN a/tb/nle_tb_runs_axi.svh b/tb/nle_tb_runs_axi.svh
      // byte strobes
 +    write_reg(ADDR_ROW_SELECT, 32'h0000_007F, 4'b1110);
 +    read_reg(ADDR_ROW_SELECT, data);
++    write_reg(ADDR_STEP, 32'hFFFF_FFFF, 4'b0010);
++    read_reg(ADDR_STEP, data);
      write_reg(ADDR_STEP, 32'hFFFF_FFFF, 4'b0001);
      read_reg(ADDR_STEP, data);
      write_reg(ADDR_STEP, 32'h0000_0000, 4'b0010);
 diff -ruN a/tb/nle_tb_runs_requests.svh b/tb/nle_tb_runs_requests.svh
 --- a/tb/nle_tb_runs_requests.svh	1970-01-01 00:00:00.000000000 +0000
-+++ b/tb/nle_tb_runs_requests.svh	2026-12-21 01:09:24.206294125 +0000
-@@ -0,0 +1,328 @@
++++ b/tb/nle_tb_runs_requests.svh	2026-12-21 01:40:31.541850329 +0000
+@@ -0,0 +1,331 @@
 +  // CTRL REQUESTS
 +  task automatic write_ctrl(bit [31:0] command, bit [3:0] strobe, output bit [1:0] resp);
 +    perform(OP_WRITE, 32'(ADDR_CTRL), command, 32'(strobe));
@@ -357,10 +359,13 @@ diff -ruN a/tb/nle_tb_runs_requests.svh b/tb/nle_tb_runs_requests.svh
 +
 +    // a core reset stops the sweep
 +    core_reset_first_access();
++    read_coefficients();
 +    sweep_refusal_pass(0, "after a core reset");
 +
-+    // a configuration reset stops the sweep that the last command started
++    // A configuration reset stops the sweep that the last command started. No parity error lies near
++    // the stop, so an update let through after it changes the coefficients read back.
 +    cfg_reset_first_access();
++    read_coefficients();
 +    sweep_refusal_pass(1, "after a configuration reset");
 +  endtask
 +
