@@ -1,6 +1,6 @@
 diff -ruN a/design.json b/design.json
---- a/design.json	2026-12-21 00:38:20.678489076 +0000
-+++ b/design.json	2026-12-21 00:39:34.978410313 +0000
+--- a/design.json
++++ b/design.json
 @@ -32,7 +32,9 @@
        "+test=axi",
        "+test=snapshot",
@@ -13,8 +13,8 @@ diff -ruN a/design.json b/design.json
    },
    "spec": "doc/plan.rst",
 diff -ruN a/tb/nle_tb.sv b/tb/nle_tb.sv
---- a/tb/nle_tb.sv	2026-12-21 00:38:20.677335591 +0000
-+++ b/tb/nle_tb.sv	2026-12-21 00:39:34.977038650 +0000
+--- a/tb/nle_tb.sv
++++ b/tb/nle_tb.sv
 @@ -125,6 +125,7 @@
    `include "nle_tb_runs_adapt.svh"
    `include "nle_tb_runs_axi.svh"
@@ -33,8 +33,8 @@ diff -ruN a/tb/nle_tb.sv b/tb/nle_tb.sv
      endcase
      traffic_off();
 diff -ruN a/tb/nle_tb_access.svh b/tb/nle_tb_access.svh
---- a/tb/nle_tb_access.svh	2026-12-21 00:38:20.677389686 +0000
-+++ b/tb/nle_tb_access.svh	2026-12-21 00:38:26.316322277 +0000
+--- a/tb/nle_tb_access.svh
++++ b/tb/nle_tb_access.svh
 @@ -1,5 +1,6 @@
    // WRITE DECISIONS
 -  // Called in the cycle in which bvalid rises, which is the decision edge N = X+1.
@@ -62,8 +62,8 @@ diff -ruN a/tb/nle_tb_access.svh b/tb/nle_tb_access.svh
          bit [31:0] expected;
          expected = cfg_image(index, cfg_read_value(index, r));
 diff -ruN a/tb/nle_tb_model.svh b/tb/nle_tb_model.svh
---- a/tb/nle_tb_model.svh	2026-12-21 00:38:20.677658880 +0000
-+++ b/tb/nle_tb_model.svh	2026-12-21 00:38:23.265393921 +0000
+--- a/tb/nle_tb_model.svh
++++ b/tb/nle_tb_model.svh
 @@ -216,6 +216,7 @@
        return REG_TABLE;
      end
@@ -73,8 +73,8 @@ diff -ruN a/tb/nle_tb_model.svh b/tb/nle_tb_model.svh
        index = (addr - ADDR_WEIGHT) / 4;
        return REG_WEIGHT;
 diff -ruN a/tb/nle_tb_pkg.sv b/tb/nle_tb_pkg.sv
---- a/tb/nle_tb_pkg.sv	2026-12-21 00:38:20.677772361 +0000
-+++ b/tb/nle_tb_pkg.sv	2026-12-21 00:38:26.054087289 +0000
+--- a/tb/nle_tb_pkg.sv
++++ b/tb/nle_tb_pkg.sv
 @@ -31,8 +31,10 @@
    localparam bit [11:0] ADDR_TABLE3 = 12'h08C;
    localparam bit [11:0] ADDR_WEIGHT = 12'h100;
@@ -96,8 +96,8 @@ diff -ruN a/tb/nle_tb_pkg.sv b/tb/nle_tb_pkg.sv
  
    // BENCH OPERATIONS
 diff -ruN a/tb/nle_tb_runs_axi.svh b/tb/nle_tb_runs_axi.svh
---- a/tb/nle_tb_runs_axi.svh	2026-12-21 00:38:20.677943696 +0000
-+++ b/tb/nle_tb_runs_axi.svh	2026-12-21 01:40:31.537012933 +0000
+--- a/tb/nle_tb_runs_axi.svh
++++ b/tb/nle_tb_runs_axi.svh
 @@ -9,6 +9,7 @@
      exec_read(ADDR_STEP, data);
      exec_read(ADDR_SWEEP_ERROR, data);
@@ -137,8 +137,8 @@ diff -ruN a/tb/nle_tb_runs_axi.svh b/tb/nle_tb_runs_axi.svh
      read_reg(ADDR_STEP, data);
      write_reg(ADDR_STEP, 32'h0000_0000, 4'b0010);
 diff -ruN a/tb/nle_tb_runs_requests.svh b/tb/nle_tb_runs_requests.svh
---- a/tb/nle_tb_runs_requests.svh	1970-01-01 00:00:00.000000000 +0000
-+++ b/tb/nle_tb_runs_requests.svh	2026-12-21 01:40:31.541850329 +0000
+--- a/tb/nle_tb_runs_requests.svh
++++ b/tb/nle_tb_runs_requests.svh
 @@ -0,0 +1,331 @@
 +  // CTRL REQUESTS
 +  task automatic write_ctrl(bit [31:0] command, bit [3:0] strobe, output bit [1:0] resp);
