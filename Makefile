@@ -5,12 +5,19 @@ SIGNOFF_CONFIG ?= signoff/nle.toml
 SIGNOFF_CORES ?= 8
 PLANNED_CELLS ?= 50000
 
+# Release 2.1 is the ECO layout: the hand-off views and the DRC draws are taken from it.
+HANDOFF_LAYOUT = $(ECO_BUILD)
+DRC_LAYOUT = $(ECO_BUILD)/final.def
+
 include tools/tools.mk
 include flow/flow.mk
 include flow/eco.mk
+include flow/eco_patch.mk
+include tools/eco.mk
 include tools/checks.mk
 include flow/handoff.mk
 include flow/drc.mk
+include flow/eco_checks.mk
 
 .PHONY: all ci model-test cases cells cells-fault floorplan-fault check-faults bench early signoff release picture clean \
     cells-final floorplan-final own-checks ci-steps spares spares-fault spares-final spare-table pin-table dropin \
@@ -46,7 +53,7 @@ floorplan-fault: $(LEF_LIST)
 
 # SPARE CELLS
 SPARE_CHECK = $(PYTHON) scripts/check_spares.py --lef $(PNR_LEFS) $(MACRO_LEF)
-SPARE_FAULTS = $(wildcard tests/cases/check_spares/*.sed)
+SPARE_FAULTS = $(wildcard tests/cases/check_spares/*.sed tests/cases/check_spares/*.binding.csv)
 SPARE_FAULT_DIR = $(CHECKS_DIR)/spares_fault
 
 spares: $(PNR_DIR)/7_place.odb
@@ -57,22 +64,26 @@ spares-final: $(PNR_DIR)/final.def
 	$(SPARE_CHECK) --def $(PNR_DIR)/final.def --chains $(PNR_DIR)/scan_chains.csv --covered
 
 # Each case plants one fault in a copy of the placed DEF (NAME.def.sed) or of the chain table
-# (NAME.chains.sed). The check must fail on it, naming the item given in the case's first line.
+# (NAME.chains.sed), or binds a patch's gate wrongly (NAME.binding.csv). The check must fail on it,
+# naming the item given in the case's first line.
 spares-fault: $(PNR_DIR)/7_place.odb
 	@test -n "$(SPARE_FAULTS)" || { echo "spares-fault: no fault cases"; exit 1; }
 	@rm -rf $(SPARE_FAULT_DIR) && mkdir -p $(SPARE_FAULT_DIR)
 	@failed=0; for file in $(SPARE_FAULTS); do \
-	    name=$$(basename $$file .sed); def=$(PNR_DIR)/7_place.def; chains=$(PNR_DIR)/scan_chains.csv; \
+	    name=$$(basename $$file .sed); def=$(PNR_DIR)/7_place.def; chains=$(PNR_DIR)/scan_chains.csv; binding=; \
 	    case $$name in \
 	        *.def) original=$$def; def=$(SPARE_FAULT_DIR)/$$name;; \
 	        *.chains) original=$$chains; chains=$(SPARE_FAULT_DIR)/$$name;; \
-	        *) echo "spares-fault: $$file names neither a DEF nor a chain table"; failed=1; continue;; \
+	        *.binding.csv) binding="--binding $$file";; \
+	        *) echo "spares-fault: $$file names neither a DEF, a chain table nor a binding"; failed=1; continue;; \
 	    esac; \
-	    sed -f $$file $$original > $(SPARE_FAULT_DIR)/$$name; \
-	    if cmp -s $$original $(SPARE_FAULT_DIR)/$$name; then \
-	        echo "spares-fault, $$name: the case changed nothing"; failed=1; continue; fi; \
+	    if [ -z "$$binding" ]; then \
+	        sed -f $$file $$original > $(SPARE_FAULT_DIR)/$$name; \
+	        if cmp -s $$original $(SPARE_FAULT_DIR)/$$name; then \
+	            echo "spares-fault, $$name: the case changed nothing"; failed=1; continue; fi; \
+	    fi; \
 	    expected=$$(sed -n '1s/^# //p' $$file); \
-	    $(SPARE_CHECK) --def $$def --chains $$chains > $(SPARE_FAULT_DIR)/$$name.log 2>&1; status=$$?; \
+	    $(SPARE_CHECK) --def $$def --chains $$chains $$binding > $(SPARE_FAULT_DIR)/$$name.log 2>&1; status=$$?; \
 	    if [ $$status -eq 1 ] && [ -n "$$expected" ] && grep -q "^$$expected:" $(SPARE_FAULT_DIR)/$$name.log; then \
 	        echo "spares-fault, $$name: $$expected, as it must"; \
 	    else \
@@ -155,28 +166,38 @@ picture: $(PNR_DIR)/final.png
 	convert $< -resize 640x -colors 64 -strip PNG8:doc/layout.png
 
 # SIGN-OFF
-bench:
+# The configuration is release 2.1's, which reads the patched copy of the sources.
+bench: eco-source
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/bench
 
-early: $(PNR_DIR)/7_place.odb
+early: $(PNR_DIR)/7_place.odb eco-source
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --early $(PNR_DIR)/7_place.def --out $(BUILD)/signoff/early
 
-# The whole sign-off runs on the GDS, the final DEF and the synthesized netlist, then the project's
+# The whole sign-off runs on the ECO layout of release 2.1 (its GDS and final DEF, the patched 2.0
+# netlist and the patched sources), with the rebuilt 2.0 layout as the frozen start, then the project's
 # own checks on the same layout.
-signoff: $(PNR_DIR)/final.gds $(PNR_DIR)/final.def $(SYNTH_NETLIST)
+signoff: eco-start eco-source eco-bound $(ECO_BUILD)/final.gds $(ECO_FINAL_DEF) $(ECO_PATCHED_NETLIST)
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
-	$(MAKE) own-checks
+	$(MAKE) eco-checks eco-check-faults
 
 # RELEASE
-# From a clean clone: the whole sign-off with its figures recorded, the release bars on the same
-# layout, then the hand-off views and their checks. It runs outside CI, which can't record.
+# From a clean clone: the 2.0 layout rebuilt and held to its recorded hash, the ECO, the whole sign-off
+# with its figures recorded, the release bars on the same layout, then the hand-off views of the 2.1
+# layout with their checks, the drop-in check on the placed and the hand-off abstracts, and the spare
+# use of the integration notes written again, which must leave the committed table as it is. It runs
+# outside CI, which can't record.
 release:
+	$(MAKE) eco-start
+	$(MAKE) eco
 	$(MAKE) signoff SIGNOFF_FLAGS=--record
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --release --out $(BUILD)/signoff/release
 	$(MAKE) handoff
-	$(MAKE) dropin-final
+	$(MAKE) dropin dropin-final
+	$(MAKE) spare-use
+	git ls-files --error-unmatch doc/spare_use.csv > /dev/null
+	git diff --exit-code HEAD -- doc/spare_use.csv
 
-# OWN CHECKS OF THE FINAL LAYOUT
+# OWN CHECKS OF THE 2.0 LAYOUT
 cells-final: $(PNR_DIR)/final.def $(FINAL_NETLIST) $(SYNTH_NETLIST) $(PNR_DIR)/7_place.def
 	$(PYTHON) scripts/check_cells.py --list $(CELL_CLASSES) $(SYNTH_NETLIST)
 	$(PYTHON) scripts/check_cells.py --list $(CELL_CLASSES) $(PNR_DIR)/7_place.def
@@ -192,7 +213,11 @@ own-checks: cells-final floorplan-final spares-final xcheck xcheck-netlist clock
 	$(MAKE) equiv-placed PLACED_NETLIST=$(FINAL_NETLIST)
 
 # CONTINUOUS INTEGRATION
-CI_STEPS = model-test bench macro-clocks xcheck place cells spares dropin scan-shift equiv-placed early check-faults
+# The bench, its macro clock runs and the four-state check run on the 2.1 sources. The 2.0 layout is
+# placed and checked as before, then routed to its final DEF for the start check, so that the patch can
+# be bound and proved on it.
+CI_STEPS = model-test bench eco-macro-clocks xcheck eco-xcheck-rtl place cells spares dropin scan-shift equiv-placed \
+    early eco-start eco-start-fault eco-patch eco-binding eco-binding-fault eco-equiv check-faults
 
 ci: $(CI_STEPS)
 
