@@ -60,9 +60,10 @@ synth: $(SYNTH_NETLIST)
 PLACED_NETLIST ?= $(BUILD)/pnr/nle.placed.v
 SCAN_OUTPUTS ?= scan_out
 
-# A metal-only ECO proves its routed netlist against its own RTL, in a folder of its own. The hints stay
-# those of the synthesis that its start layout came from.
+# A metal-only ECO proves its routed netlist against its own RTL, with the hints of that RTL's synthesis,
+# in a folder of its own. The hints of the start layout's synthesis left the 2.1 proof without an answer.
 PLACED_RTL_FILES ?= $(RTL_FILES)
+PLACED_HINTS ?= $(SYNTH_DIR)/stages
 PLACED_EQUIV_DIR ?= $(SYNTH_DIR)/equiv_placed
 
 define equiv_job
@@ -87,7 +88,7 @@ equiv-placed: $(PLACED_NETLIST) $(SYNTH_NETLIST)
 	    > $$folder/reference.log 2>&1 \
 	&& $(PYTHON) tools/eqcheck/remove_ports.py $(PLACED_NETLIST) $$folder/in/nle.placed.v --top $(RTL_TOP) \
 	    $(addprefix --port ,$(SCAN_OUTPUTS)) \
-	&& cp -r $(SYNTH_DIR)/stages $$folder/in/ \
+	&& cp -r $(PLACED_HINTS) $$folder/in/stages \
 	&& $(call equiv_job,tools/eqcheck/placed.yaml,$$folder/job.yaml) \
 	&& cd $$folder && $(EQUIV) --config job.yaml > equiv.out 2>&1; status=$$?; \
 	tail -1 $$folder/equiv.out; exit $$status
