@@ -124,19 +124,22 @@ eco-macro-clocks: $(ECO_SOURCE)/patched $(ECO_BUILD)/design.json
 	    DESIGN_JSON=$(ECO_BUILD)/design.json CHECKS_DIR=$(ECO_CHECKS_DIR)
 
 # PLACED EQUIVALENCE
-# The ECO's routed netlist against the 2.1 RTL. The routed 2.0 netlist must fail the same proof. Each
-# netlist goes by a copy, since the rule for the placed netlist would take over a layout's own name.
-eco-equiv-placed: $(ECO_SOURCE)/patched $(ECO_FINAL_NETLIST)
+# The ECO's routed netlist against the 2.1 RTL, with the hints of the 2.1 synthesis. The routed 2.0
+# netlist must fail the same proof. Each netlist goes by a copy, since the rule for the placed netlist
+# would take over a layout's own name.
+ECO_EQUIV_PLACED = PLACED_RTL_FILES="$(ECO_RTL_FILES)" PLACED_HINTS=$(ECO_SYNTH_DIR)/stages
+
+eco-equiv-placed: $(ECO_SOURCE)/patched $(ECO_SYNTH_NETLIST) $(ECO_FINAL_NETLIST)
 	@mkdir -p $(ECO_CHECKS_DIR)
 	cp $(ECO_FINAL_NETLIST) $(ECO_CHECKS_DIR)/nle.release_2_1.v
-	$(MAKE) --no-print-directory equiv-placed PLACED_NETLIST=$(ECO_CHECKS_DIR)/nle.release_2_1.v \
-	    PLACED_RTL_FILES="$(ECO_RTL_FILES)" PLACED_EQUIV_DIR=$(ECO_CHECKS_DIR)/equiv_placed
+	$(MAKE) --no-print-directory equiv-placed PLACED_NETLIST=$(ECO_CHECKS_DIR)/nle.release_2_1.v $(ECO_EQUIV_PLACED) \
+	    PLACED_EQUIV_DIR=$(ECO_CHECKS_DIR)/equiv_placed
 
-eco-equiv-placed-fault: $(ECO_SOURCE)/patched $(FINAL_NETLIST)
+eco-equiv-placed-fault: $(ECO_SOURCE)/patched $(ECO_SYNTH_NETLIST) $(FINAL_NETLIST)
 	@mkdir -p $(ECO_CHECKS_DIR)/faults
 	cp $(FINAL_NETLIST) $(ECO_CHECKS_DIR)/faults/nle.release_2_0.v
 	$(MAKE) --no-print-directory equiv-placed-fault PLACED_NETLIST=$(ECO_CHECKS_DIR)/faults/nle.release_2_0.v \
-	    PLACED_RTL_FILES="$(ECO_RTL_FILES)" PLACED_EQUIV_DIR=$(ECO_CHECKS_DIR)/equiv_placed_fault
+	    $(ECO_EQUIV_PLACED) PLACED_EQUIV_DIR=$(ECO_CHECKS_DIR)/equiv_placed_fault
 
 # CLOCK REPORT
 # Clock arrival at the registers at each corner, on the 2.0 layout and on the ECO's, each with its own
