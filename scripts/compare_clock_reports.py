@@ -6,6 +6,7 @@ from pathlib import Path
 
 ROW = re.compile(r"^(.+?)\s+(clk|cfg_clk)\s+(\d+)((?:\s+-?\d+\.\d)+)$")
 FIELDS = ("mean", "min", "max", "spread", "off mean")
+STEP = 0.1
 
 
 def read_report(path):
@@ -44,9 +45,10 @@ def main():
         print(f"clock compare: the reports are of other corners: '{title_before}', '{title_after}'")
         sys.exit(2)
 
-    # The insertion delay of a clock is the mean arrival at all its registers; it and the register count
-    # must be equal to the report's 0.1 ps. Other rows may move by the coupling of rerouted wires beside
-    # the tree's leaf nets, and are listed.
+    # The insertion delay of a clock is the mean arrival at all its registers. Its register count must be
+    # equal, and its mean equal to the report's step of 0.1 ps: two means that round one step apart may
+    # differ by far less, so one step passes and is printed. Other rows may move by the coupling of
+    # rerouted wires beside the tree's leaf nets, and are listed.
     failures = 0
     for key in sorted(before.keys() | after.keys()):
         group, clock = key
@@ -60,7 +62,7 @@ def main():
         if count_before != count_after:
             changed.insert(0, f"registers {count_before} to {count_after}")
         if group == "all":
-            same = count_before == count_after and values_before[0] == values_after[0]
+            same = count_before == count_after and abs(values_after[0] - values_before[0]) < STEP * 1.5
             print(f"{'PASS' if same else 'FAIL'} insertion delay of {clock}: {values_before[0]:.1f} ps, "
                   f"{values_after[0]:.1f} ps after, {count_after} registers"
                   + (f"; {', '.join(changed)}" if changed else ""))
