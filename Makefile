@@ -173,10 +173,11 @@ early: $(PNR_DIR)/7_place.odb eco-source
 
 # The whole sign-off runs on the ECO layout of release 2.1 (its GDS and final DEF, the patched 2.0
 # netlist and the patched sources), with the rebuilt 2.0 layout as the frozen start, then the project's
-# own checks on the same layout.
+# own checks on the same layout, their faults, and the comparison of every cell, net, layer and clock
+# sink with 2.0.
 signoff: eco-start eco-source eco-bound $(ECO_BUILD)/final.gds $(ECO_FINAL_DEF) $(ECO_PATCHED_NETLIST)
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
-	$(MAKE) eco-checks eco-check-faults
+	$(MAKE) eco-checks eco-check-faults eco-compare
 
 # RELEASE
 # From a clean clone: the 2.0 layout rebuilt and held to its recorded hash, the ECO, the whole sign-off
