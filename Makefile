@@ -12,6 +12,8 @@ DRC_LAYOUT = $(ECO_BUILD)/final.def
 include tools/tools.mk
 include flow/flow.mk
 include flow/eco.mk
+include flow/eco_patch.mk
+include tools/eco.mk
 include tools/checks.mk
 include flow/handoff.mk
 include flow/drc.mk
