@@ -364,16 +364,18 @@ that 2.0's draws checked. The rows name the runs of release 2.1, whose run recor
        the spare kinds only, and listed by kind and island before binding. The patched 2.0 netlist
        is proved against the 2.1 synthesis before routing, any difference from the SV-276 reads is
        named, and the sign-off's netlist is the patched 2.0 netlist.
-     - ``make eco-equiv`` before routing: (figure from the 2.1 run). equiv and rtl in the whole
+     - ``make eco-equiv`` before routing: equivalent by behaviour and register by register, with no
+       difference outside the four registers, the SV-276 reads included. equiv and rtl in the whole
        sign-off of release 2.1. The directed cases of eco/tb.patch: CTRL.SWEEP refused while a
        sweep is busy, while one is pending and when decided at ``S+3208``, and accepted at
        ``S+3209``; pending with OKAY while only a capture is busy; ``wstrb[0]`` low; CAPTURE and
        SWEEP together while a sweep is busy; each after a core reset and after a configuration
-       reset. The sign-off's faults check plants the refused sweep answered OKAY again and needs its
-       named bench run to fail.
+       reset (``test=sweep_refusal``). The sign-off's faults check plants the refused sweep answered
+       OKAY again, and a refusal that ignores a pending sweep, and needs ``test=sweep_refusal`` to
+       fail.
    * - R29
-     - The ``s_axi_rdata`` registers lie near x 58 to 64 um on the south edge, where only island
-       i03 is within reach, with one gate of each kind. Eight gates for the minor field and their
+     - The ``s_axi_rdata`` registers lie on the south edge (near x 46 um in the 2.0 layout), where
+       only islands i02 and i03 are within reach, with one gate of each kind. Eight gates for the minor field and their
        merges need 17 or more, and every island has a single TIELOx1, so a constant one needs an
        inverter.
      - moderate
@@ -382,10 +384,10 @@ that 2.0's draws checked. The rows name the runs of release 2.1, whose run recor
        number is a metal patch of its own.
      - The patch's gate list by kind and island, bound by scripts/eco_bind.py, whose binding check
        fails on a gate bound to a non-spare instance, a wrong kind or a spare already used
-       (``make eco-binding-fault``): (figure from the 2.1 run) gates in (figure from the 2.1 run)
-       islands. The bench's REVISION read, write then read and unaligned 0x0FD (eco/tb.patch),
-       after each reset. The faults check plants REVISION answering SLVERR and a wrong REVISION
-       bit, each failing its named bench run.
+       (``make eco-binding-fault``): 21 gates in 9 islands, the read decode in five. The bench's
+       REVISION read, write then read and unaligned 0x0FD (eco/tb.patch, ``test=revision``), after
+       each reset. The faults check plants REVISION answering SLVERR and a wrong REVISION bit, each
+       failing ``test=revision``.
    * - R30
      - 477 of the 518 unused spare outputs lie under other nets' M2 wires. Skipping covered pins
        leaves about 41 outputs and hops far beyond reach, while using them moves held nets that the
@@ -395,8 +397,8 @@ that 2.0's draws checked. The rows name the runs of release 2.1, whose run recor
      - Spares are bound by kind and distance, since none is closed. The held nets over each bound
        spare's pins are named before the route, released as for a new cell and written into the
        bound (build/eco/bound.txt), with the patched nets and the drop-in's nets.
-     - The ``nets_rerouted`` goal of the 2.1 sign-off against the bound, (figure from the 2.1 run)
-       nets, and the wiring comparison of every held net with 2.0 (scripts/eco_wiring.py) in the
+     - The ``nets_rerouted`` goal of the 2.1 sign-off against the bound of 62 nets (6 released
+       over bound spares), and the wiring comparison of every held net with 2.0 (scripts/eco_wiring.py) in the
        run record "Release 2.1".
    * - R31
      - The plan read one path's slack, but the patch reaches others. ``write_error`` also feeds
@@ -408,9 +410,9 @@ that 2.0's draws checked. The rows name the runs of release 2.1, whose run recor
      - ``write_error``, ``write_accept`` and the window write stay as drawn, since the refused sweep
        loads nothing that ``write_accept`` gates. Before binding, the 2.0 slack at SS of every
        endpoint fed by a net that the patch drives or reroutes is read against the +20 ps goal.
-     - ``make eco-endpoints``, the pre-binding slack list in the run record: worst endpoint
-       (figure from the 2.1 run). The whole sign-off's slack at SS, TT and FF in both modes, with the
-       goals of setup at least +20 ps and hold at least +8 ps: (figure from the 2.1 run).
+     - ``make eco-endpoints``, the pre-binding slack list in the run record: 965 endpoints, worst
+       +46.2 ps. The whole sign-off's slack at SS, TT and FF in both modes, with the goals of setup
+       at least +20 ps and hold at least +8 ps: +52.9 ps and +12.3 ps (run record "Release 2.1").
    * - R32
      - The 2.0 release run was a clean clone of b8067a4, but release 2.0 is 9db7abd, whose final DEF
        differs in the VSS strap ends and pin shapes. The 2.1 tree cannot match that run's checksum,
@@ -419,5 +421,5 @@ that 2.0's draws checked. The rows name the runs of release 2.1, whose run recor
      - 9db7abd's final DEF is rebuilt from a clean clone (``make eco-reference``), its SHA-256 is
        recorded in eco/release_2_0.sha256, and every 2.1 build holds its rebuilt start to it.
      - ``make eco-start`` in every 2.1 build, and ``make eco-start-fault``, which must see the check
-       refuse a start DEF with one via moved by a track. The recorded hash: (figure from the 2.1
-       run).
+       refuse a start DEF with the first point of one M2 wire moved. The recorded hash: ``45a4d7db...``, from
+       ``make eco-reference`` in a clean clone of 9db7abd.

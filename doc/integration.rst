@@ -194,10 +194,12 @@ Firmware sees two changes:
   every release apart.
 
 For the lane, nothing else changes. The insertion delays are 2.0's at every corner (table above), and
-the 2.1 clock report must give the same figures: (figure from the 2.1 run). A routing blockage moves
+the 2.1 clock report gives the same mean arrivals as 2.0's own report to its 0.1 ps step: 210.5 ps
+(``clk``) and 212.1 ps (``cfg_clk``) at SS, 153.6 and 154.6 ps at TT, 121.9 and 122.5 ps at FF
+(``make eco-clock-report``). A routing blockage moves
 2.0's wires out of the corner that 1.1's abstract leaves clear beside the keep-out, from (148.446,
 83.291) um, so that the 2.1 hand-off abstract matches release 1.1's pin table and a module floorplan
-built for 1.1 takes 2.1 unchanged. The drop-in check on the 2.1 abstracts: (figure from the 2.1 run).
+built for 1.1 takes 2.1 unchanged. The drop-in check passes on the 2.1 placed and hand-off abstracts (``make dropin dropin-final``).
 
 Spare cells
 -----------
@@ -208,7 +210,13 @@ spare table script (scripts/spare_table.py), gives every spare with its kind, cl
 and marks it used or free. A later metal-only fix starts from the free spares of the islands within
 reach of the logic that it changes.
 
-The used and free spares of each island, from that table: (figure from the 2.1 run).
+The patch uses 21 spare gates in 9 islands and leaves 497 gates free, with every spare flop and tie
+cell. doc/spare_use.csv (written by ``make spare-use`` from the 2.1 layout and the binding) gives
+each island's used and free gates:
+
+.. csv-table:: Spare gates of release 2.1 by island, generated from the 2.1 layout
+   :file: spare_use.csv
+   :header-rows: 2
 
 Hand-off views
 --------------

@@ -688,7 +688,7 @@ strap ends and pin shapes, so the ECO starts from 9db7abd's own final DEF as a c
 ``make eco-reference`` makes that rebuild and writes the DEF's SHA-256 to eco/release_2_0.sha256,
 which is committed. Every 2.1 build rebuilds the 2.0 layout from this tree, and ``make eco-start``
 holds its final DEF to the recorded hash and stops on any difference. ``make eco-start-fault`` moves
-one via of the DEF by a track and must see the check refuse it.
+the first point of one M2 wire and must see the check refuse the DEF.
 
 Patch at the four registers
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -711,11 +711,13 @@ register file, the patched next states are::
 
     write_response_error  <- (D & ~(write_decide & write_revision)) | refused_sweep
     read_decided_error    <- D & ~(read_issued & read_revision)
-    s_axi_rdata[0]        <- D | (read_data_load & read_revision)
-    s_axi_rdata[9]        <- D | (read_data_load & read_revision)
+    s_axi_rdata[0]        <- D | (read_data_load & ~read_decided_error & read_revision)
+    s_axi_rdata[9]        <- D | (read_data_load & ~read_decided_error & read_revision)
 
 One decode of the read address serves the read error and both data bits. The 2.0 read data at 0x0FC
-is zero, so the two ORs give exactly ``0x0000_0201``.
+is zero, so the two ORs give exactly ``0x0000_0201``. The read error register is low at 0x0FC in 2.1,
+so its term changes nothing in operation, but the register-by-register proof starts from free
+register states and needs it, because 2.0 masks the read data with that register.
 
 ``write_error``, ``write_accept`` and the window write stay as drawn, because they also feed every
 configuration register and the macros' write enables. In the patched netlist ``write_accept`` is
@@ -727,16 +729,17 @@ The islands hold tie-low cells only, so a constant one comes from a spare invert
 tie-low net. A 2.0 gate that loses its load stays in place, and the run record says whether its
 inputs stay connected or are tied.
 
-The patch's gates are listed by kind and island before any is bound: (figure from the 2.1 run) gates
-in (figure from the 2.1 run) islands. The run record "Release 2.1" gives each gate with its kind,
+The patch's gates are listed by kind and island before any is bound: 21 gates (six NOR2, six NAND2,
+five AND2, two OR2, one AOI22 and one inverter) in nine islands, eleven on the read side and ten on
+the write side (eco/patch.txt). The run record "Release 2.1" gives each gate with its kind,
 island and spare.
 
 Binding
 ~~~~~~~
 
 scripts/eco_bind.py binds each gate of the list to the nearest free spare of its kind within reach
-(20 um, section Spare cells) of the registers that it feeds. Island i03 lies beside the read data
-registers, near x 58 to 64 um on the south edge, and holds one gate of each kind. Spares are bound by
+(20 um, section Spare cells) of the registers that it feeds. The read data registers lie near x 46
+um, y 9 to 12 um on the south edge, between islands i02 and i03, which hold one gate of each kind. Spares are bound by
 kind and distance alone. 477 of the 518 unused spare outputs lie under other nets' M2 wires, but none
 is closed, and skipping covered spares would leave about 41 outputs and hops far beyond reach.
 
@@ -757,11 +760,16 @@ section Rebuilding earlier releases):
 - the drop-in's nets, whose wires or vias lie in the corner that section Drop-in mend keeps clear.
 
 Before the route, these nets are written from the binding to build/eco/bound.txt. Their count is the
-bound on rerouted nets, (figure from the 2.1 run), and the sign-off's ``nets_rerouted`` goal holds the
-route to it. The held nets over bound spares are found from the binding and not from router markers
-over several rounds, so the bound stands before the route. Signal changes use the lowest layers that
-route them, M1 to M5 as the aim, and never M8 or M9. The run record lists the layers that changed and
-why.
+bound on rerouted nets, 62 nets (54 changed, 6 held nets released over bound spares, 2 drop-in
+nets), and the sign-off's ``nets_rerouted`` goal holds the route to it. The held nets over bound
+spares are found from the binding and not from router markers over several rounds, so the bound
+stands before the route. A held net that still blocks the route stops it with its name.
+
+The route uses M2 and M3 only, never M8 or M9. On M2 to M5 the long patch wires ran beside the clock
+tree's M4 and M5 wires and moved about 450 clock sinks by up to 1.65 ps at SS, so M4 and M5 are left
+to the held wiring. A rerouted net loses the M4 to M7 pieces that it had in 2.0, so those masks change
+by removed shapes only, and the V1 vias' M1 enclosures change M1. The run record lists the shapes
+added and removed on each layer.
 
 Drop-in mend
 ~~~~~~~~~~~~
@@ -807,8 +815,9 @@ tapped net is rerouted whole, to every load. No cell may be added or resized, so
 mended by another binding.
 
 Before binding, ``make eco-endpoints`` therefore lists the 2.0 slack at SS of every endpoint fed by a
-net that the patch drives or reroutes, against the +20 ps goal. Its worst endpoint has (figure from
-the 2.1 run).
+net that the patch drives or reroutes, against the +20 ps goal. The 965 endpoints fed by the 31
+existing nets of the bound read at least +46.2 ps (``u_coef_bank.product_registers[17]``, fed by a
+held net released over a bound spare), and none lies below the goal.
 
 After the route, the layout is extracted as the sign-off extracts it and timed in both modes at SS, TT
 and FF, as after each repair round of 2.0 (section Timing goals and repair). The release goals stay
@@ -835,8 +844,8 @@ item                           value
 =============================  =================================================================
 ``[frozen]`` start             the rebuilt 2.0 final DEF, held to eco/release_2_0.sha256
 ``[frozen]`` keep              base_layers, placement, clock_tree, ports, pins, pin_order, outline
-``[frozen]`` layers            every metal and via layer that the ECO leaves unchanged: M8, M9, V7
-                               and V8 at least, and (figure from the 2.1 run)
+``[frozen]`` layers            every metal and via layer that the ECO leaves unchanged: V0, V7,
+                               M8, V8, M9, V9 and Pad
 cells_added, cells_removed     0
 cells_moved, cells_resized     0
 nets_rerouted                  at most the bound of section Rerouted nets and their bound

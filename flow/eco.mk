@@ -28,7 +28,7 @@ $(ECO_BUILD)/start.ok: $(RELEASE_2_0) $(PNR_DIR)/final.def
 
 eco-start: $(ECO_BUILD)/start.ok
 
-# The check must refuse a start DEF with one via moved by a track.
+# The check must refuse a start DEF with the first point of one M2 wire moved to x = 0.
 eco-start-fault: $(PNR_DIR)/final.def
 	@mkdir -p $(ECO_BUILD)/faults
 	awk '!done && /^ *\+ ROUTED M2 / { sub(/\( [0-9]+ /, "( 0 "); done = 1 } { print }' $(PNR_DIR)/final.def \

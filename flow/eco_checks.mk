@@ -191,4 +191,5 @@ eco-clock-fault: $(ECO_CHECKS_DIR)/clock_2_0_ss.rpt $(ECO_CHECKS_DIR)/clock_2_1_
 eco-checks: eco-cells eco-floorplan eco-spares eco-xcheck eco-macro-clocks eco-scan-shift eco-equiv-placed \
     eco-clock-report
 
-eco-check-faults: eco-bound-fault eco-spares-fault eco-scan-shift-fault eco-equiv-placed-fault eco-clock-fault
+eco-check-faults: eco-bound-fault eco-spares-fault eco-scan-shift-fault eco-equiv-placed-fault eco-clock-fault \
+    eco-layout-faults eco-equiv-fault

@@ -8,8 +8,9 @@ synth = "build/eco/patch/nle.patched.v"
 def = "build/eco/final.def"
 gds = "build/eco/final.gds"
 
-# The nets that the ECO reroutes lose the M6 and M7 wires that some of them had in 2.0, so only the
-# layers from V7 up and the cells' own V0 stay as 2.0 drew them.
+# The ECO routes on M2 and M3 only, but the nets that it reroutes lose the M4 to M7 wires that some
+# of them had in 2.0, and its V1 vias bring their M1 enclosures, so only the cells' own V0 and the
+# layers from V7 up stay as 2.0 drew them.
 [frozen]
 start = "build/pnr/final.def"
 keep = ["base_layers", "placement", "clock_tree", "ports", "pins", "pin_order", "outline"]
