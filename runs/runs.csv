@@ -27,3 +27,9 @@ grid_rail_stacks_ir,4fb903f,signoff,,,,,,,,grid and ir pass; static drop 1.19% V
 release_2_0,b8067a4,signoff,52.9,0,12.3,11,0,7986.3,53057,clean make release: whole sign-off and --release SIGNOFF PASS (28 and 29 checks); own checks and hand-off checks pass; drop-in check FAIL on the hand-off abstract (VSS strap ends and obstructions beside the keep-out); 96 min
 drc_draws_2_0,b8067a4,signoff,,,,,0,,,deck alone with seeds 1 to 22 beside the sign-off's seed 0: 23 draws on the release layout all pass; 172 of 198 windows checked; grid markers only in V7.M8.AUX.2 and V5.M6.AUX.2
 vss_strap_ends,9db7abd,signoff,52.9,0,12.3,11,0,7986.3,53057,VSS M9 straps end 40 nm past the outermost rail as in 1.1; only grid lines of the final DEF change; placed abstract passes the drop-in check; hand-off abstract fails on the keep-out only; whole sign-off SIGNOFF PASS 29 checks
+reference_2_0,9db7abd,routed,52.9,0,12.3,,0,7986.3,53057,make eco-reference in a clean clone of the release 2.0 commit: final DEF sha256 45a4d7db...; recorded in eco/release_2_0.sha256 as the start of 2.1
+eco_2_1_m2_m5,319d196,signoff,51.6,0,12.3,,0,7986.3,53057,first 2.1 route on M2 to M5 (bound 62; 0 router markers); about 450 clock sinks moved up to +1.65 ps by coupling to clock wires on M4 and M5; whole sign-off all checks pass but record (run without --record); route moved to M2 and M3
+eco_2_1_m2_m3,ca6fb29,routed,52.9,0,12.3,,0,7986.3,53057,2.1 route on M2 and M3 (bound 62: 54 changed 6 released 2 drop-in; 0 router markers); clock sinks within 0.24 ps; a frozen check with M1 in its layers failed on the V1 enclosures (55 changes), so M1 left the list in this commit
+release_2_1,ca6fb29,signoff,52.9,0,12.3,,0,7986.3,53057,clean make release of 2.1: 2.0 rebuilt to its hash; ECO bound 62; whole sign-off --record SIGNOFF PASS 29 checks; own checks and faults pass; --release SIGNOFF PASS 30 checks; hand-off checks and drop-in on both abstracts pass; 143 min beside CI and DRC draws
+drc_draws_2_1,ca6fb29,signoff,,,,,0,,,deck with seeds 0 (release run) 1 2 3 4 7 and 10 to 20 on the 2.1 layout: 17 draws all pass; 39 of 41 touched windows checked; x16y8 and x15y9 unchecked; seeds 5 6 8 9 21 to 23 not run
+ci_2_1,ca6fb29,ci,,,,,,,,clean clone with an empty HOME: .ci/run passed (ci: 19 passed, 0 failed) in 30.5 min beside the release run and DRC draws

@@ -7,12 +7,12 @@ nle,core_area_um2,18227.4
 nle,die_area_um2,18831.9
 nle,excepted_endpoints,8
 nle,exceptions,6
-nle,hold_slack_ns,0.012325
+nle,hold_slack_ns,0.012273
 nle,latency_spread_cycles,0
 nle,max_delays_ns,0.941
 nle,period_ns,0.941
-nle,power_mw,46.8509
-nle,setup_slack_ns,0.052885
-nle,synth_cells,44207
+nle,power_mw,46.8526
+nle,setup_slack_ns,0.05287
+nle,synth_cells,53057
 nle,timed_endpoints,36060
-nle,wire_length_um,425640
+nle,wire_length_um,426392

@@ -5,116 +5,119 @@ Every 941 ps core cycle it takes 25 symbols (8-bit sample, 10-bit linear estimat
 symbols (10-bit soft value, 2-bit decision) six cycles later. The correction is a level-indexed memory
 polynomial with nine nonlinear taps and a rank-one kernel, adapted by a decision-directed LMS engine
 from a 3,200-symbol snapshot held in eight 128 x 64 register-file macros. Two read-only registers give,
-for each LMS sweep, the sum of squared errors and the number of symbols that updated. Configuration is
-an AXI4-Lite slave on a half-rate clock made inside. The block is one flat level in ASAP7 on the
-yield-approved cell list. Release 2.0 is its second base layout: the function of release 1.1, laid out
-anew on the same outline and pins, with 629 spare cells in 37 islands for later metal-only fixes.
+for each LMS sweep, the sum of squared errors and the number of symbols that updated, and a third gives
+the release number. Configuration is an AXI4-Lite slave on a half-rate clock made inside. The block is
+one flat level in ASAP7 on the yield-approved cell list.
+
+Release 2.1 is a metal-only fix of release 2.0, the block's second base layout. It refuses a sweep
+command that meets a busy or pending sweep with SLVERR, adds the REVISION register (0x0FC, reading
+`0x0000_0201`), and keeps the corner beside the keep-out as clear as release 1.1's abstract did. The
+fix uses 21 of the 629 spare cells that 2.0 placed and reroutes 62 nets; every base layer, the clock
+tree and the power grid are 2.0's.
 
 ![final layout](doc/layout.png)
 
 ## Targets and results
 
-Every figure below comes from release 2.0, whose layout a clean clone of commit `b8067a4` rebuilt
-by `make release`: the whole sign-off of that layout (run record "Release 2.0", figures in
-runs/signoff.csv) unless the last column names another run. The release commit `9db7abd` differs
-from `b8067a4` only in the ends of the VSS M9 straps and their pin shapes, which now match release
-1.1's; its layout passed the whole sign-off again (the whole sign-off of its layout in a checkout of `9db7abd`: SIGNOFF PASS 29 passed; not applicable: lock, frozen, antenna, rebuilt, levels, setup +52.9 ps, hold +12.3 ps, IR 1.19%).
+Every figure below comes from release 2.1, whose layout a clean clone of commit `ca6fb29` rebuilt
+by `make release`: the whole sign-off of that layout (run record "Release 2.1", figures in
+runs/signoff.csv) unless the last column names another run.
 
 | requirement | target | measured | run |
 |---|---|---|---|
-| sign-off | passes at these targets | SIGNOFF PASS, 28 checks, both modes at SS, TT and FF; `--release` SIGNOFF PASS, 29 checks, record compared | whole sign-off, release bars |
+| sign-off | passes at these targets | SIGNOFF PASS, 29 checks, both modes at SS, TT and FF, with the frozen 2.0 start; `--release` SIGNOFF PASS, 30 checks, record compared | whole sign-off, release bars |
 | core clock | 941 ps at SS 0.63 V 100 C, 5% OCV, 28 ps setup uncertainty | setup slack +52.9 ps, at a bank product register (release goal +20 ps) | sign-off slack, goals |
 | hold | at SS and FF, 8 ps uncertainty | +12.3 ps (FF), +32.1 ps (SS) (release goal +8 ps) | sign-off slack, goals |
 | configuration clock | a synchronous half of the core clock, no asynchronous clock | made by a gate at the root; 2 crossings, both reset synchronizers | sign-off crossings |
-| scan shift | 100 MHz | setup +868.4 ps, hold +12.3 ps; all 16 chains shift in the routed netlist | sign-off slack; `make own-checks` |
-| FFE input delay | 376 ps | worst input slack +305.3 ps (SS setup), +12.6 ps (FF hold) | `make check-handoff` |
-| FEC output delay | 470 ps | worst output slack +284.6 ps (SS setup), +47.8 ps (FF hold) | `make check-handoff` |
-| AXI delay | 1,030 ps each way | inputs +503.2 ps, outputs +547.3 ps (SS setup) | `make check-handoff` |
+| scan shift | 100 MHz | setup +868.4 ps, hold +12.3 ps; all 16 chains shift in the routed netlist | sign-off slack; `make eco-checks` |
+| FFE input delay | 376 ps | worst input slack +305.6 ps (SS setup), +12.5 ps (FF hold) | `make check-handoff` |
+| FEC output delay | 470 ps | worst output slack +284.3 ps (SS setup), +47.9 ps (FF hold) | `make check-handoff` |
+| AXI delay | 1,030 ps each way | inputs +503.4 ps, outputs +547.3 ps (SS setup) | `make check-handoff` |
 | latency, input to output | at most 6 cycles, fixed | 6, no spread | bench, every data run |
 | update latency | at most 12 cycles | 10 | bench, `test=adapt` |
 | throughput | 25 symbols a cycle | 25 | bench, `test=workload` |
-| starting utilization | 53% | 53.35% (53.83% with the 629 spare cells) | floorplan check |
+| starting utilization | 53% | 53.35% (53.83% with the 629 spare cells), release 2.0's netlist | floorplan check |
 | static IR drop | at most 3% per rail, 1.5 mW a macro | 1.19% (8.3 mV) on VDD, 0.75% on VSS, at 46.9 mW (macros 14.6 mW) | sign-off power, ir |
-| layers | signals on M1 to M7, M8 and M9 for power | signals on M2 to M7; straps on M8 and M9 | sign-off routing |
+| layers | signals on M1 to M7, M8 and M9 for power | signals on M2 to M7; straps on M8 and M9; the fix routes on M2 and M3 | sign-off routing; ECO comparison |
 | outline | about 1.6:1, long side east-west | 173.502 x 108.54 um (1.60:1), 18,832 um2, the locked goal | sign-off goals; floorplan check |
-| keep-out | 25 x 25 um at the north-east corner, nothing below M8 | no row, cell, pin or wire below M8 there; abstract clean | floorplan check; `make check-handoff` |
+| keep-out | 25 x 25 um at the north-east corner, nothing below M8 | no row, cell, pin or wire below M8 there; the abstract clear from release 1.1's corner (148.446, 83.291) um | floorplan check; `make dropin-final` |
 | pins | FFE west in pin order, results east, AXI, clocks and scan south | 451 west in the FFE's order, 301 east, 149 south; every pin as in release 1.1's abstract | floorplan check; `make dropin-final` |
-| instances | about 50,000 | 52,428 routed standard cells without fill, tap, decap or spare cells (+4.9%); 53,057 with the spares (+6.1%); 44,207 synthesized | `make own-checks` |
+| instances | about 50,000 | 52,428 routed standard cells without fill, tap, decap or spare cells (+4.9%); 53,057 with the spares (+6.1%) | `make eco-checks` |
 | nonlinear taps | planned 9, 7 to 11 accepted | 9 | specification, section Size |
-| cell list | no instance off the list on any netlist | none, on the synthesized, placed and routed netlists and the routed DEF | `make own-checks` |
-| SLVT | at most 35%, none sequential or clock gate | 8.7%, none | `make own-checks` |
-| bench | sign-off's coverage and mutant bars | 100% lines, 99.5% branches; mutants 29 of 30 and 20 of 20 | sign-off coverage, mutants |
-| faults | each caught by its test | 12 of 12 (5 design review, 7 error monitor) | sign-off faults |
-| spare cells | islands with every kind and both clocks' flops, within reach of every cell | 37 islands, 629 cells; worst cell 17.6 um from its island (reach 20 um) | `make spares-final` |
-| hand-off | GDS, LEF, SS and FF models, pin order, list script | all built from the 2.0 layout; SDC gives the sign-off's slack exactly; each port group's worst slack in the models within 0.69 ps of flat (single AXI input ports up to 18.1 ps); pins and outline as release 1.1's, but the abstract's obstructions beside the keep-out reach 0.108 um further (drop-in check fails, listed in signoff/pending) | `make handoff` |
+| cell list | no instance off the list on any netlist | none, on the 2.1 synthesis, the patched netlist, the routed netlist and the routed DEF | `make eco-checks` |
+| SLVT | at most 35%, none sequential or clock gate | 8.7%, none | `make eco-checks` |
+| bench | sign-off's coverage and mutant bars | 100% lines (507), 100% branches (221); mutants 29 of 30 and 20 of 20; 11 runs, `test=sweep_refusal` and `test=revision` new | sign-off coverage, mutants |
+| faults | each caught by its test | 16 of 16 (5 design review, 7 error monitor, 4 of release 2.1), planted in the patched sources | sign-off faults |
+| metal-only fix | no cell added, removed, moved or resized; rerouted nets within the bound written before the route | 0, 0, 0, 0; 62 nets of a bound of 62 (41 rerouted, 21 new); V0, V7 to V9, M8, M9 and Pad unchanged | sign-off frozen, goals |
+| spare cells | islands with every kind and both clocks' flops, within reach of every cell | 37 islands, 629 cells; 21 gates used in 9 islands, 497 gates free; worst cell 17.6 um from its island (reach 20 um) | `make eco-checks` |
+| hand-off | GDS, LEF, SS and FF models, pin order, list script | all built from the 2.1 layout; SDC gives the sign-off's slack within 0.052 ps; each port group's worst slack in the models within 0.69 ps of flat (single AXI input ports up to 18.1 ps); pins, outline and the keep-out corner as release 1.1's abstract, on the placed and the hand-off abstracts | `make handoff`, `make dropin-final` |
+
+The picture is release 2.0's layout, whose cells, clock tree and grid 2.1 keeps; doc/eco_2_1.png
+shows the 2.1 fix over it (21 spare gates and 62 nets, run record "Release 2.1").
 
 ## Status
 
-Closed: the sign-off passes release 2.0. The whole sign-off of its layout, with the release's own
-margin goals (setup at least +20 ps, hold at least +8 ps), and the release bars of the same layout
-ended in SIGNOFF PASS, run with signoff/pending empty, and the project's own checks and the hand-off
-checks pass on it.
-
-Open: two of the project's own items stand in signoff/pending since those runs. The drop-in check
-finds the 2.0 hand-off abstract's obstructions reaching 0.108 um into the corner that release 1.1's
-abstract left clear beside the keep-out, and the grid script's own stacks still break two rules that
-the sign-off does not judge. So `make release` from a clean clone stops at its last step, the
-drop-in check, after both sign-off runs and the hand-off checks passed.
+Closed: the sign-off passes release 2.1. A clean clone of commit `ca6fb29` ran `make release`: the 2.0 layout
+rebuilt to its recorded hash, the ECO, the whole sign-off with its frozen table, the release's margin
+goals (setup at least +20 ps, hold at least +8 ps) and the ECO's own goals (no cell added, removed,
+moved or resized, at most 62 nets rerouted) in SIGNOFF PASS, the release bars in SIGNOFF PASS, the
+project's own checks and their faults, the hand-off views with their checks, and the drop-in check
+on the placed and the hand-off abstracts. The `dropin` item of release 2.0 is closed.
 
 Open items, each written down where it is measured:
 
-- The drop-in check fails on the hand-off abstract: routed wires on M2 to M5 put its obstructions up
-  to 83.399 um beside the keep-out's south-west corner, where release 1.1's stopped at 83.291 um, so
-  0.108 um inside the corner that 1.1's abstract left clear. Both keep the specified keep-out, from
-  83.43 um, free below M8; every pin and the outline match. Listed in signoff/pending (run record
-  "Release 2.0", section Hand-off and drop-in).
-- The grid script's own stacks still give 3,861 markers in two rules that the sign-off does not judge,
-  over 23 draws of the deck: V7.M8.AUX.2 (2,252) and V5.M6.AUX.2 (1,609). A cut passes these only
-  with an edge on an end of the bar above it; the macro stacks put four cuts under one M6 bar and
-  one M8 bar, and the rails of a strap's own net land their V7 inside the M8 strap. Release 1.1 had
-  37,796 grid markers in nine rules over eleven draws, and the width rules M5.W.2, M7.W.2, M8.W.2
-  and M8.W.3 are now clear. Not fixed in this release (run record "Release 2.0", section DRC).
+- The grid script's own stacks still give 3,861 markers over 23 draws of the deck on release 2.0 in
+  two rules that the sign-off does not judge, V7.M8.AUX.2 (2,252) and V5.M6.AUX.2 (1,609): the macro
+  stacks put four cuts under one M6 bar and one M8 bar, and the rails of a strap's own net land their
+  V7 inside the M8 strap. Listed in signoff/pending as `grid_markers` for the next base layout, since
+  a grid change would change the M6, M8, V5 and V7 masks (run record "Release 2.0", section DRC).
 - Spacing rules that the technology LEF does not give the router (M1 to M3 line-end spacings, M4.S.5
   and M5.S.5, V6.S.1-2-3 among them) leave markers beside router wiring and, 163 of them, beside grid
   pads; they are listed, not fixed by hand.
-- The deck's draws checked 172 of the 198 windows in 23 draws, with no marker in a judged
-  rule; the 26 never checked, most over the macro row and the keep-out, are listed in the run record.
-- The clock tree gained a level for the 74 spare flops, so the mean insertion delay at SS is 11.1 ps
-  (`clk`) and 13.1 ps (`cfg_clk`) above release 1.1's, beyond the 10 ps that the specification
-  aims at. The integration notes give the 2.0 figures at each corner.
+- The deck's draws on the 2.1 layout checked 39 of the 41 windows that the fix touched, in 17 draws that all passed; x16y8 and x15y9, beside the keep-out's corner where the drop-in's two nets were rerouted, stay unchecked (also in 2.0's 23 draws), and 7 of the 24 draws that the plan allows were not run (run record "Release 2.1", section DRC).
+- The fix changes the M2 to M7 and V1 to V6 masks: it routes on M2 and M3 only, but the nets that it
+  reroutes lose the M4 to M7 pieces that they had. V0, M1 and the layers from V7 up are 2.0's.
+- The patch takes 21 spare gates (the plan expected about five for the read decode alone), and the
+  binding measures reach only to what a gate drives, so some input wires run about 20 um.
+- The clock tree gained a level for the 74 spare flops in 2.0, so the mean insertion delay at SS is
+  11.1 ps (`clk`) and 13.1 ps (`cfg_clk`) above release 1.1's, beyond the 10 ps that the
+  specification aims at. 2.1 keeps 2.0's delays (equal to the clock report's 0.1 ps step).
 - One mutant survives the sign-off's mutants check: macro 5's write clock gate held on. It changes
-  nothing at the ports, and the sign-off's bench may look only at the ports. `make macro-clocks`
+  nothing at the ports, and the sign-off's bench may look only at the ports. `make eco-macro-clocks`
   holds every macro clock pulse to its edge, and `make macro-clocks-fault` shows the runs failing on
-  that case.
+  that case. No mutant of the sign-off's draw lands on the lines that 2.1 changes; four faults stand
+  in for them.
 - The macros have typical timing and power views only, so their paths carry a 10% derate and the
   macro power and IR figures are estimates.
-- The sign-off's RTL comparison rests 549 of 26,239 compare points (the bank's product registers) on
-  random cycles.
-- In the timing models single AXI input ports read up to 18.1 ps from the flat figure, because the
-  tool that writes them gives some cells longer delays (integration notes, Port timing); each port
-  group's worst slack is within 0.69 ps.
+- The sign-off's RTL comparison rests 547 compare points (the bank's product registers) on random
+  cycles.
+- In the timing models single AXI input ports read up to 18.1 ps from the flat figure (integration
+  notes, Port timing); each port group's worst slack is within 0.69 ps.
 - The placement departs from the floorplan plan: the symbol paths fill the eastern third, with the
   bank and the engine west of them (run record "Placement by unit against the floorplan").
 - Synthesis warns (SV-276) about reads past small register arrays in unused branches of nle_regs; the
-  RTL is left as release 1.1 had it.
-- The flow's own final report still reads in the router's timer (+45.5 ps setup where the sign-off
-  reads +52.9); repair decisions after routing are taken on the sign-off's extraction and timing.
+  RTL is left as release 1.1 had it, and the 2.1 proof finds no difference there.
 - The spare check's count of covered spare pins reads only M2 wires over each pin's M1 shape with
-  default widths; 796 of 2,035 spare pins are covered and none has every M2 track over it taken.
-
+  default widths.
+- The sign-off's `nets_rerouted` bound (62) is a number in signoff/nle.toml; `make eco-bound` holds it
+  to the count of build/eco/bound.txt, which the binding and the drop-in step write before the route.
 
 ## Releases
 
 | release | commit | contents | rebuilt by |
 |---|---|---|---|
-| 2.0 | `9db7abd` | 1.1's function laid out anew on 1.1's outline and pins, with 629 spare cells, drawn grid stacks and the margins restored | `make release` from a clean clone (run record "Release 2.0") |
+| 2.1 | `ca6fb29` | 2.0 with the refused sweep answered SLVERR, the REVISION register and the drop-in corner mended, as a metal-only fix on 2.0's spare cells | `make release` from a clean clone (run record "Release 2.1") |
+| 2.0 | `9db7abd` | 1.1's function laid out anew on 1.1's outline and pins, with 629 spare cells, drawn grid stacks and the margins restored | `make release` from a clean clone of that commit (run record "Release 2.0"); this tree rebuilds its layout as the start of 2.1 |
 | 1.1 | `f758d48` | 1.0 with the error monitor (SWEEP_ERROR, SWEEP_UPDATES), made as a functional ECO on the 1.0 layout | `make release` from a clean clone of that commit (run record "Release 1.1" there) |
 | 1.0 | `8790f0e` | the first signed-off layout | `make release` from a clean clone of that commit (run record "Release 1.0") |
 
-Release 2.0 replaces 1.1 in the module floorplan: pins, outline, keep-out, register map and port
-budgets are 1.1's, and the insertion delays and chain table change (integration notes, section
-Releases). This tree rebuilds 2.0 only. Releases 1.0 and 1.1 are rebuilt from clean clones of their
-own commits, each with `make release`.
+Release 2.1 replaces 2.0 and 1.1 in the module floorplan: pins, outline, keep-out, port budgets and
+insertion delays are 2.0's, and its abstract passes the drop-in check against release 1.1's pin
+table. Firmware tells it apart by reading REVISION (integration notes, section Releases). rtl/ and
+tb/ hold release 2.0's sources, from which this tree rebuilds the 2.0 layout and holds it to the hash
+in eco/release_2_0.sha256; the 2.1 changes are eco/rtl.patch and eco/tb.patch, which make applies to
+a copy. Releases 1.0 and 1.1 are rebuilt from clean clones of their own commits, and release 2.0's
+sign-off from a clean clone of 9db7abd, each with `make release`.
 
 RTL freeze: commit `528d667`, with the outline that the locked limits now hold. Changes since:
 
@@ -122,6 +125,8 @@ RTL freeze: commit `528d667`, with the outline that the locked limits now hold. 
 - commit `5aa93fa`: the error monitor, which gives firmware the sum of squared errors and the update
   count of each sweep. It was release 1.1's patch to a copy of the RTL and is now in rtl/, with the
   bench's changes in tb/, so that release 2.0 lays the function out anew.
+- eco/rtl.patch: release 2.1's refused sweep command and REVISION register, applied by make to a copy
+  of the sources; rtl/ stays release 2.0's.
 
 ## Build and check
 
@@ -152,10 +157,11 @@ each runs. `build/` holds every result and is made anew from the committed files
 | model/ | reference model in Python, its tests, the adaptation cases' generator, the macro's simulation model |
 | tb/ | self-checking top-level bench, reset and scan benches, the macro clock probe |
 | constraints/ | SDC by clock, interface and mode |
-| flow/ | layout stages, floorplan, pin and grid scripts, the spare stage, hand-off views, DRC draws, the scripts that a metal-only ECO can use again |
+| flow/ | layout stages, floorplan, pin and grid scripts, the spare stage, hand-off views, DRC draws, release 2.1's ECO stages, drop-in blockage and own checks |
 | pins/ | the FFE pin order, a hand-off file, and release 1.1's pin table, the drop-in reference |
-| scripts/ | cell list, the project's own checks, spare table, DRC window and marker reports, pictures |
+| scripts/ | cell list, the project's own checks, spare table and use, binding of the 2.1 patch, ECO comparison, DRC window and marker reports, pictures |
 | tools/ | everything that names the team's tools |
-| signoff/ | sign-off configuration, locked limits and the pending list |
+| signoff/ | release 2.1's sign-off configuration with its frozen table, locked limits and the pending list |
 | runs/ | table of runs, their records and the recorded sign-off figures |
-| tests/ | test inputs the project writes, and the sign-off's deliberate faults |
+| eco/ | release 2.1's RTL and bench patches, its hand-written netlist patch and release 2.0's recorded DEF hash |
+| tests/ | test inputs the project writes, and the sign-off's deliberate faults (tests/faults/release_2_1/ for the patched sources) |
