@@ -54,7 +54,6 @@ picture and the DRC draws below. Lines from the whole sign-off's report::
 
 and from the release bars, which also compared the figures with the runs/signoff.csv just written::
 
-    N/A   lock         there is no ../shared/lock, so nothing was compared
     PASS  frozen       14 of 14 items passed, 283 s
     PASS  drc          3 of 3 items passed, 1987 s
     PASS  goals        13 of 13 items passed, 0 s
