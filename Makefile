@@ -5,10 +5,6 @@ SIGNOFF_CONFIG ?= signoff/nle.toml
 SIGNOFF_CORES ?= 8
 PLANNED_CELLS ?= 50000
 
-# Release 2.1 is the ECO layout: the hand-off views and the DRC draws are taken from it.
-HANDOFF_LAYOUT = $(ECO_BUILD)
-DRC_LAYOUT = $(ECO_BUILD)/final.def
-
 include tools/tools.mk
 include flow/flow.mk
 include flow/eco.mk
@@ -166,39 +162,29 @@ picture: $(PNR_DIR)/final.png
 	convert $< -resize 640x -colors 64 -strip PNG8:doc/layout.png
 
 # SIGN-OFF
-# The configuration is release 2.1's, which reads the patched copy of the sources.
-bench: eco-source
+bench:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/bench
 
-early: $(PNR_DIR)/7_place.odb eco-source
+early: $(PNR_DIR)/7_place.odb
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --early $(PNR_DIR)/7_place.def --out $(BUILD)/signoff/early
 
-# The whole sign-off runs on the ECO layout of release 2.1 (its GDS and final DEF, the patched 2.0
-# netlist and the patched sources), with the rebuilt 2.0 layout as the frozen start, then the project's
-# own checks on the same layout, their faults, and the comparison of every cell, net, layer and clock
-# sink with 2.0.
-signoff: eco-start eco-source eco-bound $(ECO_BUILD)/final.gds $(ECO_FINAL_DEF) $(ECO_PATCHED_NETLIST)
+# The whole sign-off runs on the GDS, the final DEF and the synthesized netlist, then the project's
+# own checks on the same layout.
+signoff: $(PNR_DIR)/final.gds $(PNR_DIR)/final.def $(SYNTH_NETLIST)
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
-	$(MAKE) eco-checks eco-check-faults eco-compare
+	$(MAKE) own-checks
 
 # RELEASE
-# From a clean clone: the 2.0 layout rebuilt and held to its recorded hash, the ECO, the whole sign-off
-# with its figures recorded, the release bars on the same layout, then the hand-off views of the 2.1
-# layout with their checks, the drop-in check on the placed and the hand-off abstracts, and the spare
-# use of the integration notes written again, which must leave the committed table as it is. It runs
-# outside CI, which can't record.
+# From a clean clone: the whole sign-off with its figures recorded, the release bars on the same
+# layout, then the hand-off views with their checks and the drop-in check on the placed and the
+# hand-off abstracts. It runs outside CI, which can't record.
 release:
-	$(MAKE) eco-start
-	$(MAKE) eco
 	$(MAKE) signoff SIGNOFF_FLAGS=--record
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --release --out $(BUILD)/signoff/release
 	$(MAKE) handoff
 	$(MAKE) dropin dropin-final
-	$(MAKE) spare-use
-	git ls-files --error-unmatch doc/spare_use.csv > /dev/null
-	git diff --exit-code HEAD -- doc/spare_use.csv
 
-# OWN CHECKS OF THE 2.0 LAYOUT
+# OWN CHECKS OF THE FINAL LAYOUT
 cells-final: $(PNR_DIR)/final.def $(FINAL_NETLIST) $(SYNTH_NETLIST) $(PNR_DIR)/7_place.def
 	$(PYTHON) scripts/check_cells.py --list $(CELL_CLASSES) $(SYNTH_NETLIST)
 	$(PYTHON) scripts/check_cells.py --list $(CELL_CLASSES) $(PNR_DIR)/7_place.def
@@ -214,11 +200,9 @@ own-checks: cells-final floorplan-final spares-final xcheck xcheck-netlist clock
 	$(MAKE) equiv-placed PLACED_NETLIST=$(FINAL_NETLIST)
 
 # CONTINUOUS INTEGRATION
-# The bench, its macro clock runs and the four-state check run on the 2.1 sources. The 2.0 layout is
-# placed and checked as before, then routed to its final DEF for the start check, so that the patch can
-# be bound and proved on it.
-CI_STEPS = model-test bench eco-macro-clocks xcheck eco-xcheck-rtl place cells spares dropin scan-shift equiv-placed \
-    early eco-start eco-start-fault eco-patch eco-binding eco-binding-fault eco-equiv check-faults
+# The bench, its macro clock runs and the four-state check on the sources, then the flow through
+# placement with its checks and the early sign-off.
+CI_STEPS = model-test bench macro-clocks xcheck place cells spares dropin scan-shift equiv-placed early check-faults
 
 ci: $(CI_STEPS)
 

@@ -10,6 +10,7 @@
     "rtl/nle_lms_engine.sv",
     "rtl/nle_snapshot.sv",
     "rtl/nle_axi_slave.sv",
+    "rtl/nle_revision_bit.sv",
     "rtl/nle_regs.sv",
     "rtl/nle.sv"
   ],

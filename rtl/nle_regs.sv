@@ -74,7 +74,8 @@ module nle_regs #(
         TABLE,
         TABLE_CONSTANT,
         WEIGHT,
-        WINDOW
+        WINDOW,
+        REVISION
     } register_kind;
 
     // ADDRESS DECODE
@@ -109,10 +110,23 @@ module nle_regs #(
                 kind = WEIGHT;
             end else if (address[11:6] == 6'b001000) begin
                 kind = WINDOW;
+            end else if (address == 12'h0FC) begin
+                kind = REVISION;
             end
         end
         return kind;
     endfunction
+
+    // RELEASE NUMBER
+    // Release 3.0. Each bit has a tie cell pair of its own, so a metal-only release changes the number
+    // by moving bit nets between the cells of their pairs.
+    localparam logic [15:0] RELEASE_NUMBER = 16'h0300;   // major 3, minor 0
+
+    logic [15:0] revision;
+
+    for (genvar b = 0; b < 16; b++) begin : g_revision
+        nle_revision_bit #(.VALUE(RELEASE_NUMBER[b])) u_bit (.value(revision[b]));
+    end
 
     register_kind     write_kind;
     register_kind     read_kind;
@@ -164,7 +178,7 @@ module nle_regs #(
     always_comb begin
         case (write_kind)
             UNMAPPED:  write_error = ~write_monitor;
-            CONTROL:   write_error = capture_request & sweep_active;
+            CONTROL:   write_error = (capture_request | sweep_request) & sweep_active;
             TABLE:     write_error = sweep_active;
             WEIGHT:    write_error = sweep_active;
             WINDOW:    write_error = capture_busy | sweep_active;
@@ -338,6 +352,7 @@ module nle_regs #(
             TABLE_CONSTANT:     read_data = 32'h0001_0000;
             WEIGHT:             read_data = {12'd0, weights[20*read_index +: 20]};
             WINDOW:             read_data = window_read_data;
+            REVISION:           read_data = {16'd0, revision};
             default:            read_data = 32'd0;
         endcase
     end
