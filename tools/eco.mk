@@ -1,5 +1,5 @@
 # ECO EQUIVALENCE
-# The patched 2.0 netlist against the fresh synthesis of the 2.1 RTL, before any routing, in two jobs:
+# The patched start netlist against the fresh synthesis of the patched RTL, before any routing, in two jobs:
 # by behaviour on the patched netlist as it stands, and register by register on a copy whose spare flops
 # are tied off, which names every register that differs. The scan outputs are taken off both designs.
 # Only exit 0 of both jobs is a pass.
