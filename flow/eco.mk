@@ -1,13 +1,15 @@
-# RELEASE 2.1: METAL-ONLY ECO ON THE 2.0 SPARES
-# The ECO starts from the routed 2.0 layout, which the rules of flow.mk rebuild from this tree's 2.0 RTL
-# and scripts. eco/release_2_0.sha256 holds the hash of release 2.0's final DEF as a clean clone of its
-# commit rebuilt it, so a tree or machine that no longer rebuilds release 2.0 stops here.
+# METAL-ONLY ECO ON THE SPARES OF A BASE LAYOUT
+# Release 2.1 was made by these rules on the routed 2.0 layout (commit ca6fb29 holds its files). A fix on
+# a later base layout takes its own files in eco/: start.sha256, the hash of the base release's final DEF
+# as make eco-reference rebuilds it in a clean clone of ECO_START_COMMIT, and the patch (patch.txt,
+# rtl.patch, tb.patch). The layout that the rules of flow.mk rebuild from this tree is the start, held to
+# that hash, so a tree or machine that no longer rebuilds the base release stops here.
 ECO_BUILD ?= $(BUILD)/eco
 ECO_SOURCE = $(ECO_BUILD)/src
 ECO_SYNTH_DIR = $(ECO_BUILD)/synth
 ECO_SYNTH_NETLIST = $(ECO_SYNTH_DIR)/nle.synth.v
-RELEASE_2_0 = eco/release_2_0.sha256
-RELEASE_2_0_COMMIT = 9db7abd
+ECO_START_HASH = eco/start.sha256
+ECO_START_COMMIT ?=
 ECO_RTL_FILES = $(addprefix $(ECO_SOURCE)/,$(RTL_FILES))
 ECO_SOURCES = $(RTL_FILES) $(wildcard tb/*.svh tb/*.sv tests/cases/k*/*) design.json
 
@@ -16,14 +18,14 @@ ECO_SOURCES = $(RTL_FILES) $(wildcard tb/*.svh tb/*.sv tests/cases/k*/*) design.
 # START
 # $(1) the DEF to hold to the recorded hash
 define eco_start_check
-test "$$(sha256sum < $(1) | cut -d' ' -f1)" = "$$(awk '{ print $$1 }' $(RELEASE_2_0))"
+test "$$(sha256sum < $(1) | cut -d' ' -f1)" = "$$(awk '{ print $$1 }' $(ECO_START_HASH))"
 endef
 
-$(ECO_BUILD)/start.ok: $(RELEASE_2_0) $(PNR_DIR)/final.def
+$(ECO_BUILD)/start.ok: $(ECO_START_HASH) $(PNR_DIR)/final.def
 	@mkdir -p $(ECO_BUILD)
 	@$(call eco_start_check,$(PNR_DIR)/final.def) \
-	    || { echo "eco: the rebuilt 2.0 layout differs from release 2.0's ($(RELEASE_2_0))"; exit 1; }
-	@echo "eco: the start layout is release 2.0's, rebuilt from this tree"
+	    || { echo "eco: the rebuilt layout differs from the base release's ($(ECO_START_HASH))"; exit 1; }
+	@echo "eco: the start layout is the base release's, rebuilt from this tree"
 	@touch $@
 
 eco-start: $(ECO_BUILD)/start.ok
@@ -39,22 +41,23 @@ eco-start-fault: $(PNR_DIR)/final.def
 	@echo "eco-start-fault: the check refused a changed start DEF, as it must"
 
 # REFERENCE
-# Rebuilds release 2.0's final DEF in a clean clone of its commit and records the hash. Run once, by hand;
-# the result is committed.
+# Rebuilds the base release's final DEF in a clean clone of its commit and records the hash. Run once, by
+# hand, with ECO_START_COMMIT set; the result is committed.
 ECO_REFERENCE_DIR ?= $(ECO_BUILD)/reference
 
 eco-reference:
+	@test -n "$(ECO_START_COMMIT)" || { echo "eco-reference: give ECO_START_COMMIT, the base release's commit"; exit 1; }
 	rm -rf $(ECO_REFERENCE_DIR) && git clone --quiet --no-local . $(ECO_REFERENCE_DIR)
-	git -C $(ECO_REFERENCE_DIR) checkout --quiet $(RELEASE_2_0_COMMIT)
+	git -C $(ECO_REFERENCE_DIR) checkout --quiet $(ECO_START_COMMIT)
 	$(MAKE) -C $(ECO_REFERENCE_DIR) build/pnr/final.def
 	@mkdir -p eco
 	hash=$$(sha256sum < $(ECO_REFERENCE_DIR)/build/pnr/final.def | cut -d' ' -f1) \
 	    && commit=$$(git -C $(ECO_REFERENCE_DIR) rev-parse --short=7 HEAD) \
-	    && echo "$$hash  final.def of release 2.0 (commit $$commit), rebuilt by make eco-reference" > $(RELEASE_2_0)
-	cat $(RELEASE_2_0)
+	    && echo "$$hash  final.def of commit $$commit, rebuilt by make eco-reference" > $(ECO_START_HASH)
+	cat $(ECO_START_HASH)
 
 # SOURCES
-# A copy of the sources takes the 2.1 patches; rtl/ and tb/ stay release 2.0's.
+# A copy of the sources takes the fix's patches; rtl/ and tb/ stay the base release's.
 $(ECO_SOURCE)/patched: $(ECO_SOURCES) eco/rtl.patch $(wildcard eco/tb.patch)
 	rm -rf $(ECO_SOURCE)
 	mkdir -p $(ECO_SOURCE)
@@ -74,7 +77,8 @@ $(ECO_BUILD)/design.json: $(ECO_SOURCE)/patched
 eco-source: $(ECO_SOURCE)/patched $(ECO_BUILD)/design.json
 
 # SYNTHESIS
-# The 2.1 RTL is synthesized with the 2.0 script and settings, in a second make with the copy's files.
+# The patched RTL is synthesized with the base release's script and settings, in a second make with the
+# copy's files.
 ifneq ($(SYNTH_DIR),$(ECO_SYNTH_DIR))
 $(ECO_SYNTH_NETLIST): $(ECO_SOURCE)/patched tools/synth.tcl $(FUNC_SDC) $(FLOW_SDC) $(CELL_LIST)
 	$(MAKE) --no-print-directory SYNTH_DIR=$(ECO_SYNTH_DIR) RTL_FILES="$(ECO_RTL_FILES)" synth
@@ -131,9 +135,9 @@ eco-patch-fault: $(ECO_BUILD)/start.ok $(ECO_PATCH)/patch.tcl $(ECO_PATCH)/chang
 
 # ROUTE
 # The bound (the patch's changed and released nets and the drop-in's nets) is written by the route stage
-# before it routes. Every other net is held as 2.0 drew it, and the wiring check fails on any held net
-# whose wiring differs from the start or any change outside the NETS section.
-# The aim is M1 to M5. Routed on M2 to M5, the 2.1 patch's long wires ran beside clock wires on M4 and
+# before it routes. Every other net is held as the start layout drew it, and the wiring check fails on
+# any held net whose wiring differs from the start or any change outside the NETS section.
+# Routed on M2 to M5, the 2.1 patch's long wires ran beside clock wires on M4 and
 # M5 (the tree uses M4 to M7) and moved about 450 clock sinks by up to +1.65 ps at SS in make
 # eco-compare, and the worst setup lost 1.3 ps. Routed on M2 and M3, no sink moved by more than 0.24 ps
 # and the worst setup stayed 2.0's.
@@ -193,13 +197,13 @@ eco-wiring-fault: $(ECO_BUILD)/2_route.def
 	@echo "eco-wiring-fault: the check failed on the moved held net $$(cat $(ECO_FAULT_DIR)/moved_net.txt), as it must"
 
 # TIMING
-# The routed layout is extracted and timed as the 2.0 flow's repair rounds time theirs: OpenROAD's
+# The routed layout is extracted and timed as the base flow's repair rounds time theirs: OpenROAD's
 # extraction with the kit's via resistances, then both modes at SS, TT and FF in six sessions side by
 # side. No cell may be added or resized, so nothing is repaired here: a miss of the goals is reported,
 # and only another binding mends it.
 ECO_SLACK_REPORT = $(ECO_BUILD)/reports/eco_slack.rpt
 
-# The table sets each figure beside 2.0's from the round that ended its repair. It reads 2.0's round
+# The table sets each figure beside the start's from the round that ended its repair. It reads the start's round
 # report, then the ECO's six lines.
 ECO_SLACK_TABLE = awk -v setup_goal=$(SETUP_GOAL) -v hold_goal=$(HOLD_GOAL) ' \
     FNR == NR && /^repair: .* meets the goals/ { final = $$2 } \
@@ -208,16 +212,16 @@ ECO_SLACK_TABLE = awk -v setup_goal=$(SETUP_GOAL) -v hold_goal=$(HOLD_GOAL) ' \
     FNR == NR { next } \
     { after[$$1, $$2] = $$4 " " $$7; order[++rows] = $$1 " " $$2 } \
     END { \
-        if (final == "") { print "eco timing: no final round in the 2.0 repair report" > "/dev/stderr"; exit 1 } \
-        printf "%-5s %-6s  %12s %12s  %12s %12s\n", "mode", "corner", "setup 2.0", "setup ECO", "hold 2.0", "hold ECO"; \
+        if (final == "") { print "eco timing: no final round in the start layout's repair report" > "/dev/stderr"; exit 1 } \
+        printf "%-5s %-6s  %12s %12s  %12s %12s\n", "mode", "corner", "setup start", "setup ECO", "hold start", "hold ECO"; \
         for (row = 1; row <= rows; row++) { \
             split(order[row], key, " "); \
-            if (!((final, key[1], key[2]) in start)) { print "eco timing: 2.0 has no figure for " order[row] > "/dev/stderr"; exit 1 } \
+            if (!((final, key[1], key[2]) in start)) { print "eco timing: the start has no figure for " order[row] > "/dev/stderr"; exit 1 } \
             split(start[final, key[1], key[2]], old, " "); split(after[key[1], key[2]], new, " "); \
             printf "%-5s %-6s  %9.1f ps %9.1f ps  %9.1f ps %9.1f ps\n", key[1], key[2], old[1], new[1], old[2], new[2]; \
             if (new[1] < setup_goal || new[2] < hold_goal) missed = missed " " key[1] "/" key[2] \
         } \
-        printf "2.0 figures from its repair round %s\n", final; \
+        printf "start figures from its repair round %s\n", final; \
         if (missed) print "MISS of the goals (setup " setup_goal " ps, hold " hold_goal " ps) at" missed; \
         else print "every mode and corner meets the goals (setup " setup_goal " ps, hold " hold_goal " ps)" \
     }'
@@ -285,7 +289,7 @@ eco-timing: $(ECO_SLACK_REPORT)
 	@! grep -q "MISS" $(ECO_SLACK_REPORT) || { echo "eco timing: the routed ECO misses its goals"; exit 1; }
 
 # FINAL
-# No fill is added, since every base layer stays. The scan chains are 2.0's.
+# No fill is added, since every base layer stays. The scan chains are the start layout's.
 $(ECO_BUILD)/final.odb $(ECO_BUILD)/final.def $(ECO_BUILD)/final.spef $(ECO_BUILD)/nle.final.v &: \
         $(ECO_BUILD)/reports/2_route_wiring.rpt flow/eco_final.tcl
 	$(call eco_stage,eco_final)
@@ -306,7 +310,7 @@ eco-final: $(ECO_BUILD)/final.odb $(ECO_BUILD)/scan_chains.csv
 eco: eco-final $(ECO_BUILD)/final.gds eco-timing
 
 # COMPARISON
-# Every cell, net, layer and clock sink's arrival at SS and FF against 2.0; cells added, removed, moved or
+# Every cell, net, layer and clock sink's arrival at SS and FF against the start layout; cells added, removed, moved or
 # resized must all be 0, which the sign-off's frozen table judges.
 ARRIVALS_TOOL ?= openroad -no_init -no_splash -exit -threads 4
 ECO_COMPARE_DIR = $(ECO_BUILD)/compare
@@ -339,15 +343,17 @@ $(ECO_COMPARE_DIR)/compare_%.rpt $(ECO_COMPARE_DIR)/compare_%.csv &: $(ECO_BUILD
 eco-compare: $(ECO_COMPARE_DIR)/compare_ss.rpt $(ECO_COMPARE_DIR)/compare_ff.rpt
 
 # PICTURE
-# The ECO's rerouted nets and rewired cells over the 2.0 layout; doc/eco.png stays release 1.1's.
+# The ECO's rerouted nets and rewired cells over the start layout, as doc/eco_NAME.png.
+ECO_START_NAME ?= release $(ECO_START_COMMIT)
+ECO_NAME ?= fix
 $(ECO_COMPARE_DIR)/eco.png: $(ECO_COMPARE_DIR)/compare_ss.csv scripts/eco_picture.py
 	QT_QPA_PLATFORM=offscreen $(GDS_PYTHON) scripts/eco_picture.py --before $(PNR_DIR)/final.def \
 	    --after $(ECO_BUILD)/final.def --lef $(PNR_LEFS) $(MACRO_LEF) --csv $(ECO_COMPARE_DIR)/compare_ss.csv \
-	    --start-name "release 2.0" --png $@
+	    --start-name "$(ECO_START_NAME)" --png $@
 
 .PHONY: eco-picture
 eco-picture: $(ECO_COMPARE_DIR)/eco.png
-	convert $(ECO_COMPARE_DIR)/eco.png -colors 64 -strip PNG8:doc/eco_2_1.png
+	convert $(ECO_COMPARE_DIR)/eco.png -colors 64 -strip PNG8:doc/eco_$(ECO_NAME).png
 
 # FAULTS OF THE LAYOUT STAGES
 .PHONY: eco-layout-faults

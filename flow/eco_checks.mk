@@ -1,6 +1,6 @@
-# OWN CHECKS OF THE 2.1 LAYOUT
-# Included after flow/eco.mk and the patch's rules. The scripts of the 2.0 checks run on the ECO's files:
-# the patched netlist, the final DEF and netlist of the ECO, the 2.0 plan and the chain table, which the
+# OWN CHECKS OF THE ECO LAYOUT
+# Included after flow/eco.mk and the patch's rules. The scripts of the base layout's checks run on the ECO's files:
+# the patched netlist, the final DEF and netlist of the ECO, the base plan and the chain table, which the
 # ECO keeps.
 ECO_PATCH ?= $(ECO_BUILD)/patch
 ECO_CHECKS_DIR = $(ECO_BUILD)/checks
@@ -55,7 +55,7 @@ eco-floorplan: $(ECO_FINAL_DEF) $(ECO_CHAINS)
 	    --chains $(ECO_CHAINS) --pin-order $(PIN_ORDER) --lef $(ECO_LEFS)
 
 # SPARES
-# The islands as 2.0 placed them, with the bound gates in use and every other spare still tied and
+# The islands as the start layout placed them, with the bound gates in use and every other spare still tied and
 # unloaded; the report gives the gates used and free in each island, and the free pins still covered.
 eco-spares: $(ECO_FINAL_DEF) $(ECO_CHAINS) $(ECO_BINDING)
 	$(SPARE_CHECK) --def $(ECO_FINAL_DEF) --chains $(ECO_CHAINS) --binding $(ECO_BINDING) --covered
@@ -87,7 +87,7 @@ spare-use: $(ECO_FINAL_DEF) $(ECO_BINDING)
 	    --binding $(ECO_BINDING) --use-out doc/spare_use.csv
 
 # FOUR-STATE AND SCAN SHIFT SIMULATIONS
-# On the 2.1 RTL and the ECO's routed netlist, with the patched copy's bench. The bench checks every
+# On the patched RTL and the ECO's routed netlist, with the patched copy's bench. The bench checks every
 # output after reset, so the routed netlist runs inside a view whose scan outputs read low as in the
 # RTL: a chain's last register may have no reset.
 ECO_XCHECK_NETLIST = $(ECO_CHECKS_DIR)/nle.stitched.v
@@ -118,13 +118,13 @@ eco-scan-shift-fault: $(ECO_FINAL_NETLIST) $(ECO_CHAINS)
 	    CHECKS_DIR=$(ECO_CHECKS_DIR)
 
 # MACRO CLOCKS
-# The bench's runs with the probe in each macro, on the 2.1 sources and bench.
+# The bench's runs with the probe in each macro, on the patched sources and bench.
 eco-macro-clocks: $(ECO_SOURCE)/patched $(ECO_BUILD)/design.json
 	$(MAKE) --no-print-directory macro-clocks RTL_FILES="$(ECO_RTL_FILES)" BENCH_DIR=$(ECO_SOURCE)/tb \
 	    DESIGN_JSON=$(ECO_BUILD)/design.json CHECKS_DIR=$(ECO_CHECKS_DIR)
 
 # PLACED EQUIVALENCE
-# The ECO's routed netlist against the 2.1 RTL, with the hints of the 2.1 synthesis. The routed 2.0
+# The ECO's routed netlist against the patched RTL, with the hints of the patched RTL's synthesis. The routed start
 # netlist must fail the same proof. Each netlist goes by a copy, since the rule for the placed netlist
 # would take over a layout's own name.
 ECO_EQUIV_PLACED = PLACED_RTL_FILES="$(ECO_RTL_FILES)" PLACED_HINTS=$(ECO_SYNTH_DIR)/stages
@@ -142,8 +142,8 @@ eco-equiv-placed-fault: $(ECO_SOURCE)/patched $(ECO_SYNTH_NETLIST) $(FINAL_NETLI
 	    $(ECO_EQUIV_PLACED) PLACED_EQUIV_DIR=$(ECO_CHECKS_DIR)/equiv_placed_fault
 
 # CLOCK REPORT
-# Clock arrival at the registers at each corner, on the 2.0 layout and on the ECO's, each with its own
-# extracted wires. The ECO changes no clock net, so the insertion delay of each clock must equal 2.0's
+# Clock arrival at the registers at each corner, on the start layout and on the ECO's, each with its own
+# extracted wires. The ECO changes no clock net, so the insertion delay of each clock must equal the start's
 # to the report's step of 0.1 ps.
 ECO_CLOCK_CORNERS = ss tt ff
 ECO_CLOCK_COMPARE = $(PYTHON) scripts/compare_clock_reports.py

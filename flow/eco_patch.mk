@@ -1,7 +1,7 @@
-# RELEASE 2.1 PATCH
+# PATCH
 # The hand-written patch at the four registers' D inputs is bound to the nearest free spares of its kinds.
 # The binding writes the interface to the layout: the binding table, the odb script that connects the
-# spares, the patched 2.0 netlist and the lists of changed and released nets.
+# spares, the patched start netlist and the lists of changed and released nets.
 ECO_PATCH = $(ECO_BUILD)/patch
 ECO_PATCH_FILE = eco/patch.txt
 ECO_PATCH_FILES = $(addprefix $(ECO_PATCH)/,binding.csv patch.tcl nle.patched.v changed_nets.txt released_nets.txt)
@@ -23,7 +23,7 @@ eco-binding: $(ECO_PATCH)/binding.csv
 	$(ECO_BIND) --def $(PNR_DIR)/final.def --check $<
 
 # BINDING CHECK FAULTS
-# Each case plants one fault in a copy of the binding (NAME.binding.sed) or of the 2.0 DEF (NAME.def.sed).
+# Each case plants one fault in a copy of the binding (NAME.binding.sed) or of the start DEF (NAME.def.sed).
 # The check must fail on it, naming the item given in the case's first line.
 ECO_BINDING_FAULTS = $(wildcard tests/cases/eco_binding/*.sed)
 ECO_BINDING_FAULT_DIR = $(ECO_BUILD)/binding_fault
@@ -53,7 +53,7 @@ eco-binding-fault: $(ECO_PATCH)/binding.csv
 	done; exit $$failed
 
 # TIMING BEFORE BINDING
-# The 2.0 slack at SS in func mode of every endpoint that a changed or released net feeds, and of the
+# The start layout's slack at SS in func mode of every endpoint that a changed or released net feeds, and of the
 # drop-in's nets once they are listed, read against the release's setup goal. With no cell added or
 # resized, an endpoint below the goal is mended only by another binding.
 ECO_ENDPOINT_LISTS = $(ECO_PATCH)/changed_nets.txt $(ECO_PATCH)/released_nets.txt $(wildcard $(ECO_BUILD)/dropin_nets.txt)
@@ -66,7 +66,7 @@ ENDPOINT_LEFS="$(SLACK_LEFS)" ENDPOINT_DEF=$(PNR_DIR)/final.def ENDPOINT_LIBS="$
 endef
 
 $(ECO_PATCH)/endpoints.rpt: $(ECO_ENDPOINT_LISTS) flow/eco_endpoints.tcl $(PNR_DIR)/final.def $(PNR_DIR)/final.spef
-	@echo "eco endpoints: reading the 2.0 layout at SS"
+	@echo "eco endpoints: reading the start layout at SS"
 	@$(call eco_endpoints,$@.new,$(ECO_PATCH)/endpoints.log,$(SETUP_GOAL)) \
 	    || { tail -8 $(ECO_PATCH)/endpoints.log; mv -f $@.new $(ECO_PATCH)/endpoints_missed.rpt 2>/dev/null; exit 1; }
 	@mv $@.new $@
@@ -75,7 +75,7 @@ $(ECO_PATCH)/endpoints.rpt: $(ECO_ENDPOINT_LISTS) flow/eco_endpoints.tcl $(PNR_D
 
 eco-endpoints: $(ECO_PATCH)/endpoints.rpt
 
-# The read must fail when the goal lies above the 2.0 layout's slack, here 1,000 ps.
+# The read must fail when the goal lies above the start layout's slack, here 1,000 ps.
 eco-endpoints-fault: $(ECO_ENDPOINT_LISTS) flow/eco_endpoints.tcl $(PNR_DIR)/final.def $(PNR_DIR)/final.spef
 	@if $(call eco_endpoints,$(ECO_PATCH)/endpoints_fault.rpt,$(ECO_PATCH)/endpoints_fault.log,1000); then \
 	    echo "eco-endpoints-fault: the read passed a goal of 1000 ps"; exit 1; fi
