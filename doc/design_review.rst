@@ -342,7 +342,8 @@ operation, limits and mode changes, and budgets. The new behaviour held against 
 requests table, the sweep's end edge, both resets, ``wstrb[0]`` low and scan shift. Two smaller points
 were folded into the plan's text: the fault patches on the write error's lines (R16 and the error
 monitor's write answer) are rebased onto the patched copy, and the drop-in's wires lie in a window
-that 2.0's draws checked. The rows name the runs of release 2.1, whose run record is "Release 2.1".
+that 2.0's draws checked. The rows name the runs of release 2.1, whose run record is "Release 2.1";
+the files and make targets that they name stand at 2.1's release commit ca6fb29.
 
 .. list-table::
    :header-rows: 1
@@ -423,3 +424,58 @@ that 2.0's draws checked. The rows name the runs of release 2.1, whose run recor
      - ``make eco-start`` in every 2.1 build, and ``make eco-start-fault``, which must see the check
        refuse a start DEF with the first point of one M2 wire moved. The recorded hash: ``45a4d7db...``, from
        ``make eco-reference`` in a clean clone of 9db7abd.
+
+Release 3.0
+-----------
+
+The plan's section on release 3.0 was read against the 2.1 sign-off's per-instance power and
+activity, the synthesis's register table, the RTL, the abstract and drop-in scripts and the sign-off's
+help, looking at ordinary operation, limits, resets and mode changes, and the power and timing
+budgets. The rows name the run that will cover each finding. None of these runs exists yet except the
+power measurement of R33: the gated RTL and the 3.0 layout are the next part of the release.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 7 30 29
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R33
+     - The planned gating trials miss the largest idle group. The bank's 432 product registers and
+       their four copies (2,160 flops) are almost pure clock load, their bits toggling about 0.018
+       times a cycle, and with ``weights_in_use`` and ``entries_in_use`` they carry about 2.95 mW of
+       flop clock power. None has a load enable, so synthesis infers no gate there, and the update
+       and refresh enables are high through nearly every sweep cycle, so a gate on them saves about
+       0.35 mW.
+     - serious
+     - The measurement gives each group's data toggle rate beside its load duty, and the clock
+       figure of a flop on each clock. A trial gates each tap's operand, product and copy registers
+       on a registered enable that is high only after that tap's operand in use changed, with the
+       update latency kept at 10 cycles.
+     - The power measurement of release 2.1 (run record "Power of release 2.1"), made now. The
+       sign-off power figure of the per-tap gating trial, in the 3.0 layout work (not yet run).
+   * - R34
+     - A routing blockage one spacing inside 1.1's clear corner starts at about (148.47, 83.31) um,
+       outside the keep-out box. The abstract step drops only obstructions inside the keep-out, so it
+       would write the blockage into the placed and hand-off abstracts as an M1 to M7 obstruction,
+       and the drop-in check fails on it.
+     - moderate
+     - The blockage stays in the routing database, and the abstracts are written from the block's
+       shapes without it, as 2.1 removed its blockage before writing.
+     - ``make dropin`` and ``make dropin-final`` on the placed and hand-off abstracts of the 3.0
+       layout, in the layout work (not yet run: the 3.0 floorplan does not have the blockage yet).
+   * - R35
+     - Every reset inside the block is synchronous and wins over the load. A gate on a group's load
+       enable alone stays shut through a reset: with the sample thresholds gated by their write
+       decode, a configuration reset, during which nothing is written, leaves -60 in place of the
+       default -64, and a core reset with no sweep leaves the old products, so ``fec_soft`` is not the
+       saturated estimate.
+     - serious
+     - A gate's enable is its group's load enable or its own domain's synchronous reset (the core
+       reset for core groups, the configuration reset for configuration groups), and the
+       specification states each gated group with its enable.
+     - ``test=core_reset`` and ``test=cfg_reset`` of the held bench, and ``make xcheck``, on the
+       gated RTL of the 3.0 layout work (not yet run: no group is gated in this tree).

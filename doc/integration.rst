@@ -5,6 +5,10 @@ Integration notes
 in the interface notes, and the specification derives the numbers below. Figures named "measured"
 come from the whole sign-off of the release, whose run record is named in the README.
 
+These notes describe release 2.1, the released layout. Release 3.0 has 2.1's function with REVISION
+reading ``0x0000_0300``; its layout is not made yet, and its views and figures will replace 2.1's here
+when it is released.
+
 Outline and keep-out
 --------------------
 

@@ -4,8 +4,8 @@ Lane nonlinear equalizer: interface
 The block has one core clock, one configuration clock made inside from it, a symbol interface on each
 side and an AXI4-Lite slave for configuration. Cycle numbers below count rising edges of ``clk``:
 cycle ``c`` runs from edge ``c`` to edge ``c+1``. The function, the pipeline and the engine schedule
-are in the specification. These notes describe release 2.1, and give release 2.0's answers where they
-differ.
+are in the specification. These notes describe release 3.0, which has release 2.1's function with
+its own release number, and give the answers of releases 2.1 and 2.0 where they differ.
 
 Ports
 -----
@@ -111,7 +111,7 @@ address     name                 access  reset value               fields
 0x080-088   TABLEn               RW      0x30000, 0x3AB00,         ``[17:0]`` accumulator ``A[n]``
                                          0x05500
 0x08C       TABLE3               RO      0x10000                   ``[17:0]`` ``L[3]`` as an accumulator, 1.0
-0x0FC       REVISION             RO      ``0x0000_0201``           ``[15:8]`` major (2), ``[7:0]`` minor (1)
+0x0FC       REVISION             RO      ``0x0000_0300``           ``[15:8]`` major (3), ``[7:0]`` minor (0)
 0x100-...   WEIGHTk              RW      0                         ``[19:0]`` accumulator ``W[k]``,
                                                                    ``k = 0 .. NUM_TAPS-1``
 0x200-23C   WINDOWi              RW      -                         row ``ROW_SELECT``, bits ``32i+31 : 32i``
@@ -140,12 +140,13 @@ exact edges, and what a stopped sweep, a refused command and each reset leave, a
 specification, section Error monitor. Release 1.0 has no error monitor, and both addresses answer
 SLVERR with zero data there.
 
-REVISION. It holds the release number as a constant that no reset and no write changes. A later
-release changes it by a metal patch of its own. Releases 2.0 and earlier have no REVISION register.
+REVISION. It holds the release number as a constant that no reset and no write changes. From release
+3.0 each bit comes from a tie cell pair, so a later metal-only release changes the number in the metal
+layers alone (specification, section Release 3.0). Releases 2.0 and earlier have no REVISION register.
 
 Firmware tells the releases apart by a read of REVISION and, where that answers SLVERR, a read of
 SWEEP_UPDATES. Releases 1.1 and 2.0 have the same registers and the same function, so firmware need
-not tell them apart.
+not tell them apart, and neither need it tell 2.1 from 3.0 but by their numbers.
 
 =========  ========================  ==================
 release    read of 0x0FC             read of 0x01C
@@ -153,6 +154,7 @@ release    read of 0x0FC             read of 0x01C
 1.0        SLVERR, zero data         SLVERR, zero data
 1.1, 2.0   SLVERR, zero data         OKAY
 2.1        OKAY, ``0x0000_0201``     OKAY
+3.0        OKAY, ``0x0000_0300``     OKAY
 =========  ========================  ==================
 
 Commands and coefficient writes reach the core at the core edge that follows the decision edge
@@ -192,7 +194,7 @@ CTRL.SWEEP while a sweep is busy or pending      SLVERR     nothing changes
 CTRL with ``wstrb[0]`` low                       OKAY       no command, whatever is busy
 CTRL with CAPTURE and SWEEP, nothing busy        OKAY       capture starts, the sweep is pending
 read and write of one register in one cycle      OKAY       the read returns the written value
-REVISION (0x0FC) read                            OKAY       ``0x0000_0201``, at any time
+REVISION (0x0FC) read                            OKAY       ``0x0000_0300``, at any time
 REVISION write                                   OKAY       nothing changes
 unaligned address (0x0FD, say)                   SLVERR     nothing changes, reads zero
 unmapped address                                 SLVERR     nothing changes, reads zero
@@ -205,18 +207,20 @@ the first command's own edge (``S+1``, or ``A+1`` for a pending sweep) to ``S+32
 at ``S+3209`` or later is taken as a new command. Decision edges are cfg_clk edges, so a given sweep
 has only one of ``S+3208`` and ``S+3209`` as a decision edge.
 
-Release 2.0 differs in three rows. Every other row, the unaligned 0x0FD among them, is the same in
-both releases.
+Release 2.1 differs from 3.0 only in the number that REVISION reads, and release 2.0 in three rows.
+Every other row, the unaligned 0x0FD among them, is the same in all three releases.
 
-===============================================  ==========================  ==========================
-case                                             release 2.0                 release 2.1
-===============================================  ==========================  ==========================
-CTRL.SWEEP while a sweep is busy or pending      OKAY, ignored               SLVERR, nothing changes
-REVISION (0x0FC) read                            SLVERR, zero data           OKAY, ``0x0000_0201``
-REVISION write                                   SLVERR, nothing changes     OKAY, nothing changes
-===============================================  ==========================  ==========================
+===========================================  ======================  ======================  ======================
+case                                         release 2.0             release 2.1             release 3.0
+===========================================  ======================  ======================  ======================
+CTRL.SWEEP while a sweep is busy or pending  OKAY, ignored           SLVERR, nothing         SLVERR, nothing
+                                                                     changes                 changes
+REVISION (0x0FC) read                        SLVERR, zero data       OKAY, ``0x0000_0201``   OKAY, ``0x0000_0300``
+REVISION write                               SLVERR, nothing         OKAY, nothing changes   OKAY, nothing changes
+                                             changes
+===========================================  ======================  ======================  ======================
 
-In both releases a CTRL write with CAPTURE and SWEEP while a sweep is busy or pending answers SLVERR,
+In every release a CTRL write with CAPTURE and SWEEP while a sweep is busy or pending answers SLVERR,
 because its capture command is refused.
 
 Resets

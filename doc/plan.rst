@@ -9,8 +9,9 @@ systems" (section 2), with a rank-one kernel that a decision-directed LMS engine
 snapshot of the input.
 
 We build it in ASAP7 on the yield-approved cell list at 1.0625 GHz (941 ps) as one flat level ``nle``.
-This document is the specification of release 2.1, and section Release 2.1 gives where release 2.0
-differs. The ports, the register map and what is seen at them are in the interface notes, and the
+This document is the specification of release 3.0, whose function is release 2.1's with a new
+release number. Section Release 3.0 gives the release's plan and the measured power of 2.1, and
+section Release 2.1 gives where release 2.0 differs. The ports, the register map and what is seen at them are in the interface notes, and the
 design review with its coverage in the design review notes.
 
 Function
@@ -641,6 +642,8 @@ Release 2.1 mends three faults of release 2.0 in the metal and via layers alone,
 that 2.0 placed. Release 2.0 answers OKAY to a sweep command that it drops, gives firmware no way to
 tell it from earlier releases, and its hand-off abstract fails the drop-in check against 1.1 beside
 the keep-out. Every base layer stays as 2.0 drew it, so the fix costs metal masks and no new layout.
+The files that this section names (eco/, build/eco/ and the 2.1 sign-off configuration) stand at
+2.1's release commit ca6fb29, from which ``make release`` rebuilds it (README, section Releases).
 
 Function
 ~~~~~~~~
@@ -898,10 +901,11 @@ Verification
 ------------
 
 The reference model (model/nle_model.py) is written from this specification and is bit-exact and
-cycle-exact at the ports. It follows release 2.1, with the decision of every row of the interface
+cycle-exact at the ports. It follows release 3.0, with the decision of every row of the interface
 notes' requests table and the REVISION word. The self-checking top-level bench is written from this
 specification by an engineer who did not write the RTL. It runs in the simulator that sign-off uses
-and in ours. tb/ holds the 2.0 bench, and the 2.1 bench is that bench with eco/tb.patch applied.
+and in ours. tb/ holds the 3.0 bench, which is held unchanged through release 3.0 (section Release
+3.0, subsection Held bench).
 Every run that carries data prints ``FIGURE latency_cycles``, the workload run prints
 ``FIGURE symbols_per_cycle``, and the adaptation runs print ``FIGURE update_latency_cycles``, all
 measured at the ports.
