@@ -33,7 +33,9 @@
       "+test=axi",
       "+test=snapshot",
       "+test=core_reset",
-      "+test=cfg_reset"
+      "+test=cfg_reset",
+      "+test=sweep_refusal",
+      "+test=revision"
     ]
   },
   "spec": "doc/plan.rst",

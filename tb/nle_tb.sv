@@ -125,6 +125,7 @@ module nle_tb;
   `include "nle_tb_runs_adapt.svh"
   `include "nle_tb_runs_axi.svh"
   `include "nle_tb_runs_reset.svh"
+  `include "nle_tb_runs_requests.svh"
 
   // CLOCK
   initial begin : clock_generator
@@ -206,6 +207,8 @@ module nle_tb;
       "snapshot": run_snapshot();
       "core_reset": run_core_reset();
       "cfg_reset": run_cfg_reset();
+      "sweep_refusal": run_sweep_refusal();
+      "revision": run_revision();
       default: check(0, $sformatf("unknown test %s", test_name));
     endcase
     traffic_off();

@@ -1,5 +1,6 @@
   // WRITE DECISIONS
-  // Called in the cycle in which bvalid rises, which is the decision edge N = X+1.
+  // Called in the cycle in which bvalid rises, which is the decision edge N = X+1. From release 2.1
+  // a sweep command that meets a busy or pending sweep is refused like a capture command.
   function automatic void decide_ctrl(write_item item, int n, output bit [1:0] expected);
     bit capture_request;
     bit sweep_request;
@@ -10,7 +11,7 @@
     capture = capture_busy_state(n);
     sweep = sweep_busy_state(n);
     expected = RESP_OKAY;
-    if (capture_request && sweep != 0) begin
+    if ((capture_request || sweep_request) && sweep != 0) begin
       expected = RESP_SLVERR;
       return;
     end
@@ -146,6 +147,8 @@
       REG_INFO: check(item.data == (INFO_ID | 32'(num_taps)), $sformatf("INFO reads 0x%08h", item.data));
       REG_CTRL: check(item.data == 0, $sformatf("CTRL reads 0x%08h", item.data));
       REG_TABLE3: check(item.data == 32'h10000, $sformatf("TABLE3 reads 0x%08h", item.data));
+      REG_REVISION: check(item.data == REVISION_WORD, $sformatf("REVISION reads 0x%08h, expected 0x%08h", item.data,
+                                                        REVISION_WORD));
       REG_CONFIG: begin
         bit [31:0] expected;
         expected = cfg_image(index, cfg_read_value(index, r));

@@ -216,6 +216,7 @@
       return REG_TABLE;
     end
     if (addr == ADDR_TABLE3) return REG_TABLE3;
+    if (addr == ADDR_REVISION) return REG_REVISION;
     if (addr >= ADDR_WEIGHT && addr < ADDR_WEIGHT + 4 * num_taps) begin
       index = (addr - ADDR_WEIGHT) / 4;
       return REG_WEIGHT;

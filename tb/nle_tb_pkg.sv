@@ -31,8 +31,10 @@ package nle_tb_pkg;
   localparam bit [11:0] ADDR_TABLE3 = 12'h08C;
   localparam bit [11:0] ADDR_WEIGHT = 12'h100;
   localparam bit [11:0] ADDR_WINDOW = 12'h200;
+  localparam bit [11:0] ADDR_REVISION = 12'h0FC;
 
   localparam bit [31:0] INFO_ID = 32'h4E4C_4500;
+  localparam bit [31:0] REVISION_WORD = 32'h0000_0300;   // major 3, minor 0
   localparam bit [1:0] RESP_OKAY = 2'd0;
   localparam bit [1:0] RESP_SLVERR = 2'd2;
 
@@ -60,7 +62,7 @@ package nle_tb_pkg;
   // REGISTER KINDS
   typedef enum int {
     REG_UNMAPPED, REG_INFO, REG_CTRL, REG_STATUS, REG_PARITY, REG_CONFIG, REG_TABLE, REG_TABLE3,
-    REG_WEIGHT, REG_WINDOW, REG_MONITOR
+    REG_WEIGHT, REG_WINDOW, REG_MONITOR, REG_REVISION
   } reg_kind_t;
 
   // BENCH OPERATIONS

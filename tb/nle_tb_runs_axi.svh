@@ -9,6 +9,7 @@
     exec_read(ADDR_STEP, data);
     exec_read(ADDR_SWEEP_ERROR, data);
     exec_read(ADDR_SWEEP_UPDATES, data);
+    exec_read(ADDR_REVISION, data);
     for (int i = 0; i < 3; i++) exec_read(ADDR_SAMPLE_THRESHOLD + 12'(4 * i), data);
     for (int i = 0; i < 3; i++) exec_read(ADDR_DECISION_THRESHOLD + 12'(4 * i), data);
     for (int i = 0; i < 4; i++) exec_read(ADDR_LEVEL + 12'(4 * i), data);
@@ -118,7 +119,7 @@
     bit [31:0] data;
     bit [31:0] error_sum;
     bit [31:0] updates;
-    bit [11:0] unmapped [16] = '{12'h01A, 12'h05C, 12'h02C, 12'h03C, 12'h050, 12'h07C, 12'h090, 12'h0FC,
+    bit [11:0] unmapped [16] = '{12'h01A, 12'h05C, 12'h02C, 12'h03C, 12'h050, 12'h07C, 12'h090, 12'h0FD,
                                  12'h1FC, 12'h204 + 12'h3C, 12'h300, 12'h800, 12'hFFC, 12'h022, 12'h101, 12'h100};
 
     // defaults
@@ -145,14 +146,20 @@
     write_reg(ADDR_TABLE3, random_word());
     write_reg(ADDR_SWEEP_ERROR, random_word());
     write_reg(ADDR_SWEEP_UPDATES, random_word());
+    write_reg(ADDR_REVISION, random_word());
     read_reg(ADDR_INFO, data);
     read_reg(ADDR_STATUS, data);
     read_reg(ADDR_PARITY, data);
     read_reg(ADDR_TABLE3, data);
     read_reg(ADDR_SWEEP_ERROR, data);
     read_reg(ADDR_SWEEP_UPDATES, data);
+    read_reg(ADDR_REVISION, data);
 
     // byte strobes
+    write_reg(ADDR_ROW_SELECT, 32'h0000_007F, 4'b1110);
+    read_reg(ADDR_ROW_SELECT, data);
+    write_reg(ADDR_STEP, 32'hFFFF_FFFF, 4'b0010);
+    read_reg(ADDR_STEP, data);
     write_reg(ADDR_STEP, 32'hFFFF_FFFF, 4'b0001);
     read_reg(ADDR_STEP, data);
     write_reg(ADDR_STEP, 32'h0000_0000, 4'b0010);
