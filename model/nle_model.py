@@ -491,12 +491,12 @@ def run_lane(valid, samples, estimates, settings, start=None, writes=(),
 
 
 # CONFIGURATION ACCESS
-# These are release 2.1's decisions. Release 2.0 answers OKAY to CTRL.SWEEP while a sweep is busy or
-# pending, and SLVERR at REVISION.
+# These are the decisions of releases 2.1 and 3.0. Release 2.0 answers OKAY to CTRL.SWEEP while a sweep
+# is busy or pending, and SLVERR at REVISION.
 
 OKAY = 0
 SLVERR = 2
-REVISION = 0x0000_0201      # [15:8] major, [7:0] minor
+REVISION = 0x0000_0300      # [15:8] major, [7:0] minor
 INFO_TAG = 0x4E4C45
 TABLE3_WORD = 0x10000
 
