@@ -12,8 +12,13 @@ XCHECK_BENCH ?= tb/nle_xcheck_tb.sv
 CHECKS_SIM = $(SIM) sim --seed $(CHECKS_SEED) --threads $(TOOL_THREADS) --build-threads $(TOOL_THREADS)
 CELL_PRIMITIVES = $(CELL_MODEL_DIR)/asap7sc7p5t_INVBUF_RVT_TT_201020.v
 CELL_SEQUENTIAL = $(CELL_MODEL_DIR)/asap7sc7p5t_SEQ_RVT_TT_220101.v
-CELL_MODELS = $(CELL_PRIMITIVES) $(CELL_SEQUENTIAL) $(CELL_MODEL_DIR)/empty.v \
-    $(addprefix $(CELL_MODEL_DIR)/asap7sc7p5t_,SIMPLE_RVT_TT_201020.v AO_RVT_TT_201020.v OA_RVT_TT_201020.v)
+CELL_SIMPLE = $(CELL_MODEL_DIR)/asap7sc7p5t_SIMPLE_RVT_TT_201020.v
+CELL_MODELS = $(CELL_PRIMITIVES) $(CELL_SEQUENTIAL) $(CELL_MODEL_DIR)/empty.v $(CELL_SIMPLE) \
+    $(addprefix $(CELL_MODEL_DIR)/asap7sc7p5t_,AO_RVT_TT_201020.v OA_RVT_TT_201020.v)
+
+# The RTL instantiates kit cells (the clock gate's ICG and the release number's tie cells), so its
+# simulations read these model files as libraries.
+RTL_CELL_LIBRARIES = "-v $(CELL_PRIMITIVES)" "-v $(CELL_SEQUENTIAL)" "-v $(CELL_SIMPLE)"
 THRESHOLD_MODELS = $(CHECKS_DIR)/cells_L.v $(CHECKS_DIR)/cells_SL.v
 
 # The kit models its RVT cells only. LVT and SLVT cells have the same functions, so run-time copies give
@@ -40,7 +45,7 @@ endef
 # FOUR-STATE RESET CHECK
 xcheck:
 	@mkdir -p $(CHECKS_DIR)
-	@printf '%s\n' "-v $(CELL_PRIMITIVES)" "-v $(CELL_SEQUENTIAL)" $(MACRO_MODEL) $(RTL_FILES) \
+	@printf '%s\n' $(RTL_CELL_LIBRARIES) $(MACRO_MODEL) $(RTL_FILES) \
 	    $(XCHECK_BENCH) > $(CHECKS_DIR)/xcheck_rtl.f
 	@$(call checks_run,$(CHECKS_DIR)/xcheck_rtl.f,nle_xcheck_tb,$(CHECKS_DIR)/xcheck_rtl.log)
 
@@ -56,7 +61,7 @@ xcheck-fault:
 	@rm -rf $(CHECKS_DIR)/fault && mkdir -p $(CHECKS_DIR)/fault
 	@cp --parents $(RTL_FILES) $(CHECKS_DIR)/fault/
 	patch -p1 -d $(CHECKS_DIR)/fault < $(XCHECK_FAULT)
-	@printf '%s\n' "-v $(CELL_PRIMITIVES)" "-v $(CELL_SEQUENTIAL)" $(MACRO_MODEL) \
+	@printf '%s\n' $(RTL_CELL_LIBRARIES) $(MACRO_MODEL) \
 	    $(addprefix $(CHECKS_DIR)/fault/,$(RTL_FILES)) $(XCHECK_BENCH) > $(CHECKS_DIR)/xcheck_fault.f
 	@if ( $(call checks_run,$(CHECKS_DIR)/xcheck_fault.f,nle_xcheck_tb,$(CHECKS_DIR)/xcheck_fault.log) ); then \
 	    echo "xcheck-fault: the check passed the faulty RTL"; exit 1; \
@@ -98,7 +103,7 @@ BENCH_DIR ?= tb
 # $(1) RTL files, $(2) folder
 define macro_clock_runs
 mkdir -p $(2); \
-printf '%s\n' "-v $(CELL_PRIMITIVES)" "-v $(CELL_SEQUENTIAL)" $(MACRO_MODEL) $(1) -I $(BENCH_DIR) \
+printf '%s\n' $(RTL_CELL_LIBRARIES) $(MACRO_MODEL) $(1) -I $(BENCH_DIR) \
     $(BENCH_DIR)/nle_tb_pkg.sv $(BENCH_DIR)/nle_tb.sv $(BENCH_DIR)/nle_tb_probe.sv > $(2)/files.f; \
 failed=0; \
 for run in $(BENCH_RUNS); do \
