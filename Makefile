@@ -18,6 +18,8 @@ include tools/checks.mk
 include flow/handoff.mk
 include flow/drc.mk
 include flow/eco_checks.mk
+include flow/power.mk
+include tools/power.mk
 
 .PHONY: all ci model-test cases cells cells-fault floorplan-fault check-faults bench early signoff release picture clean \
     cells-final floorplan-final own-checks ci-steps spares spares-fault spares-final spare-table pin-table dropin \

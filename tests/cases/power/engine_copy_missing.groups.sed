@@ -1,0 +1,2 @@
+# every register in one group
+/^bank engine copy,/d
