@@ -142,6 +142,10 @@ RTL freeze: commit `528d667`, with the outline that the locked limits now hold. 
     make release     # from a clean clone: start check, ECO, recorded sign-off, release bars, hand-off, drop-in
                      # on both abstracts, the spare use table (outside CI)
     make -j 3 drc-draws DRC_SEEDS="1 2 3"   # further draws of the sign-off's DRC deck, then make drc-report
+    make -j 3 power-2-1 RELEASE_2_1_TREE=DIR  # power of release 2.1 by group, unit, clock tree level and
+                                              # register group, from the release's own sign-off run in DIR
+                                              # (run record "Power of release 2.1"); power-2-1-fault plants
+                                              # faults in its inputs
 
 The project needs the installed `signoff` command, which is its sign-off (only SIGNOFF PASS is signed
 off), the ASAP7 platform under `$FLOW_HOME`, OpenSTA and OpenROAD, and the team's synthesis, layout,
@@ -159,7 +163,7 @@ each runs. `build/` holds every result and is made anew from the committed files
 | constraints/ | SDC by clock, interface and mode |
 | flow/ | layout stages, floorplan, pin and grid scripts, the spare stage, hand-off views, DRC draws, release 2.1's ECO stages, drop-in blockage and own checks |
 | pins/ | the FFE pin order, a hand-off file, and release 1.1's pin table, the drop-in reference |
-| scripts/ | cell list, the project's own checks, spare table and use, binding of the 2.1 patch, ECO comparison, DRC window and marker reports, pictures |
+| scripts/ | cell list, the project's own checks, spare table and use, binding of the 2.1 patch, ECO comparison, DRC window and marker reports, pictures, the power measurement of release 2.1 with its probe and tables |
 | tools/ | everything that names the team's tools |
 | signoff/ | release 2.1's sign-off configuration with its frozen table, locked limits and the pending list |
 | runs/ | table of runs, their records and the recorded sign-off figures |
