@@ -14,6 +14,42 @@ if {[file exists tools/hooks/place.tcl]} {
     source tools/hooks/place.tcl
 }
 
+# REVISION PAIRS
+# Each REVISION bit comes from a TIEHI and a TIELO cell (u_regs.g_revision[b].u_bit.u_high and u_low).
+# The bit's net is on the cell of the release's value and the other output is left open, so that a
+# metal-only release can move the net over on M1 to M3. Cells and nets are held from here on, so that
+# repair neither removes, resizes nor buffers them.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set revision_bits 16
+set revision_registers {}
+foreach inst [$block getInsts] {
+    set name [string map {\\ {}} [$inst getName]]
+    if {[regexp {^u_regs\.g_revision\[(\d+)\]\.u_bit\.u_(high|low)$} $name -> bit side]} {
+        set tie_cell($bit,$side) $inst
+    } elseif {[regexp {^u_axi_slave\.s_axi_rdata\[(\d+)\]} $name -> bit]
+              && [string match SDFH* [[$inst getMaster] getName]]} {
+        lappend read_register($bit) $inst
+    }
+}
+for {set bit 0} {$bit < $revision_bits} {incr bit} {
+    foreach side {high low} {
+        if {![info exists tie_cell($bit,$side)]} {
+            error "place: no tie cell u_regs.g_revision\[$bit\].u_bit.u_$side"
+        }
+        $tie_cell($bit,$side) setDoNotTouch 1
+        foreach pin [$tie_cell($bit,$side) getITerms] {
+            if {[$pin isOutputSignal] && [$pin getNet] ne "NULL"} {
+                [$pin getNet] setDoNotTouch 1
+            }
+        }
+    }
+    if {![info exists read_register($bit)] || [llength $read_register($bit)] != 1} {
+        error "place: no single read data register u_axi_slave.s_axi_rdata\[$bit\]"
+    }
+    lappend revision_registers $read_register($bit)
+}
+
 # TIMING-DRIVEN PLACEMENT
 global_placement -timing_driven -skip_initial_place -density $place_density
 
@@ -21,6 +57,119 @@ global_placement -timing_driven -skip_initial_place -density $place_density
 estimate_parasitics -placement
 repair_design
 detailed_placement
+
+# REVISION PAIR PLACES
+# After legalization each pair takes the free sites nearest its bit's read data register, TIEHI west of
+# TIELO and abutted in one row, and is fixed there. The reach is the plan's.
+set revision_reach 3.0
+set pair_width [expr {[[$tie_cell(0,high) getMaster] getWidth] + [[$tie_cell(0,low) getMaster] getWidth]}]
+set reach [expr {round($revision_reach * $dbu)}]
+set window_x1 inf
+set window_y1 inf
+set window_x2 -inf
+set window_y2 -inf
+foreach register $revision_registers {
+    set box [$register getBBox]
+    set window_x1 [expr {min($window_x1, [$box xMin] - 2 * $reach)}]
+    set window_y1 [expr {min($window_y1, [$box yMin] - 2 * $reach)}]
+    set window_x2 [expr {max($window_x2, [$box xMax] + 2 * $reach)}]
+    set window_y2 [expr {max($window_y2, [$box yMax] + 2 * $reach)}]
+}
+
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    lappend rows([$box yMin]) [list [$box xMin] [$box xMax] [$row getOrient] [$row getSpacing]]
+    set row_height [[$row getSite] getHeight]
+}
+set ties [lmap key [array names tie_cell] { set tie_cell($key) }]
+foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    if {[$inst getPlacementStatus] eq "NONE" || $inst in $ties || [$box xMax] < $window_x1 || [$box xMin] > $window_x2
+        || [$box yMax] < $window_y1 || [$box yMin] > $window_y2} {
+        continue
+    }
+    foreach y [array names rows] {
+        if {$y < [$box yMax] && $y + $row_height > [$box yMin]} {
+            lappend taken($y) [list [$box xMin] [$box xMax]]
+        }
+    }
+}
+
+proc pair_start {y x1 x2} {
+    global rows taken
+    if {![info exists rows($y)]} {
+        return {}
+    }
+    foreach row $rows($y) {
+        lassign $row row_x1 row_x2 orient
+        if {$x1 < $row_x1 || $x2 > $row_x2} {
+            continue
+        }
+        if {[info exists taken($y)]} {
+            foreach span $taken($y) {
+                if {$x1 < [lindex $span 1] && [lindex $span 0] < $x2} {
+                    return {}
+                }
+            }
+        }
+        return $orient
+    }
+    return {}
+}
+
+file mkdir $::env(PNR_BUILD)/reports
+set report [open $::env(PNR_BUILD)/reports/7_place_revision.rpt w]
+puts $report "bit  pair (um)           register (um)       distance (um)"
+for {set bit 0} {$bit < $revision_bits} {incr bit} {
+    set register [lindex $revision_registers $bit]
+    set box [$register getBBox]
+    set register_x [expr {([$box xMin] + [$box xMax]) / 2.0}]
+    set register_y [expr {([$box yMin] + [$box yMax]) / 2.0}]
+    set candidates {}
+    foreach y [array names rows] {
+        if {abs($y + $row_height / 2.0 - $register_y) > $reach} {
+            continue
+        }
+        foreach row $rows($y) {
+            lassign $row row_x1 row_x2 orient site
+            set first [expr {$row_x1 + int(ceil(($register_x - $reach - $pair_width / 2.0 - $row_x1) / $site)) * $site}]
+            for {set x [expr {max($first, $row_x1)}]} {$x + $pair_width / 2.0 <= $register_x + $reach} {incr x $site} {
+                set distance [expr {hypot($x + $pair_width / 2.0 - $register_x, $y + $row_height / 2.0 - $register_y)}]
+                if {$distance <= $reach} {
+                    lappend candidates [list $distance $x $y]
+                }
+            }
+        }
+    }
+    set placed 0
+    foreach candidate [lsort -real -index 0 $candidates] {
+        lassign $candidate distance x y
+        set orient [pair_start $y $x [expr {$x + $pair_width}]]
+        if {$orient eq ""} {
+            continue
+        }
+        foreach side {high low} {
+            set inst $tie_cell($bit,$side)
+            $inst setOrient $orient
+            $inst setLocation $x $y
+            $inst setPlacementStatus FIRM
+            incr x [[$inst getMaster] getWidth]
+        }
+        lappend taken($y) [list [expr {$x - $pair_width}] $x]
+        set line [format "%3d  %8.3f %8.3f   %8.3f %8.3f   %6.2f" $bit [expr {($x - $pair_width / 2.0) / $dbu}] \
+            [expr {($y + $row_height / 2.0) / $dbu}] [expr {$register_x / $dbu}] [expr {$register_y / $dbu}] \
+            [expr {$distance / $dbu}]]
+        puts $report $line
+        puts "revision: $line"
+        set placed 1
+        break
+    }
+    if {!$placed} {
+        error "place: no free sites within $revision_reach um of u_axi_slave.s_axi_rdata\[$bit\] for its revision pair"
+    }
+}
+close $report
+
 check_placement -verbose
 global_connect
 
