@@ -17,7 +17,7 @@ include flow/eco_checks.mk
 
 .PHONY: all ci model-test cases cells cells-fault floorplan-fault check-faults bench early signoff release picture clean \
     cells-final floorplan-final own-checks ci-steps spares spares-fault spares-final spare-table pin-table dropin \
-    dropin-final dropin-fault grid-fault
+    dropin-final dropin-fault grid-fault revision-ties revision-ties-fault
 
 all: place
 
@@ -91,6 +91,36 @@ spares-fault: $(PNR_DIR)/7_place.odb
 spare-table: $(PNR_DIR)/final.def
 	$(PYTHON) scripts/spare_table.py --def $(PNR_DIR)/final.def --out doc/spare_cells.csv
 
+# REVISION TIE PAIRS
+# The release number is read from the RTL, and every bit's net must be on the cell of its value.
+REVISION_VALUE = $(shell sed -n "s/.*RELEASE_NUMBER *= *16'h\([0-9A-Fa-f]*\);.*/0x\1/p" rtl/nle_regs.sv)
+REVISION_CHECK = $(PYTHON) scripts/check_revision_ties.py --lef $(PNR_LEFS) $(MACRO_LEF) --value=$(REVISION_VALUE)
+REVISION_FAULTS = $(wildcard tests/cases/revision_ties/*.def.sed)
+REVISION_FAULT_DIR = $(CHECKS_DIR)/revision_ties_fault
+
+revision-ties: $(PNR_DIR)/7_place.odb
+	$(REVISION_CHECK) --def $(PNR_DIR)/7_place.def
+
+# Each case plants one fault in a copy of the placed DEF. The check must fail on it, naming the item
+# given in the case's first line.
+revision-ties-fault: $(PNR_DIR)/7_place.odb
+	@test -n "$(REVISION_FAULTS)" || { echo "revision-ties-fault: no fault cases"; exit 1; }
+	@rm -rf $(REVISION_FAULT_DIR) && mkdir -p $(REVISION_FAULT_DIR)
+	@failed=0; for file in $(REVISION_FAULTS); do \
+	    name=$$(basename $$file .sed); \
+	    sed -f $$file $(PNR_DIR)/7_place.def > $(REVISION_FAULT_DIR)/$$name; \
+	    if cmp -s $(PNR_DIR)/7_place.def $(REVISION_FAULT_DIR)/$$name; then \
+	        echo "revision-ties-fault, $$name: the case changed nothing"; failed=1; continue; fi; \
+	    expected=$$(sed -n '1s/^# //p' $$file); \
+	    $(REVISION_CHECK) --def $(REVISION_FAULT_DIR)/$$name > $(REVISION_FAULT_DIR)/$$name.log 2>&1; status=$$?; \
+	    if [ $$status -eq 1 ] && [ -n "$$expected" ] && grep -q "^$$expected:" $(REVISION_FAULT_DIR)/$$name.log; then \
+	        echo "revision-ties-fault, $$name: $$expected, as it must"; \
+	    else \
+	        echo "revision-ties-fault, $$name: exit $$status without '$$expected', log $(REVISION_FAULT_DIR)/$$name.log"; \
+	        failed=1; \
+	    fi; \
+	done; exit $$failed
+
 # The grid must stop on copies of its script that draw the M7 pads of release 1.0, 0.872 um across, and
 # the rails' M8 pieces that the grid generator drew in release 2.0, 0.188 x 0.040 um.
 GRID_FAULT_DIR = $(PNR_DIR)/grid_fault
@@ -112,7 +142,7 @@ grid-fault: $(PNR_DIR)/4_pins.odb $(PNR_DIR)/plan.tcl
 	$(call grid_fault,thin_core_m8,the rail stacks' thin M8 pieces,M8.W.2)
 
 check-faults: cells-fault floorplan-fault xcheck-fault scan-shift-fault macro-clocks-fault spares-fault grid-fault \
-    dropin-fault
+    dropin-fault revision-ties-fault
 
 # DROP-IN
 # The pin table of release 1.1 is the reference. pin-table writes it again from that release's abstract,
