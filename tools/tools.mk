@@ -66,6 +66,9 @@ PLACED_RTL_FILES ?= $(RTL_FILES)
 PLACED_HINTS ?= $(SYNTH_DIR)/stages
 PLACED_EQUIV_DIR ?= $(SYNTH_DIR)/equiv_placed
 
+# Inputs that a fault job holds besides scan_en, as entries of the job's constants map, each after a comma.
+PLACED_CONSTANTS ?=
+
 define equiv_job
 sed -e "s|@LIBERTY@|$$(sed -e "s/.*/'&'/" $(SLOW_LIBERTY_LIST) | paste -sd, -), '$(MACRO_LIBERTY)'|" \
     -e "s|@IGNORED@|$$(awk -F'\t' '$$3 == "physical" { printf "%s'\''%s'\''", separator, $$1; separator = ", " }' $(CELL_CLASSES))|" \
@@ -90,6 +93,7 @@ equiv-placed: $(PLACED_NETLIST) $(SYNTH_NETLIST)
 	    $(addprefix --port ,$(SCAN_OUTPUTS)) \
 	&& cp -r $(PLACED_HINTS) $$folder/in/stages \
 	&& $(call equiv_job,tools/eqcheck/placed.yaml,$$folder/job.yaml) \
+	&& sed -i "s/^constants: {\(.*\)}$$/constants: {\1$(PLACED_CONSTANTS)}/" $$folder/job.yaml \
 	&& cd $$folder && $(EQUIV) --config job.yaml > equiv.out 2>&1; status=$$?; \
 	tail -1 $$folder/equiv.out; exit $$status
 
@@ -105,3 +109,25 @@ equiv-placed-fault:
 	@grep -o "Found difference for .*" $(PLACED_EQUIV_DIR)/equiv.out
 	@echo "equiv-placed-fault: the proof failed on $(PLACED_NETLIST), as it must"
 
+# A later metal-only release changes REVISION by moving bit nets to the other cell of their pairs, so the
+# placed netlist must fail against a copy of the RTL that reads 0x0301, bit 0 on its TIEHI, at read data
+# bit 0. The job holds the read address at 0x0FC: with the address free the checker found no run that
+# read REVISION and ended INCONCLUSIVE (exit 2) after 2.7 minutes, also with the hints of the copy's own
+# synthesis.
+REVISION_FAULT_PATCH ?= tests/cases/revision_ties/release_3_1.patch
+REVISION_EQUIV_DIR ?= $(SYNTH_DIR)/revision_fault
+REVISION_READ_ADDRESS = , 's_axi_araddr[11]': 0, 's_axi_araddr[10]': 0, 's_axi_araddr[9]': 0, 's_axi_araddr[8]': 0, \
+    's_axi_araddr[7]': 1, 's_axi_araddr[6]': 1, 's_axi_araddr[5]': 1, 's_axi_araddr[4]': 1, \
+    's_axi_araddr[3]': 1, 's_axi_araddr[2]': 1, 's_axi_araddr[1]': 0, 's_axi_araddr[0]': 0
+
+.PHONY: equiv-placed-revision-fault
+equiv-placed-revision-fault: $(PLACED_NETLIST) $(SYNTH_NETLIST)
+	@rm -rf $(REVISION_EQUIV_DIR) && mkdir -p $(REVISION_EQUIV_DIR)/source
+	@cp --parents $(RTL_FILES) $(REVISION_EQUIV_DIR)/source/
+	patch -p1 --quiet -d $(REVISION_EQUIV_DIR)/source < $(REVISION_FAULT_PATCH)
+	@$(MAKE) --no-print-directory equiv-placed-fault PLACED_EQUIV_DIR=$(REVISION_EQUIV_DIR)/equiv \
+	    PLACED_RTL_FILES="$(addprefix $(REVISION_EQUIV_DIR)/source/,$(RTL_FILES))" \
+	    PLACED_CONSTANTS="$(REVISION_READ_ADDRESS)"
+	@grep -q "Found difference for PO: s_axi_rdata\[0\] " $(REVISION_EQUIV_DIR)/equiv/equiv.out \
+	    || { echo "equiv-placed-revision-fault: the proof failed elsewhere than s_axi_rdata[0]"; exit 1; }
+	@echo "equiv-placed-revision-fault: the proof failed at s_axi_rdata[0] against the RTL of 0x0301, as it must"
