@@ -14,11 +14,16 @@ if {[file exists tools/hooks/place.tcl]} {
     source tools/hooks/place.tcl
 }
 
+# TIMING-DRIVEN PLACEMENT
+global_placement -timing_driven -skip_initial_place -density $place_density
+
 # REVISION PAIRS
 # Each REVISION bit comes from a TIEHI and a TIELO cell (u_regs.g_revision[b].u_bit.u_high and u_low).
 # The bit's net is on the cell of the release's value and the other output is left open, so that a
 # metal-only release can move the net over on M1 to M3. Cells and nets are held from here on, so that
-# repair neither removes, resizes nor buffers them.
+# repair neither removes, resizes nor buffers them, nor gives a load a tie cell of its own. They are held
+# only after the global placement, because held before it they led the timing-driven placement to a
+# different result with 46 ps less setup slack.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set revision_bits 16
@@ -49,9 +54,6 @@ for {set bit 0} {$bit < $revision_bits} {incr bit} {
     }
     lappend revision_registers $read_register($bit)
 }
-
-# TIMING-DRIVEN PLACEMENT
-global_placement -timing_driven -skip_initial_place -density $place_density
 
 # REPAIR AND LEGAL PLACEMENT
 estimate_parasitics -placement
