@@ -231,8 +231,10 @@ own-checks: cells-final floorplan-final spares-final xcheck xcheck-netlist clock
 
 # CONTINUOUS INTEGRATION
 # The bench, its macro clock runs and the four-state check on the sources, then the flow through
-# placement with its checks and the early sign-off.
-CI_STEPS = model-test bench macro-clocks xcheck place cells spares dropin scan-shift equiv-placed early check-faults
+# placement with its checks, the proof of the placed netlist and its REVISION fault, the early sign-off,
+# and every check's fault.
+CI_STEPS = model-test bench macro-clocks xcheck place cells spares revision-ties dropin scan-shift equiv-placed \
+    equiv-placed-revision-fault early check-faults
 
 ci: $(CI_STEPS)
 

@@ -131,10 +131,11 @@ RTL freeze: commit `528d667`, with the outline that the locked limits now hold. 
 ## Build and check
 
     make ci          # the test command: model tests; bench with mutants and coverage, macro clocks and the
-                     # four-state check on the 2.1 sources; the 2.0 flow through placement with the floorplan,
-                     # spare and drop-in checks, then to its final DEF for the start check; the 2.1 patch's
-                     # binding and proof; every check's fault
-    make place       # synthesis, floorplan, power grid, spare islands, scan and placement into build/pnr/
+                     # four-state check on the sources; the flow through placement with the floorplan, spare,
+                     # revision pair and drop-in checks, scan shift, the placed netlist's proof and its
+                     # REVISION fault, the early sign-off; every check's fault
+    make place       # synthesis, floorplan, power grid, spare islands, scan, placement and the fixed
+                     # REVISION tie pairs into build/pnr/
     make final gds   # clock tree, routing, repair on the sign-off's extraction, fill, final DEF and GDS of 2.0
     make eco         # release 2.1 on the rebuilt 2.0 layout: patch, route, timing, final DEF and GDS in build/eco/
     make signoff     # the whole sign-off of the 2.1 layout, then the project's own checks of it and their faults
