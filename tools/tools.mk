@@ -114,7 +114,7 @@ equiv-placed-fault:
 # bit 0. The job holds the read address at 0x0FC: with the address free the checker found no run that
 # read REVISION and ended INCONCLUSIVE (exit 2) after 2.7 minutes, also with the hints of the copy's own
 # synthesis.
-REVISION_FAULT_PATCH ?= tests/cases/revision_ties/release_3_1.patch
+REVISION_FAULT_PATCH ?= tests/cases/revision_ties/bit_0_moved.patch
 REVISION_EQUIV_DIR ?= $(SYNTH_DIR)/revision_fault
 REVISION_READ_ADDRESS = , 's_axi_araddr[11]': 0, 's_axi_araddr[10]': 0, 's_axi_araddr[9]': 0, 's_axi_araddr[8]': 0, \
     's_axi_araddr[7]': 1, 's_axi_araddr[6]': 1, 's_axi_araddr[5]': 1, 's_axi_araddr[4]': 1, \
