@@ -884,6 +884,56 @@ The fault patches that touch the write error's lines (R16 and the error monitor'
 rebased onto the patched copy. Coverage and mutants on the 2.1 RTL must reach at least 2.0's figures
 (100% of lines, 99.5% of branches, 29 of 30 and 20 of 20 mutants caught).
 
+Release 3.0
+-----------
+
+Release 3.0 is the block's third base layout, with release 2.1's function and REVISION reading
+``0x0000_0300`` (major 3, minor 0). The layout flow is release 2.0's.
+
+Revision tie pairs
+~~~~~~~~~~~~~~~~~~
+
+Each bit of REVISION ``[15:0]`` comes from a pair of tie cells of its own, a TIEHIx1 and a TIELOx1
+(RVT) in the wrapper ``nle_revision_bit``, named ``u_regs.g_revision[b].u_bit.u_high`` and ``u_low``.
+The bit's net is on the cell of the release's value and the other cell's output is left open, so
+0x0300 puts bits 8 and 9 on their TIEHI and the other 14 on their TIELO. A later metal-only release
+changes a bit by moving its net to the other cell of the pair on M1 to M3, with no cell added, moved
+or resized. Synthesis keeps all 32 cells and takes each bit's net to one gate of the read
+multiplexer.
+
+The placement stage holds the 32 cells and their output nets after the global placement and before
+repair, so that no repair removes, resizes or buffers them or gives a load a tie cell of its own, and
+the open outputs stay open. After legalization each pair takes the free sites nearest its bit's read
+data register ``u_axi_slave.s_axi_rdata[b]``, TIEHI west of TIELO and abutted in one row, and is
+fixed there. Neither step moves another cell, so the placement's timing is that of the flow without
+the pairs.
+
+The reach from a pair's centre to its register's centre is 3 um. A pair is 0.324 um wide, so it lies
+0.27 um from its register when it stands in the next row over the register, and 0.84 um when it
+stands beside the 1.35 um register in the register's own row. Fifteen of the registers stand in a
+column about 7 um wide among the other AXI registers, so a neighbour's pair or other cells can take
+the nearest sites. At 3 um a pair still finds room up to 11 rows away, and a later fix on it stays
+within a few microns of its register. The stage stops when a pair finds no free sites within the
+reach.
+
+The revision tie check (scripts/check_revision_ties.py, ``make revision-ties``) runs on the placed
+DEF in CI and fails on:
+
+- a bit without both cells or without one read data register;
+- a cell other than TIEHIx1 or TIELOx1 in RVT or LVT (never SLVT);
+- a cell that is not FIXED, or a pair whose cells are not abutted in one row;
+- a bit whose net is not on the cell of the release number that the RTL gives, does not reach its read
+  data register's D input alone, or whose other output drives anything;
+- a pair beyond the reach.
+
+``make revision-ties-fault`` plants one fault in each of seven copies of the placed DEF
+(tests/cases/revision_ties/) and needs the check to fail on each, naming the item.
+
+The equivalence checker reads tie cells by their function, so the proof of the placed netlist against
+the RTL compares the REVISION value that the ties give. ``make equiv-placed-revision-fault`` proves
+the placed netlist against a copy of the RTL that reads 0x0301 (bit 0 moved to its TIEHI, as a later
+metal-only release would move it) and needs the proof to fail at ``s_axi_rdata[0]``.
+
 Cell list
 ---------
 

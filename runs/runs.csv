@@ -33,3 +33,4 @@ eco_2_1_m2_m3,ca6fb29,routed,52.9,0,12.3,,0,7986.3,53057,2.1 route on M2 and M3 
 release_2_1,ca6fb29,signoff,52.9,0,12.3,,0,7986.3,53057,clean make release of 2.1: 2.0 rebuilt to its hash; ECO bound 62; whole sign-off --record SIGNOFF PASS 29 checks; own checks and faults pass; --release SIGNOFF PASS 30 checks; hand-off checks and drop-in on both abstracts pass; 143 min beside CI and DRC draws
 drc_draws_2_1,ca6fb29,signoff,,,,,0,,,deck with seeds 0 (release run) 1 2 3 4 7 and 10 to 20 on the 2.1 layout: 17 draws all pass; 39 of 41 touched windows checked; x16y8 and x15y9 unchecked; seeds 5 6 8 9 21 to 23 not run
 ci_2_1,ca6fb29,ci,,,,,,,,clean clone with an empty HOME: .ci/run passed (ci: 19 passed, 0 failed) in 30.5 min beside the release run and DRC draws
+revision_pairs_3_0,2f4776c,placement,-9.1,-23.8,,1,,7499.7,49252,16 REVISION tie pairs fixed 0.27 to 0.44 um from their read data registers (reach 3 um) with every bit net on its one tie cell; held before the global placement the same netlist placed at -55.3 ps; placed netlist proved equal to the RTL and unequal at s_axi_rdata[0] to its 0x0301 copy; early sign-off PARTIAL with 5 of 5 passing; CI flow steps 8.0 min and faults 2.1 min
