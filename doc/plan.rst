@@ -890,19 +890,29 @@ rebased onto the patched copy. Coverage and mutants on the 2.1 RTL must reach at
 Release 3.0
 -----------
 
-Release 3.0 is the block's third base layout, with release 2.1's function and REVISION reading
-``0x0000_0300`` (major 3, minor 0). The layout flow is release 2.0's.
+Release 3.0 is the block's third base layout. It keeps release 2.1's function, targets, margins, pins
+and outline, recovers power by clock gating, and replaces 2.1 in the module floorplan without change
+there. This tree holds its function and its bench. Its layout, and every power measure, are the next
+part of the release and are not made yet.
 
-Revision tie pairs
-~~~~~~~~~~~~~~~~~~
+Function
+~~~~~~~~
 
-Each bit of REVISION ``[15:0]`` comes from a pair of tie cells of its own, a TIEHIx1 and a TIELOx1
-(RVT) in the wrapper ``nle_revision_bit``, named ``u_regs.g_revision[b].u_bit.u_high`` and ``u_low``.
-The bit's net is on the cell of the release's value and the other cell's output is left open, so
-0x0300 puts bits 8 and 9 on their TIEHI and the other 14 on their TIELO. A later metal-only release
-changes a bit by moving its net to the other cell of the pair on M1 to M3, with no cell added, moved
-or resized. Synthesis keeps all 32 cells and takes each bit's net to one gate of the read
-multiplexer.
+rtl/ is the 2.0 RTL with release 2.1's change applied, and REVISION reads ``0x0000_0300`` (major 3,
+minor 0). Every other register, port and behaviour is 2.1's. The interface notes (section Requests
+that meet) give the answers of 2.0, 2.1 and 3.0 side by side, and the reference model follows 3.0.
+
+Metal-programmable REVISION
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+2.1 took 11 of its 21 spare gates to decode and give one release number. From 3.0 on, each bit of
+REVISION ``[15:0]`` comes from its own pair of tie cells, one TIEHIx1 and one TIELOx1 (RVT), with the
+bit's net on the cell of the release's value and the other cell's output left open. The pair is the
+wrapper ``nle_revision_bit``, instantiated for bit ``b`` as ``u_regs.g_revision[b].u_bit``, so its
+cells are ``u_regs.g_revision[b].u_bit.u_high`` and ``u_regs.g_revision[b].u_bit.u_low``. The
+wrapper's parameter ``VALUE``, from bit ``b`` of the constant ``RELEASE_NUMBER`` in ``nle_regs``,
+picks the cell. Synthesis keeps both cells of every pair by their ``keep`` attribute, and for
+``0x0300`` bits 8 and 9 are on ``u_high`` and the other 14 on ``u_low``.
 
 The placement stage holds the 32 cells and their output nets after the global placement and before
 repair, so that no repair removes, resizes or buffers them or gives a load a tie cell of its own, and
@@ -935,7 +945,82 @@ DEF in CI and fails on:
 The equivalence checker reads tie cells by their function, so the proof of the placed netlist against
 the RTL compares the REVISION value that the ties give. ``make equiv-placed-revision-fault`` proves
 the placed netlist against a copy of the RTL that reads 0x0301 (bit 0 moved to its TIEHI, as a later
-metal-only release would move it) and needs the proof to fail at ``s_axi_rdata[0]``.
+metal-only release would move it) and needs the proof to fail at ``s_axi_rdata[0]``. That proof
+holds the read address at 0x0FC, because with every input free it ended without an answer. The
+sign-off's RTL comparison, run on the placed layout, also passes on 0x0300 and fails at
+``s_axi_rdata[0]`` alone on the 0x0301 copy (run record "Revision tie pairs in the release 3.0
+placement"), so neither check needs a hint for the ties.
+
+A later metal-only release changes bit ``b`` by disconnecting the bit's net from the output pin of its
+present cell and connecting it to the other cell's output pin, with wires and vias on M1 to M3 beside
+the pair. No cell is added or moved, the netlist change is one pin a bit, and the RTL change is the
+bit of ``RELEASE_NUMBER``. The revision check then reads the new number from the RTL and holds every
+bit's net to its cell.
+
+Held bench
+~~~~~~~~~~
+
+The bench is release 2.1's with the new value, and it is held unchanged for the whole release, so
+that every power figure comes from the same workload and the same checks. tb/ and tests/cases/k9/
+stand as commit 909c307 made them (the README names the commit that ended the release's function and
+bench work), and no file there changes until 3.0 is released. A bench fault found later is listed,
+not mended, until then.
+
+The sign-off's faults are release 2.1's, rebased onto rtl/, and one more that puts bit 8 on the TIELO
+cell of its pair (REVISION reads ``0x0000_0200``), which ``test=revision`` must catch.
+
+Power of release 2.1
+~~~~~~~~~~~~~~~~~~~~
+
+Release 2.1 signs off at 46.85 mW on the workload at TT. ``make power-2-1`` measured it from 2.1's own
+sign-off run and layout (run record "Power of release 2.1"), and the figures below come from there.
+
+=====================================  ========  ==========================================
+group                                  mW        note
+=====================================  ========  ==========================================
+macros with the specification's share  14.65     2.65 their own, 1.5 a macro counted
+registers, clock part                  9.82      8,292 registers, spare flops included
+registers, data part                   5.73
+combinational                          12.18
+clock tree                             4.46      3.90 in the buffers that drive registers
+                                                 and macro clocks, 0.56 above them
+leakage of standard cells              0.07      included above
+=====================================  ========  ==========================================
+
+A sweep is busy in 3,208 of the workload's 3,653 cycles, a capture in 129, and neither in 316. The
+bank's operand, product and copy registers (2,298 flops, 2.86 mW) load every cycle, but each weight in
+use changed at only 348 to 402 edges, so a tap's product and copy registers take a new value in 13.5%
+of the cycles. Their flop clock power is 2.76 mW, not the 2.95 mW first estimated from the spare
+flop's 1.28 uW, because the bank's registers draw 1.19 to 1.23 uW each for their clock. No clock tree
+level serves the spare flops alone.
+
+Bounds on what each measure could save on this workload, with the gate overhead but without the enable
+logic and the gated tree's own changes:
+
+==============================================  ========  ==========================================
+measure                                         at most   where
+==============================================  ========  ==========================================
+clock gating inferred on load enables           1.14 mW   the snapshot's row write register 0.79 mW
+gating by the specification's bank enables      0.41 mW   the update enable is high in 87% of cycles
+per-tap gating on operand change (R33)          2.99 mW   products and copies 2.79 mW
+==============================================  ========  ==========================================
+
+The symbol paths, the slicer and the engine's stages load every cycle with data that toggles 0.4 to
+0.5 times a cycle, so no measure reaches them. Inferred gating and per-tap gating act on different
+registers, so their bounds add, to about 4.1 mW.
+
+Power goal
+~~~~~~~~~~
+
+Release 3.0 must sign off at no more than 44.5 mW on the held workload at TT (the sign-off's
+``power_mw``), 2.35 mW (5%) below 2.1, with 2.1's targets and margins. That is about 57% of the two
+measures' combined bound, which leaves room for the enable logic (about three registers and a 12-bit
+compare a tap), the gates' own power and the leaf buffers that a gated tree keeps. The goal joins the
+sign-off configuration with the first 3.0 layout, and the trials run to routing, each judged by the
+sign-off's own power and slack checks (design review R33).
+
+Each gated group will be stated here with its enable, which is the group's load enable or its own
+domain's synchronous reset (design review R35).
 
 Cell list
 ---------
