@@ -29,10 +29,10 @@ drc_draws_2_0,b8067a4,signoff,,,,,0,,,deck alone with seeds 1 to 22 beside the s
 vss_strap_ends,9db7abd,signoff,52.9,0,12.3,11,0,7986.3,53057,VSS M9 straps end 40 nm past the outermost rail as in 1.1; only grid lines of the final DEF change; placed abstract passes the drop-in check; hand-off abstract fails on the keep-out only; whole sign-off SIGNOFF PASS 29 checks
 reference_2_0,9db7abd,routed,52.9,0,12.3,,0,7986.3,53057,make eco-reference in a clean clone of the release 2.0 commit: final DEF sha256 45a4d7db...; recorded in eco/release_2_0.sha256 as the start of 2.1
 eco_2_1_m2_m5,319d196,signoff,51.6,0,12.3,,0,7986.3,53057,first 2.1 route on M2 to M5 (bound 62; 0 router markers); about 450 clock sinks moved up to +1.65 ps by coupling to clock wires on M4 and M5; whole sign-off all checks pass but record (run without --record); route moved to M2 and M3
-eco_2_1_m2_m3,ca6fb29,routed,52.9,0,12.3,,0,7986.3,53057,2.1 route on M2 and M3 (bound 62: 54 changed 6 released 2 drop-in; 0 router markers); clock sinks within 0.24 ps; a frozen check with M1 in its layers failed on the V1 enclosures (55 changes), so M1 left the list in this commit
+eco_2_1_m2_m3,ca6fb29,routed,52.9,0,12.3,,0,7986.3,53057,"2.1 route on M2 and M3 (bound 62: 54 changed 6 released 2 drop-in; 0 router markers); clock sinks within 0.24 ps; a frozen check with M1 in its layers failed on the V1 enclosures (55 changes), so M1 left the list in this commit"
 release_2_1,ca6fb29,signoff,52.9,0,12.3,,0,7986.3,53057,clean make release of 2.1: 2.0 rebuilt to its hash; ECO bound 62; whole sign-off --record SIGNOFF PASS 29 checks; own checks and faults pass; --release SIGNOFF PASS 30 checks; hand-off checks and drop-in on both abstracts pass; 143 min beside CI and DRC draws
 drc_draws_2_1,ca6fb29,signoff,,,,,0,,,deck with seeds 0 (release run) 1 2 3 4 7 and 10 to 20 on the 2.1 layout: 17 draws all pass; 39 of 41 touched windows checked; x16y8 and x15y9 unchecked; seeds 5 6 8 9 21 to 23 not run
-ci_2_1,ca6fb29,ci,,,,,,,,clean clone with an empty HOME: .ci/run passed (ci: 19 passed, 0 failed) in 30.5 min beside the release run and DRC draws
+ci_2_1,ca6fb29,ci,,,,,,,,"clean clone with an empty HOME: .ci/run passed (ci: 19 passed, 0 failed) in 30.5 min beside the release run and DRC draws"
 power_2_1,ca6fb29,signoff,,,,,,,,measurement only and no layout trial (make power-2-1 on a clean clone of the release with its sign-off run): 46.85 mW at TT; macros 14.65; tree 4.46 (leaf buffers 3.90); registers 15.55 of which clock part 9.82; combinational 12.18; bank operand product and copy registers 2298 at 2.86 mW with a new value in 13.5% of cycles; sweep busy 3208 of 3653 cycles
 power_2_1_gating,ca6fb29,signoff,,,,,,,,bounds from the same measurement and no layout trial: inferred gating on load enables 1.14 mW (row write register 0.79); the specification's bank enables 0.41 mW; per-tap operand product and copy gating 2.99 mW (2.36 without the leaf buffers' share)
 power_2_1_flow,ca6fb29,signoff,,,,,,,,OpenROAD report_power on the 2.1 layout with the sign-off's activity: 34.844 mW on the sign-off's extraction against 34.853 (macro pins) and 35.311 on the router's extraction (+1.3% switching); the 12 mW macro share left out of both

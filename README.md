@@ -9,11 +9,16 @@ for each LMS sweep, the sum of squared errors and the number of symbols that upd
 the release number. Configuration is an AXI4-Lite slave on a half-rate clock made inside. The block is
 one flat level in ASAP7 on the yield-approved cell list.
 
-Release 2.1 is a metal-only fix of release 2.0, the block's second base layout. It refuses a sweep
-command that meets a busy or pending sweep with SLVERR, adds the REVISION register (0x0FC, reading
-`0x0000_0201`), and keeps the corner beside the keep-out as clear as release 1.1's abstract did. The
-fix uses 21 of the 629 spare cells that 2.0 placed and reroutes 62 nets; every base layer, the clock
-tree and the power grid are 2.0's.
+Release 2.1 (commit `ca6fb29`) is the released design, a metal-only fix of release 2.0, the block's
+second base layout. It refuses a sweep command that meets a busy or pending sweep with SLVERR, adds
+the REVISION register (0x0FC, reading `0x0000_0201`), and keeps the corner beside the keep-out as
+clear as release 1.1's abstract did. The fix uses 21 of the 629 spare cells that 2.0 placed and
+reroutes 62 nets; every base layer, the clock tree and the power grid are 2.0's.
+
+This tree holds release 3.0, the third base layout, in work: its function is in rtl/ (2.1's, with
+REVISION reading `0x0000_0300` from a tie cell pair a bit, so that a later fix changes the number in
+metal alone), its bench is held for the whole release, and 2.1's power has been measured to set the
+release's goal. Its layout is not made yet, so every layout figure below is 2.1's.
 
 ![final layout](doc/layout.png)
 
@@ -21,7 +26,8 @@ tree and the power grid are 2.0's.
 
 Every figure below comes from release 2.1, whose layout a clean clone of commit `ca6fb29` rebuilt
 by `make release`: the whole sign-off of that layout (run record "Release 2.1", figures in
-runs/signoff.csv) unless the last column names another run.
+runs/signoff.csv) unless the last column names another run. The make targets named there are those
+of that commit.
 
 | requirement | target | measured | run |
 |---|---|---|---|
@@ -55,6 +61,27 @@ runs/signoff.csv) unless the last column names another run.
 The picture is release 2.0's layout, whose cells, clock tree and grid 2.1 keeps; doc/eco_2_1.png
 shows the 2.1 fix over it (21 spare gates and 62 nets, run record "Release 2.1").
 
+## Release 3.0 in work
+
+Made in this tree, each figure from the run named:
+
+| item | result | run |
+|---|---|---|
+| function | 2.1's, REVISION `0x0000_0300` (major 3, minor 0); model follows (62 model tests) | `make model-test` |
+| REVISION pairs | 16 pairs of TIEHIx1 and TIELOx1 kept through synthesis, placed fixed and abutted 0.27 to 0.44 um from their read data registers (reach 3 um); bit nets as synthesis wrote them | `make revision-ties` and its 7 faults (run record "Revision tie pairs in the release 3.0 placement") |
+| equivalence | the placed netlist EQUIVALENT to rtl/; a copy reading 0x0301 fails at `s_axi_rdata[0]`; the sign-off's RTL comparison on the placed layout sees the same | `make equiv-placed`, `make equiv-placed-revision-fault`; same run record |
+| bench | 11 runs pass; coverage 100% of 508 lines and 223 branches; mutants 29 of 30 (survivor 7, macro 5's write clock gate held on, which `make macro-clocks` catches) and 20 of 20 | `make bench` |
+| faults | 17 of 17 caught by their runs (2.1's rebased onto rtl/, and bit 8 on the wrong cell of its pair) | sign-off faults |
+| placement | flow through placement with the pairs: worst setup -9.1 ps, TNS -23.8 ps at ideal clocks, as without the pairs; early sign-off PARTIAL with its 5 checks passing | `make place early` |
+| power of 2.1 | 46.85 mW at TT by group, unit, clock tree level and register group; bounds: inferred gating 1.14 mW, the specification's bank enables 0.41 mW, per-tap gating 2.99 mW | `make power-2-1` (run record "Power of release 2.1") |
+| power goal | at most 44.5 mW at TT on the held workload, 2.1's targets and margins kept | specification, section Release 3.0 |
+
+The bench (tb/ and tests/cases/k9/) stands as commit `909c307` made it and is held unchanged until 3.0
+is released. Not yet made: any power measure (clock gating) in rtl/ or the flow, the 3.0 clock tree,
+route and sign-off, the corner blockage of design review R34 in the floorplan, the grid markers'
+mend and the tie-high cell in each spare island. Design review rows R33 to R35 name the runs that will
+cover them.
+
 ## Status
 
 Closed: the sign-off passes release 2.1. A clean clone of commit `ca6fb29` ran `make release`: the 2.0 layout
@@ -83,7 +110,7 @@ Open items, each written down where it is measured:
   11.1 ps (`clk`) and 13.1 ps (`cfg_clk`) above release 1.1's, beyond the 10 ps that the
   specification aims at. 2.1 keeps 2.0's delays (equal to the clock report's 0.1 ps step).
 - One mutant survives the sign-off's mutants check: macro 5's write clock gate held on. It changes
-  nothing at the ports, and the sign-off's bench may look only at the ports. `make eco-macro-clocks`
+  nothing at the ports, and the sign-off's bench may look only at the ports. `make macro-clocks`
   holds every macro clock pulse to its edge, and `make macro-clocks-fault` shows the runs failing on
   that case. No mutant of the sign-off's draw lands on the lines that 2.1 changes; four faults stand
   in for them.
@@ -99,13 +126,34 @@ Open items, each written down where it is measured:
   RTL is left as release 1.1 had it, and the 2.1 proof finds no difference there.
 - The spare check's count of covered spare pins reads only M2 wires over each pin's M1 shape with
   default widths.
-- The sign-off's `nets_rerouted` bound (62) is a number in signoff/nle.toml; `make eco-bound` holds it
+- The sign-off's `nets_rerouted` bound (62) was a number in 2.1's signoff/nle.toml; `make eco-bound` held it
   to the count of build/eco/bound.txt, which the binding and the drop-in step write before the route.
+
+Open points of the release 3.0 work so far:
+
+- `make equiv-placed-revision-fault` holds the read address at 0x0FC: with every input free the proof
+  of the 0x0301 copy ended without an answer after 2.7 minutes. The sign-off's RTL comparison on the
+  placed layout saw the same copy fail at `s_axi_rdata[0]` with nothing held.
+- The read data registers are not fixed, so a later stage could move one away from its pair. The
+  revision tie check runs on the placed DEF only until the 3.0 layout is routed. Its "pulled apart"
+  fault case puts a cell off the site grid, which a real layout never does.
+- Coverage leaves out code that a constant switches off, among it the wrapper's choice of cell; the
+  fault that puts bit 8 on its TIELO checks that choice through `test=revision`.
+- The power measurement of 2.1 has one workload, on which the engine is busy in 88% of the cycles.
+  Its register groups with several enables inside (AXI control, sweep and capture control) count as
+  loading every cycle, the configuration registers' duty is an upper bound, the RTL run's toggles
+  were not compared with the gate-level run's, unit assignment by fan-out puts the register file's
+  read multiplexer in the AXI slave, and why the spare flops' clock part stands 8% above that of
+  other flops of their cell was not analysed. The flow's report_power differs from the sign-off's by
+  0.009 mW of macro pin switching, not traced.
+- The default path of `make power-2-1`, which clones `ca6fb29` and signs it off when no release tree
+  is given, has not been run; the record read the sign-off run of the release's own clean clone.
 
 ## Releases
 
 | release | commit | contents | rebuilt by |
 |---|---|---|---|
+| 3.0 | in work | 2.1's function with a metal-programmable REVISION, laid out anew with less power | not yet laid out |
 | 2.1 | `ca6fb29` | 2.0 with the refused sweep answered SLVERR, the REVISION register and the drop-in corner mended, as a metal-only fix on 2.0's spare cells | `make release` from a clean clone (run record "Release 2.1") |
 | 2.0 | `9db7abd` | 1.1's function laid out anew on 1.1's outline and pins, with 629 spare cells, drawn grid stacks and the margins restored | `make release` from a clean clone of that commit (run record "Release 2.0"); this tree rebuilds its layout as the start of 2.1 |
 | 1.1 | `f758d48` | 1.0 with the error monitor (SWEEP_ERROR, SWEEP_UPDATES), made as a functional ECO on the 1.0 layout | `make release` from a clean clone of that commit (run record "Release 1.1" there) |
@@ -113,11 +161,10 @@ Open items, each written down where it is measured:
 
 Release 2.1 replaces 2.0 and 1.1 in the module floorplan: pins, outline, keep-out, port budgets and
 insertion delays are 2.0's, and its abstract passes the drop-in check against release 1.1's pin
-table. Firmware tells it apart by reading REVISION (integration notes, section Releases). rtl/ and
-tb/ hold release 2.0's sources, from which this tree rebuilds the 2.0 layout and holds it to the hash
-in eco/release_2_0.sha256; the 2.1 changes are eco/rtl.patch and eco/tb.patch, which make applies to
-a copy. Releases 1.0 and 1.1 are rebuilt from clean clones of their own commits, and release 2.0's
-sign-off from a clean clone of 9db7abd, each with `make release`.
+table. Firmware tells it apart by reading REVISION (integration notes, section Releases). Every
+release is rebuilt from a clean clone of its own commit with `make release`: 2.1's rebuilds the 2.0
+layout, holds it to the recorded hash and makes the fix, with the patch files that stand in that
+commit.
 
 RTL freeze: commit `528d667`, with the outline that the locked limits now hold. Changes since:
 
@@ -125,8 +172,9 @@ RTL freeze: commit `528d667`, with the outline that the locked limits now hold. 
 - commit `5aa93fa`: the error monitor, which gives firmware the sum of squared errors and the update
   count of each sweep. It was release 1.1's patch to a copy of the RTL and is now in rtl/, with the
   bench's changes in tb/, so that release 2.0 lays the function out anew.
-- eco/rtl.patch: release 2.1's refused sweep command and REVISION register, applied by make to a copy
-  of the sources; rtl/ stays release 2.0's.
+- commit `7d6925f`: release 2.1's refused sweep command and REVISION register, which 2.1 applied as a
+  patch to a copy, are now in rtl/ with REVISION reading `0x0000_0300` from tie cell pairs, and the
+  2.1 bench change is in tb/ (commit `909c307`), so that release 3.0 lays the function out anew.
 
 ## Build and check
 
@@ -136,17 +184,19 @@ RTL freeze: commit `528d667`, with the outline that the locked limits now hold. 
                      # REVISION fault, the early sign-off; every check's fault
     make place       # synthesis, floorplan, power grid, spare islands, scan, placement and the fixed
                      # REVISION tie pairs into build/pnr/
-    make final gds   # clock tree, routing, repair on the sign-off's extraction, fill, final DEF and GDS of 2.0
-    make eco         # release 2.1 on the rebuilt 2.0 layout: patch, route, timing, final DEF and GDS in build/eco/
-    make signoff     # the whole sign-off of the 2.1 layout, then the project's own checks of it and their faults
-    make handoff     # hand-off views of the 2.1 layout into build/handoff/ and their checks
-    make release     # from a clean clone: start check, ECO, recorded sign-off, release bars, hand-off, drop-in
-                     # on both abstracts, the spare use table (outside CI)
+    make final gds   # clock tree, routing, repair on the sign-off's extraction, fill, final DEF and GDS
+    make signoff     # the whole sign-off of the final layout, then the project's own checks of it
+    make handoff     # hand-off views of the final layout into build/handoff/ and their checks
+    make release     # from a clean clone: recorded sign-off, release bars, hand-off, drop-in on both
+                     # abstracts (outside CI); for 3.0 once its layout is made
     make -j 3 drc-draws DRC_SEEDS="1 2 3"   # further draws of the sign-off's DRC deck, then make drc-report
     make -j 3 power-2-1 RELEASE_2_1_TREE=DIR  # power of release 2.1 by group, unit, clock tree level and
                                               # register group, from the release's own sign-off run in DIR
                                               # (run record "Power of release 2.1"); power-2-1-fault plants
                                               # faults in its inputs
+
+The ECO rules (`make eco` and its checks, flow/eco*.mk) are kept for a later metal-only fix on the
+3.0 layout and need that fix's files in eco/, which this tree does not hold.
 
 The project needs the installed `signoff` command, which is its sign-off (only SIGNOFF PASS is signed
 off), the ASAP7 platform under `$FLOW_HOME`, OpenSTA and OpenROAD, and the team's synthesis, layout,
@@ -162,11 +212,10 @@ each runs. `build/` holds every result and is made anew from the committed files
 | model/ | reference model in Python, its tests, the adaptation cases' generator, the macro's simulation model |
 | tb/ | self-checking top-level bench, reset and scan benches, the macro clock probe |
 | constraints/ | SDC by clock, interface and mode |
-| flow/ | layout stages, floorplan, pin and grid scripts, the spare stage, hand-off views, DRC draws, release 2.1's ECO stages, drop-in blockage and own checks |
+| flow/ | layout stages, floorplan, pin and grid scripts, the spare stage, hand-off views, DRC draws, the ECO stages kept for a later fix, the power measurement's rules and reports |
 | pins/ | the FFE pin order, a hand-off file, and release 1.1's pin table, the drop-in reference |
-| scripts/ | cell list, the project's own checks, spare table and use, binding of the 2.1 patch, ECO comparison, DRC window and marker reports, pictures, the power measurement of release 2.1 with its probe and tables |
+| scripts/ | cell list, the project's own checks (the revision tie check among them), spare table and use, ECO binding and comparison, DRC window and marker reports, pictures, the power measurement of release 2.1 with its probe and tables |
 | tools/ | everything that names the team's tools |
-| signoff/ | release 2.1's sign-off configuration with its frozen table, locked limits and the pending list |
+| signoff/ | release 3.0's sign-off configuration, locked limits and the pending list |
 | runs/ | table of runs, their records and the recorded sign-off figures |
-| eco/ | release 2.1's RTL and bench patches, its hand-written netlist patch and release 2.0's recorded DEF hash |
-| tests/ | test inputs the project writes, and the sign-off's deliberate faults (tests/faults/release_2_1/ for the patched sources) |
+| tests/ | test inputs the project writes, and the sign-off's deliberate faults (tests/faults/) |
