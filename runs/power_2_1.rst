@@ -10,9 +10,9 @@ constraint changed, and every figure comes from the released layout and its own 
 The run
 -------
 
-``make power-2-1 RELEASE_2_1_TREE=/var/cache/nle-rel21 -j 3`` read a clean clone of commit ``ca6fb29``
-whose whole sign-off had ended in SIGNOFF PASS (run record "Release 2.1"), and wrote every table below
-to ``build/power_2_1/``. It took 7 minutes. Its inputs were:
+``make power-2-1 RELEASE_2_1_TREE=DIR -j 3`` read, in DIR, the clean clone of commit ``ca6fb29`` that
+made release 2.1 with ``make release``, whose whole sign-off had ended in SIGNOFF PASS (run record
+"Release 2.1"), and wrote every table below to ``build/power_2_1/``. It took 7 minutes. Its inputs were:
 
 - the sign-off's per-instance power at TT (``power/instances.tsv``) and its figures;
 - the sign-off's activity of the gate-level workload run (``test=workload``, 3,653 cycles), per pin;
