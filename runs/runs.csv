@@ -37,3 +37,4 @@ power_2_1,ca6fb29,signoff,,,,,,,,measurement only and no layout trial (make powe
 power_2_1_gating,ca6fb29,signoff,,,,,,,,bounds from the same measurement and no layout trial: inferred gating on load enables 1.14 mW (row write register 0.79); the specification's bank enables 0.41 mW; per-tap operand product and copy gating 2.99 mW (2.36 without the leaf buffers' share)
 power_2_1_flow,ca6fb29,signoff,,,,,,,,OpenROAD report_power on the 2.1 layout with the sign-off's activity: 34.844 mW on the sign-off's extraction against 34.853 (macro pins) and 35.311 on the router's extraction (+1.3% switching); the 12 mW macro share left out of both
 revision_pairs_3_0,2f4776c,placement,-9.1,-23.8,,1,,7499.7,49252,16 REVISION tie pairs fixed 0.27 to 0.44 um from their read data registers (reach 3 um) with every bit net on its one tie cell; held before the global placement the same netlist placed at -55.3 ps; placed netlist proved equal to the RTL and unequal at s_axi_rdata[0] to its 0x0301 copy; early sign-off PARTIAL with 5 of 5 passing; CI flow steps 8.0 min and faults 2.1 min
+ci_3_0,53617ff,ci,,,,,,,,"clean clone with an empty HOME: .ci/run passed (ci: 14 passed, 0 failed) in 16.8 min, beside a faults run of the sign-off at 6 jobs (17 of 17, 598 s)"

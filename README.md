@@ -71,10 +71,11 @@ Made in this tree, each figure from the run named:
 | REVISION pairs | 16 pairs of TIEHIx1 and TIELOx1 kept through synthesis, placed fixed and abutted 0.27 to 0.44 um from their read data registers (reach 3 um); bit nets as synthesis wrote them | `make revision-ties` and its 7 faults (run record "Revision tie pairs in the release 3.0 placement") |
 | equivalence | the placed netlist EQUIVALENT to rtl/; a copy reading 0x0301 fails at `s_axi_rdata[0]`; the sign-off's RTL comparison on the placed layout sees the same | `make equiv-placed`, `make equiv-placed-revision-fault`; same run record |
 | bench | 11 runs pass; coverage 100% of 508 lines and 223 branches; mutants 29 of 30 (survivor 7, macro 5's write clock gate held on, which `make macro-clocks` catches) and 20 of 20 | `make bench` |
-| faults | 17 of 17 caught by their runs (2.1's rebased onto rtl/, and bit 8 on the wrong cell of its pair) | sign-off faults |
+| faults | 17 of 17 caught by their runs (2.1's rebased onto rtl/, and bit 8 on the wrong cell of its pair), in 598 s at 6 jobs, outside CI | sign-off faults, `--only lock,design,faults` |
 | placement | flow through placement with the pairs: worst setup -9.1 ps, TNS -23.8 ps at ideal clocks, as without the pairs; early sign-off PARTIAL with its 5 checks passing | `make place early` |
 | power of 2.1 | 46.85 mW at TT by group, unit, clock tree level and register group; bounds: inferred gating 1.14 mW, the specification's bank enables 0.41 mW, per-tap gating 2.99 mW | `make power-2-1` (run record "Power of release 2.1") |
 | power goal | at most 44.5 mW at TT on the held workload, 2.1's targets and margins kept | specification, section Release 3.0 |
+| CI | 14 steps pass in 16.8 minutes on a clean clone of commit `53617ff` with an empty HOME | `.ci/run` |
 
 The bench (tb/ and tests/cases/k9/) stands as commit `909c307` made it and is held unchanged until 3.0
 is released. Not yet made: any power measure (clock gating) in rtl/ or the flow, the 3.0 clock tree,
@@ -146,6 +147,8 @@ Open points of the release 3.0 work so far:
   read multiplexer in the AXI slave, and why the spare flops' clock part stands 8% above that of
   other flops of their cell was not analysed. The flow's report_power differs from the sign-off's by
   0.009 mW of macro pin switching, not traced.
+- The sign-off's faults group and `make power-2-1-fault` stay out of CI: the first takes about 10
+  minutes, and the second needs a signed-off 2.1 tree. Both were run on this tree's sources.
 - The default path of `make power-2-1`, which clones `ca6fb29` and signs it off when no release tree
   is given, has not been run; the record read the sign-off run of the release's own clean clone.
 
