@@ -156,7 +156,19 @@ fill, decap, taps   68,345                                              0       
 ==================  =========  =========  ============  ==============  ========  ===========
 
 The snapshot holds the macros (14.650 mW with the specification's share). Each symbol path draws
-0.527 to 0.608 mW; ``units.csv`` gives each. Clocks and resets are ``u_cfg_clock_gate.``,
+0.527 to 0.608 mW (``units.csv``), by path ``g_path[j]``:
+
+====  ========  ====  ========  ====  ========  ====  ========  ====  ========
+path  mW        path  mW        path  mW        path  mW        path  mW
+====  ========  ====  ========  ====  ========  ====  ========  ====  ========
+0     0.608     1     0.594     2     0.563     3     0.550     4     0.574
+5     0.544     6     0.563     7     0.533     8     0.579     9     0.557
+10    0.541     11    0.584     12    0.550     13    0.562     14    0.581
+15    0.565     16    0.543     17    0.579     18    0.527     19    0.565
+20    0.564     21    0.580     22    0.547     23    0.565     24    0.588
+====  ========  ====  ========  ====  ========  ====  ========  ====  ========
+
+Clocks and resets are ``u_cfg_clock_gate.``,
 ``u_core_reset_sync.``, ``u_cfg_reset_sync.``, ``cfg_clock_enable``, ``core_reset_delay`` and
 ``rst``. Unnamed cells (``_N_``, ``rebufferN``, ``holdN``, ``remapN``, ``inputN``, ``outputN``,
 ``load_slewN``) are placed by connection, as the method says. Clock tree cells are taken from the
