@@ -15,6 +15,11 @@ min = 0.020
 figure = "hold_slack_ns"
 min = 0.008
 
+# The release's power goal at TT on the sign-off's workload (specification, section Release 3.0).
+[[goal]]
+figure = "power_mw"
+max = 44.5
+
 [[macro]]
 name = "fakeregfile_128x64"
 model = ["model/fakeregfile_128x64.v"]
