@@ -228,6 +228,7 @@ module nle #(
     ) u_coef_bank (
         .clk             (clk),
         .rst             (rst),
+        .scan_en         (scan_en),
         .update_enable   (update_enable),
         .weight_gradients(weight_gradients),
         .table_gradients (table_gradients),

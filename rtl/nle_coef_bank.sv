@@ -4,6 +4,7 @@ module nle_coef_bank #(
 ) (
     input  logic                      clk,
     input  logic                      rst,
+    input  logic                      scan_en,
     input  logic                      update_enable,
     input  logic [NUM_TAPS*21-1:0]    weight_gradients,
     input  logic [3*27-1:0]           table_gradients,
@@ -111,17 +112,57 @@ module nle_coef_bank #(
     // The multipliers take w and L from registers of their own, so that the accumulators' update loop
     // does not also drive the multipliers' wide input fanout. This is the first of the three cycles
     // from the accumulators to the products in use.
+    //
+    // CLOCK GATES
+    // The operand, product and copy registers of a tap load only when their value can change, each
+    // group on a clock gate of its own. Every gate opens in its domain's synchronous reset too, and takes
+    // scan_en at its test enable. Each register still loads, in every cycle, the value that it would load
+    // without its gate, so the latencies stay as they were:
+    // - an operand register loads where its accumulator's upper bits differ from it;
+    // - a tap's product register loads in the cycle after its weight operand or any table entry
+    //   operand changed, as the registered flags weight_changed and entries_changed say;
+    // - each of a tap's four copies loads in the cycle after that tap's product register loaded
+    //   (product_loaded), one gate for each copy.
     logic [NUM_TAPS-1:0][11:0] weights_in_use;
     logic [2:0][9:0]           entries_in_use;
+    logic [NUM_TAPS-1:0]       weight_changing;
+    logic                      entries_changing;
+    logic [NUM_TAPS-1:0]       weight_changed;
+    logic                      entries_changed;
+    logic [NUM_TAPS-1:0]       product_loaded;
+    logic                      entry_clock;
+
+    for (genvar k = 0; k < NUM_TAPS; k++) begin : weight_change
+        assign weight_changing[k] = weight_accumulators[k][19:8] != weights_in_use[k];
+    end
+
+    assign entries_changing = (table_accumulators[0][17:8] != entries_in_use[0])
+                           || (table_accumulators[1][17:8] != entries_in_use[1])
+                           || (table_accumulators[2][17:8] != entries_in_use[2]);
 
     always_ff @(posedge clk) begin
         if (rst) begin
-            weights_in_use <= '0;
+            weight_changed <= '0;
+            entries_changed <= 1'b0;
+            product_loaded <= '0;
+        end else begin
+            weight_changed <= weight_changing;
+            entries_changed <= entries_changing;
+            product_loaded <= weight_changed | {NUM_TAPS{entries_changed}};
+        end
+    end
+
+    nle_clock_gate u_entry_clock_gate (
+        .clk        (clk),
+        .enable     (entries_changing || rst),
+        .test_enable(scan_en),
+        .gated_clk  (entry_clock)
+    );
+
+    always_ff @(posedge entry_clock) begin
+        if (rst) begin
             entries_in_use <= ENTRY_DEFAULT;
         end else begin
-            for (int k = 0; k < NUM_TAPS; k++) begin
-                weights_in_use[k] <= weight_accumulators[k][19:8];
-            end
             for (int i = 0; i < 3; i++) begin
                 entries_in_use[i] <= table_accumulators[i][17:8];
             end
@@ -158,28 +199,105 @@ module nle_coef_bank #(
         assign products_next[k][3] = weights_in_use[k];
     end
 
-    always_ff @(posedge clk) begin
-        if (rst) begin
-            product_registers <= '0;
-        end else begin
-            product_registers <= products_next;
-        end
-    end
+    // TAP CLOCKS
+    // The broadcast copies: one for each third of the path stack and one for the engine, so that every
+    // lookup reads a nearby register. The copies are equal by design.
+    for (genvar k = 0; k < NUM_TAPS; k++) begin : tap_clock
+        logic weight_clock;
+        logic product_clock;
+        logic south_clock;
+        logic middle_clock;
+        logic north_clock;
+        logic engine_clock;
 
-    // BROADCAST COPIES
-    // One copy for each third of the path stack and one for the engine, so that every lookup reads a
-    // nearby register. The copies are equal by design.
-    always_ff @(posedge clk) begin
-        if (rst) begin
-            products_south <= '0;
-            products_middle <= '0;
-            products_north <= '0;
-            products_engine <= '0;
-        end else begin
-            products_south <= product_registers;
-            products_middle <= product_registers;
-            products_north <= product_registers;
-            products_engine <= product_registers;
+        nle_clock_gate u_weight_gate (
+            .clk        (clk),
+            .enable     (weight_changing[k] || rst),
+            .test_enable(scan_en),
+            .gated_clk  (weight_clock)
+        );
+
+        nle_clock_gate u_product_gate (
+            .clk        (clk),
+            .enable     (weight_changed[k] || entries_changed || rst),
+            .test_enable(scan_en),
+            .gated_clk  (product_clock)
+        );
+
+        nle_clock_gate u_south_gate (
+            .clk        (clk),
+            .enable     (product_loaded[k] || rst),
+            .test_enable(scan_en),
+            .gated_clk  (south_clock)
+        );
+
+        nle_clock_gate u_middle_gate (
+            .clk        (clk),
+            .enable     (product_loaded[k] || rst),
+            .test_enable(scan_en),
+            .gated_clk  (middle_clock)
+        );
+
+        nle_clock_gate u_north_gate (
+            .clk        (clk),
+            .enable     (product_loaded[k] || rst),
+            .test_enable(scan_en),
+            .gated_clk  (north_clock)
+        );
+
+        nle_clock_gate u_engine_gate (
+            .clk        (clk),
+            .enable     (product_loaded[k] || rst),
+            .test_enable(scan_en),
+            .gated_clk  (engine_clock)
+        );
+
+        always_ff @(posedge weight_clock) begin
+            if (rst) begin
+                weights_in_use[k] <= '0;
+            end else begin
+                weights_in_use[k] <= weight_accumulators[k][19:8];
+            end
+        end
+
+        always_ff @(posedge product_clock) begin
+            if (rst) begin
+                product_registers[k] <= '0;
+            end else begin
+                product_registers[k] <= products_next[k];
+            end
+        end
+
+        always_ff @(posedge south_clock) begin
+            if (rst) begin
+                products_south[48*k +: 48] <= '0;
+            end else begin
+                products_south[48*k +: 48] <= product_registers[k];
+            end
+        end
+
+        always_ff @(posedge middle_clock) begin
+            if (rst) begin
+                products_middle[48*k +: 48] <= '0;
+            end else begin
+                products_middle[48*k +: 48] <= product_registers[k];
+            end
+        end
+
+        always_ff @(posedge north_clock) begin
+            if (rst) begin
+                products_north[48*k +: 48] <= '0;
+            end else begin
+                products_north[48*k +: 48] <= product_registers[k];
+            end
+        end
+
+        always_ff @(posedge engine_clock) begin
+            if (rst) begin
+                products_engine[48*k +: 48] <= '0;
+            end else begin
+                products_engine[48*k +: 48] <= product_registers[k];
+            end
         end
     end
 
