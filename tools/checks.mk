@@ -132,3 +132,55 @@ macro-clocks-fault:
 	@grep -q "macro 5 write clock: unexpected pulse" $(CHECKS_DIR)/macro_clocks_fault/*.log \
 	    || { echo "macro-clocks-fault: the runs failed without naming macro 5's write clock"; exit 1; }
 	@echo "macro-clocks-fault: the runs failed on the held-on write clock, as it must"
+
+# GATED CLOCKS
+# The bench's runs with scripts/gate_probe.sv bound into every clock gate and the top level. The probe
+# holds each gated group's pulses to the enable that it computes from the registers, and ends its own
+# report with a PASS or FAIL line after the bench's.
+GATE_CLOCK_PROBE ?= scripts/gate_probe.sv
+
+# $(1) RTL files, $(2) folder
+define gate_clock_runs
+mkdir -p $(2); \
+printf '%s\n' $(RTL_CELL_LIBRARIES) $(MACRO_MODEL) $(1) -I $(BENCH_DIR) \
+    $(BENCH_DIR)/nle_tb_pkg.sv $(BENCH_DIR)/nle_tb.sv $(GATE_CLOCK_PROBE) > $(2)/files.f; \
+failed=0; \
+for run in $(BENCH_RUNS); do \
+    $(CHECKS_SIM) -f $(2)/files.f --top nle_tb +test=$$run > $(2)/$$run.log 2>&1; status=$$?; \
+    if [ $$status -eq 0 ] && grep -qx "BENCH PASS" $(2)/$$run.log && grep -q "^gate_clocks: PASS" $(2)/$$run.log; then \
+        echo "gated clocks, test=$$run: pass"; \
+    else \
+        echo "gated clocks, test=$$run: FAIL (exit $$status) $$(grep -E '^(gate_clocks|BENCH): FAIL|^BENCH FAIL' $(2)/$$run.log | paste -sd ';'), log $(2)/$$run.log"; \
+        failed=1; \
+    fi; \
+done; \
+exit $$failed
+endef
+
+# $(1) patch name, $(2) group that every mismatch must name, $(3) the mismatch that must appear
+define gate_clock_fault
+@rm -rf $(CHECKS_DIR)/gate_clocks_fault/$(1) && mkdir -p $(CHECKS_DIR)/gate_clocks_fault/$(1)/source
+@cp --parents $(RTL_FILES) $(CHECKS_DIR)/gate_clocks_fault/$(1)/source/
+patch -p1 -d $(CHECKS_DIR)/gate_clocks_fault/$(1)/source < tests/cases/gate_clocks/$(1).patch
+@if ( $(call gate_clock_runs,$(addprefix $(CHECKS_DIR)/gate_clocks_fault/$(1)/source/,$(RTL_FILES)),$(CHECKS_DIR)/gate_clocks_fault/$(1)) ); then \
+    echo "gate-clocks-fault: the runs passed $(1)"; exit 1; \
+fi
+@grep -q "^gate_clocks: edge [0-9]*, $(3)$$" $(CHECKS_DIR)/gate_clocks_fault/$(1)/*.log \
+    || { echo "gate-clocks-fault: the runs on $(1) did not report '$(3)'"; exit 1; }
+@! grep -h "^gate_clocks: edge " $(CHECKS_DIR)/gate_clocks_fault/$(1)/*.log | grep -v ", $(2) " \
+    || { echo "gate-clocks-fault: the runs on $(1) named another group than $(2)"; exit 1; }
+@echo "gate-clocks-fault: the runs failed on $(1) naming $(2), as they must"
+endef
+
+.PHONY: gate-clocks gate-clocks-fault
+gate-clocks:
+	@$(call gate_clock_runs,$(RTL_FILES),$(CHECKS_DIR)/gate_clocks)
+	@grep -E '^gate_clocks: (group|tap|entry|cfg_clk|every)' $(CHECKS_DIR)/gate_clocks/workload.log \
+	    > $(CHECKS_DIR)/gate_clocks/workload_duty.txt
+	@echo "gated clocks, test=workload: duty in $(CHECKS_DIR)/gate_clocks/workload_duty.txt"
+
+# The runs must fail on a copy with tap 4's north copy gate held open, and on a copy whose tap 6 product
+# gate misses the table entries' changes, each naming that tap alone.
+gate-clocks-fault:
+	$(call gate_clock_fault,north_copy_gate_on,tap 4 north copy:,tap 4 north copy: unexpected pulse)
+	$(call gate_clock_fault,product_gate_entries_lost,tap 6,tap 6 product: missing pulse)
