@@ -143,8 +143,8 @@ grid-fault: $(PNR_DIR)/4_pins.odb $(PNR_DIR)/plan.tcl
 	$(call grid_fault,wide_m7_pads,the macro stacks' wide M7 pads,M7.W.2)
 	$(call grid_fault,thin_core_m8,the rail stacks' thin M8 pieces,M8.W.2)
 
-check-faults: cells-fault floorplan-fault xcheck-fault scan-shift-fault macro-clocks-fault spares-fault grid-fault \
-    dropin-fault revision-ties-fault
+check-faults: cells-fault floorplan-fault xcheck-fault scan-shift-fault macro-clocks-fault gate-clocks-fault \
+    spares-fault grid-fault dropin-fault revision-ties-fault
 
 # DROP-IN
 # The pin table of release 1.1 is the reference. pin-table writes it again from that release's abstract,
@@ -232,10 +232,10 @@ own-checks: cells-final floorplan-final spares-final xcheck xcheck-netlist clock
 	$(MAKE) equiv-placed PLACED_NETLIST=$(FINAL_NETLIST)
 
 # CONTINUOUS INTEGRATION
-# The bench, its macro clock runs and the four-state check on the sources, then the flow through
+# The bench, its macro and gated clock runs and the four-state check on the sources, then the flow through
 # placement with its checks, the proof of the placed netlist and its REVISION fault, the early sign-off,
 # and every check's fault.
-CI_STEPS = model-test bench macro-clocks xcheck place cells spares revision-ties dropin scan-shift equiv-placed \
+CI_STEPS = model-test bench macro-clocks gate-clocks xcheck place cells spares revision-ties dropin scan-shift equiv-placed \
     equiv-placed-revision-fault early check-faults
 
 ci: $(CI_STEPS)

@@ -75,6 +75,7 @@ Made in this tree, each figure from the run named:
 | placement | flow through placement with the pairs: worst setup -9.1 ps, TNS -23.8 ps at ideal clocks, as without the pairs; early sign-off PARTIAL with its 5 checks passing | `make place early` |
 | power of 2.1 | 46.85 mW at TT by group, unit, clock tree level and register group; bounds: inferred gating 1.14 mW, the specification's bank enables 0.41 mW, per-tap gating 2.99 mW | `make power-2-1` (run record "Power of release 2.1") |
 | power goal | at most 44.5 mW at TT on the held workload, 2.1's targets and margins kept | specification, section Release 3.0 |
+| gated clocks | the bank's 55 gates and the `cfg_clk` gate pulse exactly at their enables in all 11 bench runs; on the workload the weight operands pulse in 10.33% of the edges, the products and each copy in 13.34% (21% of those loads idle), the entry operands in 3.89%; both planted gate faults caught | `make gate-clocks`, `make gate-clocks-fault` (run record "Gated clocks of the release 3.0 coefficient bank") |
 | CI | 14 steps pass in 16.8 minutes on a clean clone of commit `53617ff` with an empty HOME | `.ci/run` |
 
 The bench (tb/ and tests/cases/k9/) stands as commit `909c307` made it and is held unchanged until 3.0
@@ -132,6 +133,11 @@ Open items, each written down where it is measured:
 
 Open points of the release 3.0 work so far:
 
+- The gated clock runs never raise `scan_en`, so the gates' test enable is unchecked there. They
+  count a reset edge as no load, as the RTL does. A product load after a change of the table entries
+  alone often leaves the product as it was (938 of 4,377 loads on the workload), and the four copies
+  then load the same value. Gated product and copy registers keep a wrong value until their operands
+  change or the core is reset (run record "Gated clocks of the release 3.0 coefficient bank").
 - `make equiv-placed-revision-fault` holds the read address at 0x0FC: with every input free the proof
   of the 0x0301 copy ended without an answer after 2.7 minutes. The sign-off's RTL comparison on the
   placed layout saw the same copy fail at `s_axi_rdata[0]` with nothing held.
@@ -181,8 +187,8 @@ RTL freeze: commit `528d667`, with the outline that the locked limits now hold. 
 
 ## Build and check
 
-    make ci          # the test command: model tests; bench with mutants and coverage, macro clocks and the
-                     # four-state check on the sources; the flow through placement with the floorplan, spare,
+    make ci          # the test command: model tests; bench with mutants and coverage, macro and gated clocks
+                     # and the four-state check on the sources; the flow through placement with the floorplan, spare,
                      # revision pair and drop-in checks, scan shift, the placed netlist's proof and its
                      # REVISION fault, the early sign-off; every check's fault
     make place       # synthesis, floorplan, power grid, spare islands, scan, placement and the fixed
@@ -217,7 +223,7 @@ each runs. `build/` holds every result and is made anew from the committed files
 | constraints/ | SDC by clock, interface and mode |
 | flow/ | layout stages, floorplan, pin and grid scripts, the spare stage, hand-off views, DRC draws, the ECO stages kept for a later fix, the power measurement's rules and reports |
 | pins/ | the FFE pin order, a hand-off file, and release 1.1's pin table, the drop-in reference |
-| scripts/ | cell list, the project's own checks (the revision tie check among them), spare table and use, ECO binding and comparison, DRC window and marker reports, pictures, the power measurement of release 2.1 with its probe and tables |
+| scripts/ | cell list, the project's own checks (the revision tie check and the gated clock probe among them), spare table and use, ECO binding and comparison, DRC window and marker reports, pictures, the power measurement of release 2.1 with its probe and tables |
 | tools/ | everything that names the team's tools |
 | signoff/ | release 3.0's sign-off configuration, locked limits and the pending list |
 | runs/ | table of runs, their records and the recorded sign-off figures |
