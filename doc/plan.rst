@@ -121,10 +121,10 @@ output is zero. The region history advances only in cycles whose rank-2 valid is
 Coefficients in use
 ~~~~~~~~~~~~~~~~~~~
 
-The coefficient bank holds the accumulators ``W`` and ``A``. Every cycle it multiplies the current
-values into the products, registers them, and registers three broadcast copies beside the paths, so
-the products in use during cycle ``t`` are those computed from the accumulators as they stood during
-cycle ``t-3``::
+The coefficient bank holds the accumulators ``W`` and ``A``. It multiplies the current values into
+the products, registers them, and registers three broadcast copies beside the paths, so the products in
+use during cycle ``t`` are those computed from the accumulators as they stood during cycle ``t-3``
+(from release 3.0, clock gates hold the registers whose value would not change, section Release 3.0)::
 
     P_in_use(t) = P(W(t-3), A(t-3))
 
@@ -1019,8 +1019,46 @@ compare a tap), the gates' own power and the leaf buffers that a gated tree keep
 sign-off configuration with the first 3.0 layout, and the trials run to routing, each judged by the
 sign-off's own power and slack checks (design review R33).
 
-Each gated group will be stated here with its enable, which is the group's load enable or its own
-domain's synchronous reset (design review R35).
+Clock gating
+~~~~~~~~~~~~
+
+The coefficient bank gates the clocks of the operand, product and copy registers of every tap (design
+review R33). Each gate is the wrapper ``nle_clock_gate`` around one ICGx1 (RVT), with ``scan_en`` at its
+test enable, so shift clocks every register. Every gate's enable holds the core reset ``rst``, because
+every reset in the block is synchronous and a gate that stayed shut through a reset would keep the old
+value (design review R35). The enables below are those of the clock edge at the end of cycle ``t``.
+
+=====================  ==============================  ==============================  =====================================================
+group                  registers                       gate                            enable
+=====================  ==============================  ==============================  =====================================================
+weight operand, tap k  ``weights_in_use[k]``, 12       ``tap_clock[k].u_weight_gate``  ``W[k] >>> 8`` differs from ``w[k]``, or ``rst``
+entry operands         ``entries_in_use``, 30          ``u_entry_clock_gate``          ``A[i] >>> 8`` differs from ``L[i]`` for some ``i``,
+                                                                                       or ``rst``
+products, tap k        ``product_registers[k]``, 48    ``tap_clock[k].u_product_gate`` ``weight_changed[k]`` or ``entries_changed``, or
+                                                                                       ``rst``
+copy, tap k            ``products_C[48k+47:48k]``, 48  ``tap_clock[k].u_C_gate``       ``product_loaded[k]``, or ``rst``
+=====================  ==============================  ==============================  =====================================================
+
+``C`` is ``south``, ``middle``, ``north`` or ``engine``, one gate for each copy, so 55 gates hold 2,298
+registers. The three flags are registers of the bank that the core reset clears.
+``weight_changed[k]`` is high in the cycle after an edge at which ``w[k]`` took a new value,
+``entries_changed`` in the cycle after an edge at which any ``L[i]`` did, and ``product_loaded[k]`` in
+the cycle after tap ``k``'s product register loaded outside the reset. A closed gate therefore holds
+only a register whose next value equals its present one, so ``P_in_use(t) = P(W(t-3), A(t-3))`` still
+holds in every cycle and the update latency stays 10 cycles. The operand enable is a compare of two
+registers, and the others come straight from registers, so every enable reaches its gate early in the
+cycle.
+
+The ``cfg_clk`` gate and the macros' read and write gates are release 2.0's (sections Clocks and
+Snapshot). A register that a scan test leaves with a value that its operands do not give keeps it until
+its operands change or the core is reset, where 2.1 recovered within three cycles, so a core reset
+follows every scan test. On the held workload the weight operands load in 10.3% of the edges, the entry
+operands in 3.9%, and the products and every copy in 13.3% (run record "Gated clocks of the release 3.0
+coefficient bank"). About a fifth of the product loads follow a change of the entries alone and leave
+the product as it was. Gating on the product's own change would save those at the price of a 48-bit
+compare a tap, which we did not build.
+
+The clock tree builds the leaf buffers of every gated group below its gate, so they stop with it.
 
 Cell list
 ---------
