@@ -128,8 +128,12 @@ for mode in func shift; do for corner in SS TT FF; do \
 done; done
 endef
 
+# A round also starts on hold within HOLD_GUARD of the goal. The port budgets count from the register
+# nearest the mean clock arrival, and on the first 3.0 layout the sign-off's extraction chose another one
+# than the flow's: shift-mode hold at FF read 9.3 ps here and 7.4 ps in the sign-off.
+HOLD_GUARD ?= 2
 define route_slack_met
-awk 'FNR == 1 { if ($$4 < $(SETUP_GOAL) || $$7 < $(HOLD_GOAL)) missed = 1 } END { exit missed }' \
+awk 'FNR == 1 { if ($$4 < $(SETUP_GOAL) || $$7 < $(HOLD_GOAL) + $(HOLD_GUARD)) missed = 1 } END { exit missed }' \
     $(PNR_DIR)/reports/$(1)_slack_*.rpt
 endef
 
