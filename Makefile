@@ -147,20 +147,33 @@ check-faults: cells-fault floorplan-fault xcheck-fault scan-shift-fault macro-cl
     dropin-fault revision-ties-fault
 
 # DROP-IN
-# The pin table of release 1.1 is the reference. pin-table writes it again from that release's abstract,
-# which make handoff builds in a clean clone of the release commit.
+# The abstract must replace those of releases 1.1 and 2.1 (DROPIN_TABLES), so it is held to the pin table
+# of each. pin-table writes a table again from its release's hand-off abstract, which make release builds
+# in a clean clone of the release commit. The faults below plant their changes against the 1.1 table.
 PIN_TABLE ?= pins/release_1_1_pins.csv
 DROPIN_CHECK = $(PYTHON) scripts/check_dropin.py --table $(PIN_TABLE)
 
 pin-table:
-	@test -n "$(RELEASE_1_1_LEF)" || { echo "pin-table: give RELEASE_1_1_LEF, the abstract of release 1.1"; exit 1; }
-	$(PYTHON) scripts/pin_table.py $(RELEASE_1_1_LEF) --release "1.1 (commit f758d48)" --out $(PIN_TABLE)
+	@test -n "$(RELEASE_1_1_LEF)$(RELEASE_2_1_LEF)" \
+	    || { echo "pin-table: give RELEASE_1_1_LEF or RELEASE_2_1_LEF, the hand-off abstract of that release"; exit 1; }
+	$(if $(RELEASE_1_1_LEF),$(PYTHON) scripts/pin_table.py $(RELEASE_1_1_LEF) --release "1.1 (commit f758d48)" \
+	    --out pins/release_1_1_pins.csv)
+	$(if $(RELEASE_2_1_LEF),$(PYTHON) scripts/pin_table.py $(RELEASE_2_1_LEF) --release "2.1 (commit ca6fb29)" \
+	    --out pins/release_2_1_pins.csv)
 
-dropin: $(PNR_DIR)/7_place.lef
-	$(DROPIN_CHECK) $<
+# $(1) abstract
+define dropin_checks
+@test -n "$(DROPIN_TABLES)" || { echo "dropin: no pin tables"; exit 1; }
+@failed=0; for table in $(DROPIN_TABLES); do \
+    $(PYTHON) scripts/check_dropin.py --table $$table $(1) || failed=1; \
+done; exit $$failed
+endef
 
-dropin-final: $(HANDOFF_DIR)/nle.lef
-	$(DROPIN_CHECK) $<
+dropin: $(PNR_DIR)/7_place.lef $(DROPIN_TABLES)
+	$(call dropin_checks,$<)
+
+dropin-final: $(HANDOFF_DIR)/nle.lef $(DROPIN_TABLES)
+	$(call dropin_checks,$<)
 
 # The check must fail on a copy of the placed abstract with fec_decision[0] one M6 track (0.064 um)
 # further north, and name that pin. It must also fail on a copy with an M3 wire in the strip between

@@ -1,20 +1,25 @@
-# The keep-out's obstructions on M1 to M7 only keep the block's own router out. The lane's monitor may
-# wire in that corner on those layers, so they are removed in this session before the abstract is
-# written; the database on disk keeps them.
-proc write_block_abstract {lef keepout} {
+# The routing blockages over the keep-out and the released abstracts' clear corners only keep the block's
+# own router out. The module floorplan may wire in those corners on M1 to M7, so the blockages are removed
+# in this session before the abstract is written, and the abstract shows the block's drawn shapes alone.
+# The database on disk keeps them.
+proc write_block_abstract {lef clear_corners} {
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
-    lassign [lmap value $keepout { expr {round($value * $dbu)} }] keepout_x1 keepout_y1 keepout_x2 keepout_y2
+    set corners [lmap corner $clear_corners { lmap value $corner { expr {round($value * $dbu)} } }]
     set removed 0
     foreach obstruction [$block getObstructions] {
         set box [$obstruction getBBox]
-        if {[$box xMin] >= $keepout_x1 && [$box yMin] >= $keepout_y1
-            && [$box xMax] <= $keepout_x2 && [$box yMax] <= $keepout_y2} {
-            odb::dbObstruction_destroy $obstruction
-            incr removed
+        foreach corner $corners {
+            lassign $corner corner_x1 corner_y1 corner_x2 corner_y2
+            if {[$box xMin] >= $corner_x1 && [$box yMin] >= $corner_y1
+                && [$box xMax] <= $corner_x2 && [$box yMax] <= $corner_y2} {
+                odb::dbObstruction_destroy $obstruction
+                incr removed
+                break
+            }
         }
     }
-    puts "abstract: $removed keep-out obstructions left out of [file tail $lef]"
+    puts "abstract: $removed blockages in the clear corners left out of [file tail $lef]"
 
     write_abstract_lef $lef
 }

@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 import argparse
 import collections
+import csv
 import json
 import math
 import re
@@ -78,6 +79,23 @@ def read_tracks(path):
     return tracks
 
 
+def read_clear_corner(path, die):
+    # The keep-out row of a released abstract's pin table: the north-east corner that it leaves clear
+    # below M8.
+    with open(path, newline="") as table:
+        rows = [row for row in csv.DictReader(line for line in table if not line.startswith("#"))]
+    corners = [row for row in rows if row.get("record") == "keepout"]
+    if len(corners) != 1:
+        fail(f"{path} gives {len(corners)} keep-out rows, one expected")
+    try:
+        corner = tuple(float(corners[0][key]) for key in ("x1", "y1", "x2", "y2"))
+    except (KeyError, TypeError, ValueError):
+        fail(f"{path}: the keep-out row holds no rectangle")
+    if corner[2:] != tuple(die):
+        fail(f"{path}: the clear corner {corner} does not reach the die's north-east corner {die}")
+    return corner
+
+
 def read_netlist(path, top):
     counts = collections.Counter()
     instance = re.compile(r"^\s*([A-Za-z_][\w$]*)\s+(\\\S+|[A-Za-z_][\w$\[\].]*)\s*\(")
@@ -138,6 +156,8 @@ def main():
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--tracks", required=True, help="the kit's make_tracks script")
     parser.add_argument("--pin-order", required=True, help="FFE hand-off file")
+    parser.add_argument("--pin-tables", nargs="+", required=True,
+                        help="pin tables of the released abstracts whose clear corner this layout keeps")
     parser.add_argument("--tcl", required=True)
     parser.add_argument("--json", required=True)
     args = parser.parse_args()
@@ -173,6 +193,19 @@ def main():
     keepout_in_core = (core[2] - keepout[0]) * (core[3] - keepout[1])
     core_area = (core[2] - core[0]) * (core[3] - core[1])
     utilization = (cell_area + macro_area) / (core_area - keepout_in_core)
+
+    # CLEAR CORNERS
+    # The layout must leave every released abstract's clear corner free below M8, so the router is kept
+    # out of each of them, and each must hold the keep-out. A corner inside another adds nothing.
+    corners = []
+    for path in args.pin_tables:
+        corner = read_clear_corner(path, (die_width, die_height))
+        if corner[0] > keepout[0] or corner[1] > keepout[1]:
+            fail(f"{path}: the clear corner {corner} does not hold the keep-out {keepout}")
+        corners.append(corner)
+    clear_corners = sorted({corner for corner in corners
+                            if not any(other != corner and other[0] <= corner[0] and other[1] <= corner[1]
+                                       for other in corners)})
 
     # MACRO ROW
     # Pairs stand back to back, pins outward, with equal channels west of and between them, each the
@@ -220,6 +253,7 @@ def main():
         "die": [0.0, 0.0, die_width, die_height],
         "core": list(core),
         "keepout": list(keepout),
+        "clear_corners": [list(corner) for corner in clear_corners],
         "site": SITE,
         "macro": MACRO,
         "macro_slots": [list(slot) for slot in slots],
@@ -236,6 +270,7 @@ def main():
         f"set die_area {{0 0 {die_width} {die_height}}}",
         f"set core_area {{{' '.join(map(str, core))}}}",
         f"set keepout {{{' '.join(map(str, keepout))}}}",
+        f"set clear_corners {{{' '.join('{%s %s %s %s}' % corner for corner in clear_corners)}}}",
         f"set site {SITE}",
         f"set macro_master {MACRO}",
         f"set macro_halo {{{' '.join(map(str, MACRO_HALO))}}}",

@@ -3,6 +3,8 @@ PNR_DIR ?= $(BUILD)/pnr
 PNR_NETLIST ?= $(SYNTH_NETLIST)
 PNR_SDC ?= $(SYNTH_SDC)
 PIN_ORDER ?= pins/ffe_pin_order.csv
+# Pin tables of the released abstracts that this layout replaces in the module floorplan
+DROPIN_TABLES ?= pins/release_1_1_pins.csv pins/release_2_1_pins.csv
 FINAL_NETLIST ?= $(PNR_DIR)/nle.final.v
 GDS_PYTHON ?= $(or $(PYTHON_EXE),python3)
 KIT_DIR ?= $(FLOW_HOME)/platforms/asap7
@@ -35,10 +37,10 @@ endef
 $(PNR_DIR)/1_netlist.odb: $(PNR_NETLIST) flow/setup.tcl flow/netlist.tcl $(LEF_LIST) $(SLOW_LIBERTY_LIST)
 	$(call pnr_stage,netlist)
 
-$(PNR_DIR)/plan.tcl: $(PNR_DIR)/1_netlist.odb flow/floorplan.py flow/pin_order.py $(PIN_ORDER)
+$(PNR_DIR)/plan.tcl: $(PNR_DIR)/1_netlist.odb flow/floorplan.py flow/pin_order.py $(PIN_ORDER) $(DROPIN_TABLES)
 	@echo "layout: plan"
 	@$(PYTHON) flow/floorplan.py --netlist $(PNR_DIR)/1_netlist.v --lef $(PNR_LEFS) $(MACRO_LEF) \
-	    --tracks $(KIT_DIR)/openRoad/make_tracks.tcl --pin-order $(PIN_ORDER) \
+	    --tracks $(KIT_DIR)/openRoad/make_tracks.tcl --pin-order $(PIN_ORDER) --pin-tables $(DROPIN_TABLES) \
 	    --tcl $(PNR_DIR)/plan.tcl --json $(PNR_DIR)/plan.json
 
 $(PNR_DIR)/2_floorplan.odb: $(PNR_DIR)/plan.tcl flow/floorplan.tcl

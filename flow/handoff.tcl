@@ -13,4 +13,4 @@ write_def $::env(HANDOFF_DEF)
 
 # ABSTRACT
 source flow/abstract.tcl
-write_block_abstract $views/nle.lef $keepout
+write_block_abstract $views/nle.lef $clear_corners
