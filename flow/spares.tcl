@@ -85,12 +85,13 @@ foreach channel $channels {
 }
 
 # ISLAND CONTENTS
-# Two rows of cells around one tie cell, which drives the island's 32 data inputs.
+# Two rows of cells around one tie-low cell, which drives the island's 32 data inputs. The tie-high cell's
+# output stays open until a fix needs a constant one.
 # Kind and number make the instance name; a flop's entry names its clock.
 set island_rows {
     {{flop_0 SDFHx1 clk} {inv_0 INVx1} {inv_1 INVx2} {buf_0 BUFx2} {tie_0 TIELOx1} {buf_1 BUFx4}
      {aoi22_0 AOI22x1} {oai22_0 OAI22x1} {xor2_0 XOR2x1} {flop_1 SDFHx1 cfg_clk}}
-    {{nand2_0 NAND2x1} {nor2_0 NOR2x1} {and2_0 AND2x2} {or2_0 OR2x2} {aoi21_0 AOI21x1}
+    {{nand2_0 NAND2x1} {nor2_0 NOR2x1} {and2_0 AND2x2} {tiehi_0 TIEHIx1} {or2_0 OR2x2} {aoi21_0 AOI21x1}
      {oai21_0 OAI21x1} {xnor2_0 XNOR2x1}}
 }
 set threshold _ASAP7_75t_R

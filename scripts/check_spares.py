@@ -20,6 +20,7 @@ GATES = {
 }
 FLOP = "SDFHx1"
 TIE = "TIELOx1"
+TIE_HIGH = "TIEHIx1"
 CLOCKS = ("clk", "cfg_clk")
 CLOCK_GATE = re.compile(r"^u_cfg_clock_gate")
 SCAN_ENABLE = "scan_en"
@@ -479,11 +480,14 @@ def check(design, masters, chains, binding, report):
             if name is None or netlist.master(name) != cell + THRESHOLD:
                 missing.append(f"{island} {kind} {cell}")
         kinds = Counter(kind.rsplit("_", 1)[0] for kind in cells)
-        unknown = sorted(set(kinds) - {kind.rsplit("_", 1)[0] for kind in GATES} - {"flop", "tie"})
+        unknown = sorted(set(kinds) - {kind.rsplit("_", 1)[0] for kind in GATES} - {"flop", "tie", "tiehi"})
         missing += [f"{island} unknown kind {kind}" for kind in unknown]
         ties = [name for kind, name in cells.items() if kind.startswith("tie_")]
         if not ties or any(netlist.master(name) != TIE + THRESHOLD for name in ties):
             missing.append(f"{island} tie {TIE}")
+        highs = [name for kind, name in cells.items() if kind.startswith("tiehi_")]
+        if len(highs) != 1 or netlist.master(highs[0]) != TIE_HIGH + THRESHOLD:
+            missing.append(f"{island} tie-high {TIE_HIGH}, {len(highs)} found")
         found = set()
         for kind, name in cells.items():
             if kind.startswith("flop_"):
@@ -495,16 +499,17 @@ def check(design, masters, chains, binding, report):
         held += [name for name in cells.values() if design["components"][name]["status"] != "FIXED"]
     count = len(spares)
     report.check("island contents", missing, f"{len(islands)} islands, {count} spare cells, each island with "
-                 f"{len(GATES)} gates of the RVT list, a tie and scan flops")
+                 f"{len(GATES)} gates of the RVT list, a tie-low, a tie-high and scan flops")
     report.check("island clocks", clocks_missing, f"a flop on {' and a flop on '.join(CLOCKS)} in every island")
     report.check("spares fixed", held, f"{count - len(held)} of {count} spare cells FIXED")
 
     # BINDING
     # A bound spare gate serves the patch: its inputs may leave the tie, and its output must drive a load.
+    # The tie-high binds as a gate, as the constant one of a patch.
     bound = {}
     if binding is not None:
         wrong = []
-        gate_kinds = {kind.rsplit("_", 1)[0] for kind in GATES}
+        gate_kinds = {kind.rsplit("_", 1)[0] for kind in GATES} | {"tiehi"}
         for row in binding:
             name = row["instance"]
             match = SPARE.match(name)
@@ -623,7 +628,8 @@ def check(design, masters, chains, binding, report):
 
 
 def report_use(islands, bound):
-    # Spare gates used by the patch and left free, island by island; flops and ties are not counted.
+    # Spare gates used by the patch and left free, island by island; flops and tie-low cells are not
+    # counted, the tie-high is.
     print("spare use by island: gates used by the patch, gates free")
     used_total = free_total = 0
     for island, cells in sorted(islands.items()):
