@@ -43,11 +43,25 @@ cells-fault: $(CELL_CLASSES)
 	@if $(PYTHON) scripts/check_cells.py --list $(CELL_CLASSES) tests/cases/check_cells/off_list.v; then \
 	    echo "cells-fault: the cell check passed an off-list netlist"; exit 1; fi
 
-floorplan-fault: $(LEF_LIST)
+# The second case moves the placed layout's M6 blockage back to the keep-out, as release 2.0 drew it,
+# off the clear corner of the released abstracts.
+FLOORPLAN_FAULT_DIR = $(CHECKS_DIR)/floorplan_fault
+
+floorplan-fault: $(LEF_LIST) $(PNR_DIR)/7_place.odb
 	@if $(PYTHON) scripts/check_floorplan.py --def tests/cases/check_floorplan/bad.def \
 	    --plan tests/cases/check_floorplan/plan.json --chains tests/cases/check_floorplan/chains.csv \
 	    --pin-order $(PIN_ORDER) --lef $(PNR_LEFS) $(MACRO_LEF); then \
 	    echo "floorplan-fault: the floorplan check passed a bad layout"; exit 1; fi
+	@rm -rf $(FLOORPLAN_FAULT_DIR) && mkdir -p $(FLOORPLAN_FAULT_DIR)
+	sed -f tests/cases/check_floorplan/keepout_m6.def.sed $(PNR_DIR)/7_place.def > $(FLOORPLAN_FAULT_DIR)/keepout_m6.def
+	@if cmp -s $(PNR_DIR)/7_place.def $(FLOORPLAN_FAULT_DIR)/keepout_m6.def; then \
+	    echo "floorplan-fault: keepout_m6 changed nothing"; exit 1; fi
+	@if $(PYTHON) scripts/check_floorplan.py --def $(FLOORPLAN_FAULT_DIR)/keepout_m6.def --plan $(PNR_DIR)/plan.json \
+	    --chains $(PNR_DIR)/scan_chains.csv --pin-order $(PIN_ORDER) --lef $(PNR_LEFS) $(MACRO_LEF) \
+	    > $(FLOORPLAN_FAULT_DIR)/keepout_m6.log 2>&1; then \
+	    echo "floorplan-fault: the floorplan check passed an M6 blockage off the clear corner"; exit 1; fi
+	@grep "^$$(sed -n '1s/^# //p' tests/cases/check_floorplan/keepout_m6.def.sed):" $(FLOORPLAN_FAULT_DIR)/keepout_m6.log \
+	    || { echo "floorplan-fault: keepout_m6 failed without naming the clear corner"; exit 1; }
 
 # SPARE CELLS
 SPARE_CHECK = $(PYTHON) scripts/check_spares.py --lef $(PNR_LEFS) $(MACRO_LEF)

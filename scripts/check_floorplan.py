@@ -32,11 +32,19 @@ class Unparsed(Exception):
 # LEF AND DEF
 
 def read_lefs(paths):
-    masters = {}
+    masters, spacings = {}, {}
     for path in paths:
-        name = None
+        name = layer = None
         for number, line in enumerate(Path(path).read_text().splitlines(), 1):
             words = line.split()
+            if not name and words[:1] == ["LAYER"] and len(words) == 2:
+                layer = words[1]
+            elif layer and line.split("#", 1)[0].split()[:1] == ["SPACING"]:
+                rule = line.split("#", 1)[0].split()
+                if len(rule) == 3 and rule[2] == ";":
+                    spacings.setdefault(layer, float(rule[1]))
+            elif layer and words == ["END", layer]:
+                layer = None
             if words[:1] == ["MACRO"] and len(words) == 2:
                 name = words[1]
                 masters[name] = {"class": None, "size": None}
@@ -48,7 +56,7 @@ def read_lefs(paths):
                 masters[name]["size"] = (float(words[1]), float(words[3]))
             elif name and words == ["END", name]:
                 name = None
-    return masters
+    return masters, spacings
 
 
 def statements(lines):
@@ -277,7 +285,7 @@ def check_outline(report, design, plan, masters):
                  f"{100 * (utilization + spare_area / free):.2f}% with {spares} spare cells ({spare_area:.1f} um2)")
 
 
-def check_keepout(report, design, plan, masters):
+def check_keepout(report, design, plan, masters, spacings):
     units = design["units"]
     die = design["die"]
     box = tuple(round(value * units) for value in plan["keepout"])
@@ -292,6 +300,23 @@ def check_keepout(report, design, plan, masters):
         missing.append("placement")
     report.check("keep-out blockages", not missing, "placement and M1 to M7 blocked" if not missing else
                  f"no blockage over it for {' '.join(missing)}")
+
+    # Each clear corner of the released abstracts is blocked on M1 to M7 up to the die's north-east corner,
+    # from no more than the layer's minimum spacing inside its west and south edges, since the router keeps
+    # that spacing from a blockage.
+    corners = plan.get("clear_corners") or []
+    open_layers = [] if corners else ["the plan gives no clear corner"]
+    for corner in corners:
+        x1, y1, x2, y2 = (round(value * units) for value in corner)
+        for layer in sorted(SIGNAL_LAYERS):
+            inset = round(spacings[layer] * units)
+            if not any(kind == "LAYER" and blocked == layer and covers((x1, y1, x2, y2), rect)
+                       and rect[0] <= x1 + inset and rect[1] <= y1 + inset and rect[2:] == (x2, y2)
+                       for kind, blocked, rect in design["blockages"]):
+                open_layers.append(f"{layer} from ({x1 / units}, {y1 / units})")
+    report.check("clear-corner blockages", not open_layers,
+                 f"M1 to M7 blocked from one spacing inside {len(corners)} clear corner(s) of the released abstracts"
+                 if not open_layers else f"not blocked: {', '.join(open_layers[:4])}")
 
     rows = [row for row in design["rows"] if overlaps((row[0], row[1], row[2], row[1] + 1), box)]
     cells = [name for name, component in design["components"].items() if component["at"] and
@@ -480,14 +505,14 @@ def main():
     report = Report()
     try:
         plan = json.loads(Path(args.plan).read_text())
-        masters = read_lefs(args.lef)
+        masters, spacings = read_lefs(args.lef)
         design = read_def(args.def_file)
         chains = read_chains(args.chains)
         hand_off_lines = Path(args.pin_order).read_text().splitlines()
         hand_off = list(csv.reader(hand_off_lines[2:]))
         check_plan(report, plan, design, masters)
         check_outline(report, design, plan, masters)
-        check_keepout(report, design, plan, masters)
+        check_keepout(report, design, plan, masters, spacings)
         check_pins(report, design, plan, hand_off)
         check_macros(report, design, plan, masters)
         check_scan(report, design, chains)
