@@ -466,7 +466,8 @@ power measurement of R33: the gated RTL and the 3.0 layout are the next part of 
      - The blockage stays in the routing database, and the abstracts are written from the block's
        shapes without it, as 2.1 removed its blockage before writing.
      - ``make dropin`` and ``make dropin-final`` on the placed and hand-off abstracts of the 3.0
-       layout, in the layout work (not yet run: the 3.0 floorplan does not have the blockage yet).
+       layout, against the pin tables of 1.1 and 2.1 (run record "Clear corner and tie-high spares
+       in the release 3.0 layout"); the floorplan check and its M6 fault for the blockages.
    * - R35
      - Every reset inside the block is synchronous and wins over the load. A gate on a group's load
        enable alone stays shut through a reset: with the sample thresholds gated by their write

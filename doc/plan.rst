@@ -579,16 +579,18 @@ macro inputs lie up the channels, 31 um or more from any island outside them. No
 lie more than 20 um from the centre of its nearest island (the reach). The grid's farthest row sites
 are 12.3 um away in the west, 17.6 um in the east and 18.8 um in a channel corner.
 
-Every island holds the same 17 cells, all RVT from the approved list:
+Every island holds the same cells, all RVT from the approved list, 17 in release 2.0 and 18 from
+release 3.0:
 
 - INVx1, INVx2, BUFx2, BUFx4, NAND2x1, NOR2x1, AND2x2, OR2x2, AOI21x1, OAI21x1, AOI22x1, OAI22x1,
   XOR2x1 and XNOR2x1;
 - one SDFHx1 on ``clk`` and one on ``cfg_clk``, so that a fix in either domain finds a flop of its
   clock within reach;
-- one TIELOx1, which holds the island's 32 data inputs low.
+- one TIELOx1, which holds the island's 32 data inputs low;
+- from release 3.0, one TIEHIx1 with its output open, the constant one of a later fix.
 
-Gate outputs drive nothing, and the gates and the tie cell and its net are held from resizing and
-removal. The spare flops are clock tree sinks from the start, so that a fix that uses one changes no
+Gate outputs drive nothing, and the gates, the tie cells and the tie-low net are held from resizing
+and removal. The spare flops are clock tree sinks from the start, so that a fix that uses one changes no
 clock net. They sit in the scan chains, stitched by place like every other scan flop, with SE on
 ``scan_en`` and D tied low, so a spare flop is scan-tested before it is used. The kit's scan flop has
 QN only: a fix that needs Q inverts it. Until then QN drives only the next scan input.
@@ -597,8 +599,9 @@ Instances are named ``spare_<island>_<kind>_<n>`` (``spare_i07_nand2_0``), with 
 from the south-west corner, west region first. The spare table doc/spare_cells.csv (instance, kind,
 cell, clock, island and place) is written from the routed database by scripts/spare_table.py. The
 spare check (scripts/check_spares.py) runs on the placed layout in CI and on the final one, and fails
-on an island without every kind or without either clock's flop, an untied data input, a loaded spare
-output, a spare flop off the clock tree or off the chains, and a standard cell beyond the reach.
+on an island without every kind, without either clock's flop or without exactly one tie-high, an
+untied data input, a loaded spare output, a spare flop off the clock tree or off the chains, and a
+standard cell beyond the reach.
 
 The route may cover unused spare pins with other nets' wires. The flow reports how many it covers, so
 that a metal-only fix knows how many nets it may have to reroute.
@@ -803,10 +806,8 @@ a short. The route session removes the blockage before it writes the layout, sin
 show it as an obstruction. ``make dropin-final`` must then pass on the placed and the hand-off
 abstracts, and the ``dropin`` row leaves signoff/pending.
 
-The blockage joins the floorplan of the next base layout: the keep-out's obstructions on M1 to M7 take
-the boxes of the table above in place of (148.5, 83.43) um, and the abstract leaves out the
-obstructions inside 1.1's corner rather than inside the keep-out, so that the first route of that
-layout keeps 1.1's clearance.
+The blockage joins the floorplan of the next base layout (section Release 3.0, subsection Base
+layout).
 
 Timing
 ~~~~~~
@@ -956,6 +957,39 @@ present cell and connecting it to the other cell's output pin, with wires and vi
 the pair. No cell is added or moved, the netlist change is one pin a bit, and the RTL change is the
 bit of ``RELEASE_NUMBER``. The revision check then reads the new number from the RTL and holds every
 bit's net to its cell.
+
+Base layout
+~~~~~~~~~~~
+
+The 3.0 abstract must replace 2.1's as well as 1.1's, so the floorplan keeps the corner that each of
+their abstracts leaves clear below M8. scripts/pin_table.py wrote pins/release_2_1_pins.csv from the
+hand-off abstract that ``make release`` built in a clean clone of commit ca6fb29. Its clear corner
+starts at (148.446, 83.255) um and holds 1.1's, which starts at (148.446, 83.291) um. The floorplan
+script reads the corner from both tables, and the floorplan stage puts routing blockages over it,
+each one minimum spacing inside the corner's west and south edges, as the 2.1 ECO did (section Drop-in
+mend):
+
+========  ====================  =======
+layers    south-west corner     spacing
+========  ====================  =======
+M1 to M3  (148.464, 83.273) um  18 nm
+M4, M5    (148.470, 83.279) um  24 nm
+M6, M7    (148.478, 83.287) um  32 nm
+========  ====================  =======
+
+These blockages replace the keep-out's own on M1 to M7 and stay in the database through routing. They
+are no shape of the block, so the abstract step removes every blockage that lies inside a clear corner
+before it writes the placed and the hand-off abstracts (design review R34). ``make dropin`` and
+``make dropin-final`` hold each abstract to both pin tables. The floorplan check fails on a layer
+whose blockage does not reach the die's corner or starts more than the layer's spacing inside a clear
+corner, and ``make floorplan-fault`` must see it fail on a copy whose M6 blockage starts at the
+keep-out, as in release 2.0.
+A route of the 3.0 RTL with the blockages left no wire below M8 in the corner, where the same route
+without them left two nets (run record "Clear corner and tie-high spares in the release 3.0 layout").
+
+Each spare island also gains a TIEHIx1 (section Spare cells), ``spare_<island>_tiehi_0``, so that a
+later fix takes a constant one from it rather than from an inverter on the tie-low net, as 2.1 did.
+The 37 islands now hold 666 cells.
 
 Held bench
 ~~~~~~~~~~

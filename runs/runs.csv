@@ -38,3 +38,5 @@ power_2_1_gating,ca6fb29,signoff,,,,,,,,bounds from the same measurement and no 
 power_2_1_flow,ca6fb29,signoff,,,,,,,,OpenROAD report_power on the 2.1 layout with the sign-off's activity: 34.844 mW on the sign-off's extraction against 34.853 (macro pins) and 35.311 on the router's extraction (+1.3% switching); the 12 mW macro share left out of both
 revision_pairs_3_0,2f4776c,placement,-9.1,-23.8,,1,,7499.7,49252,16 REVISION tie pairs fixed 0.27 to 0.44 um from their read data registers (reach 3 um) with every bit net on its one tie cell; held before the global placement the same netlist placed at -55.3 ps; placed netlist proved equal to the RTL and unequal at s_axi_rdata[0] to its 0x0301 copy; early sign-off PARTIAL with 5 of 5 passing; CI flow steps 8.0 min and faults 2.1 min
 ci_3_0,53617ff,ci,,,,,,,,"clean clone with an empty HOME: .ci/run passed (ci: 14 passed, 0 failed) in 16.8 min, beside a faults run of the sign-off at 6 jobs (17 of 17, 598 s)"
+corner_base_3_0,c6b0e41,final,45.9,,12.1,0,0,8048.6,53533,"flow of c6b0e41 on its per-tap gated RTL, the baseline of run record ""Clear corner and tie-high spares in the release 3.0 layout"": one repair round (122 nets); 2 nets with 6 shapes below M8 in the released abstracts' clear corner, so the hand-off abstract fails the drop-in check against 1.1 and 2.1; placement -4.1 ps at ideal clocks; flow figures from the sign-off's extraction"
+corner_ties_3_0,8df773e,final,52.8,,8.3,8,0,8088.5,53967,"blockages on M1 to M7 one spacing inside 2.1's clear corner and a TIEHIx1 in each of the 37 spare islands (666 spares): no wire below M8 in the corner, drop-in passes against 1.1 and 2.1 on the placed and hand-off abstracts; no repair round; one spare output closed; placement -24.9 ps at ideal clocks, from the tie-high cells alone; flow figures from the sign-off's extraction"
