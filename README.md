@@ -73,14 +73,14 @@ Made in this tree, each figure from the run named:
 | bench | 11 runs pass; coverage 100% of 508 lines and 223 branches; mutants 29 of 30 (survivor 7, macro 5's write clock gate held on, which `make macro-clocks` catches) and 20 of 20 | `make bench` |
 | faults | 17 of 17 caught by their runs (2.1's rebased onto rtl/, and bit 8 on the wrong cell of its pair), in 598 s at 6 jobs, outside CI | sign-off faults, `--only lock,design,faults` |
 | placement | flow through placement with the pairs: worst setup -9.1 ps, TNS -23.8 ps at ideal clocks, as without the pairs; early sign-off PARTIAL with its 5 checks passing | `make place early` |
+| clear corner and tie-high spares | M1 to M7 blocked one spacing inside 2.1's clear corner, which holds 1.1's; no wire below M8 there after a route of c6b0e41's RTL; placed and hand-off abstracts pass the drop-in check against the pin tables of 1.1 and 2.1; 37 islands of 18 cells (666) with a TIEHIx1 each | `make dropin dropin-final spares-final`, `make floorplan-fault spares-fault` (run record "Clear corner and tie-high spares in the release 3.0 layout") |
 | power of 2.1 | 46.85 mW at TT by group, unit, clock tree level and register group; bounds: inferred gating 1.14 mW, the specification's bank enables 0.41 mW, per-tap gating 2.99 mW | `make power-2-1` (run record "Power of release 2.1") |
 | power goal | at most 44.5 mW at TT on the held workload, 2.1's targets and margins kept | specification, section Release 3.0 |
 | CI | 14 steps pass in 16.8 minutes on a clean clone of commit `53617ff` with an empty HOME | `.ci/run` |
 
 The bench (tb/ and tests/cases/k9/) stands as commit `909c307` made it and is held unchanged until 3.0
 is released. Not yet made: any power measure (clock gating) in rtl/ or the flow, the 3.0 clock tree,
-route and sign-off, the corner blockage of design review R34 in the floorplan, the grid markers'
-mend and the tie-high cell in each spare island. Design review rows R33 to R35 name the runs that will
+route and sign-off, and the grid markers' mend. Design review rows R33 to R35 name the runs that will
 cover them.
 
 ## Status
