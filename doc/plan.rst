@@ -987,6 +987,11 @@ keep-out, as in release 2.0.
 A route of the 3.0 RTL with the blockages left no wire below M8 in the corner, where the same route
 without them left two nets (run record "Clear corner and tie-high spares in the release 3.0 layout").
 
+The outline is 2.1's, so the starting utilization is no longer chosen but follows the netlist in it.
+The bank's 55 gates and their flags bring the scanned netlist to 53.60% of the core less the keep-out,
+against 53.35% in 2.0, and from 3.0 on the floorplan check holds the figure within one point of 53%
+instead of half a point.
+
 Each spare island also gains a TIEHIx1 (section Spare cells), ``spare_<island>_tiehi_0``, so that a
 later fix takes a constant one from it rather than from an inverter on the tie-low net, as 2.1 did.
 The 37 islands now hold 666 cells.

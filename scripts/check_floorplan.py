@@ -9,7 +9,8 @@ from pathlib import Path
 
 # TARGETS
 UTILIZATION = 0.53
-PLAN_TOLERANCE = 0.005
+# From release 3.0 the outline is the released one, so the starting figure follows the netlist in it.
+PLAN_TOLERANCE = 0.01
 # Repair buffers come on top of the scanned netlist; the placed figure may rise to the placer's density.
 PLACED_BAND = (0.52, 0.60)
 ASPECT = (1.5, 1.7)
