@@ -96,14 +96,37 @@ module nle_snapshot (
     end
 
     // ROW WRITE REGISTER
-    // A window write places its word in every word position and selects one by the mask.
-    always_ff @(posedge clk) begin
-        if (capture_accept) begin
-            row_write_address <= capture_row;
-            row_write_data <= capture_word;
-        end else if (window_write_load) begin
-            row_write_address <= window_row;
-            row_write_data <= {16{window_write_data}};
+    // A window write places its word in every word position and selects one by the mask. The register
+    // has no reset and loads only for an accepted capture row or a window word, so its address and each
+    // macro's slice sit behind clock gates of their own that open on exactly those loads.
+    logic row_load;
+    logic row_address_clock;
+
+    assign row_load = capture_accept | window_write_load;
+
+    nle_clock_gate u_row_address_gate (
+        .clk        (clk),
+        .enable     (row_load),
+        .test_enable(scan_en),
+        .gated_clk  (row_address_clock)
+    );
+
+    always_ff @(posedge row_address_clock) begin
+        row_write_address <= capture_accept ? capture_row : window_row;
+    end
+
+    for (genvar q = 0; q < 8; q++) begin : g_row_slice
+        logic slice_clock;
+
+        nle_clock_gate u_row_gate (
+            .clk        (clk),
+            .enable     (row_load),
+            .test_enable(scan_en),
+            .gated_clk  (slice_clock)
+        );
+
+        always_ff @(posedge slice_clock) begin
+            row_write_data[64*q +: 64] <= capture_accept ? capture_word[64*q +: 64] : {2{window_write_data}};
         end
     end
 
