@@ -1088,6 +1088,14 @@ holds in every cycle and the update latency stays 10 cycles. The operand enable 
 registers, and the others come straight from registers, so every enable reaches its gate early in the
 cycle.
 
+The snapshot's row write register (``row_write_address``, 7 bits, and ``row_write_data``, 512) has no
+reset and loads only for an accepted capture row or a window word. Synthesis could not gate it, because
+its load enable holds a term from the configuration domain, so the RTL puts it behind nine gates, one
+for the address (``u_snapshot.u_row_address_gate``) and one for each macro's 64-bit slice
+(``u_snapshot.g_row_slice[q].u_row_gate``). All nine open in cycles where a capture row is accepted
+(a capture is busy, its rows are not full and ``in_valid`` is high) or ``window_write_load`` is high,
+and the register then takes the capture word or the window word that its 2.1 form took.
+
 The ``cfg_clk`` gate and the macros' read and write gates are release 2.0's (sections Clocks and
 Snapshot). A register that a scan test leaves with a value that its operands do not give keeps it until
 its operands change or the core is reset, where 2.1 recovered within three cycles, so a core reset
