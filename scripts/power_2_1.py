@@ -287,6 +287,97 @@ def read_units(path):
     return units
 
 
+def assign_units(instances, tree_cells, units, cells, drivers, loads, outputs_of, inputs_of):
+    # Clock tree cells form a unit of their own, named cells take the unit of their prefix, and the rest
+    # are placed by connection.
+    def prefix_unit(name):
+        found = []
+        for unit, pattern, _, _, _ in units:
+            match = pattern.match(name)
+            if match:
+                found.append(unit.format(*match.groups()[1:]) if "{" in unit else unit)
+        return found
+
+    unit_of = {}
+    connected = []
+    ambiguous = []
+    prefix_counts = collections.Counter()
+    for name in instances:
+        if name in tree_cells:
+            unit_of[name] = "clock tree"
+            continue
+        found = prefix_unit(name)
+        if len(found) > 1:
+            ambiguous.append(name)
+        if found and found[0] != "by connection":
+            unit_of[name] = found[0]
+            prefix_counts[found[0]] += 1
+        elif found:
+            connected.append(name)
+        else:
+            ambiguous.append(name)
+
+    # Unnamed logic takes the unit of the named cells that its outputs feed, found through other unnamed
+    # cells, each load pin weighing the same. Where its outputs reach only ports (scan outputs, say), it
+    # takes the unit of the named cells that drive its inputs, found the same way.
+    named = set(unit_of)
+
+    def spread(name, neighbours, memory):
+        if name in memory:
+            return memory[name]
+        memory[name] = collections.Counter()
+        shares = collections.Counter()
+        found = neighbours(name)
+        for other in found:
+            if other in named:
+                shares[unit_of[other]] += 1.0
+            elif other in cells:
+                for unit, share in spread(other, neighbours, memory).items():
+                    shares[unit] += share
+        if found:
+            shares = collections.Counter({unit: share / len(found) for unit, share in shares.items()})
+        memory[name] = shares
+        return shares
+
+    def fanout(name):
+        return [load for net in outputs_of.get(name, []) for load in loads.get(net, [])]
+
+    def fanin(name):
+        return [drivers[net] for net in inputs_of.get(name, []) if net in drivers]
+
+    # Logic between ports alone (a tie cell feeding response bits, say) takes the unit of its ports.
+    def port_unit(name):
+        seen = {name}
+        waiting = [name]
+        while waiting:
+            current = waiting.pop()
+            for net in outputs_of.get(current, []):
+                if not loads.get(net):
+                    for unit, _, _, _, ports in units:
+                        if ports and ports.match(net):
+                            return unit
+                for load in loads.get(net, []):
+                    if load not in seen and load in cells:
+                        seen.add(load)
+                        waiting.append(load)
+        return None
+
+    sys.setrecursionlimit(100000)
+    forward_memory = {}
+    backward_memory = {}
+    by_fanin = 0
+    for name in connected:
+        shares = spread(name, fanout, forward_memory)
+        if not shares:
+            shares = spread(name, fanin, backward_memory)
+            by_fanin += 1
+        if shares:
+            unit_of[name] = max(sorted(shares), key=lambda unit: shares[unit])
+        elif port_unit(name):
+            unit_of[name] = port_unit(name)
+    return unit_of, connected, by_fanin, ambiguous, prefix_counts
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--signoff", required=True, help="the 2.1 sign-off run's folder")
@@ -423,98 +514,18 @@ def main():
               ["clock", "level", "buffers", "gates", "registers", "macro_pins", "buffer_mw", "buffer_switching_mw"])
 
     # POWER BY UNIT
-    def prefix_unit(name):
-        found = []
-        for unit, pattern, _, _, _ in units:
-            match = pattern.match(name)
-            if match:
-                found.append(unit.format(*match.groups()[1:]) if "{" in unit else unit)
-        return found
-
-    unit_of = {}
-    connected = []
-    ambiguous = []
-    prefix_counts = collections.Counter()
-    for name in instances:
-        if name in tree_cells:
-            unit_of[name] = "clock tree"
-            continue
-        found = prefix_unit(name)
-        if len(found) > 1:
-            ambiguous.append(name)
-        if found and found[0] != "by connection":
-            unit_of[name] = found[0]
-            prefix_counts[found[0]] += 1
-        elif found:
-            connected.append(name)
-        else:
-            ambiguous.append(name)
+    unit_of, connected, by_fanin, ambiguous, prefix_counts = assign_units(
+        instances, tree_cells, units, cells, drivers, loads, outputs_of, inputs_of)
     checks.expect("unit prefixes", not ambiguous,
                   f"{len(ambiguous)} instances match no prefix or more than one"
                   + (f", first {ambiguous[0]}" if ambiguous else ""))
-
-    # Unnamed logic takes the unit of the named cells that its outputs feed, found through other unnamed
-    # cells, each load pin weighing the same. Where its outputs reach only ports (scan outputs, say), it
-    # takes the unit of the named cells that drive its inputs, found the same way.
-    named = set(unit_of)
-
-    def spread(name, neighbours, memory):
-        if name in memory:
-            return memory[name]
-        memory[name] = collections.Counter()
-        shares = collections.Counter()
-        found = neighbours(name)
-        for other in found:
-            if other in named:
-                shares[unit_of[other]] += 1.0
-            elif other in cells:
-                for unit, share in spread(other, neighbours, memory).items():
-                    shares[unit] += share
-        if found:
-            shares = collections.Counter({unit: share / len(found) for unit, share in shares.items()})
-        memory[name] = shares
-        return shares
-
-    def fanout(name):
-        return [load for net in outputs_of.get(name, []) for load in loads.get(net, [])]
-
-    def fanin(name):
-        return [drivers[net] for net in inputs_of.get(name, []) if net in drivers]
-
-    # Logic between ports alone (a tie cell feeding response bits, say) takes the unit of its ports.
-    def port_unit(name):
-        seen = {name}
-        waiting = [name]
-        while waiting:
-            current = waiting.pop()
-            for net in outputs_of.get(current, []):
-                if not loads.get(net):
-                    for unit, _, _, _, ports in units:
-                        if ports and ports.match(net):
-                            return unit
-                for load in loads.get(net, []):
-                    if load not in seen and load in cells:
-                        seen.add(load)
-                        waiting.append(load)
-        return None
-
-    sys.setrecursionlimit(100000)
-    forward_memory = {}
-    backward_memory = {}
-    by_fanin = 0
-    for name in connected:
-        shares = spread(name, fanout, forward_memory)
-        if not shares:
-            shares = spread(name, fanin, backward_memory)
-            by_fanin += 1
-        if shares:
-            unit_of[name] = max(sorted(shares), key=lambda unit: shares[unit])
-        elif port_unit(name):
-            unit_of[name] = port_unit(name)
     unassigned = [name for name in instances if name not in unit_of]
     checks.expect("every instance in one unit", not unassigned and len(unit_of) == len(instances),
                   f"{len(unit_of)} of {len(instances)} instances placed, {len(connected)} by connection "
                   f"({by_fanin} by their inputs)" + (f", first left out {unassigned[0]}" if unassigned else ""))
+
+    def fanout(name):
+        return [load for net in outputs_of.get(name, []) for load in loads.get(net, [])]
 
     unit_rows = []
     unit_names = sorted(set(unit_of.values()), key=lambda unit: (not unit.startswith("symbol path"), unit))
@@ -664,7 +675,7 @@ def main():
         by_cell = collections.defaultdict(list)
         for name in members:
             by_cell[instances[name]["cell"]].append(register_clock[name])
-        for cell, values in sorted(by_cell.items(), key=lambda item: -len(item[1])):
+        for cell, values in sorted(by_cell.items(), key=lambda item: (-len(item[1]), item[0])):
             clock_rows.append({"clock": clock, "cell": cell, "registers": len(values),
                                "clock_only_uw": sum(values) / len(values) * UW, "clock_part_mw": sum(values) * MW})
         spare = spare_means.get(clock)
