@@ -165,7 +165,7 @@ power-2-1-fault: $(POWER_DIR)/checks.txt
 # TABLES OF A RELEASE 3.0 LAYOUT
 POWER_3_0_REPORTS = $(POWER_3_0_DIR)/flow/totals.json $(POWER_3_0_DIR)/flow_signoff_extraction/totals.json \
     $(POWER_3_0_DIR)/clock_only/totals.json
-POWER_3_0_TABLES = scripts/power_groups_3_0.csv scripts/power_units.csv \
+POWER_3_0_TABLES = scripts/power_groups_3_0.csv scripts/power_units_3_0.csv \
     $(addprefix $(POWER_3_0_REFERENCE)/,$(POWER_2_1_RECORD))
 
 # $(1) output folder, $(2) more options
@@ -179,7 +179,7 @@ endef
 
 $(POWER_3_0_DIR)/checks.txt: scripts/power_3_0.py scripts/power_2_1.py $(POWER_3_0_TABLES) \
     $(POWER_3_0_DIR)/clock_trace.csv $(POWER_3_0_DIR)/probe.log $(POWER_3_0_REPORTS)
-	$(call power_3_0_tables,$(POWER_3_0_DIR),--groups scripts/power_groups_3_0.csv --units scripts/power_units.csv \
+	$(call power_3_0_tables,$(POWER_3_0_DIR),--groups scripts/power_groups_3_0.csv --units scripts/power_units_3_0.csv \
 	    --reference $(POWER_3_0_REFERENCE) --quiet-passes)
 
 power-3-0: $(POWER_3_0_DIR)/checks.txt
@@ -224,7 +224,7 @@ power-3-0-fault: $(POWER_3_0_DIR)/checks.txt
 	    if cmp -s $$original $$copy; then \
 	        echo "power-3-0-fault, $$name: the case changed nothing"; failed=1; continue; fi; \
 	    expected=$$(sed -n '1s/^# //p' $$file); \
-	    $(call power_3_0_tables,$(POWER_3_0_FAULT_DIR)/$$name.out,--groups $$groups --units scripts/power_units.csv \
+	    $(call power_3_0_tables,$(POWER_3_0_FAULT_DIR)/$$name.out,--groups $$groups --units scripts/power_units_3_0.csv \
 	        --reference $$reference $$table --quiet-passes) > $(POWER_3_0_FAULT_DIR)/$$name.log 2>&1; status=$$?; \
 	    if [ $$status -eq 1 ] && [ -n "$$expected" ] && grep -q "^power 3.0: FAIL $$expected" $(POWER_3_0_FAULT_DIR)/$$name.log; then \
 	        echo "power-3-0-fault, $$name: $$expected, as it must"; \

@@ -67,6 +67,8 @@ def main():
     parser.add_argument("--macro-mw", type=float, default=1.5, help="the specification's power of each macro")
     parser.add_argument("--taps", type=int, default=9)
     parser.add_argument("--tolerance-mw", type=float, default=0.01)
+    parser.add_argument("--inferred-gates", default=r"clockgate\$_\d+",
+                        help="names of the clock gates that synthesis infers")
     parser.add_argument("--duty-tolerance", type=float, default=0.01,
                         help="largest difference between a gate's duty at gate level and on the RTL run")
     parser.add_argument("--out", required=True)
@@ -134,13 +136,18 @@ def main():
                   + (f", first {doubled[0]}" if doubled else ""))
     gate_group = {name: found[0] for name, found in gate_group.items()}
     bank_gates = set(gate_group)
-    other_gates = gates - bank_gates
+    inferred = re.compile("^(" + arguments.inferred_gates + ")$")
+    inferred_gates = {name for name in gates - bank_gates if inferred.match(name)}
+    other_gates = gates - bank_gates - inferred_gates
     stray = [name for name in other_gates
              if name != "u_cfg_clock_gate.u_cell" and not re.match(r"u_snapshot\.g_macro\[\d+\]\.", name)]
     checks.expect("every clock gate placed", not stray,
-                  f"{len(bank_gates)} bank gates, {len(other_gates)} configuration and macro gates, "
-                  f"{len(stray)} in no group" + (f", first {stray[0]}" if stray else ""))
+                  f"{len(bank_gates)} bank gates, {len(inferred_gates)} inferred by synthesis, "
+                  f"{len(other_gates)} configuration and macro gates, {len(stray)} in no group"
+                  + (f", first {stray[0]}" if stray else ""))
     gated_layout = bool(bank_gates)
+    for name in inferred_gates:
+        gate_group[name] = "inferred gates"
 
     # The gate above a cell: the nearest clock gate on the way up to the root, through buffers alone.
     above = {}
@@ -233,7 +240,11 @@ def main():
                   note="buffers above the gates and the macros' gated buffers" if clock == "clk" else "")
     add_group("clock gates, configuration and macros", other_gates)
     add_group("clock gates of the bank", bank_gates)
-    add_group("clock tree below the bank gates", below_gates)
+    add_group("clock gates inferred by synthesis", inferred_gates)
+    add_group("clock tree below the bank gates", {name for name in below_gates
+                                                  if branch_of[name] != "inferred gates"})
+    add_group("clock tree below the inferred gates", {name for name in below_gates
+                                                      if branch_of[name] == "inferred gates"})
     clock_part = sum(register_clock.values())
     register_total = total(flops)
     group_table.append({"group": "registers, clock part", "instances": len(flops), "internal_mw": "",
@@ -277,7 +288,9 @@ def main():
         "clock tree cfg_clk": old_sum("clock tree cfg_clk "),
         "clock gates, configuration and macros": old_sum("clock gates"),
         "clock gates of the bank": (0.0, 0),
+        "clock gates inferred by synthesis": (0.0, 0),
         "clock tree below the bank gates": (0.0, 0),
+        "clock tree below the inferred gates": (0.0, 0),
         "registers, clock part": old_sum("registers, clock"),
         "registers, data part": old_sum("registers, data"),
         "enable logic of the bank gates": (0.0, 0),
@@ -309,21 +322,23 @@ def main():
             "clock": clock, "level": level, "buffers": len(buffers),
             "gates": sum(1 for name in members if name in other_gates),
             "bank_gates": sum(1 for name in members if name in bank_gates),
+            "inferred_gates": sum(1 for name in members if name in inferred_gates),
             "registers": roles["flop"], "macro_pins": roles["macro"],
             "buffer_mw": total(buffers) * MW, "buffer_switching_mw": total(buffers, "switching") * MW,
             "buffers_2_1": previous.get("buffers", ""), "gates_2_1": previous.get("gates", ""),
             "registers_2_1": previous.get("registers", ""), "buffer_mw_2_1": number(previous.get("buffer_mw"))})
     write_csv(os.path.join(arguments.out, "clock_tree_levels.csv"), level_rows,
-              ["clock", "level", "buffers", "gates", "bank_gates", "registers", "macro_pins", "buffer_mw",
+              ["clock", "level", "buffers", "gates", "bank_gates", "inferred_gates", "registers", "macro_pins",
+               "buffer_mw",
                "buffer_switching_mw", "buffers_2_1", "gates_2_1", "registers_2_1", "buffer_mw_2_1"])
 
     below_rows = []
-    for row in gated_rows:
-        members = [name for name in tree if branch_of[name] == row["group"]]
+    for group in [row["group"] for row in gated_rows] + ["inferred gates"]:
+        members = [name for name in tree if branch_of[name] == group]
         for level in sorted({tree[name]["level"] for name in members}):
             at_level = [name for name in members if tree[name]["level"] == level]
             buffers = [name for name in at_level if name in tree_cells]
-            below_rows.append({"group": row["group"], "level": level, "buffers": len(buffers),
+            below_rows.append({"group": group, "level": level, "buffers": len(buffers),
                                "registers": sum(1 for name in at_level if name in flops),
                                "buffer_mw": total(buffers) * MW})
     write_csv(os.path.join(arguments.out, "gated_tree_levels.csv"), below_rows,
@@ -403,6 +418,19 @@ def main():
             return None
         return sum(rate[0] for rate in rates) / clock_rate / len(names)
 
+    # A register's clock duty is the pulses per cycle of its own clock at its nearest bank or inferred
+    # gate, and 1 where it has none.
+    cfg_rate = activity.get("u_cfg_clock_gate.u_cell.GCLK", (clock_rate / 2.0, 0.0))[0]
+
+    def clock_duty(name):
+        gate = gate_above(name)
+        if gate not in gate_group:
+            return 1.0
+        rate = activity.get(gate + ".GCLK")
+        if rate is None:
+            return None
+        return rate[0] / (clock_rate if tree[name]["clock"] == "clk" else cfg_rate)
+
     member_of = {}
     register_rows = []
     gated_table = []
@@ -435,10 +463,17 @@ def main():
         previous = old_registers.get(row["group"], {})
         group_gates = sorted(name for name, group in gate_group.items() if group == row["group"])
         duty = gate_duty(group_gates)
+        duties = [clock_duty(name) for name in members]
+        gated_members = [name for name in members if gate_above(name) in gate_group]
+        checks.expect(f"clock duty of {row['group']}", None not in duties,
+                      f"{len(gated_members)} of {len(members)} registers gated, each gate with activity"
+                      if None not in duties else "a gate above the group has no activity")
         register_rows.append({
             "group": row["group"], "unit": row["unit"], "clock": clock, "registers": len(members),
             "mw": power * MW, "clock_part_mw": clock_w * MW, "data_part_mw": (power - clock_w) * MW,
             "load_duty": "" if load is None else load, "gate_duty": "" if duty is None else duty,
+            "gated_registers": len(gated_members),
+            "clock_duty": sum(duties) / len(duties) if None not in duties else "",
             "toggle_rate": sum(rates) / len(rates) if rates else "",
             "registers_2_1": previous.get("registers", ""), "mw_2_1": number(previous.get("mw")),
             "clock_part_mw_2_1": number(previous.get("clock_part_mw")),
@@ -485,7 +520,7 @@ def main():
                   + (f", first {(doubled + missing)[0]}" if doubled or missing else ""))
     write_csv(os.path.join(arguments.out, "registers.csv"), register_rows,
               ["group", "unit", "clock", "registers", "mw", "clock_part_mw", "data_part_mw", "load_duty", "gate_duty",
-               "toggle_rate", "registers_2_1", "mw_2_1", "clock_part_mw_2_1", "load_duty_2_1", "toggle_rate_2_1"])
+               "gated_registers", "clock_duty", "toggle_rate", "registers_2_1", "mw_2_1", "clock_part_mw_2_1", "load_duty_2_1", "toggle_rate_2_1"])
 
     if gated_layout:
         flags = [name for name in flag_registers]
@@ -509,17 +544,24 @@ def main():
                "gate_mw", "buffers_below", "buffers_below_mw", "cost_mw", "register_mw_2_1", "leaf_share_mw_2_1",
                "cost_mw_2_1", "saving_mw", "bound_mw", "bound_duty_2_1", "enable_cells", "enable_cells_mw"])
 
+    served = collections.defaultdict(collections.Counter)
+    for name in flops:
+        gate = gate_above(name)
+        if gate in inferred_gates:
+            served[gate].update(member_of.get(name, ["none"]))
     gate_rows = []
     for name in sorted(gates):
         rate = activity.get(name + ".GCLK")
         fanout = [load for net in outputs_of.get(name, []) for load in loads.get(net, [])]
         gate_rows.append({
-            "gate": name, "group": gate_group.get(name, "configuration or macro"), "cell": instances[name]["cell"],
+            "gate": name, "group": gate_group.get(name, "configuration or macro"),
+            "serves": " ".join(sorted(served[name])) if name in served else "",
+            "cell": instances[name]["cell"],
             "level": tree[name]["level"], "duty": rate[0] / clock_rate if rate else "",
             "loads": len(fanout), "register_loads": sum(1 for load in fanout if load in flops),
             "mw": instances[name]["total"] * MW})
     write_csv(os.path.join(arguments.out, "gates.csv"), gate_rows,
-              ["gate", "group", "cell", "level", "duty", "loads", "register_loads", "mw"])
+              ["gate", "group", "serves", "cell", "level", "duty", "loads", "register_loads", "mw"])
 
     # POWER BY CLOCK
     clock_rows = []
@@ -562,7 +604,8 @@ def main():
         "power_mw": power_mw, "power_mw_2_1": sum(old.values()),
         "setup_slack_ns": figures.get("setup_slack_ns"), "hold_slack_ns": figures.get("hold_slack_ns"),
         "cells": len(logic_instances), "registers": len(flops), "clock_gates": len(gates),
-        "bank_gates": len(bank_gates), "period_ns": period_ns, "cycles": cycle_count}
+        "bank_gates": len(bank_gates), "inferred_gates": len(inferred_gates), "period_ns": period_ns,
+        "cycles": cycle_count}
     with open(os.path.join(arguments.out, "summary.json"), "w") as out:
         json.dump(summary, out, indent=1)
 

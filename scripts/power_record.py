@@ -85,7 +85,9 @@ def main():
     summary = json.load(open(os.path.join(folder, "summary.json")))
 
     # GROUPS
-    groups = rows_of(folder, "groups.csv")
+    # A group that neither layout has (the inferred gates on a layout without them) is left out.
+    groups = [row for row in rows_of(folder, "groups.csv")
+              if value(row["instances"]) or value(row["instances_2_1"]) or value(row["total_mw"])]
     total = {"group": "total", "instances": "", "total_mw": sum(value(row["total_mw"]) for row in groups),
              "instances_2_1": "", "total_mw_2_1": sum(value(row["total_mw_2_1"]) for row in groups), "note": ""}
     for row in groups + [total]:
@@ -128,7 +130,8 @@ def main():
     levels = rows_of(folder, "clock_tree_levels.csv")
     write(arguments.out, "clock_tree_levels.rst", table(levels, [
         ("clock", "clock", plain), ("level", "level", plain), ("buffers", "buffers", count),
-        ("gates", "gates", count), ("bank gates", "bank_gates", count), ("registers", "registers", count),
+        ("gates", "gates", count), ("bank gates", "bank_gates", count),
+        ("inferred gates", "inferred_gates", count), ("registers", "registers", count),
         ("macro pins", "macro_pins", count), ("mW", "buffer_mw", fixed(3)), ("2.1 buffers", "buffers_2_1", count),
         ("2.1 registers", "registers_2_1", count), ("2.1 mW", "buffer_mw_2_1", fixed(3))]))
     write(arguments.out, "gated_tree_levels.rst", table(rows_of(folder, "gated_tree_levels.csv"), [
@@ -176,7 +179,8 @@ def main():
     write(arguments.out, "registers.rst", table(registers, [
         ("group", "group", plain), ("clock", "clock", plain), ("flops", "registers", count), ("mW", "mw", fixed(3)),
         ("clock mW", "clock_part_mw", fixed(3)), ("load duty", "load_duty", fixed(3)),
-        ("gate duty", "gate_duty", fixed(3)), ("toggle", "toggle_rate", fixed(3)), ("2.1 mW", "mw_2_1", fixed(3)),
+        ("gated", "gated_registers", count), ("clock duty", "clock_duty", fixed(3)),
+        ("toggle", "toggle_rate", fixed(3)), ("2.1 mW", "mw_2_1", fixed(3)),
         ("2.1 clock mW", "clock_part_mw_2_1", fixed(3)), ("2.1 duty", "load_duty_2_1", fixed(3))]))
     write(arguments.out, "workload.rst", table(rows_of(folder, "workload.csv"), [
         ("cycles of the RTL run", "measure", plain), ("count", "cycles", count), ("fraction", "fraction", fixed(3)),
@@ -201,7 +205,8 @@ def main():
             ("hold ps", "hold_slack_ps", fixed(1)), ("cells", "cells", count), ("registers", "registers", count),
             ("clock gates", "clock_gates", count)]))
         write(arguments.out, "trial_paths.rst", table([row for row in trials if row.get("setup_where")], [
-            ("trial", "trial", plain), ("worst setup", "setup_where", plain), ("worst hold", "hold_where", plain)]))
+            ("trial", "trial", plain), ("release goals", "release_goals", plain), ("worst setup", "setup_where", plain),
+            ("worst hold", "hold_where", plain)]))
 
     # FIGURES FOR THE TEXT
     all_row = next((row for row in gated if row["group"] == "all"), {})
@@ -224,7 +229,13 @@ def main():
         "below": count(all_row.get("buffers_below")) if all_row else "--",
         "enable_mw": f"{value(enable.get('cost_mw')):.3f} mW" if enable else "--",
         "enable_cells": count(enable.get("enable_cells")) if enable else "--",
+        "flags": count(enable.get("registers")) if enable else "--",
+        "saving_share": f"{100 * value(all_row['saving_mw']) / value(all_row['bound_mw']):.0f}%" if all_row else "--",
     }
+    bank_kinds = [kind for kind in kinds if kind["group"] != "configuration or macro"]
+    if bank_kinds:
+        figures["gate_uw_low"] = f"{min(kind['uw_each'] for kind in bank_kinds):.1f} uW"
+        figures["gate_uw_high"] = f"{max(kind['uw_each'] for kind in bank_kinds):.1f} uW"
     for key, group in (("product", "bank product registers"), ("weights", "bank weights in use"),
                        ("entries", "bank entries in use"), ("copy", "bank south copy")):
         row = by_group.get(group)

@@ -13,7 +13,7 @@ RUN = os.path.join("build", "signoff", "trial")
 LAYOUT = os.path.join("build", "pnr", "final.def")
 COLUMNS = ["trial", "commit", "changed", "state", "power_mw", "clock_mw", "sequential_mw", "combinational_mw",
            "macro_mw", "leakage_mw", "setup_slack_ps", "setup_where", "hold_slack_ps", "hold_where", "cells",
-           "registers", "clock_gates", "power_check", "slack_check", "goals_check", "layout_matches"]
+           "registers", "clock_gates", "power_check", "slack_check", "goals_check", "release_goals", "layout_matches"]
 
 
 def worst_item(report, figure_prefix, value_ns):
@@ -50,6 +50,12 @@ def trial_row(name, tree):
         row[f"{key}_where"] = "" if value is None else worst_item(report, prefix, value)
     for check in ("power", "slack", "goals"):
         row[f"{check}_check"] = checks.get(check, {}).get("status", "not run")
+
+    # A run with --only measures no bench figures, so its goals check has errors whatever the layout; the
+    # release's own goals on slack and power are read item by item.
+    goals = {item["name"]: item["status"] for item in checks.get("goals", {}).get("items", [])}
+    row["release_goals"] = ", ".join(f"{label} {goals.get(name, 'not run')}" for label, name in (
+        ("setup", "setup_slack_ns"), ("hold", "hold_slack_ns"), ("power", "power_mw")))
 
     # Cells as the sign-off's power table counts them, without fill, decap and tap cells.
     table = os.path.join(run, "power", "instances.tsv")
