@@ -193,7 +193,7 @@ power-trials:
 	$(PYTHON) scripts/power_trials.py --out $(POWER_3_0_DIR)/trials.csv $(POWER_TRIALS)
 
 # The record's tables and figures, written as reStructuredText into runs/power_3_0/. POWER_3_0_BESIDE
-# (NAME=FOLDER) sets the groups of another 3.0 layout's tables beside this layout's.
+# (NAME=FOLDER ...) sets the groups of other 3.0 layouts' tables beside this layout's.
 POWER_3_0_BESIDE ?=
 power-3-0-record: $(POWER_3_0_DIR)/checks.txt $(if $(POWER_TRIALS),power-trials)
 	$(PYTHON) scripts/power_record.py --tables $(POWER_3_0_DIR) $(if $(POWER_3_0_BESIDE),--beside $(POWER_3_0_BESIDE)) \

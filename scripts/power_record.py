@@ -66,8 +66,8 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--tables", required=True, help="output folder of make power-3-0")
     parser.add_argument("--out", required=True, help="folder of the record's generated parts")
-    parser.add_argument("--beside", metavar="NAME=FOLDER",
-                        help="tables of make power-3-0 on another 3.0 layout, set beside by group")
+    parser.add_argument("--beside", nargs="*", default=[], metavar="NAME=FOLDER",
+                        help="tables of make power-3-0 on other 3.0 layouts, set beside by group")
     arguments = parser.parse_args()
     folder = arguments.tables
     os.makedirs(arguments.out, exist_ok=True)
@@ -97,9 +97,12 @@ def main():
         ("2.1 instances", "instances_2_1", count), ("2.1 mW", "total_mw_2_1", fixed(3)),
         ("change mW", "change_mw", fixed(3))]))
 
-    # ANOTHER 3.0 LAYOUT
-    if arguments.beside:
-        name, other = arguments.beside.split("=", 1)
+    # OTHER 3.0 LAYOUTS
+    # Each layout's groups beside this one's, the change against the first of them, and the registers
+    # that each layout's inferred gates clock.
+    beside = []
+    for item in arguments.beside:
+        name, other = item.split("=", 1)
         other_groups = rows_of(other, "groups.csv")
         other_summary = os.path.join(other, "summary.json")
         if other_groups is None or not os.path.isfile(other_summary):
@@ -109,22 +112,51 @@ def main():
         if failed:
             print(f"power record: FAIL, the tables of {name} failed {len(failed)} of their checks")
             return 1
-        found = {row["group"]: row for row in other_groups}
-        rows = []
-        for row in groups:
-            previous = found.get(row["group"], {})
-            rows.append({"group": row["group"], "total_mw": row["total_mw"], "other_mw": previous.get("total_mw"),
-                         "change_mw": value(row["total_mw"]) - (value(previous.get("total_mw")) or 0.0),
-                         "instances": row["instances"], "other_instances": previous.get("instances")})
-        rows.append({"group": "total", "total_mw": total["total_mw"],
-                     "other_mw": sum(value(row["total_mw"]) for row in other_groups),
-                     "change_mw": total["total_mw"] - sum(value(row["total_mw"]) for row in other_groups)})
-        write(arguments.out, "beside.rst", table(rows, [
-            ("group", "group", plain), ("instances", "instances", count), ("mW", "total_mw", fixed(3)),
-            (f"{name} instances", "other_instances", count), (f"{name} mW", "other_mw", fixed(3)),
-            ("change mW", "change_mw", fixed(3))]))
-        other_info = json.load(open(other_summary))
-        summary["beside"] = (name, other_info)
+        beside.append((name, other, other_groups, json.load(open(other_summary))))
+    if beside:
+        names = {row["group"] for _, _, other_groups, _ in beside for row in other_groups
+                 if value(row["instances"]) or value(row["total_mw"])}
+        rows = [dict(row) for row in groups] + [{"group": name, "instances": 0, "total_mw": 0.0}
+                                                for name in sorted(names - {row["group"] for row in groups})]
+        rows.append({"group": "total", "instances": "", "total_mw": total["total_mw"]})
+        columns = [("group", "group", plain), ("instances", "instances", count), ("mW", "total_mw", fixed(3))]
+        for index, (name, _, other_groups, _) in enumerate(beside):
+            found = {row["group"]: row for row in other_groups}
+            for row in rows:
+                previous = found.get(row["group"], {})
+                row[f"instances_{index}"] = previous.get("instances")
+                row[f"mw_{index}"] = previous.get("total_mw")
+            rows[-1][f"mw_{index}"] = sum(value(row["total_mw"]) for row in other_groups)
+            columns += [(f"{name} instances", f"instances_{index}", count), (f"{name} mW", f"mw_{index}", fixed(3))]
+        for row in rows:
+            row["change_mw"] = (value(row["total_mw"]) or 0.0) - (value(row.get("mw_0")) or 0.0)
+        columns.append((f"change from {beside[0][0]}, mW", "change_mw", fixed(3)))
+        write(arguments.out, "beside.rst", table(rows, columns))
+        summary["beside"] = (beside[0][0], beside[0][3])
+        summary["others"] = [(name, info) for name, _, _, info in beside]
+
+        inferred = []
+        for name, other, _, _ in beside:
+            registers = {row["group"]: row for row in rows_of(other, "registers.csv")}
+            served = {}
+            for row in rows_of(other, "gates.csv"):
+                if row["group"] != "inferred gates":
+                    continue
+                entry = served.setdefault(row["serves"], {"layout": name, "group": row["serves"], "gates": 0,
+                                                          "gate_mw": 0.0})
+                entry["gates"] += 1
+                entry["gate_mw"] += value(row["mw"])
+            for entry in served.values():
+                group = registers.get(entry["group"], {})
+                entry.update(registers=group.get("gated_registers"), clock_duty=group.get("clock_duty"),
+                             clock_mw=group.get("clock_part_mw"), clock_mw_2_1=group.get("clock_part_mw_2_1"))
+                inferred.append(entry)
+        if inferred:
+            write(arguments.out, "inferred.rst", table(inferred, [
+                ("layout", "layout", plain), ("registers clocked", "group", plain), ("gates", "gates", count),
+                ("gated", "registers", count), ("clock duty", "clock_duty", fixed(3)),
+                ("clock mW", "clock_mw", fixed(3)), ("2.1 clock mW", "clock_mw_2_1", fixed(3)),
+                ("gates mW", "gate_mw", fixed(3))]))
 
     # CLOCK TREE
     levels = rows_of(folder, "clock_tree_levels.csv")
@@ -249,6 +281,10 @@ def main():
         figures["beside_commit"] = other_info["tree_commit"]
         figures["beside_power"] = f"{other_info['power_mw']:.3f} mW"
         figures["beside_change"] = f"{other_info['power_mw'] - summary['power_mw']:.3f} mW"
+    for name, info in summary.get("others", []):
+        figures[f"power_{name}"] = f"{info['power_mw']:.3f} mW"
+        figures[f"commit_{name}"] = info["tree_commit"]
+        figures[f"inferred_gates_{name}"] = f"{info.get('inferred_gates', 0)}"
     lines = [f".. |{key}| replace:: {text}" for key, text in sorted(figures.items())]
     write(arguments.out, "figures.rst", "\n".join(lines) + "\n")
     print(f"power record: written to {arguments.out}")
