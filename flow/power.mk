@@ -18,7 +18,7 @@ POWER_INPUTS = $(POWER_RUN)/power/instances.tsv $(POWER_RUN)/activity/activity.t
     $(RELEASE_2_1_TREE)/build/lib/lef.txt $(RELEASE_2_1_TREE)/build/lib/liberty_TT.txt
 
 .PHONY: power-2-1 power-2-1-fault power-2-1-record power-3-0 power-3-0-inputs power-3-0-fault power-trials \
-    power-3-0-record
+    power-3-0-record power-3-0-inputs-fault power-3-0-record-fault
 
 # The sub-make gets none of this make's variables, so that it builds the release as its own tree would.
 $(POWER_RUN)/report.json:
@@ -232,3 +232,27 @@ power-3-0-fault: $(POWER_3_0_DIR)/checks.txt
 	        echo "power-3-0-fault, $$name: exit $$status without '$$expected', log $(POWER_3_0_FAULT_DIR)/$$name.log"; failed=1; \
 	    fi; \
 	done; exit $$failed
+	@$(MAKE) --no-print-directory power-3-0-inputs-fault power-3-0-record-fault
+
+# The inputs step must refuse a layout whose final DEF is not the one that the run signed off, here a
+# copy with one line added, and the record must refuse tables whose checks failed.
+power-3-0-inputs-fault: $(POWER_3_0_DIR)/inputs.sh
+	@. $(POWER_3_0_DIR)/inputs.sh && rm -rf $(POWER_3_0_FAULT_DIR)/layout && mkdir -p $(POWER_3_0_FAULT_DIR)/layout \
+	    && sed '1a # one line more' $$POWER_LAYOUT/final.def > $(POWER_3_0_FAULT_DIR)/layout/final.def \
+	    && ln -s $$POWER_LAYOUT/final.spef $$POWER_LAYOUT/nle.final.v $(POWER_3_0_FAULT_DIR)/layout/ \
+	    && $(PYTHON) scripts/power_inputs.py --tree $$POWER_TREE --layout $(POWER_3_0_FAULT_DIR)/layout --run $$POWER_RUN \
+	        --macro-lef $(MACRO_LEF) --macro-liberty $(MACRO_LIBERTY) --sdc $(FUNC_SDC) \
+	        --out $(POWER_3_0_FAULT_DIR)/layout_inputs > $(POWER_3_0_FAULT_DIR)/layout.log 2>&1; status=$$?; \
+	rm -f $(POWER_3_0_FAULT_DIR)/layout/final.def; \
+	if [ $$status -eq 1 ] && grep -q "^power inputs: FAIL, the run signed off a final.def" $(POWER_3_0_FAULT_DIR)/layout.log; then \
+	    echo "power-3-0-fault, changed layout: the run signed off another final.def, as it must"; \
+	else echo "power-3-0-fault, changed layout: exit $$status, log $(POWER_3_0_FAULT_DIR)/layout.log"; exit 1; fi
+
+power-3-0-record-fault:
+	@test -f $(POWER_3_0_FAULT_DIR)/product_gate_power.instances.out/checks.txt \
+	    || { echo "power-3-0-fault: the tables of product_gate_power.instances are missing"; exit 1; }
+	@$(PYTHON) scripts/power_record.py --tables $(POWER_3_0_FAULT_DIR)/product_gate_power.instances.out \
+	    --out $(POWER_3_0_FAULT_DIR)/record > $(POWER_3_0_FAULT_DIR)/record.log 2>&1; status=$$?; \
+	if [ $$status -eq 1 ] && grep -q "^power record: FAIL, the tables failed" $(POWER_3_0_FAULT_DIR)/record.log; then \
+	    echo "power-3-0-fault, record of failed tables: refused, as it must"; \
+	else echo "power-3-0-fault, record of failed tables: exit $$status, log $(POWER_3_0_FAULT_DIR)/record.log"; exit 1; fi

@@ -233,6 +233,13 @@ group's enable taken as the weight operand's. Each failed as it must on T2::
     power 3.0: FAIL groups add up: 44.3384 mW against the sign-off's power_mw 44.2404 (tolerance 0.01 mW)
     power 3.0: FAIL duty of bank product registers: gate level 0.1337, RTL run 0.1047 pulses a cycle (tolerance 0.01)
 
+The same target then needs the inputs step to refuse a layout folder whose ``final.def`` has one line
+more than the one the run signed off, and the record step to refuse the tables of the raised gate
+power, whose checks failed. Both refused::
+
+    power inputs: FAIL, the run signed off a final.def with digest 9dcb46a5655d..., the layout's is 875b80105094...
+    power record: FAIL, the tables failed 3 of their checks, first: FAIL groups add up: 44.3384 mW against the sign-off's power_mw 44.2404 (tolerance 0.01 mW)
+
 ``make power-2-1`` was run again after the steps were shared, and gave the 2.1 tables and checks
 unchanged.
 
