@@ -121,7 +121,7 @@ def main():
         return sum(instances[name][field] for name in names)
 
     # GATED GROUPS AND THEIR GATES
-    # A gate of the bank belongs to the group whose gate pattern it matches; the configuration clock gate
+    # A gate of the bank belongs to the group whose gate pattern it matches. The configuration clock gate
     # and the macros' gates stay with the tree, as in release 2.1.
     gated_rows = [row for row in group_rows if row["gates"]]
     gate_group = {}
