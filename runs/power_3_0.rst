@@ -40,8 +40,7 @@ T2's worst hold is a scan link between two product copies at FF, the path that t
 (section Release 3.0) expected gated branches to skew, at |hold| against the goal of +8 ps. T0 misses
 the hold goal at an AXI input in shift mode, a path that the gating does not touch.
 
-T3 had no trial run when this record was written, so its row is empty. The commit is that of each
-tree when the table was written, and every run was checked to have signed off its tree's
+The commit is that of each tree when the table was written, and every run was checked to have signed off its tree's
 ``build/pnr/final.def``. ``make power-trials POWER_TRIALS="T0=DIR ..."`` writes the table again from the
 trees' runs.
 
@@ -62,9 +61,10 @@ check did not pass. ``inputs.txt`` in the output folder holds the tree's commit,
 states and the digests of the files read. Without variables, the target reads this tree's layout and
 its whole sign-off, so the release layout is measured by ``make power-3-0`` after ``make signoff``.
 
-``make power-3-0-record POWER_3_0_BESIDE="T0=FOLDER T1=FOLDER" POWER_TRIALS="T0=DIR ..."`` writes the
-tables of this record into ``runs/power_3_0/`` from that output folder. ``POWER_3_0_BESIDE`` names the
-tables of T0 (commit |commit_T0|) and T1 (commit |commit_T1|), made the same way from their trees.
+``make power-3-0-record POWER_3_0_BESIDE="T0=FOLDER T1=FOLDER T3=FOLDER" POWER_TRIALS="T0=DIR ..."``
+writes the tables of this record into ``runs/power_3_0/`` from that output folder.
+``POWER_3_0_BESIDE`` names the tables of T0 (commit |commit_T0|), T1 (commit |commit_T1|) and T3
+(commit |commit_T3|), made the same way from their trees.
 2.1's figures come from ``runs/power_2_1/``, which ``make power-2-1-record`` copies from the 2.1
 record's run, unchanged.
 
@@ -102,13 +102,14 @@ figure, and the other groups its sequential, combinational and macro figures, ea
 The tree above the bank gates now holds the leaf buffers of the free-running registers alone, and the
 bank registers' clock part has fallen with their duty.
 
-Beside T0 and T1
-----------------
+Beside the other trials
+-----------------------
 
 T0 was routed from T2's parent commit, the same RTL without the bank's gates, so the difference
 between the two layouts is the gating with the noise of a second placement. T0's trial run gives
-|power_T0|, and T2's |beside_change| less. T1 (|power_T1|) is the same RTL with |inferred_gates_T1|
-gates that synthesis inferred:
+|power_T0|, and T2's |beside_change| less. T1 (|power_T1|) is the same RTL as T0 with
+|inferred_gates_T1| gates that synthesis inferred, and T3 (|power_T3|) is T2's RTL with the same
+inferred gates:
 
 .. include:: power_3_0/beside.rst
 
@@ -117,7 +118,7 @@ part. The registers' data part and the other combinational logic move with the p
 that is in the symbol paths' rank 3 partial sums (register groups below), whose clock part stayed
 while their data part rose, and which the gating does not reach.
 
-T1's inferred gates clock three small groups:
+T1's and T3's inferred gates clock three small groups:
 
 .. include:: power_3_0/inferred.rst
 
@@ -125,8 +126,10 @@ The snapshot's window read data never loads on the workload and the AXI read dat
 clock part falls to almost nothing, while the slicer's region history loads in nearly every cycle and
 gains nothing. Synthesis took no enable of the snapshot's row write register, which held most of the
 2.1 bound of inferred gating, because that enable has a term from the configuration side (the T1
-tree's tools notes). T1's gates save less than a tenth of a milliwatt, and its total differs from T0's
-by the placement's noise.
+tree's tools notes). The inferred gates save less than a tenth of a milliwatt, and T1's total
+differs from T0's by the placement's noise. T3's bank gates, buffers below them and enable logic
+draw what T2's do, so T3 ends below T2 mainly because its placement gave a tree with fewer buffers
+above the gates and a smaller data part.
 
 Gated groups
 ------------
@@ -249,7 +252,8 @@ What was not measured
 - The figures come from a trial run, not from a whole sign-off. The trial run judges power and slack
   alone, so the bench, equivalence, the gated layout's electrical and clock checks and the other
   checks have not been run on this layout.
-- T3 has no trial run in this record, and T1's layout was measured only for the comparison above.
+- T1's and T3's layouts were measured only for the comparisons above. Their gated and register
+  tables stand in their own output folders and are not part of this record.
 - The macros have a typical view only, so their power is an estimate, and the specification's 12 mW
   is a fixed share.
 - The saving of a group rests on 2.1's leaf buffer share, which counts switching power only, so the

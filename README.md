@@ -75,7 +75,7 @@ Made in this tree, each figure from the run named:
 | placement | flow through placement with the pairs: worst setup -9.1 ps, TNS -23.8 ps at ideal clocks, as without the pairs; early sign-off PARTIAL with its 5 checks passing | `make place early` |
 | power of 2.1 | 46.85 mW at TT by group, unit, clock tree level and register group; bounds: inferred gating 1.14 mW, the specification's bank enables 0.41 mW, per-tap gating 2.99 mW | `make power-2-1` (run record "Power of release 2.1") |
 | power goal | at most 44.5 mW at TT on the held workload, 2.1's targets and margins kept | specification, section Release 3.0 |
-| power of the 3.0 trials | T2 (per-tap gates, commit `c6b0e41`) 44.24 mW at TT, setup +45.9 ps, hold +12.1 ps; its gated groups save 2.77 mW of a 2.99 mW bound; T0 (no new gating) 46.64 mW, T1 (inferred gating) 46.84 mW; T3 not run | trial sign-off runs (`--only power,slack,goals`), `make power-3-0` (run record "Power of release 3.0") |
+| power of the 3.0 trials | T2 (per-tap gates, commit `c6b0e41`) 44.24 mW at TT, setup +45.9 ps, hold +12.1 ps; its gated groups save 2.77 mW of a 2.99 mW bound; T0 (no new gating) 46.64 mW, T1 (inferred gating) 46.84 mW, T3 (both) 43.89 mW, its bank gates as T2's and its tree above them smaller | trial sign-off runs (`--only power,slack,goals`), `make power-3-0` (run record "Power of release 3.0") |
 | gated clocks | the bank's 55 gates and the `cfg_clk` gate pulse exactly at their enables in all 11 bench runs; on the workload the weight operands pulse in 10.33% of the edges, the products and each copy in 13.34% (21% of those loads idle), the entry operands in 3.89%; both planted gate faults caught | `make gate-clocks`, `make gate-clocks-fault` (run record "Gated clocks of the release 3.0 coefficient bank") |
 | CI | 14 steps pass in 16.8 minutes on a clean clone of commit `53617ff` with an empty HOME | `.ci/run` |
 
