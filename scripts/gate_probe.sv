@@ -11,7 +11,9 @@ package nle_gate_probe_pkg;
     localparam int CFG_GROUP = ENTRY_GROUP + 1;
     localparam int MACRO_READ_GROUP = CFG_GROUP + 1;
     localparam int MACRO_WRITE_GROUP = MACRO_READ_GROUP + 8;
-    localparam int GROUPS = MACRO_WRITE_GROUP + 8;
+    localparam int ROW_ADDRESS_GROUP = MACRO_WRITE_GROUP + 8;
+    localparam int ROW_SLICE_GROUP = ROW_ADDRESS_GROUP + 1;
+    localparam int GROUPS = ROW_SLICE_GROUP + 8;
 
     localparam string TAP_GROUP_NAMES [TAP_GROUPS] = '{
         "weight operand", "product", "south copy", "middle copy", "north copy", "engine copy"
@@ -27,7 +29,9 @@ package nle_gate_probe_pkg;
         if (group == ENTRY_GROUP) return "entry operands";
         if (group == CFG_GROUP) return "cfg_clk";
         if (group < MACRO_WRITE_GROUP) return $sformatf("macro %0d read clock", group - MACRO_READ_GROUP);
-        return $sformatf("macro %0d write clock", group - MACRO_WRITE_GROUP);
+        if (group < ROW_ADDRESS_GROUP) return $sformatf("macro %0d write clock", group - MACRO_WRITE_GROUP);
+        if (group == ROW_ADDRESS_GROUP) return "row write address";
+        return $sformatf("row write slice %0d", group - ROW_SLICE_GROUP);
     endfunction
 
     // PATH SEARCH
@@ -56,6 +60,7 @@ package nle_gate_probe_pkg;
     function automatic int group_of(string path);
         int tap;
         int macro;
+        int slice;
         if (find(path, ".u_cfg_clock_gate.") >= 0) return CFG_GROUP;
         if (find(path, ".u_coef_bank.u_entry_clock_gate.") >= 0) return ENTRY_GROUP;
         tap = index_after(path, ".u_coef_bank.tap_clock[");
@@ -72,6 +77,9 @@ package nle_gate_probe_pkg;
             if (find(path, ".u_read_clock_gate.") >= 0) return MACRO_READ_GROUP + macro;
             if (find(path, ".u_write_clock_gate.") >= 0) return MACRO_WRITE_GROUP + macro;
         end
+        if (find(path, ".u_snapshot.u_row_address_gate.") >= 0) return ROW_ADDRESS_GROUP;
+        slice = index_after(path, ".u_snapshot.g_row_slice[");
+        if (slice >= 0 && slice < 8 && find(path, "].u_row_gate.") >= 0) return ROW_SLICE_GROUP + slice;
         return -1;
     endfunction
 
@@ -104,7 +112,8 @@ endmodule
 // edge ends, read before the edge, and is judged at the next falling edge against the pulses counted
 // since the last one. Judging starts at the first edge in the core reset, when every register is known.
 // An edge in the core reset resets the operand, product and copy registers together, so it counts as
-// neither an operand change nor a product load for the edge after it.
+// neither an operand change nor a product load for the edge after it. The snapshot's row write register
+// has no reset, so its nine gates open on its loads and scan_en alone, in the reset too.
 module nle_gate_check #(
     parameter int NUM_TAPS = 9
 ) (
@@ -120,7 +129,13 @@ module nle_gate_check #(
     input logic [NUM_TAPS-1:0][47:0]  products_south,
     input logic [NUM_TAPS-1:0][47:0]  products_middle,
     input logic [NUM_TAPS-1:0][47:0]  products_north,
-    input logic [NUM_TAPS-1:0][47:0]  products_engine
+    input logic [NUM_TAPS-1:0][47:0]  products_engine,
+    input logic                       capture_busy,
+    input logic                       capture_full,
+    input logic                       in_valid,
+    input logic                       window_write_load,
+    input logic [6:0]                 row_write_address,
+    input logic [511:0]               row_write_data
 );
 
     import nle_gate_probe_pkg::*;
@@ -139,7 +154,7 @@ module nle_gate_check #(
     int pulses [GROUPS] = '{default: 0};
     int unknowns_seen [GROUPS] = '{default: 0};
     int unchanged [GROUPS] = '{default: 0};
-    logic [47:0] before_edge [GROUPS];
+    logic [63:0] before_edge [GROUPS];
     bit product_loaded [NUM_TAPS] = '{default: 0};
     bit edge_in_reset = 0;
 
@@ -152,16 +167,23 @@ module nle_gate_check #(
 
     initial begin
         for (int group = 0; group < GROUPS; group++) begin
-            checked[group] = (group < TAP_GROUPS * NUM_TAPS) || group == ENTRY_GROUP || group == CFG_GROUP;
+            checked[group] = (group < TAP_GROUPS * NUM_TAPS) || group == ENTRY_GROUP || group == CFG_GROUP
+                || group >= ROW_ADDRESS_GROUP;
         end
     end
 
     // REGISTER CONTENTS
     // Pulses that leave a register as it was are counted apart, as the gate's idle loads.
-    function automatic logic [47:0] contents(int group);
+    function automatic bit has_contents(int group);
+        return group <= ENTRY_GROUP || group >= ROW_ADDRESS_GROUP;
+    endfunction
+
+    function automatic logic [63:0] contents(int group);
         int k;
         k = group / TAP_GROUPS;
-        if (group == ENTRY_GROUP) return 48'(entries_in_use);
+        if (group == ROW_ADDRESS_GROUP) return 64'(row_write_address);
+        if (group > ROW_ADDRESS_GROUP) return row_write_data[64 * (group - ROW_SLICE_GROUP) +: 64];
+        if (group == ENTRY_GROUP) return 64'(entries_in_use);
         if (group > ENTRY_GROUP || k >= NUM_TAPS) return '0;
         case (group % TAP_GROUPS)
             0: return 48'(weights_in_use[k]);
@@ -187,6 +209,7 @@ module nle_gate_check #(
         bit open;
         bit any_entry_changing;
         bit entries_changed;
+        logic row_load;
         edge_number++;
         if (!started && rst === 1'b1) started = 1;
 
@@ -215,8 +238,18 @@ module nle_gate_check #(
 
             // The configuration clock has no reset term, so it follows cfg_clk_en of the cycle before.
             expected[CFG_GROUP] = (scan_en === 1'b1) || (have_last && last_cfg_clk_en === 1'b1);
+
+            // Row write register, loaded by an accepted capture row or a window word
+            row_load = (capture_busy & ~capture_full & in_valid) | window_write_load;
+            if ($isunknown(row_load) && scan_en !== 1'b1) fail("row write: capture or window state unknown");
+            for (int group = ROW_ADDRESS_GROUP; group < GROUPS; group++) begin
+                expected[group] = (scan_en === 1'b1) || (row_load === 1'b1);
+            end
+
             edge_in_reset = rst === 1'b1;
-            for (int group = 0; group <= ENTRY_GROUP; group++) before_edge[group] = contents(group);
+            for (int group = 0; group < GROUPS; group++) begin
+                if (has_contents(group)) before_edge[group] = contents(group);
+            end
             pending = 1;
         end
 
@@ -240,8 +273,8 @@ module nle_gate_check #(
                 if (seen > 1) fail($sformatf("%s: %0d pulses in one cycle", group_name(group), seen));
                 else if (seen == 1 && !expected[group]) fail($sformatf("%s: unexpected pulse", group_name(group)));
                 else if (seen == 0 && expected[group]) fail($sformatf("%s: missing pulse", group_name(group)));
-                if (seen > 0 && !edge_in_reset && group <= ENTRY_GROUP && contents(group) === before_edge[group]) begin
-                    unchanged[group]++;
+                if (seen > 0 && has_contents(group) && contents(group) === before_edge[group]) begin
+                    if (!edge_in_reset || group >= ROW_ADDRESS_GROUP) unchanged[group]++;
                 end
             end
         end
@@ -281,7 +314,7 @@ module nle_gate_check #(
 
         $display("gate_clocks: group                   pulses   edges    duty    idle");
         for (int group = 0; group < GROUPS; group++) begin
-            if (checked[group]) report_line(group_name(group), pulses[group], edges_judged, group <= ENTRY_GROUP ? unchanged[group] : -1);
+            if (checked[group]) report_line(group_name(group), pulses[group], edges_judged, has_contents(group) ? unchanged[group] : -1);
         end
 
         kind_pulses = '{default: 0};
@@ -296,12 +329,12 @@ module nle_gate_check #(
             report_line({"every ", TAP_GROUP_NAMES[kind]}, kind_pulses[kind], NUM_TAPS * edges_judged, kind_unchanged[kind]);
         end
 
-        for (int group = MACRO_READ_GROUP; group < GROUPS; group++) begin
+        for (int group = MACRO_READ_GROUP; group < ROW_ADDRESS_GROUP; group++) begin
             if (gate_probes[group] > 0) report_line(group_name(group), pulses[group], edges_judged, -1, ", judged by the macro clock runs");
         end
 
         if (failures == 0) begin
-            $display("gate_clocks: PASS %0d gates over %0d edges", TAP_GROUPS * NUM_TAPS + 2, edges_judged);
+            $display("gate_clocks: PASS %0d gates over %0d edges", TAP_GROUPS * NUM_TAPS + 2 + GROUPS - ROW_ADDRESS_GROUP, edges_judged);
         end else begin
             $display("gate_clocks: FAIL %0d mismatches, first %s", failures, first_failure);
         end
@@ -328,5 +361,11 @@ bind nle nle_gate_check #(
     .products_south     (products_south),
     .products_middle    (products_middle),
     .products_north     (products_north),
-    .products_engine    (products_engine)
+    .products_engine    (products_engine),
+    .capture_busy       (u_snapshot.capture_busy),
+    .capture_full       (u_snapshot.capture_full),
+    .in_valid           (in_valid),
+    .window_write_load  (window_write_load),
+    .row_write_address  (u_snapshot.row_write_address),
+    .row_write_data     (u_snapshot.row_write_data)
 );
