@@ -175,12 +175,14 @@ endef
 .PHONY: gate-clocks gate-clocks-fault
 gate-clocks:
 	@$(call gate_clock_runs,$(RTL_FILES),$(CHECKS_DIR)/gate_clocks)
-	@grep -E '^gate_clocks: (group|tap|entry|cfg_clk|every)' $(CHECKS_DIR)/gate_clocks/workload.log \
+	@grep -E '^gate_clocks: (group|tap|entry|cfg_clk|row|every)' $(CHECKS_DIR)/gate_clocks/workload.log \
 	    > $(CHECKS_DIR)/gate_clocks/workload_duty.txt
 	@echo "gated clocks, test=workload: duty in $(CHECKS_DIR)/gate_clocks/workload_duty.txt"
 
-# The runs must fail on a copy with tap 4's north copy gate held open, and on a copy whose tap 6 product
-# gate misses the table entries' changes, each naming that tap alone.
+# The runs must fail on a copy with tap 4's north copy gate held open, on a copy whose tap 6 product
+# gate misses the table entries' changes, and on a copy with the row write gate of slice 5 held open,
+# each naming that group alone.
 gate-clocks-fault:
 	$(call gate_clock_fault,north_copy_gate_on,tap 4 north copy:,tap 4 north copy: unexpected pulse)
 	$(call gate_clock_fault,product_gate_entries_lost,tap 6,tap 6 product: missing pulse)
+	$(call gate_clock_fault,row_slice_gate_on,row write slice 5:,row write slice 5: unexpected pulse)
