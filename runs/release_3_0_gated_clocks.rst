@@ -4,9 +4,12 @@ Gated clocks of the release 3.0 coefficient bank
 Release 3.0 gates the clocks of the bank's operand, product and copy registers (specification,
 section Release 3.0, and design review R33 and R35). Every tap has six gates: its weight operand, its
 product register and its four broadcast copies (south, middle, north and engine). One more gate serves
-the table entry operands. The bench sees none of these clocks at the ports, so we hold them with a
-probe of our own (scripts/gate_probe.sv) that the bench's 11 runs compile beside it. We ran it on the
-RTL of commit c6b0e41. No netlist was simulated.
+the table entry operands. Commit 69411cb adds nine gates in the snapshot, on the row write register
+(519 flops, no reset): one for its 7-bit address and one for each macro's 64-bit data slice. The bench
+sees none of these clocks at the ports, so we hold them with a probe of our own
+(scripts/gate_probe.sv) that the bench's 11 runs compile beside it. The figures below come from the RTL
+of commit 69411cb with the probe of the commit that adds the row write groups. The bank's figures are
+the same as on commit c6b0e41, where the probe was first run. No netlist was simulated.
 
 The probe
 ---------
@@ -26,19 +29,24 @@ entry operands         ``A[i] >>> 8`` differs from ``L[i]`` in use in cycle t, f
 product, tap k         ``w[k]`` or any ``L[i]`` in use took another value at the edge before
 copy, tap k (each)     tap k's product gate passed the edge before
 ``cfg_clk``            ``cfg_clk_en`` was high in cycle t-1
+row write address and  a capture row is accepted in cycle t (``capture_busy``, rows not yet full and
+slice q (each)         the input valid), or the window load strobe ``window_write_load`` is high
 =====================  ===============================================================================
 
 Every gate of the bank also opens when the core reset is asserted in cycle t, and every gate opens on
-``scan_en``. An edge in the core reset is counted neither as an operand change nor as a product load
-for the edge after it, because that edge resets the operand, product and copy registers together. The
-16 macro clock gates are counted and reported, and ``make macro-clocks`` judges them.
+``scan_en``. The row write register has no reset, so its gates have no reset term. The probe computes
+their enable from the snapshot's capture state, its input valid and the register file's window load
+strobe, not from the gates' own enable net. An edge in the core reset is counted neither as an operand
+change nor as a product load for the edge after it, because that edge resets the operand, product and
+copy registers together. The 16 macro clock gates are counted and reported, and ``make macro-clocks``
+judges them.
 
 Workload run
 ------------
 
-All 11 runs pass, and ``make gate-clocks`` takes 16 s at 4 threads. The workload run judges 3,646
-edges, the reset edges among them. "Idle" counts pulses outside the reset after which the register
-holds the value it had.
+All 11 runs pass, and ``make gate-clocks`` takes 19 s at 4 threads. The workload run judges 3,646
+edges, the reset edges among them. "Idle" counts pulses after which the register holds the value it
+had, outside the reset for the bank's registers and at any edge for the row write register.
 
 ======================  ======  =======  ======  =====
 group                   pulses  edges    duty    idle
@@ -48,12 +56,37 @@ every product           4,377   32,814   13.34%  938
 every copy (each kind)  4,377   32,814   13.34%  938
 entry operands          142     3,646    3.89%   0
 ``cfg_clk``             1,823   3,646    50.00%  -
+row write address       128     3,646    3.51%   0
+row write slice q       128     3,646    3.51%   0
+(each of 8)
 ======================  ======  =======  ======  =====
 
 Per tap, the weight operand's duty runs from 9.63% (tap 6) to 11.11% (tap 1), and the product's from
 12.42% (tap 6) to 14.13% (tap 1). Each copy gate follows its product gate pulse for pulse. The full
 table per tap stands in ``build/checks/gate_clocks/workload_duty.txt`` after the run. Each macro's read
 and write clocks pulse 128 times.
+
+The row write gates pulse exactly once for each of the workload's 128 captured rows, and every load
+changes the register. The eight slice gates gave the same counts as each other in every run. The runs
+that fill the snapshot through the window show what the window adds:
+
+=================  ===========  ===========  ===========  ==============
+run                edges        row write    idle loads   macro 5 write
+                                loads        of slice 5   clock pulses
+=================  ===========  ===========  ===========  ==============
+workload           3,646        128          0            128
+adapt (each of 3)  16,647       4,096        2,048        256
+snapshot           43,760       581          34           516
+cfg_reset          6,804        656          8            640
+core_reset         1,854        306          1            303
+sweep_refusal      14,615       384          0            384
+axi                5,053        134          3            128
+slicer, revision   799, 1,152   0            0            0
+=================  ===========  ===========  ===========  ==============
+
+The address gate and every slice gate load the same number of times in each run. The idle loads of
+the address follow from a window fill writing 16 words of one row: 3,968 of the 4,096 in an
+adaptation run.
 
 Findings
 --------
@@ -68,6 +101,14 @@ Findings
   copy loads. Every one of them follows a change of the table entries alone, because ``P[k][3]`` is
   ``w[k]`` itself. With 48 flops a copy, that is 2.9% of each copy flop's cycles. An enable on the
   product's change would save them, at the cost of a 48-bit compare a tap.
+- A window write loads the row write register at two core edges, because the write is decided for a
+  whole configuration cycle and ``window_write_load`` has no ``cfg_clk`` term, while the macro is
+  written at the second edge only. The second load repeats the first, so half of the window loads are
+  idle (2,048 of 4,096 in each adaptation run, where 2,048 window words fill the snapshot).
+- Every slice loads for every window word, while only the macro of that word is written. In the
+  adaptation runs each slice loads 4,096 times for 256 writes of its macro. An enable that takes a
+  window word at the first of its two edges, and into the slice of the word's macro alone, would cut
+  that to 256, at no cost on the workload, which writes no window word.
 - The product and copy registers no longer reload every cycle. A value that goes wrong there (after a
   scan test without a core reset, for example) stays until the tap's operand changes or the core is
   reset, where release 2.1 recovered within three cycles.
@@ -75,7 +116,7 @@ Findings
 Faults and other checks
 -----------------------
 
-``make gate-clocks-fault`` patches two copies of the RTL (tests/cases/gate_clocks/) and takes 30 s:
+``make gate-clocks-fault`` patches three copies of the RTL (tests/cases/gate_clocks/) and takes 44 s:
 
 .. code-block:: text
 
@@ -83,12 +124,20 @@ Faults and other checks
     gate-clocks-fault: the runs failed on north_copy_gate_on naming tap 4 north copy:, as they must
     gated clocks, test=adapt_parity: FAIL (exit 1) gate_clocks: FAIL 525 mismatches, first tap 6 product: missing pulse, ...
     gate-clocks-fault: the runs failed on product_gate_entries_lost naming tap 6, as they must
+    gated clocks, test=workload: FAIL (exit 1) gate_clocks: FAIL 3518 mismatches, first row write slice 5: unexpected pulse, ...
+    gate-clocks-fault: the runs failed on row_slice_gate_on naming row write slice 5:, as they must
 
 With tap 4's north copy gate held open, every run fails and names that group alone, while the bench
 itself passes. With tap 6's product gate blind to entry changes, 9 of the 11 runs fail, most of them
 also at the ports. ``test=snapshot`` and ``test=revision`` pass there, because no entry changes in
-them. The four-state check (``make xcheck``) passes on the gated RTL with 33,087 checks, and
-``make xcheck-fault`` fails as it must.
+them. With slice 5's row write gate held open, all 11 runs fail and name that group alone, while the
+bench passes every run, because the macro writes the register only in the cycle after a load. A trial
+copy whose address gate missed the window strobe (not kept as a case) failed ``test=snapshot`` and
+``test=axi`` with missing pulses of the row write address, and the bench failed there too. The
+four-state check (``make xcheck``) passes on the RTL of commit 69411cb with 33,087 checks, and ``make
+xcheck-fault`` fails as it must.
 
 Not checked: the gates' test enable, because the bench keeps ``scan_en`` low; any netlist; and the
-gated tree's power, which needs the 3.0 layout.
+gated tree's power, which needs the 3.0 layout. The probe takes ``window_write_load`` as the
+register file gives it, so a wrong window decode that still reaches the row gates and the register
+alike is left to the bench.

@@ -76,7 +76,7 @@ Made in this tree, each figure from the run named:
 | clear corner and tie-high spares | M1 to M7 blocked one spacing inside 2.1's clear corner, which holds 1.1's; no wire below M8 there after a route of c6b0e41's RTL; placed and hand-off abstracts pass the drop-in check against the pin tables of 1.1 and 2.1; 37 islands of 18 cells (666) with a TIEHIx1 each | `make dropin dropin-final spares-final`, `make floorplan-fault spares-fault` (run record "Clear corner and tie-high spares in the release 3.0 layout") |
 | power of 2.1 | 46.85 mW at TT by group, unit, clock tree level and register group; bounds: inferred gating 1.14 mW, the specification's bank enables 0.41 mW, per-tap gating 2.99 mW | `make power-2-1` (run record "Power of release 2.1") |
 | power goal | at most 44.5 mW at TT on the held workload, 2.1's targets and margins kept | specification, section Release 3.0 |
-| gated clocks | the bank's 55 gates and the `cfg_clk` gate pulse exactly at their enables in all 11 bench runs; on the workload the weight operands pulse in 10.33% of the edges, the products and each copy in 13.34% (21% of those loads idle), the entry operands in 3.89%; both planted gate faults caught | `make gate-clocks`, `make gate-clocks-fault` (run record "Gated clocks of the release 3.0 coefficient bank") |
+| gated clocks | the bank's 55 gates, the snapshot's 9 row write gates and the `cfg_clk` gate pulse exactly at their enables in all 11 bench runs of commit `69411cb`; on the workload the weight operands pulse in 10.33% of the edges, the products and each copy in 13.34% (21% of those loads idle), the entry operands in 3.89%, the row write address and each slice in 3.51% (128 loads, none idle); all 3 planted gate faults caught | `make gate-clocks`, `make gate-clocks-fault` (run record "Gated clocks of the release 3.0 coefficient bank") |
 | CI | 14 steps pass in 16.8 minutes on a clean clone of commit `53617ff` with an empty HOME | `.ci/run` |
 
 The bench (tb/ and tests/cases/k9/) stands as commit `909c307` made it and is held unchanged until 3.0
@@ -137,7 +137,9 @@ Open points of the release 3.0 work so far:
   count a reset edge as no load, as the RTL does. A product load after a change of the table entries
   alone often leaves the product as it was (938 of 4,377 loads on the workload), and the four copies
   then load the same value. Gated product and copy registers keep a wrong value until their operands
-  change or the core is reset (run record "Gated clocks of the release 3.0 coefficient bank").
+  change or the core is reset. A window write loads all eight row write slices at both core edges of
+  its decision, though one macro is written once, so a window fill gives 16 slice loads per macro
+  write (run record "Gated clocks of the release 3.0 coefficient bank").
 - `make equiv-placed-revision-fault` holds the read address at 0x0FC: with every input free the proof
   of the 0x0301 copy ended without an answer after 2.7 minutes. The sign-off's RTL comparison on the
   placed layout saw the same copy fail at `s_axi_rdata[0]` with nothing held.
