@@ -52,18 +52,20 @@ foreach blockage $macro_blockages {
 # MACRO STACKS
 # Each crossing of an M9 strap with one of its net's M4 stripes in a macro gets a stack drawn here. M5 and
 # M7 run north-south and allow at most 0.48 and 0.64 um across, so each of their cuts has a pad of its
-# own, as wide as the cut, on a track and long enough for the layer's minimum area. An M6 bar on an M6
-# track joins the M5 and M7 pads, and an M8 bar joins the M7 pads to the V8 cuts. The M8 bar is 0.12 um
-# tall, which meets every M8 minimum width below 1.8 um of length, and under 0.5 um long, so that bars
-# 0.768 um apart keep the M8 spacing.
+# own, as wide as the cut, on a track and long enough for the layer's minimum area. The stack has four
+# M7 columns, three tracks apart. Each gets an M6 bar on an M6 track that reaches west to the V5 cut of
+# its own M5 pad, and the M7 columns are joined two by two by an M8 bar that carries two V8 cuts. The
+# deck's V5.M6.AUX.2 and V7.M8.AUX.2 rules pass a cut only when an east or west edge of it lies on an
+# end of the M6 or M8 shape above it, so every V5 sits at the west end of its bar and every V7 at an end
+# of its M8 bar. A 32 nm M6 bar may carry only one such cut. The M8 bars are 0.12 um tall, which meets
+# every M8 minimum width below 1.8 um of length, and 0.224 um long, 0.16 um apart, so that they keep the
+# M8 spacing of 0.12 um to each other and to the bars of the next stripe.
 set dbu [$block getDbUnitsPerMicron]
 set m5_pad {0.024 0.084}
 set m7_pad {0.032 0.070}
 set m6_bar_height 0.032
 set m8_bar_height 0.120
-set m5_columns 4
-set m7_columns 4
-set v8_cuts 4
+set m7_columns {0 3 6 9}
 set v8_pitch 0.120
 
 proc to_dbu {microns} {
@@ -95,17 +97,17 @@ set m8_y [expr {$m8_bar_height / 2}]
 set via_v4 [create_stack_via nle_macro_v4 [list {M4 -0.023 -0.012 0.023 0.012} {V4 -0.012 -0.012 0.012 0.012} \
     [list M5 -$m5_x -$m5_y $m5_x $m5_y]]]
 set via_v5 [create_stack_via nle_macro_v5 [list [list M5 -$m5_x -$m5_y $m5_x $m5_y] {V5 -0.012 -0.016 0.012 0.016} \
-    [list M6 -0.023 -$m6_y 0.023 $m6_y]]]
+    [list M6 -0.012 -$m6_y 0.012 $m6_y]]]
 set via_v6 [create_stack_via nle_macro_v6 [list [list M6 -0.027 -$m6_y 0.027 $m6_y] {V6 -0.016 -0.016 0.016 0.016} \
     [list M7 -$m7_x -$m7_y $m7_x $m7_y]]]
 set via_v7 [create_stack_via nle_macro_v7 [list [list M7 -$m7_x -$m7_y $m7_x $m7_y] {V7 -0.016 -0.016 0.016 0.016} \
-    [list M8 -0.027 -$m8_y 0.027 $m8_y]]]
+    [list M8 -0.016 -$m8_y 0.016 $m8_y]]]
 set via_v8 [create_stack_via nle_macro_v8 [list [list M8 -0.020 -$m8_y 0.020 $m8_y] {V8 -0.020 -0.020 0.020 0.020} \
     {M9 -0.020 -0.040 0.020 0.040}]]
 
-# Every second track, so that neighbouring pads keep more than the minimum spacing, in the set whose
-# middle lies nearest the middle of the range.
-proc pick_tracks {tracks low high count} {
+# The tracks at the given steps from a first one, in the set whose middle lies nearest the middle of the
+# range.
+proc pick_tracks {tracks low high steps} {
     set inside {}
     foreach track $tracks {
         if {$track >= $low && $track <= $high} {
@@ -114,11 +116,8 @@ proc pick_tracks {tracks low high count} {
     }
     set center [expr {($low + $high) / 2.0}]
     set best {}
-    for {set first 0} {$first + 2 * ($count - 1) < [llength $inside]} {incr first} {
-        set picked {}
-        for {set column 0} {$column < $count} {incr column} {
-            lappend picked [lindex $inside [expr {$first + 2 * $column}]]
-        }
+    for {set first 0} {$first + [lindex $steps end] < [llength $inside]} {incr first} {
+        set picked [lmap step $steps { lindex $inside [expr {$first + $step}] }]
         set offset [expr {abs(([lindex $picked 0] + [lindex $picked end]) / 2.0 - $center)}]
         if {$best eq "" || $offset < $best_offset} {
             set best $picked
@@ -138,8 +137,8 @@ proc nearest_track {tracks value} {
 set m5_tracks [[$block findTrackGrid [$tech findLayer M5]] getGridX]
 set m6_tracks [[$block findTrackGrid [$tech findLayer M6]] getGridY]
 set m7_tracks [[$block findTrackGrid [$tech findLayer M7]] getGridX]
-set m5_margin [to_dbu [expr {$m5_x + 0.011}]]
 set m7_margin [to_dbu [expr {$m7_x + 0.011}]]
+set m6_bar_length [expr {int(ceil([[$tech findLayer M6] getArea] / double([to_dbu $m6_bar_height])))}]
 set v4_half [to_dbu 0.012]
 
 # The deck keeps every M8 shape 1 um from one with an edge of 1 um or more (M8.S.8). The core grid's M8
@@ -176,6 +175,12 @@ proc place_stack_via {swire via x y shapes_name} {
         dict lappend shapes [[$box getTechLayer] getName] \
             [list [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}]]
     }
+}
+
+proc add_bar {swire layer box shapes_name} {
+    upvar $shapes_name shapes
+    odb::dbSBox_create $swire [$::tech findLayer $layer] {*}$box STRIPE
+    dict lappend shapes $layer $box
 }
 
 set stacks {}
@@ -220,19 +225,36 @@ foreach inst $macros {
         foreach strap $straps {
             lassign $strap strap_x1 strap_x2
             set strap_x [expr {($strap_x1 + $strap_x2) / 2}]
-            set m5_xs [pick_tracks $m5_tracks [expr {$strap_x1 + $m5_margin}] [expr {$strap_x2 - $m5_margin}] $m5_columns]
             set m7_xs [pick_tracks $m7_tracks [expr {$strap_x1 + $m7_margin}] [expr {$strap_x2 - $m7_margin}] $m7_columns]
-            if {[llength $m5_xs] != $m5_columns || [llength $m7_xs] != $m7_columns} {
-                error "grid: the M9 strap at x = $strap_x has room for [llength $m5_xs] M5 and [llength $m7_xs] M7 pads"
+            if {[llength $m7_xs] != [llength $m7_columns]} {
+                error "grid: the M9 strap at x = $strap_x has room for [llength $m7_xs] M7 columns"
             }
+
+            # The M5 column of each M7 column is the nearest M5 track at least 15 nm west of it, so that
+            # the bar reaches 11 nm past the V6 cut on both sides. A bar that would fall short of the
+            # layer's minimum area grows east.
+            set m5_xs {}
+            foreach m7_x $m7_xs {
+                set index [expr {[lsearch -integer -sorted -bisect $m5_tracks [expr {$m7_x - [to_dbu 0.015]}]]}]
+                if {$index < 0} {
+                    error "grid: no M5 track lies west of the M7 column at x = $m7_x"
+                }
+                lappend m5_xs [lindex $m5_tracks $index]
+            }
+            set m6_spans [lmap m5_x $m5_xs m7_x $m7_xs {
+                set west [expr {$m5_x - [to_dbu 0.012]}]
+                list $west [expr {max($m7_x + [to_dbu 0.027], $west + $m6_bar_length)}]
+            }]
+            set m8_spans {}
             set v8_xs {}
-            for {set cut 0} {$cut < $v8_cuts} {incr cut} {
-                lappend v8_xs [expr {$strap_x + [to_dbu [expr {($cut - ($v8_cuts - 1) / 2.0) * $v8_pitch}]]}]
+            foreach {west east} $m7_xs {
+                if {$east eq ""} {
+                    set east $west
+                }
+                lappend m8_spans [list [expr {$west - [to_dbu 0.016]}] [expr {$east + [to_dbu 0.016]}]]
+                set middle [expr {($west + $east) / 2}]
+                lappend v8_xs [expr {$middle - [to_dbu [expr {$v8_pitch / 2}]]}] [expr {$middle + [to_dbu [expr {$v8_pitch / 2}]]}]
             }
-            set m6_x1 [expr {min([lindex $m5_xs 0] - [to_dbu 0.023], [lindex $m7_xs 0] - [to_dbu 0.027])}]
-            set m6_x2 [expr {max([lindex $m5_xs end] + [to_dbu 0.023], [lindex $m7_xs end] + [to_dbu 0.027])}]
-            set m8_x1 [expr {min([lindex $m7_xs 0] - [to_dbu 0.027], [lindex $v8_xs 0] - [to_dbu 0.020])}]
-            set m8_x2 [expr {max([lindex $m7_xs end] + [to_dbu 0.027], [lindex $v8_xs end] + [to_dbu 0.020])}]
 
             foreach stripe $stripes {
                 lassign $stripe - stripe_y1 - stripe_y2
@@ -240,9 +262,14 @@ foreach inst $macros {
                 if {$y - $v4_half < $stripe_y1 || $y + $v4_half > $stripe_y2} {
                     error "grid: no M6 track lets a V4 cut at y = $y land on the stripe of [$inst getName]/$pin"
                 }
-                set m6_bar [list $m6_x1 [expr {$y - [to_dbu $m6_y]}] $m6_x2 [expr {$y + [to_dbu $m6_y]}]]
-                set m8_bar [list $m8_x1 [expr {$y - [to_dbu $m8_y]}] $m8_x2 [expr {$y + [to_dbu $m8_y]}]]
-                if {[near_any $m8_bar $long_m8 $m8_far]} {
+                set m6_bars [lmap span $m6_spans {
+                    list [lindex $span 0] [expr {$y - [to_dbu $m6_y]}] [lindex $span 1] [expr {$y + [to_dbu $m6_y]}]
+                }]
+                set m8_bars [lmap span $m8_spans {
+                    list [lindex $span 0] [expr {$y - [to_dbu $m8_y]}] [lindex $span 1] [expr {$y + [to_dbu $m8_y]}]
+                }]
+                set m8_reach [list [lindex $m8_bars 0 0] [lindex $m8_bars 0 1] [lindex $m8_bars end 2] [lindex $m8_bars end 3]]
+                if {[near_any $m8_reach $long_m8 $m8_far]} {
                     incr left_out
                     continue
                 }
@@ -259,10 +286,12 @@ foreach inst $macros {
                 foreach x $v8_xs {
                     place_stack_via $swire $via_v8 $x $y shapes
                 }
-                odb::dbSBox_create $swire [$tech findLayer M6] {*}$m6_bar STRIPE
-                odb::dbSBox_create $swire [$tech findLayer M8] {*}$m8_bar STRIPE
-                dict lappend shapes M6 $m6_bar
-                dict lappend shapes M8 $m8_bar
+                foreach bar $m6_bars {
+                    add_bar $swire M6 $bar shapes
+                }
+                foreach bar $m8_bars {
+                    add_bar $swire M8 $bar shapes
+                }
                 lappend stacks [list "[$inst getName]/$pin" $shapes]
             }
         }
@@ -271,8 +300,10 @@ foreach inst $macros {
         }
     }
 }
-puts "grid: [llength $stacks] macro stacks, each with $m5_columns M5 pads, $m7_columns M7 pads and $v8_cuts V8 cuts;\
-    $left_out left out beside the core grid's M8 straps"
+set macro_stacks [llength $stacks]
+puts "grid: $macro_stacks macro stacks, each with [llength $m7_columns] V5 cuts on M6 bars of their own, [llength $m7_columns]\
+    V7 cuts at the ends of M8 bars and [expr {2 * (([llength $m7_columns] + 1) / 2)}] V8 cuts; $left_out left out beside the\
+    core grid's M8 straps"
 
 # CORE STACKS
 # Each crossing of a rail with an M9 strap of its net gets a stack drawn here. The M3 and M5 pieces sit
@@ -297,12 +328,6 @@ set core_v7 [create_stack_via nle_core_v7 [list {M7 -0.016 -0.035 0.016 0.035} {
     [list M8 -0.016 -$core_m8_y 0.016 $core_m8_y]]]
 set core_v8 [create_stack_via nle_core_v8 [list {M8 -0.040 -0.020 0.040 0.020} {V8 -0.020 -0.020 0.020 0.020} \
     {M9 -0.020 -0.020 0.020 0.020}]]
-
-proc add_bar {swire layer box shapes_name} {
-    upvar $shapes_name shapes
-    odb::dbSBox_create $swire [$::tech findLayer $layer] {*}$box STRIPE
-    dict lappend shapes $layer $box
-}
 
 # From the rail up to M7, in the column nearest x; returns the M7 column.
 proc draw_rail_part {swire x y shapes_name} {
@@ -354,7 +379,7 @@ foreach net_name {VDD VSS} {
     foreach wire [[$block findNet $net_name] getSWires] {
         foreach box [$wire getWires] {
             if {![$box isVia] && [[$box getTechLayer] getName] eq "M8" && [$box getDX] >= $m8_far} {
-                lappend straps_m8 [list $net_name [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+                lappend straps_m8 [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
             }
         }
     }
@@ -367,15 +392,15 @@ foreach inst $macros {
 }
 
 # A rail that runs within 1.092 um of an M8 strap cannot have its M8 pad beside it (M8.S.8). Such a
-# rail rises on M7 in one of two columns west of the stack's own: to the strap itself when it is of
-# the rail's net, or else away from the strap to a pad 1.11 or 1.30 um from its middle. The nearer of
-# the two rails on each side of a strap takes the first column.
+# rail rises on M7 in one of two columns west of the stack's own, away from the strap to a pad 1.11 or
+# 1.30 um from its middle. The nearer of the two rails on each side of a strap takes the first column.
+# This holds for a strap of the rail's own net as well: a V7 cut landing inside the strap has no edge
+# on an end of it and breaks V7.M8.AUX.2.
 set strap_reach [to_dbu 1.092]
 set riser_columns [list [to_dbu -0.420] [to_dbu -0.250]]
 set far_pads [list [to_dbu 1.110] [to_dbu 1.300]]
 set rank_split [to_dbu 0.540]
 set core_count 0
-set strap_risers 0
 set pad_risers 0
 set core_left_out 0
 set strap_end [to_dbu 0.040]
@@ -413,11 +438,11 @@ foreach net_name {VDD VSS} {
             set center [expr {($strap_x1 + $strap_x2) / 2}]
             set nearest {}
             foreach shape $straps_m8 {
-                lassign $shape m8_net a1 b1 a2 b2
+                lassign $shape a1 b1 a2 b2
                 if {$a1 - $m8_far < $strap_x2 && $a2 + $m8_far > $strap_x1} {
                     set distance [expr {abs(($b1 + $b2) / 2 - $y)}]
                     if {$nearest eq "" || $distance < [lindex $nearest 0]} {
-                        set nearest [list $distance $m8_net $a1 $b1 $a2 $b2]
+                        set nearest [list $distance [expr {($b1 + $b2) / 2}]]
                     }
                 }
             }
@@ -426,7 +451,7 @@ foreach net_name {VDD VSS} {
             if {$nearest eq "" || [lindex $nearest 0] >= $strap_reach} {
                 set x $center
             } else {
-                lassign $nearest distance m8_net a1 b1 a2 b2
+                lassign $nearest distance strap_y
                 set rank [expr {$distance > $rank_split ? 1 : 0}]
                 set x [expr {$center + [lindex $riser_columns $rank]}]
             }
@@ -447,34 +472,20 @@ foreach net_name {VDD VSS} {
                     [expr {$m7_x + [to_dbu 0.016]}] [expr {$y + [to_dbu 0.035]}]] shapes
                 draw_m8_pad $swire $m7_x $y $strap_y1 $strap_y2 shapes
             } else {
-                set strap_y [expr {($b1 + $b2) / 2}]
                 set m7_x [expr {[nearest_track $m5_tracks $x] + [to_dbu 0.036]}]
-                if {$m8_net eq $net_name} {
-                    set top_y $strap_y
-                    if {$m7_x - [to_dbu 0.016] < $a1 || $m7_x + [to_dbu 0.016] > $a2} {
-                        incr core_left_out
-                        continue
-                    }
-                } else {
-                    set side [expr {$y > $strap_y ? 1 : -1}]
-                    set top_y [expr {$strap_y + $side * [lindex $far_pads $rank]}]
-                    set pad [m8_pad_box $m7_x $top_y]
-                    if {[near_any $pad $long_m8 $m8_far] || [near_any $pad $macro_boxes [to_dbu 1.08]]
-                        || ![v8_fits $top_y $strap_y1 $strap_y2]} {
-                        incr core_left_out
-                        continue
-                    }
+                set side [expr {$y > $strap_y ? 1 : -1}]
+                set top_y [expr {$strap_y + $side * [lindex $far_pads $rank]}]
+                set pad [m8_pad_box $m7_x $top_y]
+                if {[near_any $pad $long_m8 $m8_far] || [near_any $pad $macro_boxes [to_dbu 1.08]]
+                    || ![v8_fits $top_y $strap_y1 $strap_y2]} {
+                    incr core_left_out
+                    continue
                 }
                 set m7_x [draw_rail_part $swire $x $y shapes]
                 add_bar $swire M7 [list [expr {$m7_x - [to_dbu 0.016]}] [expr {min($y, $top_y) - [to_dbu 0.035]}] \
                     [expr {$m7_x + [to_dbu 0.016]}] [expr {max($y, $top_y) + [to_dbu 0.035]}]] shapes
-                if {$m8_net eq $net_name} {
-                    odb::dbSBox_create $swire $core_v7 $m7_x $top_y STRIPE
-                    incr strap_risers
-                } else {
-                    draw_m8_pad $swire $m7_x $top_y $strap_y1 $strap_y2 shapes
-                    incr pad_risers
-                }
+                draw_m8_pad $swire $m7_x $top_y $strap_y1 $strap_y2 shapes
+                incr pad_risers
             }
             lappend stacks [list "the $net_name rail at y = [expr {$y / double($dbu)}] um" $shapes]
             incr core_count
@@ -488,8 +499,8 @@ foreach net_name {VDD VSS} {
         }
     }
 }
-puts "grid: $core_count rail stacks, of which $strap_risers rise on M7 to an M8 strap of their net and $pad_risers to\
-    an M8 pad clear of the other net's strap; $core_left_out left out"
+puts "grid: $core_count rail stacks, of which $pad_risers rise on M7 to an M8 pad clear of the nearest M8 strap;\
+    $core_left_out left out"
 
 # STRAP ENDS
 # An M9 strap with a stack on the outermost rail ends 40 nm past that rail, as the generated grid of
