@@ -506,9 +506,13 @@ each pad keeps the deck's width rules by construction, and it stops on any pad t
   least 80 nm (M8.W.3), so a rail stack's M8 pad is 0.120 x 0.064 um and a macro stack's M8 bar is
   0.12 um tall.
 - Every M8 shape keeps 1 um from an M8 strap (M8.S.8). A rail within 1.092 um of a strap rises on M7
-  beside its stack, into the strap when the strap is of its net, or else to a pad clear of it, so that
-  all 6,796 rail crossings keep a stack. Macro stacks within 1 um of a strap's end are left out (24 of
-  704); each macro pin still reaches the grid through its other stripes.
+  beside its stack to a pad clear of the strap, whichever net the strap carries, so that all 6,796
+  rail crossings keep a stack. Macro stacks within 1 um of a strap's end are left out (24 of 704);
+  each macro pin still reaches the grid through its other stripes.
+- The deck passes a V5 or V7 cut (V5.M6.AUX.2, V7.M8.AUX.2) only when its east or west edge lies on
+  an end of the M6 or M8 shape above it, and a 32 nm M6 bar only with one such cut. From release 3.0
+  each macro V5 sits at the west end of an M6 bar of its own, each macro V7 at one end of an M8 bar
+  that joins two M7 columns, and no V7 lands inside an M8 strap.
 
 Clock tree
 ~~~~~~~~~~

@@ -235,7 +235,7 @@ foreach inst $macros {
             # layer's minimum area grows east.
             set m5_xs {}
             foreach m7_x $m7_xs {
-                set index [expr {[lsearch -integer -sorted -bisect $m5_tracks [expr {$m7_x - [to_dbu 0.015]}]]}]
+                set index [lsearch -integer -sorted -bisect $m5_tracks [expr {$m7_x - [to_dbu 0.015]}]]
                 if {$index < 0} {
                     error "grid: no M5 track lies west of the M7 column at x = $m7_x"
                 }
@@ -300,10 +300,9 @@ foreach inst $macros {
         }
     }
 }
-set macro_stacks [llength $stacks]
-puts "grid: $macro_stacks macro stacks, each with [llength $m7_columns] V5 cuts on M6 bars of their own, [llength $m7_columns]\
-    V7 cuts at the ends of M8 bars and [expr {2 * (([llength $m7_columns] + 1) / 2)}] V8 cuts; $left_out left out beside the\
-    core grid's M8 straps"
+puts "grid: [llength $stacks] macro stacks, each with [llength $m7_columns] V5 cuts on M6 bars of their own,\
+    [llength $m7_columns] V7 cuts at the ends of M8 bars and [llength $v8_xs] V8 cuts; $left_out left out beside the core\
+    grid's M8 straps"
 
 # CORE STACKS
 # Each crossing of a rail with an M9 strap of its net gets a stack drawn here. The M3 and M5 pieces sit

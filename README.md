@@ -79,8 +79,8 @@ Made in this tree, each figure from the run named:
 
 The bench (tb/ and tests/cases/k9/) stands as commit `909c307` made it and is held unchanged until 3.0
 is released. Not yet made: any power measure (clock gating) in rtl/ or the flow, the 3.0 clock tree,
-route and sign-off, the corner blockage of design review R34 in the floorplan, the grid markers'
-mend and the tie-high cell in each spare island. Design review rows R33 to R35 name the runs that will
+route and sign-off, the corner blockage of design review R34 in the floorplan and the tie-high cell
+in each spare island. Design review rows R33 to R35 name the runs that will
 cover them.
 
 ## Status
@@ -94,11 +94,12 @@ on the placed and the hand-off abstracts. The `dropin` item of release 2.0 is cl
 
 Open items, each written down where it is measured:
 
-- The grid script's own stacks still give 3,861 markers over 23 draws of the deck on release 2.0 in
-  two rules that the sign-off does not judge, V7.M8.AUX.2 (2,252) and V5.M6.AUX.2 (1,609): the macro
-  stacks put four cuts under one M6 bar and one M8 bar, and the rails of a strap's own net land their
-  V7 inside the M8 strap. Listed in signoff/pending as `grid_markers` for the next base layout, since
-  a grid change would change the M6, M8, V5 and V7 masks (run record "Release 2.0", section DRC).
+- The grid of releases 2.0 and 2.1 gives 3,861 markers over 23 draws of the deck in two rules that
+  the sign-off does not judge, V7.M8.AUX.2 (2,252) and V5.M6.AUX.2 (1,609): the macro stacks put four
+  cuts under one M6 bar and one M8 bar, and the rails of a strap's own net land their V7 inside the
+  M8 strap (run record "Release 2.0", section DRC). A grid change would change the M6, M8, V5 and V7
+  masks, so 2.1 keeps them. The 3.0 grid script draws its stacks without them (run record "Release
+  3.0 grid").
 - Spacing rules that the technology LEF does not give the router (M1 to M3 line-end spacings, M4.S.5
   and M5.S.5, V6.S.1-2-3 among them) leave markers beside router wiring and, 163 of them, beside grid
   pads; they are listed, not fixed by hand.
