@@ -1080,10 +1080,15 @@ entry operands         ``entries_in_use``, 30          ``u_entry_clock_gate``   
 products, tap k        ``product_registers[k]``, 48    ``tap_clock[k].u_product_gate`` ``weight_changed[k]`` or ``entries_changed``, or
                                                                                        ``rst``
 copy, tap k            ``products_C[48k+47:48k]``, 48  ``tap_clock[k].u_C_gate``       ``product_loaded[k]``, or ``rst``
+row write address      ``row_write_address``, 7        ``u_row_address_gate``          a capture row accepted or ``window_write_load``, or
+                                                                                       ``rst``
+row write slice q      ``row_write_data[64q+63:64q]``  ``g_row_slice[q].u_row_gate``   a capture row accepted or ``window_write_load``, or
+                                                                                       ``rst``
 =====================  ==============================  ==============================  =====================================================
 
 ``C`` is ``south``, ``middle``, ``north`` or ``engine``, one gate for each copy, so 55 gates hold 2,298
-registers. The three flags are registers of the bank that the core reset clears.
+registers in the bank, and the snapshot's 9 gates hold its 519 row write registers. The three flags are
+registers of the bank that the core reset clears.
 ``weight_changed[k]`` is high in the cycle after an edge at which ``w[k]`` took a new value,
 ``entries_changed`` in the cycle after an edge at which any ``L[i]`` did, and ``product_loaded[k]`` in
 the cycle after tap ``k``'s product register loaded outside the reset. A closed gate therefore holds
@@ -1096,9 +1101,12 @@ The snapshot's row write register (``row_write_address``, 7 bits, and ``row_writ
 reset and loads only for an accepted capture row or a window word. Synthesis could not gate it, because
 its load enable holds a term from the configuration domain, so the RTL puts it behind nine gates, one
 for the address (``u_snapshot.u_row_address_gate``) and one for each macro's 64-bit slice
-(``u_snapshot.g_row_slice[q].u_row_gate``). All nine open in cycles where a capture row is accepted
-(a capture is busy, its rows are not full and ``in_valid`` is high) or ``window_write_load`` is high,
-and the register then takes the capture word or the window word that its 2.1 form took.
+(``u_snapshot.g_row_slice[q].u_row_gate``), in the last two rows of the table. All nine open in cycles
+where a capture row is accepted (a capture is busy, its rows are not full and ``in_valid`` is high) or
+``window_write_load`` is high, and the register then takes the capture word or the window word that its
+2.1 form took. Like every gate of the core domain they also open in the core reset, although the
+register has no reset: it then takes the window word, which no macro write uses before a capture row or
+a window word loads it again.
 
 The ``cfg_clk`` gate and the macros' read and write gates are release 2.0's (sections Clocks and
 Snapshot). A register that a scan test leaves with a value that its operands do not give keeps it until

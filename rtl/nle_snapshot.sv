@@ -97,16 +97,19 @@ module nle_snapshot (
 
     // ROW WRITE REGISTER
     // A window write places its word in every word position and selects one by the mask. The register
-    // has no reset and loads only for an accepted capture row or a window word, so its address and each
-    // macro's slice sit behind clock gates of their own that open on exactly those loads.
+    // loads only for an accepted capture row or a window word, so its address and each macro's slice sit
+    // behind clock gates of their own that open on those loads. Like every gate of the core domain, they
+    // open in the core reset too; the register has no reset and takes the window word then.
     logic row_load;
+    logic row_gate_enable;
     logic row_address_clock;
 
     assign row_load = capture_accept | window_write_load;
+    assign row_gate_enable = row_load | rst;
 
     nle_clock_gate u_row_address_gate (
         .clk        (clk),
-        .enable     (row_load),
+        .enable     (row_gate_enable),
         .test_enable(scan_en),
         .gated_clk  (row_address_clock)
     );
@@ -120,7 +123,7 @@ module nle_snapshot (
 
         nle_clock_gate u_row_gate (
             .clk        (clk),
-            .enable     (row_load),
+            .enable     (row_gate_enable),
             .test_enable(scan_en),
             .gated_clk  (slice_clock)
         );

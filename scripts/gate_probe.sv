@@ -113,7 +113,7 @@ endmodule
 // since the last one. Judging starts at the first edge in the core reset, when every register is known.
 // An edge in the core reset resets the operand, product and copy registers together, so it counts as
 // neither an operand change nor a product load for the edge after it. The snapshot's row write register
-// has no reset, so its nine gates open on its loads and scan_en alone, in the reset too.
+// has no reset, but its nine gates open in the core reset like every other gate of the domain.
 module nle_gate_check #(
     parameter int NUM_TAPS = 9
 ) (
@@ -241,9 +241,9 @@ module nle_gate_check #(
 
             // Row write register, loaded by an accepted capture row or a window word
             row_load = (capture_busy & ~capture_full & in_valid) | window_write_load;
-            if ($isunknown(row_load) && scan_en !== 1'b1) fail("row write: capture or window state unknown");
+            if ($isunknown(row_load) && !open) fail("row write: capture or window state unknown");
             for (int group = ROW_ADDRESS_GROUP; group < GROUPS; group++) begin
-                expected[group] = (scan_en === 1'b1) || (row_load === 1'b1);
+                expected[group] = open || (row_load === 1'b1);
             end
 
             edge_in_reset = rst === 1'b1;
@@ -274,7 +274,7 @@ module nle_gate_check #(
                 else if (seen == 1 && !expected[group]) fail($sformatf("%s: unexpected pulse", group_name(group)));
                 else if (seen == 0 && expected[group]) fail($sformatf("%s: missing pulse", group_name(group)));
                 if (seen > 0 && has_contents(group) && contents(group) === before_edge[group]) begin
-                    if (!edge_in_reset || group >= ROW_ADDRESS_GROUP) unchanged[group]++;
+                    if (!edge_in_reset) unchanged[group]++;
                 end
             end
         end
