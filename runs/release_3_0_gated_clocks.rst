@@ -5,11 +5,12 @@ Release 3.0 gates the clocks of the bank's operand, product and copy registers (
 section Release 3.0, and design review R33 and R35). Every tap has six gates: its weight operand, its
 product register and its four broadcast copies (south, middle, north and engine). One more gate serves
 the table entry operands. Commit 69411cb adds nine gates in the snapshot, on the row write register
-(519 flops, no reset): one for its 7-bit address and one for each macro's 64-bit data slice. The bench
-sees none of these clocks at the ports, so we hold them with a probe of our own
-(scripts/gate_probe.sv) that the bench's 11 runs compile beside it. The figures below come from the RTL
-of commit 69411cb with the probe of the commit that adds the row write groups. The bank's figures are
-the same as on commit c6b0e41, where the probe was first run. No netlist was simulated.
+(519 flops, no reset): one for its 7-bit address and one for each macro's 64-bit data slice, and
+commit a02493c opens those nine in the core reset too, like the bank's. The bench sees none of these
+clocks at the ports, so a probe of the project's own (scripts/gate_probe.sv) holds them, compiled
+beside the bench's 11 runs. The figures below come from the RTL and probe of commit a02493c. The
+bank's figures are the same as on commit c6b0e41, where the probe was first run. No netlist was
+simulated.
 
 The probe
 ---------
@@ -33,8 +34,9 @@ row write address and  a capture row is accepted in cycle t (``capture_busy``, r
 slice q (each)         the input valid), or the window load strobe ``window_write_load`` is high
 =====================  ===============================================================================
 
-Every gate of the bank also opens when the core reset is asserted in cycle t, and every gate opens on
-``scan_en``. The row write register has no reset, so its gates have no reset term. The probe computes
+Every gate of the bank and of the row write register also opens when the core reset is asserted in
+cycle t, and every gate opens on ``scan_en``. The row write register has no reset, so in the reset it
+takes the window word, which no macro write uses before the next load. The probe computes
 their enable from the snapshot's capture state, its input valid and the register file's window load
 strobe, not from the gates' own enable net. An edge in the core reset is counted neither as an operand
 change nor as a product load for the edge after it, because that edge resets the operand, product and
@@ -46,7 +48,7 @@ Workload run
 
 All 11 runs pass, and ``make gate-clocks`` takes 19 s at 4 threads. The workload run judges 3,646
 edges, the reset edges among them. "Idle" counts pulses after which the register holds the value it
-had, outside the reset for the bank's registers and at any edge for the row write register.
+had, outside the reset.
 
 ======================  ======  =======  ======  =====
 group                   pulses  edges    duty    idle
@@ -56,8 +58,8 @@ every product           4,377   32,814   13.34%  938
 every copy (each kind)  4,377   32,814   13.34%  938
 entry operands          142     3,646    3.89%   0
 ``cfg_clk``             1,823   3,646    50.00%  -
-row write address       128     3,646    3.51%   0
-row write slice q       128     3,646    3.51%   0
+row write address       138     3,646    3.78%   1
+row write slice q       138     3,646    3.78%   0
 (each of 8)
 ======================  ======  =======  ======  =====
 
@@ -66,27 +68,29 @@ Per tap, the weight operand's duty runs from 9.63% (tap 6) to 11.11% (tap 1), an
 table per tap stands in ``build/checks/gate_clocks/workload_duty.txt`` after the run. Each macro's read
 and write clocks pulse 128 times.
 
-The row write gates pulse exactly once for each of the workload's 128 captured rows, and every load
-changes the register. The eight slice gates gave the same counts as each other in every run. The runs
+The row write gates pulse exactly once for each of the workload's 128 captured rows and at each of
+its 10 reset edges. Every load of the data slices changes them; the first capture row's address equals
+the one that the reset left, so the address has one idle load. The eight slice gates gave the same counts as each other in every run. The runs
 that fill the snapshot through the window show what the window adds:
 
 =================  ===========  ===========  ===========  ==============
 run                edges        row write    idle loads   macro 5 write
                                 loads        of slice 5   clock pulses
 =================  ===========  ===========  ===========  ==============
-workload           3,646        128          0            128
-adapt (each of 3)  16,647       4,096        2,048        256
-snapshot           43,760       581          34           516
-cfg_reset          6,804        656          8            640
-core_reset         1,854        306          1            303
-sweep_refusal      14,615       384          0            384
-axi                5,053        134          3            128
-slicer, revision   799, 1,152   0            0            0
+workload           3,646        138          0            128
+adapt (each of 3)  16,647       4,106        2,048        256
+snapshot           43,760       591          34           516
+cfg_reset          6,804        666          8            640
+core_reset         1,854        335          1            303
+sweep_refusal      14,615       397          0            384
+axi                5,053        144          3            128
+slicer, revision   799, 1,152   10, 13       0            0
 =================  ===========  ===========  ===========  ==============
 
-The address gate and every slice gate load the same number of times in each run. The idle loads of
-the address follow from a window fill writing 16 words of one row: 3,968 of the 4,096 in an
-adaptation run.
+The loads count the reset edges: 10 in most runs, 13 in ``test=sweep_refusal`` and
+``test=revision``, 29 in ``test=core_reset``. The address gate and every slice gate load the same
+number of times in each run. The idle loads of the address follow from a window fill writing 16 words
+of one row: 3,969 of the 4,106 in an adaptation run.
 
 Findings
 --------
@@ -124,7 +128,7 @@ Faults and other checks
     gate-clocks-fault: the runs failed on north_copy_gate_on naming tap 4 north copy:, as they must
     gated clocks, test=adapt_parity: FAIL (exit 1) gate_clocks: FAIL 525 mismatches, first tap 6 product: missing pulse, ...
     gate-clocks-fault: the runs failed on product_gate_entries_lost naming tap 6, as they must
-    gated clocks, test=workload: FAIL (exit 1) gate_clocks: FAIL 3518 mismatches, first row write slice 5: unexpected pulse, ...
+    gated clocks, test=workload: FAIL (exit 1) gate_clocks: FAIL 3508 mismatches, first row write slice 5: unexpected pulse, ...
     gate-clocks-fault: the runs failed on row_slice_gate_on naming row write slice 5:, as they must
 
 With tap 4's north copy gate held open, every run fails and names that group alone, while the bench
@@ -134,7 +138,7 @@ them. With slice 5's row write gate held open, all 11 runs fail and name that gr
 bench passes every run, because the macro writes the register only in the cycle after a load. A trial
 copy whose address gate missed the window strobe (not kept as a case) failed ``test=snapshot`` and
 ``test=axi`` with missing pulses of the row write address, and the bench failed there too. The
-four-state check (``make xcheck``) passes on the RTL of commit 69411cb with 33,087 checks, and ``make
+four-state check (``make xcheck``) passes on the RTL of commit a02493c with 33,087 checks, and ``make
 xcheck-fault`` fails as it must.
 
 Not checked: the gates' test enable, because the bench keeps ``scan_en`` low; any netlist; and the
