@@ -163,9 +163,20 @@ power-2-1-fault: $(POWER_DIR)/checks.txt
 	done; exit $$failed
 
 # TABLES OF A RELEASE 3.0 LAYOUT
+# The trials T0 to T3 were laid out before the snapshot's row write gates: their layouts are read with
+# POWER_3_0_GROUPS=$(POWER_3_0_TRIAL_GROUPS), the register group table with that group ungated on its
+# load enable alone, as the RTL of those trials had it.
+POWER_3_0_GROUPS ?= scripts/power_groups_3_0.csv
+POWER_3_0_TRIAL_GROUPS = $(BUILD)/power_groups_3_0_trials.csv
+
+$(POWER_3_0_TRIAL_GROUPS): scripts/power_groups_3_0.csv scripts/power_groups_3_0_trials.sed
+	@mkdir -p $(@D)
+	sed -f scripts/power_groups_3_0_trials.sed $< > $@
+	@if cmp -s $< $@; then echo "power: the trial group table changed nothing"; rm -f $@; exit 1; fi
+
 POWER_3_0_REPORTS = $(POWER_3_0_DIR)/flow/totals.json $(POWER_3_0_DIR)/flow_signoff_extraction/totals.json \
     $(POWER_3_0_DIR)/clock_only/totals.json
-POWER_3_0_TABLES = scripts/power_groups_3_0.csv scripts/power_units_3_0.csv \
+POWER_3_0_TABLES = $(POWER_3_0_GROUPS) scripts/power_units_3_0.csv \
     $(addprefix $(POWER_3_0_REFERENCE)/,$(POWER_2_1_RECORD))
 
 # $(1) output folder, $(2) more options
@@ -179,7 +190,7 @@ endef
 
 $(POWER_3_0_DIR)/checks.txt: scripts/power_3_0.py scripts/power_2_1.py $(POWER_3_0_TABLES) \
     $(POWER_3_0_DIR)/clock_trace.csv $(POWER_3_0_DIR)/probe.log $(POWER_3_0_REPORTS)
-	$(call power_3_0_tables,$(POWER_3_0_DIR),--groups scripts/power_groups_3_0.csv --units scripts/power_units_3_0.csv \
+	$(call power_3_0_tables,$(POWER_3_0_DIR),--groups $(POWER_3_0_GROUPS) --units scripts/power_units_3_0.csv \
 	    --reference $(POWER_3_0_REFERENCE) --quiet-passes)
 
 power-3-0: $(POWER_3_0_DIR)/checks.txt
