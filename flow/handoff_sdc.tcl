@@ -101,6 +101,7 @@ set budget_comment [list \
     "# the register named below for each clock, as the file's first lines state."]
 
 set lines $header
+set scan_enable_lines 0
 foreach text $texts {
     lappend lines ""
     foreach line [split [string trimright $text] \n] {
@@ -110,6 +111,16 @@ foreach text $texts {
                 set lines [lrange $lines 0 end-1]
             }
             lappend lines {*}$budget_comment
+        } elseif {[regexp {^\s*set_case_analysis\s+1\s+\[get_ports\s+scan_en\]\s*$} $line]} {
+            # OpenSTA passes no clock edge through a clock gate whose test enable is held at 1, so with
+            # scan_en held at its port the registers behind the block's clock gates go untimed in a
+            # plain timing session. The hand-off holds the scan flops' SE pins instead: every scan flop
+            # shifts as with the port held, the gates' test enables stay live, and their clocks pass.
+            lappend lines \
+                "# scan_en is held at the scan flops' SE pins, not at the port, so that the clock gates' test" \
+                "# enables stay live and a plain timing session clocks the registers behind them." \
+                {set_case_analysis 1 [get_pins -of_objects [get_cells -filter "ref_name =~ SDF*"] -filter "lib_pin_name == SE"]}
+            incr scan_enable_lines
         } elseif {[regexp $reference_line $line -> name clock]} {
             lassign [dict get $references $name] clock pin
             lappend lines "set $name \[list -clock $clock -reference_pin \[get_pins {$pin}\]\]"
@@ -119,6 +130,9 @@ foreach text $texts {
     }
 }
 
+if {$::env(HANDOFF_MODE) eq "shift" && $scan_enable_lines != 1} {
+    error "handoff: the shift constraints hold scan_en at its port $scan_enable_lines times, not once"
+}
 set leftover [lsearch -all -inline -regexp $lines {^\s*source\s|at_mean_arrival|mean_clock_arrival}]
 if {[llength $leftover]} {
     error "handoff: lines that need the sign-off's helper are left: [lindex $leftover 0]"
