@@ -1,5 +1,5 @@
 # ARGUMENTS
-set options [dict create -include {} -threads 8]
+set options [dict create -include {} -threads 8 -clock_gating off -clock_gate ICGx1_ASAP7_75t_R -clock_gate_min_bits 4]
 foreach {key value} $argv {
     if {![string match -* $key]} { error "synth.tcl: expected an option, found '$key'" }
     dict set options $key $value
@@ -42,6 +42,17 @@ read_rtl -top [dict get $options -top] {*}$includes {*}$blackboxes {*}[dict get 
 set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
+
+# CLOCK GATING
+# Registers with a load enable may get an inferred gate of the approved RVT cell. A gate draws about
+# 0.56 uW and shuts about 1.19 uW of clock a clk flop in each idle cycle, so it pays from 0.56 / (1.19
+# (1 - duty)) bits. The busiest load enables are high in 88% of the cycles (the bank's accumulators),
+# where that is 3.9 bits, so no group under 4 bits gets a gate.
+set gating [dict get $options -clock_gating]
+if {$gating ni {on off}} { error "synth.tcl: -clock_gating is on or off, not '$gating'" }
+if {$gating eq "on"} {
+    set_clock_gating -cells [dict get $options -clock_gate] -min_bits [dict get $options -clock_gate_min_bits]
+}
 
 # CONSTRAINTS
 foreach sdc [dict get $options -sdc] {

@@ -35,9 +35,23 @@ SYNTH_DIR ?= $(BUILD)/synth
 SYNTH_NETLIST ?= $(SYNTH_DIR)/nle.synth.v
 SYNTH_SDC ?= $(SYNTH_DIR)/nle.sdc
 
+# CLOCK GATING
+CLOCK_GATING ?= off
+CLOCK_GATE_CELL ?= ICGx1_ASAP7_75t_R
+CLOCK_GATE_MIN_BITS ?= 4
+SYNTH_OPTIONS = -clock_gating $(CLOCK_GATING) -clock_gate $(CLOCK_GATE_CELL) -clock_gate_min_bits $(CLOCK_GATE_MIN_BITS)
+
+# The options are kept in a file that changes only with them, so that a new choice rebuilds the netlist.
+$(SYNTH_DIR)/options.txt: FORCE
+	@mkdir -p $(dir $@)
+	@echo '$(SYNTH_OPTIONS)' | cmp -s - $@ || echo '$(SYNTH_OPTIONS)' > $@
+
+.PHONY: FORCE
+FORCE:
+
 # The sources are copied first, so that the netlist and the reference for the equivalence check are built
 # from one text while the RTL is being edited.
-$(SYNTH_NETLIST): tools/synth.tcl $(RTL_FILES) $(FUNC_SDC) $(FLOW_SDC) $(CELL_LIST)
+$(SYNTH_NETLIST): tools/synth.tcl $(RTL_FILES) $(FUNC_SDC) $(FLOW_SDC) $(CELL_LIST) $(SYNTH_DIR)/options.txt
 	@test -n "$(strip $(RTL_FILES))" || { echo "synthesis: $(DESIGN_JSON) names no RTL files"; exit 1; }
 	rm -rf $(SYNTH_DIR)/stages $(SYNTH_DIR)/source $(SYNTH_NETLIST)
 	mkdir -p $(SYNTH_DIR)/source
@@ -46,7 +60,7 @@ $(SYNTH_NETLIST): tools/synth.tcl $(RTL_FILES) $(FUNC_SDC) $(FLOW_SDC) $(CELL_LI
 	    -include "$(addprefix $(SYNTH_DIR)/source/,$(RTL_INCLUDES))" \
 	    -liberty $(SLOW_LIBERTY_LIST) -macro_liberty $(MACRO_LIBERTY) -lef $(LEF_LIST) \
 	    -dont_use $(DONT_USE_LIST) -sdc "$(FUNC_SDC)" -sdc_dir $(SIGNOFF_HOME) -out $(SYNTH_DIR) \
-	    -threads $(TOOL_THREADS) > $(SYNTH_DIR)/synth.log 2>&1 \
+	    -threads $(TOOL_THREADS) $(SYNTH_OPTIONS) > $(SYNTH_DIR)/synth.log 2>&1 \
 	    || { tail -30 $(SYNTH_DIR)/synth.log; exit 1; }
 	@grep -E "^(ERROR|Warning)|FLOW-04[0-2]|PROOF-001" $(SYNTH_DIR)/synth.log | sort -u || true
 	cat $(FLOW_SDC) > $(SYNTH_SDC)
