@@ -73,5 +73,58 @@ if {[llength $refused]} {
     error "scan: [llength $refused] flops have no scan flop to take their place"
 }
 
+# CLOCK GATE TEST ENABLES
+# Synthesis ties the test enable of the clock gates that it infers low. Each is moved to scan_en, or
+# shift would not clock the registers behind a closed gate. The tie cells left without a load go.
+set moved 0
+set ties {}
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} {
+        continue
+    }
+    set test_pin [$inst findITerm SE]
+    set net [$test_pin getNet]
+    if {$net ne "NULL" && [$net getId] == [$scan_enable getId]} {
+        continue
+    }
+    set tie {}
+    if {$net ne "NULL"} {
+        foreach pin [$net getITerms] {
+            if {[$pin isOutputSignal] && [string match TIELO* [[[$pin getInst] getMaster] getName]]} {
+                set tie [$pin getInst]
+            }
+        }
+    }
+    if {$tie eq ""} {
+        error "scan: clock gate [$inst getName] has its test enable neither on scan_en nor tied low"
+    }
+    $test_pin disconnect
+    $test_pin connect $scan_enable
+    lappend ties $tie
+    incr moved
+}
+
+set removed 0
+foreach tie [lsort -unique $ties] {
+    set net [[$tie findITerm L] getNet]
+    if {[llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
+        odb::dbInst_destroy $tie
+        odb::dbNet_destroy $net
+        incr removed
+    }
+}
+
+set gates 0
+foreach inst [$block getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+        incr gates
+        set net [[$inst findITerm SE] getNet]
+        if {$net eq "NULL" || [$net getId] != [$scan_enable getId]} {
+            error "scan: clock gate [$inst getName] is not on scan_en"
+        }
+    }
+}
+puts "scan: $moved of $gates clock gates moved to scan_en, $removed tie cells removed"
+
 write_db $::env(PNR_BUILD)/1_netlist.odb
 write_verilog $::env(PNR_BUILD)/1_netlist.v
