@@ -3,17 +3,17 @@ Power of release 3.0
 
 .. include:: power_3_0/figures.rst
 
-Release 3.0 gates the clocks of the coefficient bank's operand, product and copy registers
-(specification, section Release 3.0). Each tap has six gates (its weight operand, its product register
-and its four copies), and one more serves the table entry operands, |bank_gates| in all. We measured
-where the power of a routed 3.0 layout goes, with the tables of the record "Power of release 2.1" and
-2.1's figures beside them, and what each gated group saved against the bound that the 2.1 record gave
-it.
+Release 3.0 gates the clocks of the coefficient bank's operand, product and copy registers and of
+the snapshot's row write register (specification, section Release 3.0, subsection Clock gating). Each
+tap has six gates (its weight operand, its product register and its four copies), one more serves the
+table entry operands, and nine serve the row write register's address and its eight macro slices,
+|bank_gates| in all. This record measures where the power of the routed release layout goes, with the
+tables of the record "Power of release 2.1" and 2.1's figures beside them, and what each gated group
+saved against the bound that the 2.1 record gave it.
 
-Until a release layout exists, the current candidate is trial T2, the per-tap gates of the RTL at
-commit |commit|. Every figure below that is not marked otherwise comes from T2's routed layout and
-its trial sign-off run. T2's run gives |power| on the workload at TT, |power_change| below 2.1's
-|power_2_1|, with setup slack |setup| and hold slack |hold|.
+Every figure below that is not marked otherwise comes from the release layout, commit |commit|, and
+its whole sign-off. It gives |power| on the workload at TT, |power_change| below 2.1's |power_2_1|,
+with setup slack |setup| and hold slack |hold|.
 
 The trials
 ----------
@@ -24,7 +24,11 @@ Each trial is a routed layout of the 3.0 RTL, judged by the sign-off's power and
 - T0, the 3.0 RTL with no new gating;
 - T1, clock gating inferred by synthesis on the registers' load enables;
 - T2, the per-tap gates of the RTL;
-- T3, T1 and T2 together.
+- T3, T1 and T2 together;
+
+and the release layout, T2 with the row write gates and the base layout's other items (the clear
+corner's blockages, the new grid stacks, a tie-high cell in each spare island), judged the same way
+before its whole sign-off:
 
 .. include:: power_3_0/trials.rst
 
@@ -37,19 +41,29 @@ at most 44.5 mW):
 .. include:: power_3_0/trial_paths.rst
 
 T2's worst hold is a scan link between two product copies at FF, the path that the design review
-(section Release 3.0) expected gated branches to skew, at |hold| against the goal of +8 ps. T0 misses
-the hold goal at an AXI input in shift mode, a path that the gating does not touch.
+(section Release 3.0) expected gated branches to skew, at +12.1 ps against the goal of +8 ps. In the
+release layout the same scan links read +12.2 ps at FF at worst, and the worst hold, |hold|, is an
+FFE input. T0 misses the hold goal at an AXI input in shift mode, a path that the gating does not
+touch.
 
-The commit is that of each tree when the table was written, and every run was checked to have signed off its tree's
-``build/pnr/final.def``. ``make power-trials POWER_TRIALS="T0=DIR ..."`` writes the table again from the
-trees' runs.
+T1 and T3 add what synthesis infers on load enables. Their 15 gates save less than 0.1 mW, within
+the difference that a second placement of the same RTL makes, and the release leaves them out. The
+row write register, which held most of the inferred gating's bound, could not be gated by synthesis
+(its load enable holds a term of the configuration side), so the release gates it in the RTL, as its
+last nine gates; that alone took the release from T2's figure to |power|.
+
+The commit is that of each tree when the table was written, and every run was checked to have signed
+off its tree's ``build/pnr/final.def``. The trees of T0 to T3 were rebuilt from their commits on the
+day of this record and gave the power and slack of their first runs to the last digit.
+``make power-trials POWER_TRIALS="T0=DIR ..."`` writes the table again from the trees' runs.
 
 The run
 -------
 
-``make power-3-0 POWER_3_0_TREE=DIR POWER_3_0_RUN=DIR/build/signoff/trial -j 4`` read, in DIR, the
-clean tree of T2 with its layout (``build/pnr``) and trial run, and wrote every table to
-``build/power_3_0/``. It took 6 minutes. Its inputs were those of the 2.1 record, from the 3.0 tree:
+``make power-3-0 POWER_3_0_TREE=DIR POWER_3_0_RUN=RUN`` read, in DIR, a clean tree of the release
+commit with the release layout (``build/pnr``), and in RUN the whole sign-off of the release run
+(``--record``, SIGNOFF PASS) on the same final DEF, and wrote every table to ``build/power_3_0/``. It
+took about 8 minutes. Its inputs were those of the 2.1 record, from the 3.0 tree:
 
 - the run's per-instance power at TT and its figures;
 - the run's activity of the gate-level workload run (``test=workload``, 3,653 cycles), per pin;
@@ -61,10 +75,13 @@ check did not pass. ``inputs.txt`` in the output folder holds the tree's commit,
 states and the digests of the files read. Without variables, the target reads this tree's layout and
 its whole sign-off, so the release layout is measured by ``make power-3-0`` after ``make signoff``.
 
-``make power-3-0-record POWER_3_0_BESIDE="T0=FOLDER T1=FOLDER T3=FOLDER" POWER_TRIALS="T0=DIR ..."``
+``make power-3-0-record POWER_3_0_BESIDE="T0=FOLDER ... T3=FOLDER" POWER_TRIALS="T0=DIR ..."``
 writes the tables of this record into ``runs/power_3_0/`` from that output folder.
-``POWER_3_0_BESIDE`` names the tables of T0 (commit |commit_T0|), T1 (commit |commit_T1|) and T3
-(commit |commit_T3|), made the same way from their trees.
+``POWER_3_0_BESIDE`` names the tables of T0 (commit |commit_T0|), T1 (commit |commit_T1|), T2
+(commit |commit_T2|) and T3 (commit |commit_T3|), made the same way from their trees and trial runs,
+with ``POWER_3_0_GROUPS=build/power_groups_3_0_trials.csv``: those trials were laid out before the
+row write gates, so their group table, which a sed script (scripts/power_groups_3_0_trials.sed)
+derives from the release's, keeps that register ungated on its load enable alone.
 2.1's figures come from ``runs/power_2_1/``, which ``make power-2-1-record`` copies from the 2.1
 record's run, unchanged.
 
@@ -73,7 +90,8 @@ Method
 
 The method is that of the 2.1 record, with these additions:
 
-- A bank gate belongs to the group whose registers it clocks. The trace goes through the gates as
+- A gate of the RTL's (a bank gate in the tables, the row write gates included) belongs to the group
+  whose registers it clocks. The trace goes through the gates as
   before, and every buffer below a bank gate counts with that gate's group, not with the tree's
   levels. The ``cfg_clk`` gate and the 16 macro clock gates stay with the tree, as in 2.1. Gates that
   synthesis infers (``clockgate$_N``, in T1 and T3) and the buffers below them form groups of their
@@ -83,14 +101,14 @@ The method is that of the 2.1 record, with these additions:
 - A gate's duty is its pulses per core cycle on the workload, the toggle rate of its output in the
   sign-off's activity over that of ``clk``. The RTL duty beside it is the group's enable on the RTL
   run, with unknown values and the core reset counted as high.
-- The enable logic is every cell whose outputs reach only the bank gates' enable pins, the flag
+- The enable logic is every cell whose outputs reach only the RTL gates' enable pins, the flag
   registers' data inputs (``weight_changed``, ``entries_changed``, ``product_loaded``) and other such
   cells. The compares ``weight_changing`` and ``entries_changing`` and the merges with the core reset
   fall there. Shared cells, such as the reset's buffers, do not.
 - A gated group's cost is its registers' power, its gates and the buffers below them. Its 2.1 cost is
   its registers' power with their share of the leaf buffers' switching power, as the 2.1 bound counted
   it. The saving is the difference, and the bound is the 2.1 record's per-tap figure (M3) for the
-  group.
+  bank's groups and its load-enable figure (M1) for the row write register.
 
 Power by group
 --------------
@@ -105,18 +123,19 @@ bank registers' clock part has fallen with their duty.
 Beside the other trials
 -----------------------
 
-T0 was routed from T2's parent commit, the same RTL without the bank's gates, so the difference
-between the two layouts is the gating with the noise of a second placement. T0's trial run gives
-|power_T0|, and T2's |beside_change| less. T1 (|power_T1|) is the same RTL as T0 with
-|inferred_gates_T1| gates that synthesis inferred, and T3 (|power_T3|) is T2's RTL with the same
-inferred gates:
+T0 was routed from T2's parent commit, the same RTL without any new gate, so the difference between
+T0 and the release is the gating with the noise of a second placement and the base layout's other
+items. T0's trial run gives |power_T0|, and the release |beside_change| less; T2 (|power_T2|) has the
+bank's 55 gates alone. T1 (|power_T1|) is the same RTL as T0 with |inferred_gates_T1| gates that
+synthesis inferred, and T3 (|power_T3|) is T2's RTL with the same inferred gates:
 
 .. include:: power_3_0/beside.rst
 
 The clock part, the tree, the gates, the buffers below them and the enable logic are the gating's
-part. The registers' data part and the other combinational logic move with the placement. Most of
-that is in the symbol paths' rank 3 partial sums (register groups below), whose clock part stayed
-while their data part rose, and which the gating does not reach.
+part: against T0 the registers' clock part falls by 3.0 mW and the tree above the gates by 0.9 mW,
+and the gates, the buffers below them and the enable logic take 0.35 mW back. The registers' data
+part and the other combinational logic move with the placement, by up to 0.35 mW between these
+layouts (T2's data part against T0's).
 
 T1's and T3's inferred gates clock three small groups:
 
@@ -139,19 +158,22 @@ Gated groups
 The gated groups save |saving|, the enable logic's cost included, against a bound of |bound|, about
 |saving_share| of it. Each group loses a few percent of its bound for the same reasons:
 
-- The registers still take their clock in every pulse. At |product_duty| for the products and copies
-  and |weights_duty| for the weight operands, that is the part which the bound left in place.
-- The 55 gates draw |gate_mw|, where the bound took 0.56 uW a gate. Repair gave most of them the
-  ICGx4 and ICGx8DC cells in LVT, which draw |gate_uw_low| to |gate_uw_high| each (table below).
+- The registers still take their clock in every pulse. At |product_duty| for the products and copies,
+  |weights_duty| for the weight operands and 3.83% for the row write register, that is the part which
+  the bound left in place.
+- The 64 gates draw |gate_mw|, where the bound took 0.56 uW a gate. Repair gave most of them the
+  ICGx8DC cells in LVT, which draw |gate_uw_low| to |gate_uw_high| each (table below).
 - |below| buffers below the gates draw |below_mw|. The bound put the gate after the leaf buffer and
   left the leaf buffers' internal power outside the group, while the layout placed one level of
-  buffers below each product and copy gate. These buffers scale with the duty too.
+  buffers below each product, copy and row write slice gate. These buffers scale with the duty too.
 - The enable logic and the flags draw |enable_mw| (|enable_cells| cells and |flags| flag registers). The
   bound did not count them.
 
 .. include:: power_3_0/gate_cells.rst
 
-The duty itself is what the bound assumed. The product and copy gates open at every change of the
+The duty itself is what the bound assumed. The row write register's group saves 0.778 of its
+0.786 mW, the closest to its bound, because it loads in 3.8% of the cycles and needs no enable logic
+of its own beyond one OR with the reset. The product and copy gates open at every change of the
 tap's weight or of any table entry. The record "Gated clocks of the release 3.0 coefficient bank"
 found that 21% of those loads leave the product unchanged, because only a table entry moved. An
 enable on the product's own change would save that part, at the cost of a 48-bit compare a tap.
@@ -212,7 +234,7 @@ specification's 12 mW:
 Checks
 ------
 
-``make power-3-0`` fails unless all of its own checks pass (|checks| on T2, ``checks.txt``). They are
+``make power-3-0`` fails unless all of its own checks pass (|checks| on the release, ``checks.txt``). They are
 those of the 2.1 record, and these:
 
 - every bank gate falls in exactly one gated group, every other gate is the ``cfg_clk`` gate, a macro
@@ -223,25 +245,25 @@ those of the 2.1 record, and these:
 - the enable logic is found, with every gate's enable pin and every flag's data input;
 - the 2.1 tables give a bound for every gated group, and their groups add up to 2.1's power.
 
-On a layout without bank gates (T0) the gated checks are left out, and the flag group must find no
+On a layout without bank gates (T0, T1) the gated checks are left out, and the flag group must find no
 register. ``make power-3-0-fault`` plants five faults in copies of the inputs (tests/cases/power_3_0/),
 and the checks must fail on each with the named check: the product group's gates taken as the weight
 gates, the entry gate's name changed in the group table, the north copy's row removed from the 2.1
 register table, one product gate's power raised to 0.1 mW in the instance table, and the product
-group's enable taken as the weight operand's. Each failed as it must on T2::
+group's enable taken as the weight operand's. Each failed as it must on the release layout::
 
-    power 3.0: FAIL every bank gate in one group: 46 gates in the gated groups, 9 in two, first u_coef_bank.tap_clock[7].u_weight_gate.u_cell
-    power 3.0: FAIL every clock gate placed: 54 bank gates, 0 inferred by synthesis, 18 configuration and macro gates, 1 in no group, first u_coef_bank.u_entry_clock_gate.u_cell
+    power 3.0: FAIL every bank gate in one group: 55 gates in the gated groups, 9 in two, first u_coef_bank.tap_clock[3].u_weight_gate.u_cell
+    power 3.0: FAIL every clock gate placed: 63 bank gates, 0 inferred by synthesis, 18 configuration and macro gates, 1 in no group, first u_coef_bank.u_entry_clock_gate.u_cell
     power 3.0: FAIL 2.1 bound of bank north copy: saving_tap_enable_mw missing, gateable missing in the 2.1 register table
-    power 3.0: FAIL groups add up: 44.3384 mW against the sign-off's power_mw 44.2404 (tolerance 0.01 mW)
+    power 3.0: FAIL groups add up: 43.3723 mW against the sign-off's power_mw 43.2748 (tolerance 0.01 mW)
     power 3.0: FAIL duty of bank product registers: gate level 0.1337, RTL run 0.1047 pulses a cycle (tolerance 0.01)
 
 The same target then needs the inputs step to refuse a layout folder whose ``final.def`` has one line
 more than the one the run signed off, and the record step to refuse the tables of the raised gate
 power, whose checks failed. Both refused::
 
-    power inputs: FAIL, the run signed off a final.def with digest 9dcb46a5655d..., the layout's is 875b80105094...
-    power record: FAIL, the tables failed 3 of their checks, first: FAIL groups add up: 44.3384 mW against the sign-off's power_mw 44.2404 (tolerance 0.01 mW)
+    power inputs: FAIL, the run signed off a final.def with digest 2a44a5804f4f..., the layout's is cfa510cfc0e2...
+    power record: FAIL, the tables failed 3 of their checks, first: FAIL groups add up: 43.3723 mW against the sign-off's power_mw 43.2748 (tolerance 0.01 mW)
 
 ``make power-2-1`` was run again after the steps were shared, and gave the 2.1 tables and checks
 unchanged.
@@ -249,16 +271,15 @@ unchanged.
 What was not measured
 ---------------------
 
-- The figures come from a trial run, not from a whole sign-off. The trial run judges power and slack
-  alone, so the bench, equivalence, the gated layout's electrical and clock checks and the other
-  checks have not been run on this layout.
-- T1's and T3's layouts were measured only for the comparisons above. Their gated and register
-  tables stand in their own output folders and are not part of this record.
+- The trials' figures come from trial runs, which judge power and slack alone; only the release layout
+  had the whole sign-off.
+- T0 to T3 were measured for the comparisons above. Their gated and register tables stand in their
+  own output folders and are not part of this record.
 - The macros have a typical view only, so their power is an estimate, and the specification's 12 mW
   is a fixed share.
 - The saving of a group rests on 2.1's leaf buffer share, which counts switching power only, so the
-  buffers' internal power that 2.1 spent on these registers is not in the 2.1 cost. T0 beside T2 gives
-  the layouts' whole difference.
+  buffers' internal power that 2.1 spent on these registers is not in the 2.1 cost. T0 beside the
+  release gives the layouts' whole difference.
 - The duty is that of the held workload. Idle periods in the field, in which the bank holds its
   products, would lower every gated group's duty; no other workload was run.
 - The enable logic is found by connection. Cells that also serve other logic are left out of it.

@@ -40,3 +40,9 @@ revision_pairs_3_0,2f4776c,placement,-9.1,-23.8,,1,,7499.7,49252,16 REVISION tie
 ci_3_0,53617ff,ci,,,,,,,,"clean clone with an empty HOME: .ci/run passed (ci: 14 passed, 0 failed) in 16.8 min, beside a faults run of the sign-off at 6 jobs (17 of 17, 598 s)"
 corner_base_3_0,c6b0e41,final,45.9,,12.1,0,0,8048.6,53533,"flow of c6b0e41 on its per-tap gated RTL, the baseline of run record ""Clear corner and tie-high spares in the release 3.0 layout"": one repair round (122 nets); 2 nets with 6 shapes below M8 in the released abstracts' clear corner, so the hand-off abstract fails the drop-in check against 1.1 and 2.1; placement -4.1 ps at ideal clocks; flow figures from the sign-off's extraction"
 corner_ties_3_0,8df773e,final,52.8,,8.3,8,0,8088.5,53967,"blockages on M1 to M7 one spacing inside 2.1's clear corner and a TIEHIx1 in each of the 37 spare islands (666 spares): no wire below M8 in the corner, drop-in passes against 1.1 and 2.1 on the placed and hand-off abstracts; no repair round; one spare output closed; placement -24.9 ps at ideal clocks, from the tie-high cells alone; flow figures from the sign-off's extraction"
+trial_t0_3_0,c4ed101,signoff,47.3,,7.4,,,,52813,"trial T0, the 3.0 RTL with no new gating, routed and judged by the sign-off's power and slack checks alone: 46.639 mW at TT; hold goal missed at an AXI input in shift mode (FF); rebuilt from its commit on 2026-12-21 to the same figures; std_cells from the power table without fill, decap and tap cells"
+trial_t1_3_0,2238610,signoff,47.1,,11.9,,,,52852,"trial T1, clock gating inferred by synthesis on load enables (make CLOCK_GATING=on, ICGx1 RVT, 4 bits at least): 15 gates on three small groups, 46.835 mW at TT, under 0.1 mW saved; left out"
+trial_t2_3_0,c6b0e41,signoff,45.9,,12.1,,,,53612,"trial T2, per-tap gates of the bank (55): 44.240 mW at TT, the gated groups saving 2.77 mW of a 2.99 mW bound; worst hold a scan link between product copies at FF; taken"
+trial_t3_3_0,797dceb,signoff,45.2,,12.1,,,,53494,"trial T3, T1 and T2 together (make CLOCK_GATING=on): 43.888 mW at TT; the inferred gates save what T1's do, the rest is the placement; left out"
+release_3_0,4a03716,signoff,45.2,0,11.8,4,0,8032.9,53807,"release 3.0 from a clean clone by make release: T2 with 9 row write gates, clear-corner blockages, new grid stacks and a tie-high a spare island; whole sign-off SIGNOFF PASS 29 checks with the figures recorded, release bars SIGNOFF PASS 30 checks; 43.275 mW at TT; global route left 4 tracks of overflow on 4 gcell edges, detailed route 0 violations; std_cells with the 666 spares, without fill, tap and decap"
+power_3_0,4a03716,signoff,,,,,,,,"make power-3-0 on the release layout and its whole sign-off: 43.275 mW at TT, 3.578 below 2.1; the 64 gates' groups save 3.531 mW of a 3.781 mW bound (row write register 0.778 of 0.786); gates 0.131 mW, 276 buffers below them 0.202 mW, enable logic and flags 0.049 mW"
