@@ -431,8 +431,8 @@ Release 3.0
 The plan's section on release 3.0 was read against the 2.1 sign-off's per-instance power and
 activity, the synthesis's register table, the RTL, the abstract and drop-in scripts and the sign-off's
 help, looking at ordinary operation, limits, resets and mode changes, and the power and timing
-budgets. The rows name the run that will cover each finding. None of these runs exists yet except the
-power measurement of R33: the gated RTL and the 3.0 layout are the next part of the release.
+budgets. The rows name the runs that cover each finding, all made on the release 3.0 layout and its
+RTL (commit 4a03716) or on the trials before it.
 
 .. list-table::
    :header-rows: 1
@@ -455,8 +455,11 @@ power measurement of R33: the gated RTL and the 3.0 layout are the next part of 
        figure of a flop on each clock. A trial gates each tap's operand, product and copy registers
        on a registered enable that is high only after that tap's operand in use changed, with the
        update latency kept at 10 cycles.
-     - The power measurement of release 2.1 (run record "Power of release 2.1"), made now. The
-       sign-off power figure of the per-tap gating trial, in the 3.0 layout work (not yet run).
+     - The power measurement of release 2.1 (run record "Power of release 2.1"). The sign-off's
+       power check on trial T2, the per-tap gates of commit c6b0e41 routed: 44.24 mW at TT against
+       T0's 46.64 mW without them, its gated groups saving 2.77 mW of the 2.99 mW bound; and on the
+       release 3.0 layout, which adds the row write gates: 43.275 mW in the whole sign-off (run
+       record "Power of release 3.0").
    * - R34
      - A routing blockage one spacing inside 1.1's clear corner starts at about (148.47, 83.31) um,
        outside the keep-out box. The abstract step drops only obstructions inside the keep-out, so it
@@ -465,9 +468,10 @@ power measurement of R33: the gated RTL and the 3.0 layout are the next part of 
      - moderate
      - The blockage stays in the routing database, and the abstracts are written from the block's
        shapes without it, as 2.1 removed its blockage before writing.
-     - ``make dropin`` and ``make dropin-final`` on the placed and hand-off abstracts of the 3.0
-       layout, against the pin tables of 1.1 and 2.1 (run record "Clear corner and tie-high spares
-       in the release 3.0 layout"); the floorplan check and its M6 fault for the blockages.
+     - ``make dropin`` and ``make dropin-final`` on the placed and hand-off abstracts of the
+       release 3.0 layout, against the pin tables of 1.1 and 2.1, in the release run (run record
+       "Release 3.0"); first on a trial layout (run record "Clear corner and tie-high spares in the
+       release 3.0 layout"); the floorplan check and its M6 fault for the blockages.
    * - R35
      - Every reset inside the block is synchronous and wins over the load. A gate on a group's load
        enable alone stays shut through a reset: with the sample thresholds gated by their write
@@ -478,5 +482,7 @@ power measurement of R33: the gated RTL and the 3.0 layout are the next part of 
      - A gate's enable is its group's load enable or its own domain's synchronous reset (the core
        reset for core groups, the configuration reset for configuration groups), and the
        specification states each gated group with its enable.
-     - ``test=core_reset`` and ``test=cfg_reset`` of the held bench, and ``make xcheck``, on the
-       gated RTL of the 3.0 layout work (not yet run: no group is gated in this tree).
+     - ``test=core_reset`` and ``test=cfg_reset`` of the held bench in the sign-off's bench check,
+       at RTL and at gate level (gatesim), and ``make xcheck`` (33,087 checks), all passing on the
+       gated RTL of commit a02493c, the release 3.0 RTL, in its whole sign-off (run record "Release
+       3.0"). ``make gate-clocks`` holds every gate's pulses to its enable, the reset term included.

@@ -5,9 +5,8 @@ Integration notes
 in the interface notes, and the specification derives the numbers below. Figures named "measured"
 come from the whole sign-off of the release, whose run record is named in the README.
 
-These notes describe release 2.1, the released layout. Release 3.0 has 2.1's function with REVISION
-reading ``0x0000_0300``; its layout is not made yet, and its views and figures will replace 2.1's here
-when it is released.
+These notes describe release 3.0, the released layout, a new base layout of release 2.1's function
+with less power. Section Releases gives what changed from each earlier release for the lane.
 
 Outline and keep-out
 --------------------
@@ -40,17 +39,19 @@ Supply
 - ``VDD`` and ``VSS`` are M9 straps running north-south over the whole block, one over each macro.
   The lane grid connects to them on M9 and owns everything above.
 - The block's static IR-drop budget is 3% of the 0.7 V supply on each rail, counting 1.5 mW for each
-  snapshot macro. Measured in release 2.0: 1.19% (8.3 mV) on VDD and 0.75% (5.2 mV) on VSS at
-  46.9 mW with the bench's workload at TT, fed from every M9 strap. Drop in the lane grid above the
-  block adds to it.
+  snapshot macro. Measured in release 3.0: 1.07% (7.5 mV) on VDD and 0.87% (6.1 mV) on VSS at
+  43.3 mW with the bench's workload at TT, fed from every M9 strap (release 2.0: 1.19% and 0.75% at
+  46.9 mW). Drop in the lane grid above the block adds to it.
+- Power: 43.3 mW at TT on the bench's workload in release 3.0, against 46.9 mW in releases 2.0 and
+  2.1 (run record "Power of release 3.0").
 
 Clocks and phase
 ----------------
 
 - ``clk`` is the lane's core clock, 941 ps, a 25th of the symbol rate. It enters at the centre of the
-  south edge and feeds one balanced tree inside. In releases 2.0 and 2.1 the mean insertion delay to
-  the registers is 213 ps at SS, 155 ps at TT and 123 ps at FF (section Releases compares 1.1).
-  Release 2.1 keeps 2.0's tree with its cells, places and wires.
+  south edge and feeds one balanced tree inside, with 64 clock gates in it from release 3.0 (section
+  Releases). In release 3.0 the mean insertion delay to the registers is 201 ps at SS, 149 ps at TT
+  and 119 ps at FF, 4 to 12 ps less than in releases 2.0 and 2.1 (section Releases gives both).
 - ``cfg_clk_en`` must be high in every second core cycle, one cycle ahead of the configuration
   fabric's clock edge. The block registers it at the south edge, and its configuration clock rises at
   the end of the cycle after each high cycle. The AXI port is timed on that clock, so the fabric's
@@ -101,6 +102,13 @@ that register's early and late arrival. With the hand-off netlist and SPEF in a 
 these files give exactly the sign-off's worst setup and hold slack, in both modes at SS, TT and FF
 (``make check-handoff``, 1 ps allowed, 0.000 ps seen).
 
+The shift files hold ``scan_en`` at 1 on the scan flops' ``SE`` pins rather than at the port, as the
+block's own shift constraints do. A plain timing session passes no clock edge through a clock gate
+whose test enable is a constant 1, so with the port held the registers behind the 64 clock gates
+would go untimed in shift mode (release 3.0's shift hold then read 29.5 ps at SS where the sign-off
+reads 24.9). Each scan flop shifts as before, and ``scan_en`` reaches the gates' test enables as a
+timed input.
+
 The timing models (``nle_ss.lib`` at SS 0.63 V 100 C, ``nle_ff.lib`` at FF 0.77 V 0 C) hold the
 functional mode. Their arcs start at the clock port, so a lane that times the block by its model sets
 each budget against the clock at that port plus the arrival that the SDC header states, the late one
@@ -109,19 +117,19 @@ for a ``-max`` budget and the early one for a ``-min`` budget:
 =========  ===============  ===============  ===================  ===================
 corner     clk, -max (ps)   clk, -min (ps)   cfg_clk in, -max     cfg_clk in, -min
 =========  ===============  ===============  ===================  ===================
-SS         228.4            197.0            219.0                207.6
-FF         131.9            114.7            126.6                119.9
+SS         216.7            185.4            208.7                196.8
+FF         129.2            109.4            121.4                114.3
 =========  ===============  ===============  ===================  ===================
 
-The ``cfg_clk`` outputs use the late and early arrivals themselves (229.5 and 197.1 ps at SS, 131.9
-and 114.6 ps at FF). The ``cfg_clk`` inputs differ from them by the spread of that clock's source
+The ``cfg_clk`` outputs use the late and early arrivals themselves (218.2 and 187.4 ps at SS, 126.1
+and 109.6 ps at FF). The ``cfg_clk`` inputs differ from them by the spread of that clock's source
 latency, which the flat timer removes from launch and capture as a common path. These are release
-2.0's figures.
+3.0's figures; release 2.0's stood 3 to 12 ps higher (228.4 and 197.0 ps for ``clk`` at SS).
 
 With these arrivals, each port group's worst slack in the model agrees with the flat timing of the
-same corner within 1 ps (release 2.0: at most 0.69 ps). The tool that writes the models gives some
+same corner within 1 ps (release 3.0: at most 0.65 ps). The tool that writes the models gives some
 cells longer delays than the sign-off's timer, so port by port the model of an AXI input can lie up
-to 18.1 ps from the flat figure at SS (hold) while its group's worst port agrees. ``make
+to 21.1 ps from the flat figure at SS (hold) while its group's worst port agrees. ``make
 check-handoff`` holds every group to between 3 ps below and 1 ps above the flat figure and fails on a
 missing arc. It does not compare the scan ports in shift mode, which no model holds, nor the typical
 corner, which has no model.
@@ -136,10 +144,15 @@ Scan
 Sixteen chains run from ``scan_in[15:0]`` to ``scan_out[15:0]`` with ``scan_en`` high, at 100 MHz in
 the shift mode (``nle_shift_*.sdc``), where the scan ports have budgets of 4.0 ns each way. ASAP7's
 scan flops have only an inverting output, so a chain may invert: the chain table (scan_chains.csv)
-gives each chain's registers in shift order. In releases 2.0 and 2.1 every chain holds 518 flops,
-among them the spare flops of the islands near it (74 in all, named ``spare_*``), which shift like
-any other. Release 2.1 uses no spare flop, so its chain table is 2.0's.
-``scan_en`` must be low in functional operation, and the functional timing models assume it.
+gives each chain's registers in shift order. In release 3.0 the chains hold 519 or 520 flops (8,307
+in all), among them the spare flops of the islands near it (74 in all, named ``spare_*``), which shift
+like any other. ``scan_en`` must be low in functional operation, and the functional timing models
+assume it.
+
+From release 3.0, ``scan_en`` also opens every clock gate, so every register shifts. After a scan test
+the gated registers of the coefficient bank keep what the chains left in them until their operands
+change, where release 2.1 reloaded them within three cycles: a core reset (``rst_n`` low) must follow
+every scan test before functional traffic.
 
 Releases
 --------
@@ -205,18 +218,54 @@ the 2.1 clock report gives the same mean arrivals as 2.0's own report to its 0.1
 83.291) um, so that the 2.1 hand-off abstract matches release 1.1's pin table and a module floorplan
 built for 1.1 takes 2.1 unchanged. The drop-in check passes on the 2.1 placed and hand-off abstracts (``make dropin dropin-final``).
 
+Release 3.0 is the block's third base layout, of release 2.1's function, made for less power
+(specification, section Release 3.0). The register map, the port budgets, the pins (names, shapes,
+layers and places), the pin order, the outline and the keep-out are 2.1's: the drop-in check holds
+the 3.0 placed and hand-off abstracts to the pin tables of releases 1.1 and 2.1
+(pins/release_1_1_pins.csv, pins/release_2_1_pins.csv), including the corner beside the keep-out
+that 1.1's abstract leaves clear. A module floorplan built for 1.1 or 2.1 takes 3.0 unchanged. What
+changes for the lane:
+
+- REVISION (0x0FC) reads ``0x0000_0300``, major 3 and minor 0. Firmware sees no other difference
+  from 2.1.
+- Power falls from 46.9 to 43.3 mW at TT on the bench's workload. The coefficient bank's operand,
+  product and copy registers and the snapshot's row write register now sit behind 64 clock gates
+  (specification, section Release 3.0, subsection Clock gating).
+- Every base layer is new: cells, clock tree, scan chains, spare cells and routing. The chain table
+  must be taken from the 3.0 views.
+- The clock tree is built anew, and the mean insertion delay to the registers, from the whole
+  sign-off of each release, is:
+
+  =========  ===========  ===========  ===========  ===========  ===========  ===========
+  corner     ``clk``      ``clk``      ``clk``      ``cfg_clk``  ``cfg_clk``  ``cfg_clk``
+             1.1          2.0, 2.1     3.0          1.1          2.0, 2.1     3.0
+  =========  ===========  ===========  ===========  ===========  ===========  ===========
+  SS         201.6 ps     212.7 ps     201.1 ps     200.2 ps     213.3 ps     202.8 ps
+  TT         147.8 ps     155.4 ps     148.7 ps     144.8 ps     155.6 ps     148.4 ps
+  FF         117.6 ps     123.3 ps     119.3 ps     113.9 ps     123.3 ps     117.9 ps
+  =========  ===========  ===========  ===========  ===========  ===========  ===========
+
+  At SS the delay is 11.6 ps (``clk``) and 10.5 ps (``cfg_clk``) below 2.1's, beyond the 10 ps that
+  the specification aims at, and within 4 ps of 1.1's at every corner. A lane whose tree was balanced
+  to 2.1's arrivals sees the block's registers clocked that much earlier: it should take the 3.0
+  figures, which the SDC headers and the model arrivals above give.
+- A later release can change the REVISION number in metal alone: each of its 16 bits has a pair of
+  tie cells, TIEHIx1 and TIELOx1, placed beside its read data register, and the bit reads the cell
+  that its net reaches (specification, section Release 3.0). A fix moves a bit net from one cell of
+  its pair to the other in the metal and via layers, with no cell added or moved.
+
 Spare cells
 -----------
 
-Release 2.0 placed 629 spare cells in 37 islands of 17. Release 2.1 uses some of them for its patch
-and leaves the rest for later fixes. The spare table of 2.1, written from its final layout by the
-spare table script (scripts/spare_table.py), gives every spare with its kind, clock, island and place
-and marks it used or free. A later metal-only fix starts from the free spares of the islands within
-reach of the logic that it changes.
+Release 3.0 places 666 spare cells in 37 islands of 18, each island with both clocks' flops and, new
+in 3.0, a TIEHIx1 beside the TIELOx1 (specification, section Spare cells). None is used. The spare
+table (doc/spare_cells.csv, written by ``make spare-table`` with the spare table script,
+scripts/spare_table.py, from the 3.0 final layout) gives every spare with its kind, clock, island and
+place. A later metal-only fix starts from the spares of the islands within reach of the logic that it
+changes.
 
-The patch uses 21 spare gates in 9 islands and leaves 497 gates free, with every spare flop and tie
-cell. doc/spare_use.csv (written by ``make spare-use`` from the 2.1 layout and the binding) gives
-each island's used and free gates:
+Release 2.1's patch used 21 of 2.0's 629 spares; its use table (doc/spare_use.csv, written by ``make
+spare-use`` from the 2.1 layout) stays as that release's record:
 
 .. csv-table:: Spare gates of release 2.1 by island, generated from the 2.1 layout
    :file: spare_use.csv
@@ -225,8 +274,7 @@ each island's used and free gates:
 Hand-off views
 --------------
 
-``make handoff`` writes these into build/handoff/ from the final database (for release 2.1, the
-ECO's final layout), and ``make check-handoff`` reads them back: the pins against the RTL's ports,
+``make handoff`` writes these into build/handoff/ from the final database, and ``make check-handoff`` reads them back: the pins against the RTL's ports,
 their edges and the FFE pin order, the keep-out in the abstract, the SDC against the sign-off's slack
 and the models against flat timing.
 

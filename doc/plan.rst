@@ -1062,12 +1062,19 @@ compare a tap), the gates' own power and the leaf buffers that a gated tree keep
 sign-off configuration with the first 3.0 layout, and the trials run to routing, each judged by the
 sign-off's own power and slack checks (design review R33).
 
+The trials decided the measures (run record "Power of release 3.0"). Per-tap gating pays (trial T2:
+44.24 mW against 46.64 mW without new gating, at the same margins) and is taken. Inferred gating
+saves under 0.1 mW (T1, and T3 over T2), because synthesis cannot gate the row write register, whose
+load enable holds a configuration-side term, so it is left out, and the RTL gates that register
+itself. The release layout signs off at 43.28 mW.
+
 Clock gating
 ~~~~~~~~~~~~
 
 The coefficient bank gates the clocks of the operand, product and copy registers of every tap (design
-review R33). Each gate is the wrapper ``nle_clock_gate`` around one ICGx1 (RVT), with ``scan_en`` at its
-test enable, so shift clocks every register. Every gate's enable holds the core reset ``rst``, because
+review R33) and of the snapshot's row write register. Each gate is the wrapper ``nle_clock_gate``
+around one ICGx1 (RVT), which repair may size up within the approved list but never to SLVT, with
+``scan_en`` at its test enable, so shift clocks every register. Every gate's enable holds the core reset ``rst``, because
 every reset in the block is synchronous and a gate that stayed shut through a reset would keep the old
 value (design review R35). The enables below are those of the clock edge at the end of cycle ``t``.
 
