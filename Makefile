@@ -19,7 +19,7 @@ include tools/power.mk
 
 .PHONY: all ci model-test cases cells cells-fault floorplan-fault check-faults bench early signoff release picture clean \
     cells-final floorplan-final own-checks ci-steps spares spares-fault spares-final spare-table pin-table dropin \
-    dropin-final dropin-fault grid-fault revision-ties revision-ties-fault
+    dropin-final dropin-fault grid-fault revision-ties revision-ties-fault revision-ties-final
 
 all: place
 
@@ -116,6 +116,10 @@ REVISION_FAULT_DIR = $(CHECKS_DIR)/revision_ties_fault
 
 revision-ties: $(PNR_DIR)/7_place.odb
 	$(REVISION_CHECK) --def $(PNR_DIR)/7_place.def
+
+# The same check on the routed layout, where the bit nets are wired.
+revision-ties-final: $(PNR_DIR)/final.def
+	$(REVISION_CHECK) --def $(PNR_DIR)/final.def
 
 # Each case plants one fault in a copy of the placed DEF. The check must fail on it, naming the item
 # given in the case's first line.

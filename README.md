@@ -9,175 +9,150 @@ for each LMS sweep, the sum of squared errors and the number of symbols that upd
 the release number. Configuration is an AXI4-Lite slave on a half-rate clock made inside. The block is
 one flat level in ASAP7 on the yield-approved cell list.
 
-Release 2.1 (commit `ca6fb29`) is the released design, a metal-only fix of release 2.0, the block's
-second base layout. It refuses a sweep command that meets a busy or pending sweep with SLVERR, adds
-the REVISION register (0x0FC, reading `0x0000_0201`), and keeps the corner beside the keep-out as
-clear as release 1.1's abstract did. The fix uses 21 of the 629 spare cells that 2.0 placed and
-reroutes 62 nets; every base layer, the clock tree and the power grid are 2.0's.
-
-This tree holds release 3.0, the third base layout, in work: its function is in rtl/ (2.1's, with
-REVISION reading `0x0000_0300` from a tie cell pair a bit, so that a later fix changes the number in
-metal alone), its bench is held for the whole release, and 2.1's power has been measured to set the
-release's goal. Its layout is not made yet, so every layout figure below is 2.1's.
+Release 3.0 (commit `4a03716`) is the released design, the block's third base layout. It keeps
+release 2.1's function, targets, margins, pins and outline, reads REVISION `0x0000_0300` from a pair
+of tie cells a bit (so that a later fix changes the number in metal alone), and draws 43.3 mW at TT
+on the held workload where 2.1 drew 46.9: 64 clock gates in the RTL stop the coefficient bank's
+operand, product and copy registers and the snapshot's row write register in the cycles where they
+would not change.
 
 ![final layout](doc/layout.png)
 
 ## Targets and results
 
-Every figure below comes from release 2.1, whose layout a clean clone of commit `ca6fb29` rebuilt
-by `make release`: the whole sign-off of that layout (run record "Release 2.1", figures in
-runs/signoff.csv) unless the last column names another run. The make targets named there are those
-of that commit.
+Every figure below comes from release 3.0, whose layout a clean clone of commit `4a03716` rebuilt by
+`make release`: the whole sign-off of that layout (run record "Release 3.0", figures in
+runs/signoff.csv) unless the last column names another run.
 
 | requirement | target | measured | run |
 |---|---|---|---|
-| sign-off | passes at these targets | SIGNOFF PASS, 29 checks, both modes at SS, TT and FF, with the frozen 2.0 start; `--release` SIGNOFF PASS, 30 checks, record compared | whole sign-off, release bars |
-| core clock | 941 ps at SS 0.63 V 100 C, 5% OCV, 28 ps setup uncertainty | setup slack +52.9 ps, at a bank product register (release goal +20 ps) | sign-off slack, goals |
-| hold | at SS and FF, 8 ps uncertainty | +12.3 ps (FF), +32.1 ps (SS) (release goal +8 ps) | sign-off slack, goals |
+| sign-off | passes at these targets | SIGNOFF PASS, 30 checks, both modes at SS, TT and FF; `--release` SIGNOFF PASS, record compared | whole sign-off, release bars |
+| power | at most 44.5 mW at TT on the held workload (release goal) | 43.275 mW (2.1: 46.853); the gated groups save 3.53 mW of their 3.78 mW bound | sign-off power, goals; `make power-3-0` |
+| core clock | 941 ps at SS 0.63 V 100 C, 5% OCV, 28 ps setup uncertainty | setup slack +45.2 ps, at a bank product register (release goal +20 ps) | sign-off slack, goals |
+| hold | at SS and FF, 8 ps uncertainty | +11.8 ps (FF, an FFE input), +24.9 ps (SS); the scan links into the bank's gated copies +12.2 ps at FF (2.1: +12.3) (release goal +8 ps) | sign-off slack, goals; hand-off netlist at FF |
 | configuration clock | a synchronous half of the core clock, no asynchronous clock | made by a gate at the root; 2 crossings, both reset synchronizers | sign-off crossings |
-| scan shift | 100 MHz | setup +868.4 ps, hold +12.3 ps; all 16 chains shift in the routed netlist | sign-off slack; `make eco-checks` |
-| FFE input delay | 376 ps | worst input slack +305.6 ps (SS setup), +12.5 ps (FF hold) | `make check-handoff` |
-| FEC output delay | 470 ps | worst output slack +284.3 ps (SS setup), +47.9 ps (FF hold) | `make check-handoff` |
-| AXI delay | 1,030 ps each way | inputs +503.4 ps, outputs +547.3 ps (SS setup) | `make check-handoff` |
+| scan shift | 100 MHz | setup +861.0 ps, hold +12.2 ps; all 16 chains shift in the routed netlist | sign-off slack; `make scan-shift` |
+| FFE input delay | 376 ps | worst input slack +233.0 ps (SS setup), +11.8 ps (FF hold) | `make check-handoff` |
+| FEC output delay | 470 ps | worst output slack +247.7 ps (SS setup), +51.3 ps (FF hold) | `make check-handoff` |
+| AXI delay | 1,030 ps each way | inputs +497.7 ps, outputs +536.9 ps (SS setup) | `make check-handoff` |
 | latency, input to output | at most 6 cycles, fixed | 6, no spread | bench, every data run |
 | update latency | at most 12 cycles | 10 | bench, `test=adapt` |
 | throughput | 25 symbols a cycle | 25 | bench, `test=workload` |
-| starting utilization | 53% | 53.35% (53.83% with the 629 spare cells), release 2.0's netlist | floorplan check |
-| static IR drop | at most 3% per rail, 1.5 mW a macro | 1.19% (8.3 mV) on VDD, 0.75% on VSS, at 46.9 mW (macros 14.6 mW) | sign-off power, ir |
-| layers | signals on M1 to M7, M8 and M9 for power | signals on M2 to M7; straps on M8 and M9; the fix routes on M2 and M3 | sign-off routing; ECO comparison |
+| starting utilization | 53% | 53.41% (53.90% with the 666 spare cells) | floorplan check |
+| static IR drop | at most 3% per rail, 1.5 mW a macro | 1.07% (7.5 mV) on VDD, 0.87% (6.1 mV) on VSS, at 43.3 mW | sign-off ir |
+| layers | signals on M1 to M7, M8 and M9 for power | signals on M2 to M7, clocks on M4 to M7; straps on M8 and M9 | sign-off routing; floorplan check |
 | outline | about 1.6:1, long side east-west | 173.502 x 108.54 um (1.60:1), 18,832 um2, the locked goal | sign-off goals; floorplan check |
-| keep-out | 25 x 25 um at the north-east corner, nothing below M8 | no row, cell, pin or wire below M8 there; the abstract clear from release 1.1's corner (148.446, 83.291) um | floorplan check; `make dropin-final` |
-| pins | FFE west in pin order, results east, AXI, clocks and scan south | 451 west in the FFE's order, 301 east, 149 south; every pin as in release 1.1's abstract | floorplan check; `make dropin-final` |
-| instances | about 50,000 | 52,428 routed standard cells without fill, tap, decap or spare cells (+4.9%); 53,057 with the spares (+6.1%) | `make eco-checks` |
+| keep-out | 25 x 25 um at the north-east corner, nothing below M8 | no row, cell, pin or wire below M8 there; M1 to M7 blocked one spacing inside the corner that 1.1's and 2.1's abstracts leave clear | floorplan check; `make dropin-final` |
+| pins | FFE west in pin order, results east, AXI, clocks and scan south | 451 west in the FFE's order, 301 east, 149 south; every pin as in the abstracts of 1.1 and 2.1 | floorplan check; `make dropin dropin-final` |
+| instances | about 50,000 | 53,141 routed standard cells without fill, tap, decap or spare cells (+6.3%); 53,807 with the spares (+7.6%) | `make cells-final spares-final` |
 | nonlinear taps | planned 9, 7 to 11 accepted | 9 | specification, section Size |
-| cell list | no instance off the list on any netlist | none, on the 2.1 synthesis, the patched netlist, the routed netlist and the routed DEF | `make eco-checks` |
-| SLVT | at most 35%, none sequential or clock gate | 8.7%, none | `make eco-checks` |
-| bench | sign-off's coverage and mutant bars | 100% lines (507), 100% branches (221); mutants 29 of 30 and 20 of 20; 11 runs, `test=sweep_refusal` and `test=revision` new | sign-off coverage, mutants |
-| faults | each caught by its test | 16 of 16 (5 design review, 7 error monitor, 4 of release 2.1), planted in the patched sources | sign-off faults |
-| metal-only fix | no cell added, removed, moved or resized; rerouted nets within the bound written before the route | 0, 0, 0, 0; 62 nets of a bound of 62 (41 rerouted, 21 new); V0, V7 to V9, M8, M9 and Pad unchanged | sign-off frozen, goals |
-| spare cells | islands with every kind and both clocks' flops, within reach of every cell | 37 islands, 629 cells; 21 gates used in 9 islands, 497 gates free; worst cell 17.6 um from its island (reach 20 um) | `make eco-checks` |
-| hand-off | GDS, LEF, SS and FF models, pin order, list script | all built from the 2.1 layout; SDC gives the sign-off's slack within 0.052 ps; each port group's worst slack in the models within 0.69 ps of flat (single AXI input ports up to 18.1 ps); pins, outline and the keep-out corner as release 1.1's abstract, on the placed and the hand-off abstracts | `make handoff`, `make dropin-final` |
+| cell list | no instance off the list on any netlist | none, on the synthesis, placed and routed netlists and the routed DEF | `make cells-final` |
+| SLVT | at most 35%, none sequential or clock gate | 8.2%, none | `make cells-final` |
+| bench | sign-off's coverage and mutant bars | 100% lines (526), 100% branches (234); mutants 30 of 30 and 20 of 20; 11 runs, held since commit `909c307` | sign-off coverage, mutants, lock |
+| gated clocks | every gate pulses at its enable, the synchronous reset included | 64 gates and the `cfg_clk` gate exact in all 11 runs; 3 planted gate faults caught | `make gate-clocks gate-clocks-fault` |
+| faults | each caught by its test | 17 of 17 (5 design review, 7 error monitor, 5 of releases 2.1 and 3.0) | sign-off faults |
+| spare cells | islands with every kind, both clocks' flops and a tie-high, within reach of every cell | 37 islands, 666 cells, none used; worst cell 17.5 um from its island (reach 20 um) | `make spares-final` |
+| clock tree | insertion delay within 10 ps of 2.1's, or the change given | mean at SS 201.1 ps (`clk`) and 202.8 ps (`cfg_clk`), 11.6 and 10.5 ps below 2.1's and within 4 ps of 1.1's at every corner; given in the integration notes | sign-off clocks |
+| hand-off | GDS, LEF, SS and FF models, SDC by mode and corner, pin order, list script | all built from the 3.0 layout; SDC gives the sign-off's slack exactly in both modes at SS, TT and FF; each port group's worst slack in the models within 0.65 ps of flat (single AXI input ports up to 21.1 ps); pins, outline and the clear corner as in the abstracts of 1.1 and 2.1 | `make handoff`, `make dropin-final` |
 
-The picture is release 2.0's layout, whose cells, clock tree and grid 2.1 keeps; doc/eco_2_1.png
-shows the 2.1 fix over it (21 spare gates and 62 nets, run record "Release 2.1").
+## Release 3.0
 
-## Release 3.0 in work
+Four trials, each routed from the 3.0 RTL on 2.1's outline, pins and floorplan plan and judged by the
+sign-off's power and slack checks (`--only power,slack,goals`, each with its own folder), chose the
+release's measures (run record "Power of release 3.0"):
 
-Made in this tree, each figure from the run named:
+| trial | commit | measure | power at TT | setup | hold | result |
+|---|---|---|---|---|---|---|
+| T0 | `c4ed101` | none (the 3.0 RTL as 2.1's function) | 46.639 mW | +47.3 ps | +7.4 ps | the layout's own part: 0.2 mW below 2.1; misses the hold goal at an AXI input in shift mode |
+| T1 | `2238610` | clock gating inferred by synthesis on load enables (ICGx1 RVT, 4 bits at least) | 46.835 mW | +47.1 ps | +11.9 ps | 15 gates; saves under 0.1 mW, inside the layouts' noise; left out |
+| T2 | `c6b0e41` | per-tap gates of the bank (design review R33), 55 gates | 44.240 mW | +45.9 ps | +12.1 ps | saves 2.77 mW of a 2.99 mW bound; taken |
+| T3 | `797dceb` | T1 and T2 together | 43.888 mW | +45.2 ps | +12.1 ps | its inferred gates save what T1's do; the rest is the placement; left out |
+| release | `4a03716` | T2 with 9 gates on the snapshot's row write register, the base items below | 43.275 mW | +45.2 ps | +11.8 ps | the row write gates save 0.78 mW of 0.79 |
 
-| item | result | run |
-|---|---|---|
-| function | 2.1's, REVISION `0x0000_0300` (major 3, minor 0); model follows (62 model tests) | `make model-test` |
-| REVISION pairs | 16 pairs of TIEHIx1 and TIELOx1 kept through synthesis, placed fixed and abutted 0.27 to 0.44 um from their read data registers (reach 3 um); bit nets as synthesis wrote them | `make revision-ties` and its 7 faults (run record "Revision tie pairs in the release 3.0 placement") |
-| equivalence | the placed netlist EQUIVALENT to rtl/; a copy reading 0x0301 fails at `s_axi_rdata[0]`; the sign-off's RTL comparison on the placed layout sees the same | `make equiv-placed`, `make equiv-placed-revision-fault`; same run record |
-| bench | 11 runs pass; coverage 100% of 508 lines and 223 branches; mutants 29 of 30 (survivor 7, macro 5's write clock gate held on, which `make macro-clocks` catches) and 20 of 20 | `make bench` |
-| faults | 17 of 17 caught by their runs (2.1's rebased onto rtl/, and bit 8 on the wrong cell of its pair), in 598 s at 6 jobs, outside CI | sign-off faults, `--only lock,design,faults` |
-| placement | flow through placement with the pairs: worst setup -9.1 ps, TNS -23.8 ps at ideal clocks, as without the pairs; early sign-off PARTIAL with its 5 checks passing | `make place early` |
-| clear corner and tie-high spares | M1 to M7 blocked one spacing inside 2.1's clear corner, which holds 1.1's; no wire below M8 there after a route of c6b0e41's RTL; placed and hand-off abstracts pass the drop-in check against the pin tables of 1.1 and 2.1; 37 islands of 18 cells (666) with a TIEHIx1 each | `make dropin dropin-final spares-final`, `make floorplan-fault spares-fault` (run record "Clear corner and tie-high spares in the release 3.0 layout") |
-| power of 2.1 | 46.85 mW at TT by group, unit, clock tree level and register group; bounds: inferred gating 1.14 mW, the specification's bank enables 0.41 mW, per-tap gating 2.99 mW | `make power-2-1` (run record "Power of release 2.1") |
-| power goal | at most 44.5 mW at TT on the held workload, 2.1's targets and margins kept | specification, section Release 3.0 |
-| power of the 3.0 trials | T2 (per-tap gates, commit `c6b0e41`) 44.24 mW at TT, setup +45.9 ps, hold +12.1 ps; its gated groups save 2.77 mW of a 2.99 mW bound; T0 (no new gating) 46.64 mW, T1 (inferred gating) 46.84 mW, T3 (both) 43.89 mW, its bank gates as T2's and its tree above them smaller | trial sign-off runs (`--only power,slack,goals`), `make power-3-0` (run record "Power of release 3.0") |
-| gated clocks | the bank's 55 gates, the snapshot's 9 row write gates and the `cfg_clk` gate pulse exactly at their enables in all 11 bench runs of commit `69411cb`; on the workload the weight operands pulse in 10.33% of the edges, the products and each copy in 13.34% (21% of those loads idle), the entry operands in 3.89%, the row write address and each slice in 3.51% (128 loads, none idle); all 3 planted gate faults caught | `make gate-clocks`, `make gate-clocks-fault` (run record "Gated clocks of the release 3.0 coefficient bank") |
-| CI | 14 steps pass in 16.8 minutes on a clean clone of commit `53617ff` with an empty HOME | `.ci/run` |
+Synthesis could not gate the row write register, whose load enable holds a configuration-side term,
+so the RTL gates it; that measure replaced T1's. T1 and T3 stand on trial branches joined to the
+history without their changes (`make CLOCK_GATING=on` in their trees). The specification's bank
+enables needed no trial: their registers are T2's and their bound was 0.41 mW.
 
-The bench (tb/ and tests/cases/k9/) stands as commit `909c307` made it and is held unchanged until 3.0
-is released. Not yet made: any power measure (clock gating) in rtl/ or the flow, the 3.0 clock tree,
-route and sign-off. Design review rows R33 to R35 name the runs that will
-cover them.
+The base layout also carries 2.1's and 2.0's open items: a routing blockage on M1 to M7 one spacing
+inside the corner that 1.1's abstract leaves clear, kept out of the abstracts (design review R34); the
+grid's macro and rail stacks drawn without the V5.M6.AUX.2 and V7.M8.AUX.2 markers (run record
+"Release 3.0 grid"); a tie-high cell in each of the 37 spare islands; the 16 REVISION pairs placed
+and checked; 16 scan chains stitched with the gated tree in place.
 
 ## Status
 
-Closed: the sign-off passes release 2.1. A clean clone of commit `ca6fb29` ran `make release`: the 2.0 layout
-rebuilt to its recorded hash, the ECO, the whole sign-off with its frozen table, the release's margin
-goals (setup at least +20 ps, hold at least +8 ps) and the ECO's own goals (no cell added, removed,
-moved or resized, at most 62 nets rerouted) in SIGNOFF PASS, the release bars in SIGNOFF PASS, the
-project's own checks and their faults, the hand-off views with their checks, and the drop-in check
-on the placed and the hand-off abstracts. The `dropin` item of release 2.0 is closed.
+Closed: the sign-off passes release 3.0. A clean clone of commit `4a03716` ran `make release`: the
+layout from synthesis, the whole sign-off with its figures recorded, the release's goals (power at
+most 44.5 mW, setup at least +20 ps, hold at least +8 ps) in SIGNOFF PASS, the project's own checks,
+the release bars in SIGNOFF PASS, the hand-off views with their checks and the drop-in check on the
+placed and the hand-off abstracts against releases 1.1 and 2.1. signoff/pending is empty. Release 2.1
+still rebuilds from its commit: a clean clone of `ca6fb29` rebuilt 2.0's layout to its recorded hash
+(`make eco-start`) and the 2.1 fix's final DEF to 2.1's SHA-256 (`79ed2f6e...`, `make eco-final`); its
+sign-off was not run again. CI (`.ci/run`) passed its 15 steps in 13.0 minutes on a clean clone of
+commit `5797c52` with an empty HOME, beside three DRC draws.
 
 Open items, each written down where it is measured:
 
-- The grid of releases 2.0 and 2.1 gives 3,861 markers over 23 draws of the deck in two rules that
-  the sign-off does not judge, V7.M8.AUX.2 (2,252) and V5.M6.AUX.2 (1,609): the macro stacks put four
-  cuts under one M6 bar and one M8 bar, and the rails of a strap's own net land their V7 inside the
-  M8 strap (run record "Release 2.0", section DRC). A grid change would change the M6, M8, V5 and V7
-  masks, so 2.1 keeps them. The 3.0 grid script draws its stacks without them (run record "Release
-  3.0 grid").
+- The sign-off's deck checks 40 windows a draw. Release 2.0's 23 draws were repeated on the 3.0 layout
+  (seeds 0 to 22): all pass, and they checked 169 of the 198 windows; the 29 never checked, 23 of them
+  over the macro row or in the keep-out, are listed in the run record "Release 3.0" (section DRC). No
+  grid marker is left in V5.M6.AUX.2 or V7.M8.AUX.2; the router's own V5 vias still give V5.M6.AUX.2
+  markers, a rule that the sign-off does not judge.
+- The mean insertion delay at SS is 11.6 ps (`clk`) and 10.5 ps (`cfg_clk`) below 2.1's, beyond the
+  10 ps that the specification aims at; the integration notes (section Releases) give the change at
+  every corner. It is within 4 ps of release 1.1's.
+- Gated registers keep what a scan test leaves in them until their operands change, so a core reset
+  must follow every scan test (integration notes, section Scan). The gated clock runs never raise
+  `scan_en`, so the gates' test enable is checked only by the scan shift run of the routed netlist.
+- A product load after a change of the table entries alone often leaves the product as it was (938 of
+  4,377 loads on the workload), and the four copies then load the same value. A window write loads all
+  eight row write slices at both core edges of its decision (run record "Gated clocks of the release
+  3.0 coefficient bank"). Neither costs power on the workload beyond what the record gives.
+- The flow's shift-mode timing, which holds `scan_en` at its port, passes no clock through the 64 gates
+  and so does not see their registers in shift; the sign-off times them, and the same scan links are
+  timed in functional mode, where the flow repairs them. The hand-off shift files hold the scan flops'
+  `SE` pins instead (integration notes, section Port timing).
 - Spacing rules that the technology LEF does not give the router (M1 to M3 line-end spacings, M4.S.5
-  and M5.S.5, V6.S.1-2-3 among them) leave markers beside router wiring and, 163 of them, beside grid
-  pads; they are listed, not fixed by hand.
-- The deck's draws on the 2.1 layout checked 39 of the 41 windows that the fix touched, in 17 draws that all passed; x16y8 and x15y9, beside the keep-out's corner where the drop-in's two nets were rerouted, stay unchecked (also in 2.0's 23 draws), and 7 of the 24 draws that the plan allows were not run (run record "Release 2.1", section DRC).
-- The fix changes the M2 to M7 and V1 to V6 masks: it routes on M2 and M3 only, but the nets that it
-  reroutes lose the M4 to M7 pieces that they had. V0, M1 and the layers from V7 up are 2.0's.
-- The patch takes 21 spare gates (the plan expected about five for the read decode alone), and the
-  binding measures reach only to what a gate drives, so some input wires run about 20 um.
-- The clock tree gained a level for the 74 spare flops in 2.0, so the mean insertion delay at SS is
-  11.1 ps (`clk`) and 13.1 ps (`cfg_clk`) above release 1.1's, beyond the 10 ps that the
-  specification aims at. 2.1 keeps 2.0's delays (equal to the clock report's 0.1 ps step).
-- One mutant survives the sign-off's mutants check: macro 5's write clock gate held on. It changes
-  nothing at the ports, and the sign-off's bench may look only at the ports. `make macro-clocks`
-  holds every macro clock pulse to its edge, and `make macro-clocks-fault` shows the runs failing on
-  that case. No mutant of the sign-off's draw lands on the lines that 2.1 changes; four faults stand
-  in for them.
+  and M5.S.5, V6.S.1-2-3 among them) leave markers beside router wiring and, 169 of them, beside grid
+  pads; they are listed, not fixed by hand. The new tie cells raised the stock-cell markers in
+  LIG.LISD.S.7 and V0.S.1, rules that the sign-off does not judge.
 - The macros have typical timing and power views only, so their paths carry a 10% derate and the
   macro power and IR figures are estimates.
-- The sign-off's RTL comparison rests 547 compare points (the bank's product registers) on random
-  cycles.
-- In the timing models single AXI input ports read up to 18.1 ps from the flat figure (integration
-  notes, Port timing); each port group's worst slack is within 0.69 ps.
-- The placement departs from the floorplan plan: the symbol paths fill the eastern third, with the
-  bank and the engine west of them (run record "Placement by unit against the floorplan").
+- The sign-off's RTL comparison rests the bank's product registers on random cycles.
+- In the timing models single AXI input ports read up to 21.1 ps from the flat figure (integration
+  notes, Port timing); each port group's worst slack is within 0.65 ps.
 - Synthesis warns (SV-276) about reads past small register arrays in unused branches of nle_regs; the
-  RTL is left as release 1.1 had it, and the 2.1 proof finds no difference there.
+  RTL is left as release 1.1 had it.
 - The spare check's count of covered spare pins reads only M2 wires over each pin's M1 shape with
   default widths.
-- The sign-off's `nets_rerouted` bound (62) was a number in 2.1's signoff/nle.toml; `make eco-bound` held it
-  to the count of build/eco/bound.txt, which the binding and the drop-in step write before the route.
-
-Open points of the release 3.0 work so far:
-
-- The gated clock runs never raise `scan_en`, so the gates' test enable is unchecked there. They
-  count a reset edge as no load, as the RTL does. A product load after a change of the table entries
-  alone often leaves the product as it was (938 of 4,377 loads on the workload), and the four copies
-  then load the same value. Gated product and copy registers keep a wrong value until their operands
-  change or the core is reset. A window write loads all eight row write slices at both core edges of
-  its decision, though one macro is written once, so a window fill gives 16 slice loads per macro
-  write (run record "Gated clocks of the release 3.0 coefficient bank").
-- `make equiv-placed-revision-fault` holds the read address at 0x0FC: with every input free the proof
-  of the 0x0301 copy ended without an answer after 2.7 minutes. The sign-off's RTL comparison on the
-  placed layout saw the same copy fail at `s_axi_rdata[0]` with nothing held.
-- The read data registers are not fixed, so a later stage could move one away from its pair. The
-  revision tie check runs on the placed DEF only until the 3.0 layout is routed. Its "pulled apart"
-  fault case puts a cell off the site grid, which a real layout never does.
-- Coverage leaves out code that a constant switches off, among it the wrapper's choice of cell; the
-  fault that puts bit 8 on its TIELO checks that choice through `test=revision`.
-- The power measurement of 2.1 has one workload, on which the engine is busy in 88% of the cycles.
-  Its register groups with several enables inside (AXI control, sweep and capture control) count as
-  loading every cycle, the configuration registers' duty is an upper bound, the RTL run's toggles
-  were not compared with the gate-level run's, unit assignment by fan-out puts the register file's
-  read multiplexer in the AXI slave, and why the spare flops' clock part stands 8% above that of
-  other flops of their cell was not analysed. The flow's report_power differs from the sign-off's by
-  0.009 mW of macro pin switching, not traced.
-- The sign-off's faults group and `make power-2-1-fault` stay out of CI: the first takes about 10
-  minutes, and the second needs a signed-off 2.1 tree. Both were run on this tree's sources.
-- The default path of `make power-2-1`, which clones `ca6fb29` and signs it off when no release tree
-  is given, has not been run; the record read the sign-off run of the release's own clean clone.
+- The power record has one workload, on which the engine is busy in 88% of the cycles; the duty of
+  every gated group is that workload's (run record "Power of release 3.0", section What was not
+  measured).
+- The read data registers beside the REVISION pairs are not fixed. The revision tie check runs on the
+  placed DEF in CI and passed on the routed release layout (`make revision-ties-final`, worst pair
+  0.59 um from its register), which the release run itself did not include. `make
+  equiv-placed-revision-fault` holds the read address at 0x0FC, since with every input free its proof
+  ended without an answer.
+- The sign-off's faults group runs in the whole sign-off and `make power-2-1-fault` and
+  `make power-3-0-fault` need a signed-off tree, so all three stay out of CI.
 
 ## Releases
 
 | release | commit | contents | rebuilt by |
 |---|---|---|---|
-| 3.0 | in work | 2.1's function with a metal-programmable REVISION, laid out anew with less power | not yet laid out |
-| 2.1 | `ca6fb29` | 2.0 with the refused sweep answered SLVERR, the REVISION register and the drop-in corner mended, as a metal-only fix on 2.0's spare cells | `make release` from a clean clone (run record "Release 2.1") |
-| 2.0 | `9db7abd` | 1.1's function laid out anew on 1.1's outline and pins, with 629 spare cells, drawn grid stacks and the margins restored | `make release` from a clean clone of that commit (run record "Release 2.0"); this tree rebuilds its layout as the start of 2.1 |
+| 3.0 | `4a03716` | 2.1's function with a metal-programmable REVISION, laid out anew with 64 clock gates for less power | `make release` from a clean clone (run record "Release 3.0") |
+| 2.1 | `ca6fb29` | 2.0 with the refused sweep answered SLVERR, the REVISION register and the drop-in corner mended, as a metal-only fix on 2.0's spare cells | `make release` from a clean clone of that commit (run record "Release 2.1") |
+| 2.0 | `9db7abd` | 1.1's function laid out anew on 1.1's outline and pins, with 629 spare cells, drawn grid stacks and the margins restored | `make release` from a clean clone of that commit (run record "Release 2.0") |
 | 1.1 | `f758d48` | 1.0 with the error monitor (SWEEP_ERROR, SWEEP_UPDATES), made as a functional ECO on the 1.0 layout | `make release` from a clean clone of that commit (run record "Release 1.1" there) |
 | 1.0 | `8790f0e` | the first signed-off layout | `make release` from a clean clone of that commit (run record "Release 1.0") |
 
-Release 2.1 replaces 2.0 and 1.1 in the module floorplan: pins, outline, keep-out, port budgets and
-insertion delays are 2.0's, and its abstract passes the drop-in check against release 1.1's pin
-table. Firmware tells it apart by reading REVISION (integration notes, section Releases). Every
-release is rebuilt from a clean clone of its own commit with `make release`: 2.1's rebuilds the 2.0
-layout, holds it to the recorded hash and makes the fix, with the patch files that stand in that
-commit.
+Release 3.0 replaces 2.1, 2.0 and 1.1 in the module floorplan: pins, outline, keep-out and port
+budgets are 2.1's, and its placed and hand-off abstracts pass the drop-in check against the pin tables
+of releases 1.1 and 2.1. Its insertion delays and chain table are its own (integration notes, section
+Releases). Firmware tells it apart by reading REVISION. Every release is rebuilt from a clean clone of
+its own commit with `make release`; a later metal-only fix of 3.0 starts from the layout held to
+eco/start.sha256.
 
 RTL freeze: commit `528d667`, with the outline that the locked limits now hold. Changes since:
 
@@ -200,16 +175,20 @@ RTL freeze: commit `528d667`, with the outline that the locked limits now hold. 
     make final gds   # clock tree, routing, repair on the sign-off's extraction, fill, final DEF and GDS
     make signoff     # the whole sign-off of the final layout, then the project's own checks of it
     make handoff     # hand-off views of the final layout into build/handoff/ and their checks
-    make release     # from a clean clone: recorded sign-off, release bars, hand-off, drop-in on both
-                     # abstracts (outside CI); for 3.0 once its layout is made
+    make release     # from a clean clone: layout, recorded sign-off, release bars, hand-off, drop-in
+                     # on both abstracts (outside CI)
     make -j 3 drc-draws DRC_SEEDS="1 2 3"   # further draws of the sign-off's DRC deck, then make drc-report
     make -j 3 power-2-1 RELEASE_2_1_TREE=DIR  # power of release 2.1 by group, unit, clock tree level and
                                               # register group, from the release's own sign-off run in DIR
                                               # (run record "Power of release 2.1"); power-2-1-fault plants
                                               # faults in its inputs
+    make power-3-0   # power of this tree's layout by group, unit, tree level and gated group, from its
+                     # whole sign-off (run record "Power of release 3.0"); power-3-0-fault plants faults
 
 The ECO rules (`make eco` and its checks, flow/eco*.mk) are kept for a later metal-only fix on the
-3.0 layout and need that fix's files in eco/, which this tree does not hold.
+3.0 layout. eco/start.sha256 holds the SHA-256 of release 3.0's final DEF (`2a44a580...`), which
+`make eco-reference ECO_START_COMMIT=4a03716` rebuilt in a clean clone, and `make eco-start` holds the
+start layout to it; the fix brings its own patch files into eco/.
 
 The project needs the installed `signoff` command, which is its sign-off (only SIGNOFF PASS is signed
 off), the ASAP7 platform under `$FLOW_HOME`, OpenSTA and OpenROAD, and the team's synthesis, layout,
