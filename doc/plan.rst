@@ -1078,20 +1078,20 @@ around one ICGx1 (RVT), which repair may size up within the approved list but ne
 every reset in the block is synchronous and a gate that stayed shut through a reset would keep the old
 value (design review R35). The enables below are those of the clock edge at the end of cycle ``t``.
 
-=====================  ==============================  ==============================  =====================================================
-group                  registers                       gate                            enable
-=====================  ==============================  ==============================  =====================================================
-weight operand, tap k  ``weights_in_use[k]``, 12       ``tap_clock[k].u_weight_gate``  ``W[k] >>> 8`` differs from ``w[k]``, or ``rst``
-entry operands         ``entries_in_use``, 30          ``u_entry_clock_gate``          ``A[i] >>> 8`` differs from ``L[i]`` for some ``i``,
-                                                                                       or ``rst``
-products, tap k        ``product_registers[k]``, 48    ``tap_clock[k].u_product_gate`` ``weight_changed[k]`` or ``entries_changed``, or
-                                                                                       ``rst``
-copy, tap k            ``products_C[48k+47:48k]``, 48  ``tap_clock[k].u_C_gate``       ``product_loaded[k]``, or ``rst``
-row write address      ``row_write_address``, 7        ``u_row_address_gate``          a capture row accepted or ``window_write_load``, or
-                                                                                       ``rst``
-row write slice q      ``row_write_data[64q+63:64q]``  ``g_row_slice[q].u_row_gate``   a capture row accepted or ``window_write_load``, or
-                                                                                       ``rst``
-=====================  ==============================  ==============================  =====================================================
+=====================  ==============================  ================================  =====================================================
+group                  registers                       gate                              enable
+=====================  ==============================  ================================  =====================================================
+weight operand, tap k  ``weights_in_use[k]``, 12       ``tap_clock[k].u_weight_gate``    ``W[k] >>> 8`` differs from ``w[k]``, or ``rst``
+entry operands         ``entries_in_use``, 30          ``u_entry_clock_gate``            ``A[i] >>> 8`` differs from ``L[i]`` for some ``i``,
+                                                                                         or ``rst``
+products, tap k        ``product_registers[k]``, 48    ``tap_clock[k].u_product_gate``   ``weight_changed[k]`` or ``entries_changed``, or
+                                                                                         ``rst``
+copy, tap k            ``products_C[48k+47:48k]``, 48  ``tap_clock[k].u_C_gate``         ``product_loaded[k]``, or ``rst``
+row write address      ``row_write_address``, 7        ``u_row_address_gate``            a capture row accepted or ``window_write_load``, or
+                                                                                         ``rst``
+row write slice q      ``row_write_data[64q+63:64q]``  ``g_row_slice[q].u_row_gate``     a capture row accepted or ``window_write_load``, or
+                                                                                         ``rst``
+=====================  ==============================  ================================  =====================================================
 
 ``C`` is ``south``, ``middle``, ``north`` or ``engine``, one gate for each copy, so 55 gates hold 2,298
 registers in the bank, and the snapshot's 9 gates hold its 519 row write registers. The three flags are
