@@ -26,8 +26,9 @@ all                                         79          make release ended witho
 ==========================================  ==========  =========================================
 
 The trial runs of T1 and T3, power measurements and DRC draws in the working tree ran beside it, so
-the minutes are longer than on a quiet machine. The minutes come from the build folder's file times. The clone sat beside the locked limits, so the lock
-check compared them (3 of 3) and the bench against its locked copy. The final DEF had the same
+the minutes, read from the build folder's file times, are longer than on a quiet machine. The clone
+sat beside the locked limits, so the lock check compared them (3 of 3) and the bench against its
+locked copy. The final DEF had the same
 SHA-256 (``2a44a580...``) in the clone and in the working tree, whose build gave the power
 measurement, the hand-off figures in the integration notes, the picture and the DRC draws below.
 
@@ -126,10 +127,10 @@ Base items
   markers (run record "Release 3.0 grid"); the sign-off's grid and ir checks pass, with 1.07% drop on
   VDD and 0.87% on VSS. The ``grid_markers`` row left signoff/pending; DRC below counts the markers
   on the release layout.
-- Spares: 37 islands of 18, 666 cells, each with 14 gates, a TIEHIx1, a TIELOx1 and scan flops
-  (74 in all, on the core clock or behind the configuration clock gate), all fixed, every data input on its island's tie cell, every spare flop on the
-  tree and on a chain (``make spares-final``). The worst cell lies 17.5 um from its island (reach
-  20 um).
+- Spares: 37 islands of 18, 666 cells, each with 14 gates, a TIEHIx1, a TIELOx1 and scan flops (74
+  in all, on the core clock or behind the configuration clock gate), all fixed, every data input on
+  its island's tie cell, every spare flop on the tree and on a chain (``make spares-final``). The
+  worst cell lies 17.5 um from its island (reach 20 um).
 - REVISION: the 16 pairs stand where the placement put them, fixed. The revision tie check passed in
   CI on the placed DEF and, by ``make revision-ties-final`` (added after the release commit), on the
   routed final DEF: every pair abutted, each bit net from the cell of ``0x0300`` to its read data
