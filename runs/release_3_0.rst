@@ -178,9 +178,9 @@ DRC
 The sign-off's deck checks 40 of the die's 198 windows a draw, by seed. As for release 2.0, the deck
 alone ran with seeds 1 to 22 beside the whole sign-off's draw (seed 0, the working tree's whole
 sign-off of the same final DEF), three to five side by side at four cores each (``make drc-draws``),
-23 draws in all. Every draw passed, with no marker in a judged rule. ``make drc-windows`` places each
-draw's cuts on the die's 18 x 11 windows (the draws depend on the layout, so the windows differ from
-2.0's):
+23 draws in all; nine more (seeds 23 to 31) followed for the windows still unchecked. Every draw
+passed, with no marker in a judged rule. ``make drc-windows`` places each draw's cuts on the die's
+18 x 11 windows (the draws depend on the layout, so the windows differ from 2.0's):
 
 ==========  ======  ===========  ==============
 seed        result  new windows  windows so far
@@ -205,43 +205,51 @@ seed        result  new windows  windows so far
 20          pass    2            165
 21          pass    1            166
 22          pass    3            169
+23          pass    2            171
+24          pass    0            171
+25          pass    1            172
+26, 27      pass    0            172
+28          pass    1            173
+29          pass    0            173
+30          pass    1            174
+31          pass    0            174
 ==========  ======  ===========  ==============
 
-Together the 23 draws checked 169 of the 198 windows (2.0: 172). The 29 never checked are x0y0 x8y0
-x16y0 x17y2 x9y7 x2y8 x13y8 x16y8 x17y8 x0y9 x2y9 x12y9 x13y9 x15y9 x16y9 x17y9 x0y10 x2y10 x3y10
-x4y10 x5y10 x6y10 x7y10 x8y10 x9y10 x12y10 x13y10 x16y10 x17y10 (x counts from the west, y from the
-south). No seed drew them, and no further seed was run. Twenty-three of them lie in rows y8 to y10,
-over the macro row, whose macros are empty boxes in the GDS, or in the keep-out, which holds nothing
-below M8 (x15 to x17); the other six (x0y0, x8y0, x16y0, x17y2, x9y7 and x0y9 beside the west edge)
-are ordinary logic windows that the draw missed. Twenty of the 29 were also never checked in 2.0.
+2.0's 23 draws (seeds 0 to 22) checked 169 windows on this layout (2.0: 172), and all 32 draws 174
+of the 198. The 24 never checked are x0y0 x16y0 x9y7 x2y8 x13y8 x16y8 x17y8 x0y9 x2y9 x13y9 x15y9
+x16y9 x17y9 x0y10 x3y10 x4y10 x5y10 x6y10 x8y10 x9y10 x12y10 x13y10 x16y10 x17y10 (x counts from the
+west, y from the south). No seed drew them. Twenty-one lie in rows y8 to y10, over the macro row
+(whose macros are empty boxes in the GDS), in the keep-out (which holds nothing below M8) or beside
+them at the west edge; three, x0y0 and x16y0 at the south edge and x9y7, are logic windows that the
+draw missed. Twenty-one of the 24 were also never checked in 2.0's draws.
 
-Markers in rules that the sign-off does not judge, merged over the draws by rule and box and
-attributed by ``make drc-markers`` (267,743 marker lines in 23 draws, 45,095 after merging; none in a
-judged rule; the deck ran 258 rules):
+Markers in rules that the sign-off does not judge, merged over the 32 draws by rule and box and
+attributed by ``make drc-markers`` (373,540 marker lines, 45,448 after merging; none in a judged
+rule; the deck ran 258 rules):
 
 =============  ========  ======  ======  ====  ========================
 rule           markers   cell    router  grid  release 2.0, 23 draws
 =============  ========  ======  ======  ====  ========================
-V5.M6.AUX.2    22345     0       22345   0     23001 (grid 1609)
-M1.S.2         8585      8585    0       0     8642
-LIG.S.4-5      8087      8087    0       0     8088
-M4.S.5         4144      0       4117    27    3949 (grid 25)
-M5.S.5         1226      0       1127    99    1112 (grid 97)
+V5.M6.AUX.2    22541     0       22541   0     23001 (grid 1609)
+M1.S.2         8651      8651    0       0     8642
+LIG.S.4-5      8154      8154    0       0     8088
+M4.S.5         4154      0       4127    27    3949 (grid 25)
+M5.S.5         1238      0       1139    99    1112 (grid 97)
 LIG.LISD.S.7   414       414     0       0     144
-V0.S.1         175       175     0       0     45
+V0.S.1         177       177     0       0     45
 GATE.S.1       55        55      0       0     22
 M4.S.3         33        0       10      23    34 (grid 23)
 M4.S.4         27        0       7       20    24 (grid 18)
 V1.S.4         4         4       0       0     4
 V7.M8.AUX.2    0         0       0       0     2252 (grid 2252)
-all            45095     17320   27606   169   47317 (grid 4024)
+all            45448     17455   27824   169   47317 (grid 4024)
 =============  ========  ======  ======  ====  ========================
 
 - The grid script's own stacks give no V5.M6.AUX.2 and no V7.M8.AUX.2 marker (2.0: 3,861 over its 23
-  draws); every V5.M6.AUX.2 marker left is on the router's own V5 vias, 290 of them also touching
+  draws); every V5.M6.AUX.2 marker left is on the router's own V5 vias, 308 of them also touching
   another shape. The ``grid_markers`` item of 2.0 is closed on this layout.
 - Stock cell layout: M1.S.2, LIG.S.4-5, LIG.LISD.S.7, V0.S.1, GATE.S.1 and V1.S.4 lie inside the
-  kit's cells. LIG.LISD.S.7 (414, 2.0: 144) and V0.S.1 (175, 2.0: 45) rose with the new tie cells:
+  kit's cells. LIG.LISD.S.7 (414, 2.0: 144) and V0.S.1 (177, 2.0: 45) rose with the new tie cells:
   every LIG.LISD.S.7 marker lies in a tie cell (140 in the spare islands' TIEHIx1, 138 in their
   TIELOx1, 128 in the REVISION pairs, 8 in other tie cells), and so do 104 of the V0.S.1 markers.
 - Spacing beside grid pads, M4.S.3, M4.S.4, M4.S.5 and M5.S.5 (169, 2.0: 163): rules that the

@@ -48,4 +48,5 @@ release_3_0,4a03716,signoff,45.2,0,11.8,4,0,8032.9,53807,"release 3.0 from a cle
 power_3_0,4a03716,signoff,,,,,,,,"make power-3-0 on the release layout and its whole sign-off: 43.275 mW at TT, 3.578 below 2.1; the 64 gates' groups save 3.531 mW of a 3.781 mW bound (row write register 0.778 of 0.786); gates 0.131 mW, 276 buffers below them 0.202 mW, enable logic and flags 0.049 mW"
 ci_3_0_release,5797c52,ci,,,,,,,,"clean clone with an empty HOME: .ci/run passed (ci: 15 passed, 0 failed) in 13.0 min beside three DRC draws"
 rebuild_2_1,ca6fb29,final,,,,,0,,,"clean clone of the 2.1 release commit: make eco-start rebuilt the 2.0 layout to its recorded hash in 7.6 min and make eco-final made the fix (62 nets on M2 and M3, 0 markers); final DEF SHA-256 79ed2f6e..., as 2.1's record; sign-off not run again"
-drc_draws_3_0,4a03716,signoff,,,,,0,,,"deck alone with seeds 1 to 22 beside the sign-off's seed 0 on the release layout: 23 draws all pass; 169 of 198 windows checked, 29 never (23 over the macro row or in the keep-out); no grid marker in V5.M6.AUX.2 or V7.M8.AUX.2 (2.0: 3,861); 169 spacing markers beside grid pads in rules the LEF does not give the router"
+drc_draws_3_0,4a03716,signoff,,,,,0,,,"deck alone with seeds 1 to 31 beside the sign-off's seed 0 on the release layout: 32 draws all pass; 169 of 198 windows checked by seeds 0 to 22 as in 2.0, 174 by all 32; 24 never (21 over the macro row, in the keep-out or beside them); no grid marker in V5.M6.AUX.2 or V7.M8.AUX.2 (2.0: 3,861); 169 spacing markers beside grid pads in rules the LEF does not give the router"
+ci_3_0_final,dbd2820,ci,,,,,,,,"clean clone with an empty HOME: .ci/run passed (ci: 15 passed, 0 failed) in 14.4 min beside nine DRC draws"

@@ -90,15 +90,16 @@ placed and the hand-off abstracts against releases 1.1 and 2.1. signoff/pending 
 still rebuilds from its commit: a clean clone of `ca6fb29` rebuilt 2.0's layout to its recorded hash
 (`make eco-start`) and the 2.1 fix's final DEF to 2.1's SHA-256 (`79ed2f6e...`, `make eco-final`); its
 sign-off was not run again. CI (`.ci/run`) passed its 15 steps in 13.0 minutes on a clean clone of
-commit `5797c52` with an empty HOME, beside three DRC draws.
+commit `5797c52` with an empty HOME, beside three DRC draws, and in 14.4 minutes on commit `dbd2820`.
 
 Open items, each written down where it is measured:
 
 - The sign-off's deck checks 40 windows a draw. Release 2.0's 23 draws were repeated on the 3.0 layout
-  (seeds 0 to 22): all pass, and they checked 169 of the 198 windows; the 29 never checked, 23 of them
-  over the macro row or in the keep-out, are listed in the run record "Release 3.0" (section DRC). No
-  grid marker is left in V5.M6.AUX.2 or V7.M8.AUX.2; the router's own V5 vias still give V5.M6.AUX.2
-  markers, a rule that the sign-off does not judge.
+  (seeds 0 to 22) and nine more run (seeds 23 to 31): all 32 pass, and they checked 174 of the 198
+  windows; the 24 never checked, 21 of them over the macro row, in the keep-out or beside them, are
+  listed in the run record "Release 3.0" (section DRC). No grid marker is left in V5.M6.AUX.2 or
+  V7.M8.AUX.2; the router's own V5 vias still give V5.M6.AUX.2 markers, a rule that the sign-off
+  does not judge.
 - The mean insertion delay at SS is 11.6 ps (`clk`) and 10.5 ps (`cfg_clk`) below 2.1's, beyond the
   10 ps that the specification aims at; the integration notes (section Releases) give the change at
   every corner. It is within 4 ps of release 1.1's.
