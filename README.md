@@ -26,7 +26,7 @@ runs/signoff.csv) unless the last column names another run.
 
 | requirement | target | measured | run |
 |---|---|---|---|
-| sign-off | passes at these targets | SIGNOFF PASS, 30 checks, both modes at SS, TT and FF; `--release` SIGNOFF PASS, record compared | whole sign-off, release bars |
+| sign-off | passes at these targets | SIGNOFF PASS, 29 checks, both modes at SS, TT and FF, figures recorded; `--release` SIGNOFF PASS, 30 checks, record compared | whole sign-off, release bars |
 | power | at most 44.5 mW at TT on the held workload (release goal) | 43.275 mW (2.1: 46.853); the gated groups save 3.53 mW of their 3.78 mW bound | sign-off power, goals; `make power-3-0` |
 | core clock | 941 ps at SS 0.63 V 100 C, 5% OCV, 28 ps setup uncertainty | setup slack +45.2 ps, at a bank product register (release goal +20 ps) | sign-off slack, goals |
 | hold | at SS and FF, 8 ps uncertainty | +11.8 ps (FF, an FFE input), +24.9 ps (SS); the scan links into the bank's gated copies +12.2 ps at FF (2.1: +12.3) (release goal +8 ps) | sign-off slack, goals; hand-off netlist at FF |
