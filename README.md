@@ -14,7 +14,7 @@ release 2.1's function, targets, margins, pins and outline, reads REVISION `0x00
 of tie cells a bit (so that a later fix changes the number in metal alone), and draws 43.3 mW at TT
 on the held workload where 2.1 drew 46.9: 64 clock gates in the RTL stop the coefficient bank's
 operand, product and copy registers and the snapshot's row write register in the cycles where they
-would not change.
+would not change, in most of those cycles.
 
 ![final layout](doc/layout.png)
 
