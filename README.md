@@ -13,8 +13,8 @@ Release 3.0 (commit `4a03716`) is the released design, the block's third base la
 release 2.1's function, targets, margins, pins and outline, reads REVISION `0x0000_0300` from a pair
 of tie cells a bit (so that a later fix changes the number in metal alone), and draws 43.3 mW at TT
 on the held workload where 2.1 drew 46.9: 64 clock gates in the RTL stop the coefficient bank's
-operand, product and copy registers and the snapshot's row write register in the cycles where they
-would not change, in most of those cycles.
+operand, product and copy registers and the snapshot's row write register in most of the cycles
+where they would not change.
 
 ![final layout](doc/layout.png)
 
