@@ -496,7 +496,7 @@ def run_lane(valid, samples, estimates, settings, start=None, writes=(),
 
 OKAY = 0
 SLVERR = 2
-REVISION = 0x0000_0300      # [15:8] major, [7:0] minor
+REVISION = 0x0000_0301      # [15:8] major, [7:0] minor
 INFO_TAG = 0x4E4C45
 TABLE3_WORD = 0x10000
 

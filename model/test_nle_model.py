@@ -521,8 +521,8 @@ def test_configuration_reset_ends_the_refusal_at_the_stop_edge():
 
 @pytest.mark.parametrize("activity", [QUIET, CAPTURING, PENDING, SWEEPING])
 def test_revision_reads_its_number_and_ignores_writes(activity):
-    assert nle.read_outcome(0x0FC, activity) == nle.ReadOutcome(nle.OKAY, 0x0000_0300)
-    assert (nle.REVISION >> 8 & 0xFF, nle.REVISION & 0xFF, nle.REVISION >> 16) == (3, 0, 0)
+    assert nle.read_outcome(0x0FC, activity) == nle.ReadOutcome(nle.OKAY, 0x0000_0301)
+    assert (nle.REVISION >> 8 & 0xFF, nle.REVISION & 0xFF, nle.REVISION >> 16) == (3, 1, 0)
     assert nle.write_outcome(0x0FC, 0xFFFF_FFFF, 0xF, activity) == nle.WriteOutcome(nle.OKAY)
 
 

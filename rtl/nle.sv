@@ -303,6 +303,7 @@ module nle #(
     nle_axi_slave u_axi_slave (
         .cfg_clk       (cfg_clk),
         .cfg_reset     (cfg_reset),
+        .reset_pin_n   (cfg_rst_n),
         .core_port_hold(core_port_hold),
         .s_axi_awvalid (s_axi_awvalid),
         .s_axi_awready (s_axi_awready),

@@ -2,6 +2,7 @@
 module nle_axi_slave (
     input  logic        cfg_clk,
     input  logic        cfg_reset,
+    input  logic        reset_pin_n,       // cfg_rst_n as it stands at the pin
     input  logic        core_port_hold,    // core domain asks for the port to close
 
     // AXI4-LITE
@@ -39,6 +40,8 @@ module nle_axi_slave (
 
     logic port_closed;
     logic port_open;
+    logic write_response_valid;
+    logic read_response_valid;
     logic address_taken;
     logic data_taken;
     logic write_issued;
@@ -58,12 +61,16 @@ module nle_axi_slave (
     logic read_data_load;
 
     // PORT CLOSE
-    // The close request is a core register, so it is sampled here to keep every ready a configuration register output.
+    // The close request is a core register, so it is sampled here to keep the readies configuration register outputs.
     always_ff @(posedge cfg_clk) begin
         port_closed <= core_port_hold;
     end
 
-    assign port_open = ~cfg_reset & ~port_closed;
+    // The synchronized reset clears the slave two edges after the pin falls. Until then the pin itself holds
+    // every ready and response valid low, so no handshake is made and no response given while it is low.
+    assign port_open = reset_pin_n & ~cfg_reset & ~port_closed;
+    assign s_axi_bvalid = write_response_valid & reset_pin_n;
+    assign s_axi_rvalid = read_response_valid & reset_pin_n;
 
     // HANDSHAKES
     assign s_axi_awready = port_open & ~address_taken;
@@ -81,7 +88,7 @@ module nle_axi_slave (
             address_taken <= 1'b0;
             data_taken <= 1'b0;
             write_issued <= 1'b0;
-            s_axi_bvalid <= 1'b0;
+            write_response_valid <= 1'b0;
             write_response_error <= 1'b0;
         end else begin
             if (address_handshake) begin
@@ -96,10 +103,10 @@ module nle_axi_slave (
             end
             write_issued <= (address_taken | address_handshake) & (data_taken | data_handshake) & ~(address_taken & data_taken);
             if (write_issued) begin
-                s_axi_bvalid <= 1'b1;
+                write_response_valid <= 1'b1;
                 write_response_error <= write_error;
             end else if (response_handshake) begin
-                s_axi_bvalid <= 1'b0;
+                write_response_valid <= 1'b0;
             end
         end
     end
@@ -128,7 +135,7 @@ module nle_axi_slave (
             read_issued <= 1'b0;
             read_decided <= 1'b0;
             read_window_waiting <= 1'b0;
-            s_axi_rvalid <= 1'b0;
+            read_response_valid <= 1'b0;
             read_response_error <= 1'b0;
         end else begin
             if (read_handshake) begin
@@ -140,10 +147,10 @@ module nle_axi_slave (
             read_decided <= read_issued;
             read_window_waiting <= read_decided & read_decided_window;
             if (read_data_load) begin
-                s_axi_rvalid <= 1'b1;
+                read_response_valid <= 1'b1;
                 read_response_error <= read_decided_error;
             end else if (read_data_handshake) begin
-                s_axi_rvalid <= 1'b0;
+                read_response_valid <= 1'b0;
             end
         end
     end

@@ -120,7 +120,7 @@ module nle_regs #(
     // RELEASE NUMBER
     // Release 3.0. Each bit has a tie cell pair of its own, so a metal-only release changes the number
     // by moving bit nets between the cells of their pairs.
-    localparam logic [15:0] RELEASE_NUMBER = 16'h0300;   // major 3, minor 0
+    localparam logic [15:0] RELEASE_NUMBER = 16'h0301;   // major 3, minor 1
 
     logic [15:0] revision;
 
