@@ -2,6 +2,7 @@
   "top": "nle",
   "files": [
     "rtl/nle_reset_sync.sv",
+    "rtl/nle_async_reset_sync.sv",
     "rtl/nle_clock_gate.sv",
     "rtl/nle_sram_128x64.sv",
     "rtl/nle_level_slicer.sv",

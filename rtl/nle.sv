@@ -57,6 +57,7 @@ module nle #(
     logic                   rst;
     logic                   cfg_reset_n;
     logic                   cfg_reset;
+    logic                   cfg_port_enable;
 
     logic                   in_valid;
     logic [199:0]           in_sample;
@@ -148,6 +149,14 @@ module nle #(
         .clk        (cfg_clk),
         .reset_pin_n(cfg_rst_n),
         .reset_n    (cfg_reset_n)
+    );
+
+    // The AXI port closes as cfg_rst_n falls, ahead of the synchronized reset, so that no response is given
+    // while the pin is low.
+    nle_async_reset_sync u_cfg_port_reset_sync (
+        .clk        (cfg_clk),
+        .reset_pin_n(cfg_rst_n),
+        .reset_n    (cfg_port_enable)
     );
 
     assign core_reset_request = ~core_reset_n;
@@ -303,7 +312,7 @@ module nle #(
     nle_axi_slave u_axi_slave (
         .cfg_clk       (cfg_clk),
         .cfg_reset     (cfg_reset),
-        .reset_pin_n   (cfg_rst_n),
+        .port_enable   (cfg_port_enable),
         .core_port_hold(core_port_hold),
         .s_axi_awvalid (s_axi_awvalid),
         .s_axi_awready (s_axi_awready),

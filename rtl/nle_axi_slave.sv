@@ -2,7 +2,7 @@
 module nle_axi_slave (
     input  logic        cfg_clk,
     input  logic        cfg_reset,
-    input  logic        reset_pin_n,       // cfg_rst_n as it stands at the pin
+    input  logic        port_enable,       // low from the fall of cfg_rst_n, at once
     input  logic        core_port_hold,    // core domain asks for the port to close
 
     // AXI4-LITE
@@ -61,16 +61,17 @@ module nle_axi_slave (
     logic read_data_load;
 
     // PORT CLOSE
-    // The close request is a core register, so it is sampled here to keep the readies configuration register outputs.
+    // The close request is a core register, so it is sampled here to keep every ready a configuration register output.
     always_ff @(posedge cfg_clk) begin
         port_closed <= core_port_hold;
     end
 
-    // The synchronized reset clears the slave two edges after the pin falls. Until then the pin itself holds
-    // every ready and response valid low, so no handshake is made and no response given while it is low.
-    assign port_open = reset_pin_n & ~cfg_reset & ~port_closed;
-    assign s_axi_bvalid = write_response_valid & reset_pin_n;
-    assign s_axi_rvalid = read_response_valid & reset_pin_n;
+    // The synchronized reset clears the slave at the third edge after cfg_rst_n falls. Until then the port
+    // enable, which falls with the pin, holds every ready and response valid low, so that no handshake is
+    // made and no response is given while cfg_rst_n is low.
+    assign port_open = port_enable & ~cfg_reset & ~port_closed;
+    assign s_axi_bvalid = write_response_valid & port_enable;
+    assign s_axi_rvalid = read_response_valid & port_enable;
 
     // HANDSHAKES
     assign s_axi_awready = port_open & ~address_taken;

@@ -118,7 +118,7 @@ module nle_regs #(
     endfunction
 
     // RELEASE NUMBER
-    // Release 3.0. Each bit has a tie cell pair of its own, so a metal-only release changes the number
+    // Release 3.1. Each bit has a tie cell pair of its own, so a metal-only release changes the number
     // by moving bit nets between the cells of their pairs.
     localparam logic [15:0] RELEASE_NUMBER = 16'h0301;   // major 3, minor 1
 

@@ -33,6 +33,12 @@ name = "shift"
 sdc = ["constraints/nle_shift.sdc"]
 
 [[crossing]]
+scheme = "reset"
+from = ["cfg_rst_n"]
+to = ["u_cfg_port_reset_sync.*"]
+reason = "cfg_rst_n clears both stages of the AXI port's own synchronizer at once, which closes the port; the first stage takes a constant one and the second releases the port two cfg_clk edges after the pin rises"
+
+[[crossing]]
 scheme = "synchroniser"
 from = ["rst_n", "cfg_rst_n"]
 reason = "asynchronous reset pins, each sampled by a two-stage synchronizer in its own domain"
