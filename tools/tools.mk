@@ -130,4 +130,4 @@ equiv-placed-revision-fault: $(PLACED_NETLIST) $(SYNTH_NETLIST)
 	    PLACED_CONSTANTS="$(REVISION_READ_ADDRESS)"
 	@grep -q "Found difference for PO: s_axi_rdata\[0\] " $(REVISION_EQUIV_DIR)/equiv/equiv.out \
 	    || { echo "equiv-placed-revision-fault: the proof failed elsewhere than s_axi_rdata[0]"; exit 1; }
-	@echo "equiv-placed-revision-fault: the proof failed at s_axi_rdata[0] against the RTL of 0x0301, as it must"
+	@echo "equiv-placed-revision-fault: the proof failed at s_axi_rdata[0] against the RTL of 0x0300, as it must"
