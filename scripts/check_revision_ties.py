@@ -174,7 +174,7 @@ def main():
     parser = argparse.ArgumentParser(description="Holds the REVISION tie pairs of a placed or routed DEF to the plan.")
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--lef", nargs="+", required=True, help="technology LEF first, then the cell and macro LEFs")
-    parser.add_argument("--value", required=True, help="the release number that the bit nets must give (0x0300)")
+    parser.add_argument("--value", required=True, help="the release number that the bit nets must give (0x0301, say)")
     args = parser.parse_args()
 
     report = Report()

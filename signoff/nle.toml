@@ -132,3 +132,8 @@ fails = "bench:run/test=revision"
 [[fault]]
 patch = "tests/faults/revision_wrong_tie.patch"
 fails = "bench:run/test=revision"
+
+# CONFIGURATION RESET AT THE PORT FAULT
+[[fault]]
+patch = "tests/faults/cfg_port_enable_high.patch"
+fails = "bench:run/test=cfg_reset_response"
