@@ -181,6 +181,7 @@ module nle_tb;
     finishing = 1;
     if (forced_failure != "") check(0, forced_failure);
     report_figures();
+    report_pin_low();
     report_macro_clocks(cycle);
     $display("%0d passed, %0d failed", checks_passed, checks_failed);
     if (checks_failed == 0 && checks_passed > 0) begin

@@ -1,6 +1,7 @@
   // WRITE DECISIONS
-  // Called in the cycle in which bvalid rises, which is the decision edge N = X+1. From release 2.1
-  // a sweep command that meets a busy or pending sweep is refused like a capture command.
+  // Called in the cycle in which bvalid rises, which is the decision edge N = X+1, or at that edge
+  // with no response when cfg_rst_n fell after X. From release 2.1 a sweep command that meets a busy
+  // or pending sweep is refused like a capture command.
   function automatic void decide_ctrl(write_item item, int n, output bit [1:0] expected);
     bit capture_request;
     bit sweep_request;
@@ -41,6 +42,7 @@
     bit either;
     bit apply;
     bit [31:0] image;
+    item.decision_edge = n;
     kind = decode(item.addr, index);
     capture = capture_busy_state(n);
     sweep = sweep_busy_state(n);
@@ -64,6 +66,8 @@
       else check(item.resp == expected, $sformatf("bresp %0d for a write to 0x%03h at edge %0d, expected %0d",
                                                  item.resp, item.addr, n, expected));
     end
+    // Without a response the bench cannot tell an open outcome, so it fails rather than guess.
+    if (either && item.bvalid_edge < 0) check(0, $sformatf("write to 0x%03h lost its response with an open outcome", item.addr));
     apply = either ? (item.resp == RESP_OKAY) : (expected == RESP_OKAY);
     if (!apply) return;
 

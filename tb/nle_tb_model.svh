@@ -110,13 +110,14 @@
   endfunction
 
   // Port state at a cfg_clk edge, given as core edge and cfg_clk edge index: 0 closed, 1 open.
-  // After a core reset the last handshake falls on E+3 or E+4, whichever is a cfg_clk edge.
+  // After a core reset the last handshake falls on E+3 or E+4, whichever is a cfg_clk edge. The
+  // cfg_rst_n pin closes the port from edge G+1, and its synchronized reset keeps it closed to H+2.
   function automatic int port_open(int edge_number, int cfg_index);
     foreach (core_reset_low[i]) begin
       if (edge_number > core_reset_low[i] + 4 && edge_number < core_reset_high[i] + 8) return 0;
     end
     foreach (cfg_reset_low[i]) begin
-      if (cfg_index >= cfg_reset_low[i] + 3 && cfg_index <= cfg_reset_high[i] + 2) return 0;
+      if (cfg_index >= cfg_reset_low[i] + 1 && cfg_index <= cfg_reset_high[i] + 2) return 0;
     end
     return 1;
   endfunction

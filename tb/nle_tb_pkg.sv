@@ -34,7 +34,7 @@ package nle_tb_pkg;
   localparam bit [11:0] ADDR_REVISION = 12'h0FC;
 
   localparam bit [31:0] INFO_ID = 32'h4E4C_4500;
-  localparam bit [31:0] REVISION_WORD = 32'h0000_0300;   // major 3, minor 0
+  localparam bit [31:0] REVISION_WORD = 32'h0000_0301;   // major 3, minor 1
   localparam bit [1:0] RESP_OKAY = 2'd0;
   localparam bit [1:0] RESP_SLVERR = 2'd2;
 
@@ -189,6 +189,7 @@ package nle_tb_pkg;
     int aw_edge = -1;
     int w_edge = -1;
     int issue_edge = -1;
+    int decision_edge = -1;
     int bvalid_edge = -1;
     int bvalid_count = -1;
     int b_edge = -1;

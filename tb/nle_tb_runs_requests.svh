@@ -228,7 +228,7 @@
   endtask
 
   // REVISION
-  // The word reads 0x0000_0300 and ignores writes. Its unaligned addresses and every address one bit
+  // The word reads 0x0000_0301 and ignores writes. Its unaligned addresses and every address one bit
   // away from it answer SLVERR, so that a partial decode of 0x0FC shows.
   task automatic revision_cases(string when);
     bit [11:0] neighbours [13] = '{12'h0FD, 12'h0FE, 12'h0FF, 12'h0F8, 12'h0F4, 12'h0EC, 12'h0DC, 12'h0BC, 12'h07C,
