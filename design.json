@@ -34,6 +34,7 @@
       "+test=snapshot",
       "+test=core_reset",
       "+test=cfg_reset",
+      "+test=cfg_reset_response",
       "+test=sweep_refusal",
       "+test=revision"
     ]

@@ -208,6 +208,7 @@ module nle_tb;
       "snapshot": run_snapshot();
       "core_reset": run_core_reset();
       "cfg_reset": run_cfg_reset();
+      "cfg_reset_response": run_cfg_reset_response();
       "sweep_refusal": run_sweep_refusal();
       "revision": run_revision();
       default: check(0, $sformatf("unknown test %s", test_name));

@@ -621,3 +621,218 @@
     sweep_after_cfg_reset();
     for (int offset = -1; offset <= 1; offset++) cfg_reset_at_pending_start(offset);
   endtask
+
+  // CONFIGURATION RESET AT THE AXI PORT
+  // cfg_rst_n falls just after cfg_clk edge G, in the core cycle that G starts (phase 0) or in the
+  // next one (phase 1), and rises in the same phase three cfg_clk edges later, at H = G+3
+  // (+cfg_low_edges=N sets another count). The master drops its valids with the pin and presents
+  // none while it is low.
+  localparam int PORT_WRITE_LEVEL = 0;
+  localparam int PORT_WRITE_TABLE = 1;
+  localparam int PORT_WRITE_WEIGHT = 2;
+  localparam int PORT_READ_WAITING = 3;
+
+  int port_low_edges = 3;
+  int port_rounds = 0;
+
+  task automatic cfg_reset_fall();
+    s_axi_awvalid = 0;
+    s_axi_wvalid = 0;
+    s_axi_arvalid = 0;
+    cfg_reset_begin();
+
+    // the cycle of the fall, which the bench sampled before it
+    #1ps;
+    pin_low_check(cycle);
+  endtask
+
+  // The rise comes after the cycle's sample, so the outputs are looked at once more here.
+  task automatic cfg_reset_rise();
+    cfg_reset_end();
+    #1ps;
+    check({s_axi_awready, s_axi_wready, s_axi_arready, s_axi_bvalid, s_axi_rvalid} === 5'b0,
+          $sformatf("awready %b, wready %b, arready %b, bvalid %b, rvalid %b just after cfg_rst_n rose in cycle %0d",
+                    s_axi_awready, s_axi_wready, s_axi_arready, s_axi_bvalid, s_axi_rvalid, cycle));
+  endtask
+
+  function automatic int away_from_default(int index);
+    int value;
+    do begin
+      if (index == CFG_ROW_SELECT) value = random_range(0, ROWS - 1);
+      else if (index == CFG_STEP) value = random_range(0, 31) | (random_range(0, 31) << 8);
+      else value = random_range(-(1 << (CFG_BITS[index] - 1)), (1 << (CFG_BITS[index] - 1)) - 1);
+    end while (value == CFG_DEFAULT[index]);
+    return value;
+  endfunction
+
+  task automatic port_reset_round(int kind, int phase, bit read_at_g);
+    write_item write;
+    read_item read;
+    write_item first_write;
+    read_item first_read;
+    int weight_before [MAX_TAPS];
+    int table_before [3];
+    int index;
+    int value;
+    int edge_g;
+    int reset_low;
+    int reset_high;
+    int open_index;
+    int row;
+    bit [31:0] data;
+    bit [31:0] expected;
+    string round_name;
+
+    // settings away from their defaults
+    for (int i = 0; i < CFG_COUNT; i++) write_cfg(i, away_from_default(i));
+    for (int k = 0; k < num_taps; k++) weight_before[k] = weight_now[k];
+    for (int i = 0; i < 3; i++) table_before[i] = table_now[i];
+    wait_cycles(8);
+
+    // accesses in flight when the pin falls
+    edge_g = first_cfg_edge_from(cycle) + 16;
+    index = 0;
+    value = 0;
+    case (kind)
+      PORT_WRITE_LEVEL: begin
+        value = away_from_default(CFG_LEVEL + 1);
+        write = new_write(ADDR_LEVEL + 12'h4, cfg_image(CFG_LEVEL + 1, value));
+      end
+      PORT_WRITE_TABLE: begin
+        index = random_range(0, 2);
+        value = table_now[index] + ((random_range(0, 1) == 1) ? 3000 : -3000);
+        write = new_write(ADDR_TABLE + 12'(4 * index), field_image(value, 18));
+      end
+      PORT_WRITE_WEIGHT: begin
+        index = random_range(0, num_taps - 1);
+        value = weight_now[index] + ((random_range(0, 1) == 1) ? 2500 : -2500);
+        write = new_write(ADDR_WEIGHT + 12'(4 * index), field_image(value, 20));
+      end
+      default: begin
+        index = random_range(0, num_taps - 1);
+        value = weight_now[index] + 4000;
+        write = new_write(ADDR_WEIGHT + 12'(4 * index), field_image(value, 20));
+      end
+    endcase
+    if (kind == PORT_READ_WAITING) begin
+
+      // a STEP read answered and held by rready, and a WEIGHT write with one half taken
+      read = new_read(ADDR_STEP);
+      read.r_hold = 1;
+      read_queue.push_back(read);
+      wait_until_read(read, 1);
+      if (phase == 0) write.w_hold = 1;
+      else write.aw_hold = 1;
+      write_queue.push_back(write);
+      wait_until_write(write, phase);
+      edge_g = first_cfg_edge_from(cycle + 1);
+    end else begin
+
+      // both halves of the write taken at G, and a STEP read beside it
+      write.not_before = edge_g;
+      write_queue.push_back(write);
+      if (read_at_g) begin
+        read = new_read(ADDR_STEP);
+        read.not_before = edge_g;
+        read_queue.push_back(read);
+      end
+    end
+    wait_until_cycle(edge_g + phase, "configuration reset after edge G");
+    cfg_reset_fall();
+    reset_low = cfg_count;
+    wait_until_cycle(edge_g + phase + 2 * port_low_edges, "configuration reset release");
+    cfg_reset_rise();
+    reset_high = cfg_count;
+
+    // first accesses, presented as soon as the pin has risen
+    row = random_range(0, ROWS - 1);
+    first_write = new_write(ADDR_ROW_SELECT, 32'(row));
+    first_read = new_read(ADDR_LEVEL + 12'h4);
+    write_queue.push_back(first_write);
+    read_queue.push_back(first_read);
+    wait_write(first_write);
+    wait_read(first_read);
+    if (read != null) wait_read(read);
+    wait_write(write);
+    port_rounds++;
+    round_name = $sformatf("round %0d (phase %0d, G = cfg_clk edge %0d at core edge %0d)", port_rounds, phase, reset_low,
+                           edge_g);
+    $display("configuration reset %s: rises after cfg_clk edge %0d, write to 0x%03h taken at %0d and %0d, port opens at %0d",
+             round_name, reset_high, write.addr, write.aw_edge, write.w_edge, first_write.aw_edge);
+
+    // the plan
+    check(reset_low == ring_cfg_index[slot(edge_g)] && reset_high == reset_low + port_low_edges,
+          $sformatf("%s: cfg_rst_n low from cfg_clk edge %0d to %0d", round_name, reset_low, reset_high));
+
+    // what was in flight
+    if (kind == PORT_READ_WAITING) begin
+      check(read.rvalid_edge >= 0 && read.rvalid_edge <= edge_g && read.r_edge < 0 && read.dropped,
+            $sformatf("%s: STEP read answered at edge %0d and taken at %0d, expected to wait and be dropped", round_name,
+                      read.rvalid_edge, read.r_edge));
+      check(write.dropped && write.decision_edge < 0 && write.bvalid_edge < 0 && (phase ? write.w_edge : write.aw_edge) <= edge_g,
+            $sformatf("%s: WEIGHT write with its %s alone taken was not dropped", round_name, phase ? "data" : "address"));
+    end else begin
+      check(write.aw_edge == edge_g && write.w_edge == edge_g,
+            $sformatf("%s: write to 0x%03h taken at edges %0d and %0d, planned at G", round_name, write.addr, write.aw_edge,
+                      write.w_edge));
+      check(write.decision_edge == edge_g + 2 && write.bvalid_edge < 0 && write.b_edge < 0 && write.dropped,
+            $sformatf("%s: write to 0x%03h decided at %0d, bvalid at %0d, taken at %0d; expected a decision at %0d and no response",
+                      round_name, write.addr, write.decision_edge, write.bvalid_edge, write.b_edge, edge_g + 2));
+      if (read_at_g) begin
+        check(read.ar_edge == edge_g && read.rvalid_edge < 0 && read.dropped,
+              $sformatf("%s: STEP read taken at %0d, rvalid at %0d; expected at G with no response", round_name, read.ar_edge,
+                        read.rvalid_edge));
+      end
+    end
+
+    // the port opens at H+3
+    open_index = ring_cfg_index[slot(first_write.issue_edge)];
+    check(open_index == reset_high + 3 && first_write.aw_edge == first_write.w_edge && first_write.resp == RESP_OKAY,
+          $sformatf("%s: first write taken at cfg_clk edge %0d, the port opens at %0d", round_name, open_index, reset_high + 3));
+    open_index = ring_cfg_index[slot(first_read.ar_edge)];
+    check(open_index == reset_high + 3 && first_read.data == cfg_image(CFG_LEVEL + 1, CFG_DEFAULT[CFG_LEVEL + 1]),
+          $sformatf("%s: first read taken at cfg_clk edge %0d, data 0x%08h", round_name, open_index, first_read.data));
+
+    // registers at their defaults but the row written after the reset
+    for (int i = 0; i < CFG_COUNT; i++) begin
+      read_reg(register_address(i), data);
+      expected = cfg_image(i, (i == CFG_ROW_SELECT) ? row : CFG_DEFAULT[i]);
+      check(data == expected, $sformatf("%s: register 0x%03h reads 0x%08h, expected 0x%08h", round_name,
+                                        register_address(i), data, expected));
+    end
+
+    // coefficients: the write taken at G in effect, the others as they were
+    for (int k = 0; k < num_taps; k++) begin
+      read_reg(ADDR_WEIGHT + 12'(4 * k), data);
+      expected = field_image((kind == PORT_WRITE_WEIGHT && k == index) ? value : weight_before[k], 20);
+      check(data == expected, $sformatf("%s: WEIGHT%0d reads 0x%08h, expected 0x%08h", round_name, k, data, expected));
+    end
+    for (int i = 0; i < 3; i++) begin
+      read_reg(ADDR_TABLE + 12'(4 * i), data);
+      expected = field_image((kind == PORT_WRITE_TABLE && i == index) ? value : table_before[i], 18);
+      check(data == expected, $sformatf("%s: TABLE%0d reads 0x%08h, expected 0x%08h", round_name, i, data, expected));
+    end
+  endtask
+
+  task automatic run_cfg_reset_response();
+    if ($value$plusargs("cfg_low_edges=%d", port_low_edges)) begin
+      if (port_low_edges < 1) port_low_edges = 3;
+    end
+    axi_junk = 0;
+    quiet_in_cfg_reset = 1;
+    for (int k = 0; k < num_taps; k++) write_weight(k, random_range(-30 * 256, 30 * 256));
+    for (int i = 0; i < 3; i++) write_table(i, TABLE_DEFAULT[i] + random_range(-4000, 4000));
+    traffic_random(0);
+    wait_cycles(20);
+
+    for (int phase = 0; phase < 2; phase++) begin
+      port_reset_round(PORT_WRITE_LEVEL, phase, 0);
+      port_reset_round(PORT_WRITE_TABLE, phase, phase == 0);
+      port_reset_round(PORT_WRITE_WEIGHT, phase, phase == 1);
+      port_reset_round(PORT_READ_WAITING, phase, 0);
+    end
+    check(port_rounds == 8, $sformatf("%0d configuration reset rounds at the port, 8 planned", port_rounds));
+    check(pin_low_cycles >= 8 * 2 * port_low_edges, $sformatf("cfg_rst_n low in %0d core cycles only", pin_low_cycles));
+    read_all_registers();
+    wait_cycles(40);
+  endtask
