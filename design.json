@@ -35,6 +35,7 @@
       "+test=snapshot",
       "+test=core_reset",
       "+test=cfg_reset",
+      "+test=cfg_reset_response",
       "+test=sweep_refusal",
       "+test=revision"
     ]

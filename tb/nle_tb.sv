@@ -181,6 +181,7 @@ module nle_tb;
     finishing = 1;
     if (forced_failure != "") check(0, forced_failure);
     report_figures();
+    report_pin_low();
     report_macro_clocks(cycle);
     $display("%0d passed, %0d failed", checks_passed, checks_failed);
     if (checks_failed == 0 && checks_passed > 0) begin
@@ -207,6 +208,7 @@ module nle_tb;
       "snapshot": run_snapshot();
       "core_reset": run_core_reset();
       "cfg_reset": run_cfg_reset();
+      "cfg_reset_response": run_cfg_reset_response();
       "sweep_refusal": run_sweep_refusal();
       "revision": run_revision();
       default: check(0, $sformatf("unknown test %s", test_name));
