@@ -64,14 +64,20 @@ Resets
 - ``rst_n`` and ``cfg_rst_n`` are asynchronous active-low inputs, each synchronized inside in two
   stages of its own clock. Inside, every reset is synchronous, because ASAP7's scan flops have no
   asynchronous reset, so ``clk`` must run and ``cfg_clk_en`` must toggle while either reset is low.
-  Hold either low for at least three cycles of its clock.
+  Hold either low for at least three cycles of its clock. The one asynchronous clear is that of the
+  AXI port's own synchronizer, which closes the port as ``cfg_rst_n`` falls.
 - A core reset alone closes the AXI port about four core cycles before it clears the core logic and
   opens it again about five cycles after the core logic is released, and the first input cycle
-  processed is presented three core cycles after ``rst_n`` rises. It leaves the configuration
+  processed is presented three core cycles after ``rst_n`` rises, or eight after the edge before it
+  falls if that is later (cycle ``F+3``, or ``E+8``). If ``rst_n`` is high for fewer than four cycles
+  between two requests, no input presented between them is processed. It leaves the configuration
   registers as they were. During it ``fec_valid`` is low and every output is zero. The exact edges
   are in the specification, section Resets.
-- A configuration reset alone returns the settings to their defaults, drops any AXI access in flight
-  and stops a sweep one core cycle before the settings change. The datapath keeps running with its
+- A configuration reset alone closes the AXI port as ``cfg_rst_n`` falls, so that no handshake is
+  made and no response given while it is low, returns the settings to their defaults and stops a
+  sweep one core cycle before the settings change. A write whose address and data were both taken
+  before the fall still takes effect, without a response, and every other access in flight is
+  dropped. The datapath keeps running with its
   coefficients. Software that changed thresholds or steps must write them again.
 
 Port timing
@@ -151,8 +157,10 @@ assume it.
 
 From release 3.0, ``scan_en`` also opens every clock gate, so every register shifts. After a scan test
 the gated registers of the coefficient bank keep what the chains left in them until their operands
-change, where release 2.1 reloaded them within three cycles: a core reset (``rst_n`` low) must follow
-every scan test before functional traffic.
+change, where release 2.1 reloaded them within three cycles. The chains also leave every
+configuration register and the AXI slave's state arbitrary, and only a configuration reset clears
+those, so both resets (``rst_n`` and ``cfg_rst_n`` low) must follow every scan test before functional
+traffic.
 
 Releases
 --------

@@ -4,8 +4,9 @@ Lane nonlinear equalizer: interface
 The block has one core clock, one configuration clock made inside from it, a symbol interface on each
 side and an AXI4-Lite slave for configuration. Cycle numbers below count rising edges of ``clk``:
 cycle ``c`` runs from edge ``c`` to edge ``c+1``. The function, the pipeline and the engine schedule
-are in the specification. These notes describe release 3.0, which has release 2.1's function with
-its own release number, and give the answers of releases 2.1 and 2.0 where they differ.
+are in the specification. These notes describe release 3.1, which has release 3.0's function with
+the configuration reset mended at the AXI port and its own release number, and give the answers of
+earlier releases where they differ.
 
 Ports
 -----
@@ -66,9 +67,9 @@ The slave runs on ``cfg_clk``. Edges below are ``cfg_clk`` edges.
 Writes. ``awready`` and ``wready`` are high while the port is open and no write is outstanding, and
 depend on no input in the same cycle. Address and data may arrive in either order or together. The
 write is issued at the edge at which the later of the two handshakes completes (edge ``X``). It is
-decided and performed at edge ``X+1``, where ``bvalid`` rises with its response. ``awready`` and
-``wready`` stay low from the first handshake until the response has been taken, so one write is
-outstanding at a time. Bytes whose ``wstrb`` bit is low keep their old value.
+decided and performed at edge ``X+1``, where ``bvalid`` rises with its response. Each of ``awready``
+and ``wready`` falls at its own handshake, and both stay low until the response has been taken, so
+one write is outstanding at a time. Bytes whose ``wstrb`` bit is low keep their old value.
 
 Reads. ``arready`` is high while the port is open and no read is outstanding. With the handshake at
 edge ``R``, the read is decided at ``R+1``. ``rvalid`` rises at ``R+2`` for registers, coefficients and
@@ -80,7 +81,10 @@ the macros' read port; a window read then waits one core cycle inside, which doe
 Responses are OKAY (0) or SLVERR (2). An SLVERR read returns zero data. An address whose two low
 bits are not zero answers SLVERR. The outcome of each access is decided by the state held in the
 core cycle that ends at its decision edge, so a status bit that changes at that edge is seen with its
-old value. A configuration reset drops any access in flight with no response.
+old value. While ``cfg_rst_n`` is low, ``awready``, ``wready``, ``arready``, ``bvalid`` and ``rvalid``
+are low, so no handshake is made and no response is given. A write whose two handshakes completed
+before ``cfg_rst_n`` fell still takes effect at its decision edge, without a response unless that was
+taken before the fall. Every other access in flight is dropped (specification, section Resets).
 
 Register map
 ------------
@@ -111,7 +115,7 @@ address     name                 access  reset value               fields
 0x080-088   TABLEn               RW      0x30000, 0x3AB00,         ``[17:0]`` accumulator ``A[n]``
                                          0x05500
 0x08C       TABLE3               RO      0x10000                   ``[17:0]`` ``L[3]`` as an accumulator, 1.0
-0x0FC       REVISION             RO      ``0x0000_0300``           ``[15:8]`` major (3), ``[7:0]`` minor (0)
+0x0FC       REVISION             RO      ``0x0000_0301``           ``[15:8]`` major (3), ``[7:0]`` minor (1)
 0x100-...   WEIGHTk              RW      0                         ``[19:0]`` accumulator ``W[k]``,
                                                                    ``k = 0 .. NUM_TAPS-1``
 0x200-23C   WINDOWi              RW      -                         row ``ROW_SELECT``, bits ``32i+31 : 32i``
@@ -146,7 +150,8 @@ layers alone (specification, section Release 3.0). Releases 2.0 and earlier have
 
 Firmware tells the releases apart by a read of REVISION and, where that answers SLVERR, a read of
 SWEEP_UPDATES. Releases 1.1 and 2.0 have the same registers and the same function, so firmware need
-not tell them apart, and neither need it tell 2.1 from 3.0 but by their numbers.
+not tell them apart, and neither need it tell 2.1, 3.0 and 3.1 apart but by their numbers. Only a
+configuration reset with an access in flight tells 3.1 from 3.0 (specification, section Release 3.1).
 
 =========  ========================  ==================
 release    read of 0x0FC             read of 0x01C
@@ -155,6 +160,7 @@ release    read of 0x0FC             read of 0x01C
 1.1, 2.0   SLVERR, zero data         OKAY
 2.1        OKAY, ``0x0000_0201``     OKAY
 3.0        OKAY, ``0x0000_0300``     OKAY
+3.1        OKAY, ``0x0000_0301``     OKAY
 =========  ========================  ==================
 
 Commands and coefficient writes reach the core at the core edge that follows the decision edge
@@ -166,7 +172,8 @@ Coefficients in use).
 Threshold, level and step writes take effect at edge ``X+1``. An input presented more than eight core
 cycles before that edge uses the old values and one presented more than four core cycles after it uses
 the new ones; in between, which values an input meets is free. A write during a sweep reaches the
-engine at some symbol, which is also free.
+engine at some symbol, which is also free. A write decided at or before the sweep's start edge ``S``
+is in use from its first symbol.
 
 A register read, coefficients and STATUS included, returns the value held in the core cycle that ends
 at the ``rvalid`` edge ``R+2``, also during a sweep.
@@ -193,8 +200,10 @@ CTRL.SWEEP while only a capture is busy          OKAY       the sweep is pending
 CTRL.SWEEP while a sweep is busy or pending      SLVERR     nothing changes
 CTRL with ``wstrb[0]`` low                       OKAY       no command, whatever is busy
 CTRL with CAPTURE and SWEEP, nothing busy        OKAY       capture starts, the sweep is pending
+CTRL with CAPTURE and SWEEP while only a         OKAY       the running capture goes on and the sweep
+capture is busy                                             is pending
 read and write of one register in one cycle      OKAY       the read returns the written value
-REVISION (0x0FC) read                            OKAY       ``0x0000_0300``, at any time
+REVISION (0x0FC) read                            OKAY       ``0x0000_0301``, at any time
 REVISION write                                   OKAY       nothing changes
 unaligned address (0x0FD, say)                   SLVERR     nothing changes, reads zero
 unmapped address                                 SLVERR     nothing changes, reads zero
@@ -207,15 +216,17 @@ the first command's own edge (``S+1``, or ``A+1`` for a pending sweep) to ``S+32
 at ``S+3209`` or later is taken as a new command. Decision edges are cfg_clk edges, so a given sweep
 has only one of ``S+3208`` and ``S+3209`` as a decision edge.
 
-Release 2.1 differs from 3.0 only in the number that REVISION reads, and release 2.0 in three rows.
-Every other row, the unaligned 0x0FD among them, is the same in all three releases.
+Releases 2.1 and 3.0 differ from 3.1 in this table only in the number that REVISION reads, and
+release 2.0 in three rows. Every other row, the unaligned 0x0FD among them, is the same in all four
+releases.
 
 ===========================================  ======================  ======================  ======================
-case                                         release 2.0             release 2.1             release 3.0
+case                                         release 2.0             release 2.1             releases 3.0, 3.1
 ===========================================  ======================  ======================  ======================
 CTRL.SWEEP while a sweep is busy or pending  OKAY, ignored           SLVERR, nothing         SLVERR, nothing
                                                                      changes                 changes
 REVISION (0x0FC) read                        SLVERR, zero data       OKAY, ``0x0000_0201``   OKAY, ``0x0000_0300``
+                                                                                             and ``0x0000_0301``
 REVISION write                               SLVERR, nothing         OKAY, nothing changes   OKAY, nothing changes
                                              changes
 ===========================================  ======================  ======================  ======================
@@ -227,7 +238,8 @@ Resets
 ------
 
 The port accepts no transfer (``awready``, ``wready`` and ``arready`` low) while either domain is in
-reset. The exact edges are in the specification, section Resets.
+reset, and gives no response (``bvalid`` and ``rvalid`` low) while ``cfg_rst_n`` is low. The exact
+edges are in the specification, section Resets.
 
 - A core reset alone closes the port first, then clears the datapath valid pipeline (so ``fec_valid``
   and every output fall to zero), returns WEIGHTk and TABLEn to their defaults, stops a sweep or
@@ -236,8 +248,11 @@ reset. The exact edges are in the specification, section Resets.
   accepted before the port closed completes with its normal response and data, a window read too. A
   write whose address or data alone was taken keeps it across the core reset and completes after the
   port opens again.
-- A configuration reset alone returns ROW_SELECT, STEP, thresholds and levels to their defaults and
-  drops any access in flight. The datapath keeps running with its coefficients. A running sweep stops
+- A configuration reset alone closes the port as ``cfg_rst_n`` falls and returns ROW_SELECT, STEP,
+  thresholds and levels to their defaults. A write whose address and data were both taken before the
+  fall still takes effect, with no response. Every other access in flight is dropped, and no response
+  that was waiting is given. In release 3.0 the port closed only with the synchronized reset, two
+  cfg_clk edges later, and a response could be given in those edges. The datapath keeps running with its coefficients. A running sweep stops
   one core cycle before the registers change, so no update is made with the default settings, and a
   pending sweep is dropped. SWEEP_BUSY and SWEEP_PENDING clear, SWEEP_DONE stays clear, and WEIGHTk,
   TABLEn, PARITY, SWEEP_ERROR and SWEEP_UPDATES keep what they hold then. A capture goes on to its end.

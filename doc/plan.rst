@@ -9,10 +9,11 @@ systems" (section 2), with a rank-one kernel that a decision-directed LMS engine
 snapshot of the input.
 
 We build it in ASAP7 on the yield-approved cell list at 1.0625 GHz (941 ps) as one flat level ``nle``.
-This document is the specification of release 3.0, whose function is release 2.1's with a new
-release number. Section Release 3.0 gives the release's plan and the measured power of 2.1, and
-section Release 2.1 gives where release 2.0 differs. The ports, the register map and what is seen at them are in the interface notes, and the
-design review with its coverage in the design review notes.
+This document is the specification of release 3.1, whose function is release 3.0's with the
+configuration reset mended at the AXI port (section Resets) and a new release number. Section Release
+3.1 gives the change, section Release 3.0 its plan and the measured power of 2.1, and section Release
+2.1 where release 2.0 differs. The ports, the register map and what is seen at them are in the
+interface notes, and the design review with its coverage in the design review notes.
 
 Function
 --------
@@ -150,7 +151,8 @@ row bits            contents
 ==================  =============================================================
 
 A capture command applied at core edge ``C`` (see the interface notes) stores the first 128 valid
-input cycles presented in cycle ``C-1`` or later in rows 0 to 127, in order, so a capture always ends.
+input cycles presented in cycle ``C-1`` or later in rows 0 to 127, in order. A capture ends with its
+128th valid cycle. While ``ffe_valid`` stays low it waits, and only a core reset stops it.
 A row whose input was presented in core cycle ``L`` is written into all eight macros at core edge
 ``L+3``. A WINDOWi write is written into macro ``i div 2`` at its decision edge (interface notes,
 section AXI4-Lite protocol). Each macro's write clock pulses only at the edges at which that macro
@@ -174,7 +176,8 @@ command is applied at core edge ``S``, symbol ``m`` is in engine step e0 during 
 cycle in which the input of row 127 was presented at the ports. The engine asks for
 row ``r`` in core cycle ``S + 25r``, and the macros read it at the edge that ends that cycle. The
 engine has priority on the read port, so a window read that asks in the same cycle reads at the next
-edge.
+edge. The engine is decision-directed, so it converges only where most decisions are right before
+adaptation, as on the FFE's output.
 
 Symbol ``m`` updates the coefficients unless any of these holds:
 
@@ -316,7 +319,9 @@ Resets
 ~~~~~~
 
 Each reset pin is asynchronous and is sampled by a two-stage synchronizer in its own domain. Inside,
-every reset is synchronous, because ASAP7's scan flops have no asynchronous reset. The synchronized
+every reset is synchronous, because ASAP7's scan flops have no asynchronous reset. The one exception
+is a second synchronizer of ``cfg_rst_n`` that only closes the AXI port: the pin clears both of its
+stages at once, and they join no scan chain. The synchronized
 core reset is extended into two registered signals, one that closes the AXI port and one that resets
 the core logic. With ``rst_n`` low from cycle ``E`` (changing after edge ``E``) to cycle ``F`` (rising
 after edge ``F``):
@@ -327,13 +332,15 @@ event                                 core edge
 synchronizer output asserted          ``E+2`` to ``F+2``
 AXI port closed (no handshake)        cfg_clk edges after ``E+4`` and before ``F+8``
 core logic reset (registers cleared)  edges ``E+8`` to ``F+3``
-first input cycle processed           presented in cycle ``F+3``
+first input cycle processed           presented in cycle ``F+3``, or ``E+8`` if that is later
 AXI port open again                   cfg_clk edges from ``F+8``
 ====================================  ===================================================
 
 A reset request too short to reach ``E+8`` before ``F+3`` still holds the core logic in reset for one
-cycle, at edge ``E+8``. The AXI ready signals come from cfg_clk registers, to meet the 1,030 ps output budget, so the port is
-closed at the first cfg_clk edge at or after ``E+3`` and the last handshake can fall on ``E+3`` or
+cycle, at edge ``E+8``. If ``rst_n`` is high for fewer than four cycles between two requests, no input
+presented between them is processed. The AXI ready signals and response valids come from cfg_clk
+registers, to meet the 1,030 ps output budget, so the port is closed at the first cfg_clk edge at or
+after ``E+3`` and the last handshake can fall on ``E+3`` or
 ``E+4``. Either way the core reset reaches the AXI port at least four core cycles before the core
 logic and releases it four cycles after. An access taken at ``E+4`` is decided at ``E+6`` and
 reaches the core at ``E+7``, before the core logic is reset. A window read decided at ``E+6`` reads
@@ -354,15 +361,25 @@ a parity count or an error monitor count due at that edge is lost, and the error
 until the next sweep starts.
 
 ``cfg_rst_n`` is synchronized on ``cfg_clk``. With it low from cfg_clk cycle ``G`` to ``H`` (counted in
-cfg_clk edges), the port accepts nothing at cfg_clk edges ``G+3`` to ``H+2``, the registers take
-their defaults at edge ``G+3``, and any AXI access in flight is dropped (no response is given). The
-first access is accepted at edge ``H+3``.
+cfg_clk edges, so that it falls after edge ``G``), the registers take their defaults at edge ``G+3``.
+The port closes as the pin falls, through the port's own synchronizer, whose output is one of the
+cfg_clk registers that the readies and response valids come from. ``awready``, ``wready``,
+``arready``, ``bvalid`` and ``rvalid`` are therefore low from the fall of ``cfg_rst_n`` until the port
+opens, so no handshake is made and no response is given while it is low. The first access is
+accepted at edge ``H+3``.
+
+A write whose address and data handshakes both completed at or before edge ``G`` is decided at its
+edge ``X+1`` as usual and takes effect, but its response is never given unless it was taken by edge
+``G``. Its command or TABLEn or WEIGHTk write reaches the core as usual, and a setting that it writes
+at ``G+1`` takes its default at ``G+3``. A write with only its address or only its data taken is
+dropped. A read changes nothing, so a read in flight is simply lost.
 
 The datapath keeps running with its coefficients, and the engine stops so that it cannot train them
 with the default settings. Let ``P`` be the core edge that follows cfg_clk edge ``G+2``, one core
 cycle before the registers change. A running sweep stops at ``P``: updates written at edges up to
 ``P`` stand, none is written after it, and the accumulators keep their values. A pending sweep is
-dropped. SWEEP_BUSY and SWEEP_PENDING clear at ``P`` and SWEEP_DONE stays clear. The parity counts
+dropped. SWEEP_BUSY and SWEEP_PENDING clear at ``P``. SWEEP_DONE stays clear, also when ``P`` is the
+sweep's last edge ``S+3208``. The parity counts
 keep the symbols counted up to ``P`` (symbol ``m`` is counted at edge ``T(m)+2``), and SWEEP_ERROR
 and SWEEP_UPDATES keep the symbols counted up to ``P``, which are exactly those whose updates stand
 (symbol ``m`` is counted at edge ``T(m)+7``). A sweep command that would be applied at ``P`` is
@@ -1125,6 +1142,32 @@ the product as it was. Gating on the product's own change would save those at th
 compare a tap, which we did not build.
 
 The clock tree builds the leaf buffers of every gated group below its gate, so they stop with it.
+
+Release 3.1
+-----------
+
+Release 3.0 let the AXI slave run on for two cfg_clk edges after ``cfg_rst_n`` fell, until the
+synchronized reset cleared it at ``G+3``. A write taken at ``G`` raised ``bvalid`` at ``G+1`` and a waiting
+``rvalid`` stayed high to ``G+2``, both while ``cfg_rst_n`` was low, where AXI asks a slave in reset to
+drive them low, and a response taken in those edges freed the readies. Release 3.1 closes the port as
+the pin falls (section Resets). Every other register, port and behaviour is 3.0's, and REVISION reads
+``0x0000_0301`` (major 3, minor 1), with bits 0, 8 and 9 on ``u_high``.
+
+The port's enable comes from a synchronizer of its own, ``u_cfg_port_reset_sync``, whose two stages
+(DFFASRHQNx1, RVT) ``cfg_rst_n`` clears at once and whose first stage takes a constant one. The enable
+gates the port-open term and both response valids, and the slave's handshakes use the gated port
+signals. So the readies and response valids are still cfg_clk register outputs through gates, and
+the pin's only new timing path is a recovery check at the two stages, under the same 941 ps bound as
+its path to the other synchronizer. Gating the port with the pin itself was tried first. Its paths to
+the five outputs then had to be timed, a maximum delay from the pin counts the 1,030 ps output delay
+against one core cycle, and a clocked path from an asynchronous pin with its hold cut fails the
+sign-off's constraint check. The stages join no scan chain, like the other synchronizers' flops.
+
+Release 3.1 is laid out anew, as the block's fourth base layout, with 3.0's floorplan, outline, pins,
+spare islands, flow, targets and release goals. A metal-only fix on 3.0's spares cannot make it, since
+the islands hold no flop with an asynchronous clear. The bench gains ``test=cfg_reset_response``,
+which fails on 3.0's RTL, and the sign-off a fault that holds the port enable high as 3.0 did. The
+workload run is unchanged, so the power goal is judged on the same workload as in 3.0.
 
 Cell list
 ---------
