@@ -18,7 +18,29 @@ if {[file exists tools/hooks/cts.tcl]} {
 }
 
 # PORT BUFFERS
-# Every port but the clock meets its logic through a buffer of its own beside the pin.
+# Every port but the clock meets its logic through a buffer of its own beside the pin. An input whose only
+# load is a buffer from placement's repair keeps that buffer instead, and a later repair can take it
+# out, as it did at cfg_rst_n. Such buffers are removed first, so that every input gets its own.
+set block [ord::get_db_block]
+set placement_buffers {}
+foreach port [$block getBTerms] {
+    set net [$port getNet]
+    if {[$port getIoType] ne "INPUT" || $net eq "NULL"} {
+        continue
+    }
+    set loads [$net getITerms]
+    if {[llength $loads] != 1} {
+        continue
+    }
+    set load [[lindex $loads 0] getInst]
+    if {[string match BUF* [[$load getMaster] getName]]} {
+        lappend placement_buffers [$load getName]
+    }
+}
+puts "port buffers: [llength $placement_buffers] placement buffers removed at input ports"
+if {[llength $placement_buffers]} {
+    remove_buffers {*}$placement_buffers
+}
 buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_R
 detailed_placement
 
@@ -30,7 +52,6 @@ set_wire_rc -clock -layer M5
 # The configuration clock gate and the register that samples cfg_clk_en stand beside the clk pin, so
 # cfg_clk branches off at the root and the enable path stays short. Both are held there, or the tree
 # builder moves the gate to the middle of its registers.
-set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set clock_pin [$block findBTerm clk]
 set pin_box [$clock_pin getBBox]
