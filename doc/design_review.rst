@@ -486,3 +486,20 @@ RTL (commit 4a03716) or on the trials before it.
        at RTL and at gate level (gatesim), and ``make xcheck`` (33,087 checks), all passing on the
        gated RTL of commit a02493c, the release 3.0 RTL, in its whole sign-off (run record "Release
        3.0"). ``make gate-clocks`` holds every gate's pulses to its enable, the reset term included.
+   * - R36
+     - With ``cfg_rst_n`` falling just after cfg_clk edge ``G``, a write taken at ``G`` raised
+       ``bvalid`` at ``G+1`` with OKAY, and a read response that was waiting kept ``rvalid`` high to
+       ``G+2``, both while ``cfg_rst_n`` was low, because the slave ran on until the synchronized
+       reset cleared it at ``G+3``. AXI asks a slave in reset to drive both low, and the
+       specification said that every access in flight was dropped, where the write still took
+       effect. Found in release 3.0.
+     - serious
+     - The AXI port closes as the pin falls, through a synchronizer of its own whose stages the pin
+       clears at once (release 3.1). The specification states which writes in flight still take
+       effect.
+     - ``test=cfg_reset_response``: eight rounds in both ``cfg_clk_en`` phases, every core cycle
+       with ``cfg_rst_n`` low checked. On release 3.0's RTL (commit 96b797f) it fails 23 checks,
+       with ``bvalid`` high in 12 and ``rvalid`` in 15 of the 62 such cycles, and it passes on the
+       3.1 RTL. The sign-off's fault ``cfg_port_enable_high`` must fail it, and its crossings check
+       takes the new synchronizer as a reset scheme, in the whole sign-off of release 3.1 (run record
+       "Release 3.1").
