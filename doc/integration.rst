@@ -123,21 +123,25 @@ for a ``-max`` budget and the early one for a ``-min`` budget:
 =========  ===============  ===============  ===================  ===================
 corner     clk, -max (ps)   clk, -min (ps)   cfg_clk in, -max     cfg_clk in, -min
 =========  ===============  ===============  ===================  ===================
-SS         216.7            185.4            208.7                196.8
-FF         129.2            109.4            121.4                114.3
+SS         225.6            191.2            215.2                206.4
+FF         130.0            112.9            123.6                116.7
 =========  ===============  ===============  ===================  ===================
 
-The ``cfg_clk`` outputs use the late and early arrivals themselves (218.2 and 187.4 ps at SS, 126.1
-and 109.6 ps at FF). The ``cfg_clk`` inputs differ from them by the spread of that clock's source
+The ``cfg_clk`` outputs use the late and early arrivals themselves (225.6 and 196.0 ps at SS, 128.8
+and 111.5 ps at FF). The ``cfg_clk`` inputs differ from them by the spread of that clock's source
 latency, which the flat timer removes from launch and capture as a common path. These are release
-3.0's figures; release 2.0's stood 3 to 12 ps higher (228.4 and 197.0 ps for ``clk`` at SS).
+3.1's figures; release 3.0's stood 1 to 10 ps lower (216.7 and 185.4 ps for ``clk`` at SS).
 
 With these arrivals, each port group's worst slack in the model agrees with the flat timing of the
-same corner within 1 ps (release 3.0: at most 0.65 ps). The tool that writes the models gives some
-cells longer delays than the sign-off's timer, so port by port the model of an AXI input can lie up
-to 21.1 ps from the flat figure at SS (hold) while its group's worst port agrees. ``make
+same corner within 1 ps (release 3.1: at most 0.52 ps), but for the AXI inputs. The tool that writes
+the models gives some cells longer delays than the sign-off's timer, so port by port the model of an
+AXI input can lie up to 18.3 ps from the flat figure at SS (hold). In release 3.1 the AXI inputs'
+worst setup at SS passes through an AO332x1, to which that tool gives 76.1 ps where the sign-off's
+timer gives 69.1, so the group's worst setup reads 6.7 ps below the flat figure (500.8 against 507.6
+ps), beyond the check's 3 ps, and 2.4 ps below at FF. The model errs on the safe side there. ``make
 check-handoff`` holds every group to between 3 ps below and 1 ps above the flat figure and fails on a
-missing arc. It does not compare the scan ports in shift mode, which no model holds, nor the typical
+missing arc, so on release 3.1 it fails on the AXI inputs' setup at SS, a miss that the README lists.
+It does not compare the scan ports in shift mode, which no model holds, nor the typical
 corner, which has no model.
 
 The models already carry the block's 5% on-chip variation, early and late, on cells and nets, and
@@ -150,7 +154,7 @@ Scan
 Sixteen chains run from ``scan_in[15:0]`` to ``scan_out[15:0]`` with ``scan_en`` high, at 100 MHz in
 the shift mode (``nle_shift_*.sdc``), where the scan ports have budgets of 4.0 ns each way. ASAP7's
 scan flops have only an inverting output, so a chain may invert: the chain table (scan_chains.csv)
-gives each chain's registers in shift order. In release 3.0 the chains hold 519 or 520 flops (8,307
+gives each chain's registers in shift order. In release 3.1 the chains hold 519 or 520 flops (8,307
 in all), among them the spare flops of the islands near it (74 in all, named ``spare_*``), which shift
 like any other. ``scan_en`` must be low in functional operation, and the functional timing models
 assume it.
@@ -262,14 +266,40 @@ changes for the lane:
   that its net reaches (specification, section Release 3.0). A fix moves a bit net from one cell of
   its pair to the other in the metal and via layers, with no cell added or moved.
 
+Release 3.1 is the block's fourth base layout, of release 3.0's function with the configuration reset
+mended at the AXI port (specification, section Release 3.1). Register map, port budgets, pins, pin
+order, outline and keep-out are 3.0's, and the drop-in check holds the 3.1 placed and hand-off
+abstracts to the pin tables of releases 1.1 and 2.1. What changes for the lane:
+
+- While ``cfg_rst_n`` is low the AXI port makes no handshake and gives no response: ``awready``,
+  ``wready``, ``arready``, ``bvalid`` and ``rvalid`` fall with the pin. A write whose address and data
+  were both taken before the fall still takes effect, with no response, so a TABLEn or WEIGHTk value
+  written so may stand after the reset. In 3.0 the port closed two ``cfg_clk`` edges later, and a
+  response could be given while ``cfg_rst_n`` was low.
+- REVISION (0x0FC) reads ``0x0000_0301``, major 3 and minor 1.
+- Every base layer is new. The chain table and the timing models must be taken from the 3.1 views.
+- The mean insertion delay to the registers, from the whole sign-off of each release:
+
+  =========  ===========  ===========  ===========  ===========
+  corner     ``clk``      ``clk``      ``cfg_clk``  ``cfg_clk``
+             3.0          3.1          3.0          3.1
+  =========  ===========  ===========  ===========  ===========
+  SS         201.1 ps     208.4 ps     202.8 ps     210.8 ps
+  TT         148.7 ps     152.8 ps     148.4 ps     152.6 ps
+  FF         119.3 ps     121.4 ps     117.9 ps     120.1 ps
+  =========  ===========  ===========  ===========  ===========
+
+  At SS the delay is 7.3 ps (``clk``) and 8.0 ps (``cfg_clk``) above 3.0's, within the 10 ps that the
+  specification aims at, and 4.3 and 2.5 ps below 2.1's.
+
 Spare cells
 -----------
 
-Release 3.0 places 666 spare cells in 37 islands of 18, each island with both clocks' flops and, new
-in 3.0, a TIEHIx1 beside the TIELOx1 (specification, section Spare cells). None is used. The spare
+Release 3.1 places 666 spare cells in 37 islands of 18, each island with both clocks' flops and,
+since 3.0, a TIEHIx1 beside the TIELOx1 (specification, section Spare cells). None is used. The spare
 table (doc/spare_cells.csv, written by ``make spare-table`` with the spare table script,
-scripts/spare_table.py, from the 3.0 final layout) gives every spare with its kind, clock, island and
-place. A later metal-only fix starts from the spares of the islands within reach of the logic that it
+scripts/spare_table.py, from the 3.1 final layout, the same table as 3.0's) gives every spare with its
+kind, clock, island and place. A later metal-only fix starts from the spares of the islands within reach of the logic that it
 changes.
 
 Release 2.1's patch used 21 of 2.0's 629 spares; its use table (doc/spare_use.csv, written by ``make

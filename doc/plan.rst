@@ -1183,11 +1183,11 @@ Verification
 ------------
 
 The reference model (model/nle_model.py) is written from this specification and is bit-exact and
-cycle-exact at the ports. It follows release 3.0, with the decision of every row of the interface
+cycle-exact at the ports. It follows release 3.1, with the decision of every row of the interface
 notes' requests table and the REVISION word. The self-checking top-level bench is written from this
 specification by an engineer who did not write the RTL. It runs in the simulator that sign-off uses
-and in ours. tb/ holds the 3.0 bench, which is held unchanged through release 3.0 (section Release
-3.0, subsection Held bench).
+and in ours. tb/ holds the 3.1 bench, which is 3.0's held bench (section Release 3.0, subsection Held
+bench) with the run ``test=cfg_reset_response`` and the new REVISION word (section Release 3.1).
 Every run that carries data prints ``FIGURE latency_cycles``, the workload run prints
 ``FIGURE symbols_per_cycle``, and the adaptation runs print ``FIGURE update_latency_cycles``, all
 measured at the ports.
