@@ -1,1 +1,1 @@
-2a44a5804f4fec8540e92cd9b522e04d096e614aa33fb7e7162f7cda790a5459  final.def of commit 4a03716, rebuilt by make eco-reference
+85353e26c91975171ba06213bbc8671098bdc7b1f3648122c740f368cc563b74  final.def of commit cf15105, rebuilt by make eco-reference
