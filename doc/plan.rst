@@ -1162,6 +1162,9 @@ its path to the other synchronizer. Gating the port with the pin itself was trie
 the five outputs then had to be timed, a maximum delay from the pin counts the 1,030 ps output delay
 against one core cycle, and a clocked path from an asynchronous pin with its hold cut fails the
 sign-off's constraint check. The stages join no scan chain, like the other synchronizers' flops.
+The timer does not propagate through a flop's clear arc, so the path from the pin through the cleared
+stage to the five outputs carries no timing check. The AXI protocol asks only that the valids be low
+during reset, and the bench checks that in every core cycle with the pin low.
 
 Release 3.1 is laid out anew, as the block's fourth base layout, with 3.0's floorplan, outline, pins,
 spare islands, flow, targets and release goals. A metal-only fix on 3.0's spares cannot make it, since
