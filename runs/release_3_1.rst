@@ -214,9 +214,9 @@ DRC
 ---
 
 The sign-off's deck checks 40 of the die's 198 windows a draw, by seed. Beside the whole sign-off's
-draw (seed 0, the working tree's run of the same final DEF), the deck alone ran with seeds 1 to 10,
-two side by side at four cores each (``make drc-draws``). All 11 draws passed with no marker in a
-judged rule, and together they checked 154 of the 198 windows (``make drc-windows``):
+draw (seed 0, the working tree's run of the same final DEF), the deck alone ran with seeds 1 to 20,
+two or three side by side at four cores each (``make drc-draws``). All 21 draws passed with no marker
+in a judged rule, and together they checked 167 of the 198 windows (``make drc-windows``):
 
 ==========  ======  ===========  ==============
 seed        result  new windows  windows so far
@@ -232,40 +232,51 @@ seed        result  new windows  windows so far
 8           pass    5            149
 9           pass    3            152
 10          pass    2            154
+11          pass    1            155
+12          pass    2            157
+13          pass    1            158
+14          pass    2            160
+15          pass    2            162
+16, 17      pass    0            162
+18          pass    3            165
+19          pass    1            166
+20          pass    1            167
 ==========  ======  ===========  ==============
 
-The 44 never checked are x0y0 x8y0 x16y0 x17y0 x11y1 x16y1 x17y2 x2y3 x13y4 x14y4 x4y6 x0y7 x9y7
-x13y7 x2y8 x12y8 x13y8 x16y8 x17y8 x0y9 x1y9 x2y9 x5y9 x6y9 x10y9 x12y9 x13y9 x15y9 x16y9 x17y9 x0y10
-x1y10 x2y10 x3y10 x4y10 x6y10 x7y10 x9y10 x11y10 x12y10 x13y10 x15y10 x16y10 x17y10 (x counts from
-the west, y from the south). Release 3.0's 32 draws checked 174 windows of its own layout; the draws
-depend on the layout, so the windows differ.
+The 31 never checked are x0y0 x8y0 x16y0 x2y3 x9y7 x2y8 x13y8 x16y8 x17y8 x0y9 x2y9 x5y9 x6y9 x12y9
+x13y9 x15y9 x16y9 x17y9 x0y10 x2y10 x3y10 x4y10 x6y10 x7y10 x9y10 x11y10 x12y10 x13y10 x15y10 x16y10
+x17y10 (x counts from the west, y from the south). Twenty-six lie in rows y8 to y10, over the macro
+row, in the keep-out or beside them; five are logic windows that no draw took. Release 3.0's 32
+draws checked 174 windows of its own layout; the draws depend on the layout, so the windows differ.
 
-Markers in rules that the sign-off does not judge, merged over the 11 draws by rule and box and
-attributed by ``make drc-markers`` (130,398 marker lines, 43,249 after merging; none in a judged rule;
+Markers in rules that the sign-off does not judge, merged over the 21 draws by rule and box and
+attributed by ``make drc-markers`` (251,713 marker lines, 45,974 after merging; none in a judged rule;
 the deck ran 258 rules):
 
-=============  ========  ======  ======  ====
-rule           markers   cell    router  grid
-=============  ========  ======  ======  ====
-V5.M6.AUX.2    21216     0       21216   0
-M1.S.2         8583      8583    0       0
-LIG.S.4-5      7524      7524    0       0
-M4.S.5         4029      0       4004    25
-M5.S.5         1253      0       1172    81
-LIG.LISD.S.7   398       398     0       0
-V0.S.1         172       172     0       0
-M4.S.3         39        0       13      26
-M4.S.4         25        0       6       19
-V1.S.4         8         8       0       0
-LIG.SDT.S.8    2         2       0       0
-all            43249     16687   26411   151
-=============  ========  ======  ======  ====
+=============  ========  ======  ======  ====  =======================
+rule           markers   cell    router  grid  release 3.0, 32 draws
+=============  ========  ======  ======  ====  =======================
+V5.M6.AUX.2    22582     0       22582   0     22541
+M1.S.2         9121      9121    0       0     8651
+LIG.S.4-5      8002      8002    0       0     8154
+M4.S.5         4250      0       4222    28    4154 (grid 27)
+M5.S.5         1330      0       1246    84    1238 (grid 99)
+LIG.LISD.S.7   422       422     0       0     414
+V0.S.1         183       183     0       0     177
+M4.S.3         45        0       15      30    33 (grid 23)
+M4.S.4         29        0       7       22    27 (grid 20)
+V1.S.4         8         8       0       0     4
+LIG.SDT.S.8    2         2       0       0     0
+GATE.S.1       0         0       0       0     55
+V7.M8.AUX.2    0         0       0       0     0
+all            45974     17738   28072   164   45448 (grid 169)
+=============  ========  ======  ======  ====  =======================
 
 The rules and their causes are 3.0's (run record "Release 3.0", section DRC): stock cell layout,
 the router's own V5 vias, and spacing rules that the technology LEF does not give the router beside
-grid pads. LIG.SDT.S.8 is new: both of its markers lie inside the port synchronizer's two
-DFFASRHQNx1 cells, stock layout that no earlier release placed. Every count here covers 11 draws,
-against 3.0's 32.
+grid pads. No marker comes from the grid's own stacks in V5.M6.AUX.2 or V7.M8.AUX.2. LIG.SDT.S.8 is
+new: both of its markers lie inside the port synchronizer's two DFFASRHQNx1 cells, stock layout that
+no earlier release placed.
 
 Open
 ----

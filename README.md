@@ -86,9 +86,10 @@ minutes on a clean clone of commit `990227f` with an empty HOME, beside two DRC 
 
 Open items, each written down where it is measured:
 
-- The sign-off's deck checks 40 windows a draw. On the 3.1 layout, the sign-off's draw and ten more
-  (seeds 0 to 10) all pass and checked 154 of the 198 windows; the 44 never checked are listed in the
-  run record "Release 3.1" (section DRC). Release 3.0's layout had 32 draws and 174 windows.
+- The sign-off's deck checks 40 windows a draw. On the 3.1 layout, the sign-off's draw and twenty
+  more (seeds 0 to 20) all pass and checked 167 of the 198 windows; the 31 never checked, 26 of them
+  over the macro row, in the keep-out or beside them, are listed in the run record "Release 3.1"
+  (section DRC). Release 3.0's layout had 32 draws and 174 windows.
 - The sign-off's antenna check had nothing to judge (N/A in every release), because the kit's
   technology LEF states no antenna rules. No antenna check of the layout was made.
 - Gated registers keep what a scan test leaves in them until their operands change, and the chains
