@@ -65,7 +65,7 @@ AXI4-Lite protocol
 The slave runs on ``cfg_clk``. Edges below are ``cfg_clk`` edges.
 
 Writes. ``awready`` and ``wready`` are high while the port is open and no write is outstanding, and
-depend on no input in the same cycle. Address and data may arrive in either order or together. The
+depend on no input in the same cycle but ``cfg_rst_n``, which closes the port as it falls. Address and data may arrive in either order or together. The
 write is issued at the edge at which the later of the two handshakes completes (edge ``X``). It is
 decided and performed at edge ``X+1``, where ``bvalid`` rises with its response. Each of ``awready``
 and ``wready`` falls at its own handshake, and both stay low until the response has been taken, so
