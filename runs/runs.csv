@@ -55,3 +55,4 @@ cfg_port_sync_first,078a049,final,50.6,0,12.0,0,,,,"first layout of the port syn
 release_3_1,cf15105,signoff,45.3,0,12.0,0,0,8086.6,54262,"clean clone make release: whole sign-off SIGNOFF PASS (29 checks, figures recorded), release bars SIGNOFF PASS (30 checks); 43.676 mW at TT (goal 44.5); hand-off model check fails on the AXI inputs' setup at SS (6.7 ps pessimistic, bound 3 ps); drop-in passes by hand; 55 min"
 drc_draws_3_1,cf15105,signoff,,,,,0,,,"deck alone with seeds 1 to 20 beside the sign-off's seed 0 on the release layout: 21 draws all pass, 167 of 198 windows checked, 31 never (26 over the macro row, in the keep-out or beside them); 2 new stock-cell markers in LIG.SDT.S.8 inside the DFFASRHQNx1 cells"
 ci_3_1,990227f,ci,,,,,,,,"clean clone with an empty HOME: .ci/run passed (ci: 15 passed, 0 failed) in 9.4 min beside two DRC draws"
+ci_3_1_final,2016bc3,ci,,,,,,,,"clean clone with an empty HOME: .ci/run passed (ci: 15 passed, 0 failed) in 9.0 min"

@@ -82,8 +82,8 @@ release` then stopped at the hand-off model check (open items below), so the dro
 hand in the clone: the placed and hand-off abstracts match the pin tables of releases 1.1 and 2.1.
 signoff/pending lists the model check's miss. Release 3.0 still stands at commit `4a03716`; it was
 not rebuilt for this release. CI (`.ci/run`) passed its 15 steps in 9.4
-minutes on a clean clone of commit `990227f` with an empty HOME, beside two DRC draws; the commits
-after it change documents, run records and tools/README.rst only.
+minutes on a clean clone of commit `990227f` with an empty HOME, beside two DRC draws, and in 9.0
+minutes on commit `2016bc3`; the commits after it change documents and run records only.
 
 Open items, each written down where it is measured:
 
